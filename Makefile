@@ -18,7 +18,8 @@ TOP_RESULTS  = $(FLOW_BUILD)/results/ihp-sg13g2/hmb_top/base
 # The platform bars sg13g2_slgcp_1, which every clock gate uses, and only a
 # value given on the command line replaces the platform's list.
 DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-FLOW_ARGS = WORK_HOME=$(FLOW_BUILD) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+FLOW_THREADS ?= 8
+FLOW_ARGS = WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 # The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, a value
 # meant in farads that stops repair_design (RSZ-0169). The flow reads a copy
@@ -59,11 +60,19 @@ VIEW_DIR    = $(FLOW_BUILD)/views
 VIEW_FILES  = $(VIEW_DIR)/hmb_part.lef $(foreach corner,slow fast typ,$(VIEW_DIR)/hmb_part_$(corner).lib)
 
 SYNTH_STEPS = do-yosys-canonicalize do-yosys do-1_synth
+ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+GRT_FILES   = flow/fastroute.tcl
+
+# Routing settings are given here rather than in common.mk, which synthesis
+# reads, so that a change to them reruns only the stages from global route.
+# The platform's filler list includes decap cells, which are left out.
+ROUTE_ARGS = FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 GP_STEPS    = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: part-synth part-floorplan part-gp part-place part-cts part-views \
-        top-synth top-floorplan top-gp top-place top-cts early-netlists \
+.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-views \
+        top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final early-netlists \
         flow-ci check-floorplan flow-timing flow-images flow-clean
 
 # ----------------------------------------------------------------------------
@@ -89,7 +98,16 @@ part-place: part-gp
 	@$(call stage,hmb_part,place,$(PART_STAMP)/gp $(PLACE_FILES),$(PART_ORFS) $(PLACE_STEPS))
 
 part-cts: part-place
-	$(PART_ORFS) cts
+	@$(call stage,hmb_part,cts,$(PART_STAMP)/place flow/post_cts.tcl,$(PART_ORFS) do-cts)
+
+part-grt: part-cts
+	@$(call stage,hmb_part,grt,$(PART_STAMP)/cts $(GRT_FILES),$(PART_ORFS) $(ROUTE_ARGS) do-5_1_grt)
+
+part-route: part-grt
+	@$(call stage,hmb_part,route,$(PART_STAMP)/grt,$(PART_ORFS) $(ROUTE_ARGS) $(ROUTE_STEPS))
+
+part-final: part-route
+	@$(call stage,hmb_part,final,$(PART_STAMP)/route,$(PART_ORFS) $(ROUTE_ARGS) $(FINAL_STEPS))
 
 # Partition views for the top, one session per corner, because a session with
 # several corners loaded writes the slow clock-to-output into the fast view.
@@ -122,7 +140,16 @@ top-place: top-gp
 	@$(call stage,hmb_top,place,$(TOP_STAMP)/gp $(PLACE_FILES) flow/hmb_top/release_fences.tcl,$(TOP_ORFS) $(PLACE_STEPS))
 
 top-cts: top-place
-	$(TOP_ORFS) cts
+	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/post_cts.tcl,$(TOP_ORFS) do-cts)
+
+top-grt: top-cts
+	@$(call stage,hmb_top,grt,$(TOP_STAMP)/cts $(GRT_FILES),$(TOP_ORFS) $(ROUTE_ARGS) do-5_1_grt)
+
+top-route: top-grt
+	@$(call stage,hmb_top,route,$(TOP_STAMP)/grt,$(TOP_ORFS) $(ROUTE_ARGS) $(ROUTE_STEPS))
+
+top-final: top-route
+	@$(call stage,hmb_top,final,$(TOP_STAMP)/route,$(TOP_ORFS) $(ROUTE_ARGS) $(FINAL_STEPS))
 
 # The top's netlist for the early constraint check, with the partition as a
 # black box, so that it needs no partition views and builds in a minute
