@@ -47,3 +47,11 @@ ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
 
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "hmb_ring_table"
+text   = ["default:     state_next = IDLE"]
+reason = "the state register resets to IDLE and loads only the nine named codes, so no input reaches the other seven"

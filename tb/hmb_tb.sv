@@ -825,6 +825,12 @@ module hmb_tb;
     return 256 * ring + $urandom_range(255);
   endfunction
 
+  // Range in a ring of the table as written, nondecreasing boundaries
+  function automatic int range_in_table(int ring);
+    int upper = (ring == 63) ? RANGE_TOP : reference.bound[ring + 1];
+    return reference.bound[ring] + $urandom_range(upper - reference.bound[ring] - 1);
+  endfunction
+
   function automatic int ground_height(int range);
     return -190 + range / 1024 + $urandom_range(6) - 3;
   endfunction
@@ -922,7 +928,7 @@ module hmb_tb;
 
   // A cell on its sector's obstacle threshold, one above it or below it
   function automatic void push_boundary_cell(int quadrant, int sector, int ring, inout fit_state_t fit);
-    int range  = range_in_ring(ring);
+    int range  = range_in_table(ring);
     int spread = (reference.step < 256 && $urandom_range(4) == 0) ? reference.step + $urandom_range(1) : 0;
     int low;
     int top;
@@ -2030,6 +2036,19 @@ module hmb_tb;
     wait_frame_done();
     check_all_registers();
 
+    // Boundary written while a full window stalls the link, so the front
+    // end still holds returns when the update is ready to apply. Ring 60
+    // lies above every return of the frame.
+    for (int round = 0; round < 4; round++)
+      push_same_bank(1, 31, 32);
+    core_cycles(40);
+    reg_write(ADDR_RING_BOUND + 12'(4 * 60), 32'(256 * 60 + 100));
+    if (returns_idle())
+      fail("front end idle before the boundary write completed");
+    close_frame();
+    wait_frame_done();
+    reg_check(ADDR_RING_BOUND + 12'(4 * 60));
+
     // Classes on the fit threshold, GROUND odd and even with each bit
     // both ways
     foreach (table_values[ring])
@@ -2043,6 +2062,34 @@ module hmb_tb;
   // ==========================================================================
   // Ringtable run
   // ==========================================================================
+
+  // Rings 0 to 62 cycle through shifts 0 to 3, with wider rings of shifts 4
+  // to 9 placed among them. The last write derives rings 63 and 62, so ring
+  // 62 keeps a narrow shift unlike the shift-7 rings before it.
+  function automatic void shift_table(output int table_values [64]);
+    int shifts [64];
+    int position = 0;
+    int low;
+    int high;
+    foreach (shifts[ring])
+      shifts[ring] = ring % 4;
+    shifts[5]  = 9;
+    shifts[12] = 8;
+    shifts[20] = 7;
+    shifts[25] = 4;
+    shifts[30] = 6;
+    shifts[35] = 4;
+    shifts[44] = 7;
+    shifts[50] = 5;
+    for (int ring = 0; ring < ring_count; ring++) begin
+      table_values[ring] = position;
+      low  = (shifts[ring] == 0) ? 1 : (1 << (shifts[ring] + 3)) + 1;
+      high = (shifts[ring] == 0) ? 16
+           : (shifts[ring] > 3) ? low + (1 << (shifts[ring] + 1)) - 1
+           : 1 << (shifts[ring] + 4);
+      position += $urandom_range(high, low);
+    end
+  endfunction
 
   task automatic run_ringtable();
     string        case_dir = "tests/cases/ring_table";
@@ -2136,6 +2183,11 @@ module hmb_tb;
           fail($sformatf("reference puts flat ground at ring 2 of quadrant %0d sector %0d in class %0d",
                          quadrant, sector, expected_grid[64 + sector][32 * quadrant +: 2]));
     wait_frame_done();
+
+    // Every shift from 0 to 9 under cells on the fit threshold
+    shift_table(table_values);
+    write_ring_table(table_values);
+    boundary_frame(5, 20, -400);
   endtask
 
   // ==========================================================================
