@@ -408,11 +408,13 @@ flagged. While BIST runs, returns are refused.
 ============
 
 The partition is a 1.4:1 rectangle. In its own frame (R0) the ports sit on
-the north long edge at its east end, the four SRAMs stand in one column at the
-west end, and the logic fills the east end. From north to south the column
-holds bank 0 (R0), channel A, bank 1 (MX), bank 2 (R0), channel B and bank 3
-(MX), so each pair's pins face a channel. Each bank's capture and write-data
-registers sit along its pin edge.
+the north long edge at its east end, in a 240 um span east of the SRAMs. The
+four SRAMs stand in two rows at the west end: banks 0 and 1 along the north
+edge (R0) and banks 2 and 3 along the south edge (MX), 4.32 um apart within
+a row, so every bank's pin edge faces the logic between the rows. Each
+bank's capture and write-data registers sit along its pin edge. A column of
+banks with pin channels between them was tried first and overflowed global
+routing, because every bank wire had to leave its channel through one mouth.
 
 The top places ``u_part0`` (south-west) R0, ``u_part1`` (south-east) MY,
 ``u_part2`` (north-west) MX and ``u_part3`` (north-east) R180 around a
@@ -429,9 +431,9 @@ run place03 holds 968,245 um2 of standard cells, and the four SRAMs take
 over the core less the SRAMs, the core must hold 968,245 / 0.52 + 600,410 =
 2,462,400 um2. A 1.4:1 outline of 1,881.60 x 1,344.00 um, with margins of
 10.08 and 11.34 um, gives a core of 2,459,600 um2, and the project's
-floorplan check measures 52.2%. The SRAM column is 784.48 um wide, and the
-four banks with two 130 um channels stand 1,025.4 um tall, which leaves
-296 um of the core height beside the column.
+floorplan check measures 52.2%. Each SRAM row is 2 x 784.48 + 4.32 =
+1,573.3 um long and 191.34 um tall, which leaves 288 um of the core width
+east of the rows and 936 um of the core height between them.
 
 The top places two partitions side by side with the 60 um channel between
 them and a margin of 40.32 um outside each, so its width is 3,903.84 um. Its

@@ -61,7 +61,7 @@ if {$level eq "hmb_part"} {
   set top_layer    Metal5
   set supply_layer TopMetal1
   set chain_count  4
-  set orientations {0 R0 1 MX 2 R0 3 MX}
+  set orientations {0 R0 1 R0 2 MX 3 MX}
 } else {
   set top_layer    TopMetal1
   set supply_layer TopMetal2
@@ -127,18 +127,34 @@ foreach {index orientation} $orientations {
 
 if {$level eq "hmb_part" && [dict size $by_index] == 4} {
   set boxes [lmap index {0 1 2 3} {[dict get $by_index $index] getBBox}]
-  set column_ok 1
-  foreach upper [lrange $boxes 0 2] lower [lrange $boxes 1 3] {
-    if {[$upper yMin] < [$lower yMax]} {
-      set column_ok 0
+  lassign $boxes north_west north_east south_west south_east
+  ::expect {[$north_west yMax] == [$core yMax] && [$north_east yMax] == [$core yMax]} \
+    "banks 0 and 1 flush with the core's north edge"
+  ::expect {[$south_west yMin] == [$core yMin] && [$south_east yMin] == [$core yMin]} \
+    "banks 2 and 3 flush with the core's south edge"
+  ::expect {[$north_west xMin] == [$core xMin] && [$south_west xMin] == [$core xMin]} \
+    "banks 0 and 2 flush with the core's west edge"
+  set gap_north [um [expr {[$north_east xMin] - [$north_west xMax]}]]
+  set gap_south [um [expr {[$south_east xMin] - [$south_west xMax]}]]
+  ::expect {abs($gap_north - $::env(SRAM_GAP_UM)) < 0.01 && abs($gap_south - $::env(SRAM_GAP_UM)) < 0.01} \
+    [format "gaps between banks %.2f and %.2f um" $gap_north $gap_south]
+
+  # Ports stand east of the north row, clear of its SRAMs
+  set row_east [um [$north_east xMax]]
+  set port_west {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$port getBPins] {
+      set x [um [[$pin getBBox] xMin]]
+      if {$port_west eq {} || $x < $port_west} {
+        set port_west $x
+      }
     }
   }
-  ::expect {$column_ok} "banks 0 to 3 stand from north to south"
-  ::expect {[[lindex $boxes 0] xMin] == [$core xMin]} "SRAM column flush with the core's west edge"
-  set channel_a [um [expr {[[lindex $boxes 0] yMin] - [[lindex $boxes 1] yMax]}]]
-  set channel_b [um [expr {[[lindex $boxes 2] yMin] - [[lindex $boxes 3] yMax]}]]
-  ::expect {abs($channel_a - $::env(SRAM_CHANNEL_UM)) < 1 && abs($channel_b - $::env(SRAM_CHANNEL_UM)) < 1} \
-    [format "pin channels A %.1f um and B %.1f um" $channel_a $channel_b]
+  ::expect {$port_west ne {} && $port_west > $row_east} \
+    [format "westmost port at %s um, east of the north row's end at %.2f um" $port_west $row_east]
 }
 
 if {$level eq "hmb_top" && [dict size $by_index] == 4} {
@@ -160,17 +176,27 @@ if {$level eq "hmb_top" && [dict size $by_index] == 4} {
 # ----------------------------------------------------------------------------
 
 if {$level eq "hmb_part"} {
-  set mouths 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    foreach inst $macros {
-      if {[$box xMin] == [[$inst getBBox] xMax] && [$box getDX] > [$box getDY] / 10} {
-        incr mouths
-        break
+  # The halos of two banks in a row must close the gap between them
+  set closed 0
+  foreach {west_index east_index} {0 1 2 3} {
+    if {![dict exists $by_index $west_index] || ![dict exists $by_index $east_index]} {
+      continue
+    }
+    set west_box [[dict get $by_index $west_index] getBBox]
+    set east_box [[dict get $by_index $east_index] getBBox]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin] &&
+          [$box yMin] <= [$west_box yMin] && [$box yMax] >= [$west_box yMax]} {
+        incr covered [$box getDX]
       }
     }
+    if {$covered >= [$east_box xMin] - [$west_box xMax]} {
+      incr closed
+    }
   }
-  ::expect {$mouths >= 2} "blockages at the channel mouths ($mouths found)"
+  ::expect {$closed == 2} "gaps between banks closed by their halos ($closed of 2)"
 
   # Global placement is not legal yet, and there the placer still holds the
   # SRAMs' tie cells at their pins, so cells are counted from detailed

@@ -20,8 +20,8 @@ export CORE_AREA = 10.08 11.34 \
   $(shell awk 'BEGIN { printf "%.2f %.2f", $(PART_WIDTH_UM) - 10.08, $(PART_HEIGHT_UM) - 11.34 }')
 
 export SRAM_MASTER     = $(SRAM)
-export SRAM_CHANNEL_UM = 130
-export PIN_SPAN_UM     = 420
+export SRAM_GAP_UM     = 4.32
+export PIN_SPAN_UM     = 240
 export PIN_MARGIN_UM   = 20
 
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/hmb_part/macros.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# macros.tcl: partition SRAM column in bank order
+# macros.tcl: partition SRAM rows along the north and south edges
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -27,25 +27,29 @@ if {[lsort [dict keys $banks]] ne {0 1 2 3}} {
   utl::error FLW 921 "expected SRAM banks 0 to 3, found [lsort [dict keys $banks]]"
 }
 
-set master  [[dict get $banks 0] getMaster]
-set height  [expr {[$master getHeight] / double($dbu)}]
-set channel $::env(SRAM_CHANNEL_UM)
+set master [[dict get $banks 0] getMaster]
+set width  [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+set gap    $::env(SRAM_GAP_UM)
 
 # ----------------------------------------------------------------------------
-# Column
+# Rows
 # ----------------------------------------------------------------------------
 
-# The SRAM pins are on its south edge in R0, so each MX bank faces the R0
-# bank above it across a channel. Banks 0 and 3 sit flush with the core edge.
-set column [list \
-  0 R0 [expr {$core_north - $height}] \
-  1 MX [expr {$core_north - 2 * $height - $channel}] \
-  2 R0 [expr {$core_south + $height + $channel}] \
-  3 MX $core_south]
+# The SRAM pins are on its south edge in R0. Banks 0 and 1 stand along the
+# core's north edge in R0 and banks 2 and 3 along its south edge in MX, so
+# that every pin edge faces the logic between the rows. A column of banks
+# with pin channels between them overflowed global routing (run route01),
+# because the bank wires left each channel only through its east mouth.
+set rows [list \
+  0 R0 $core_west [expr {$core_north - $height}] \
+  1 R0 [expr {$core_west + $width + $gap}] [expr {$core_north - $height}] \
+  2 MX $core_west $core_south \
+  3 MX [expr {$core_west + $width + $gap}] $core_south]
 
-foreach {bank orientation south} $column {
+foreach {bank orientation west south} $rows {
   set inst [dict get $banks $bank]
-  place_macro -macro_name [$inst getName] -location [list $core_west $south] \
+  place_macro -macro_name [$inst getName] -location [list $west $south] \
     -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
