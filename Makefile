@@ -68,6 +68,13 @@ GRT_FILES   = flow/fastroute.tcl
 # reads, so that a change to them reruns only the stages from global route.
 # The platform's filler list includes decap cells, which are left out.
 ROUTE_ARGS = FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+
+# Clock tree: buffers every 200 um rather than 100, since the tree's levels
+# held two or three buffer_16 in a row (0.5 ns less insertion delay in run
+# route01), and levels balanced across the clock gates. CTS_ARGS replaces
+# the flow's own cluster settings, so they are repeated here.
+CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -balance_levels"
 GP_STEPS    = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -98,7 +105,7 @@ part-place: part-gp
 	@$(call stage,hmb_part,place,$(PART_STAMP)/gp $(PLACE_FILES),$(PART_ORFS) $(PLACE_STEPS))
 
 part-cts: part-place
-	@$(call stage,hmb_part,cts,$(PART_STAMP)/place flow/post_cts.tcl,$(PART_ORFS) do-cts)
+	@$(call stage,hmb_part,cts,$(PART_STAMP)/place flow/post_cts.tcl,$(PART_ORFS) $(CTS_ARGS) do-cts)
 
 part-grt: part-cts
 	@$(call stage,hmb_part,grt,$(PART_STAMP)/cts $(GRT_FILES),$(PART_ORFS) $(ROUTE_ARGS) do-5_1_grt)
@@ -111,10 +118,16 @@ part-final: part-route
 
 # Partition views for the top, one session per corner, because a session with
 # several corners loaded writes the slow clock-to-output into the fast view.
-part-views: part-place
-	@$(call stage,hmb_part,views,$(PART_STAMP)/place flow/views.tcl,\
+# They come from the routed partition unless VIEW_SOURCE names an earlier
+# stage (4_cts lets the top start before the partition is routed).
+VIEW_SOURCE ?= 6_final
+VIEW_STAMP   = $(if $(filter 3_%,$(VIEW_SOURCE)),place,$(if $(filter 4_%,$(VIEW_SOURCE)),cts,final))
+
+part-views: part-$(VIEW_STAMP)
+	@$(call stage,hmb_part,views,$(PART_STAMP)/$(VIEW_STAMP) flow/views.tcl,\
 	  for corner in slow fast typ; do \
-	    $(PART_ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	    $(PART_ORFS) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	      RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	  done)
 
 # ----------------------------------------------------------------------------
@@ -140,10 +153,10 @@ top-place: top-gp
 	@$(call stage,hmb_top,place,$(TOP_STAMP)/gp $(PLACE_FILES) flow/hmb_top/release_fences.tcl,$(TOP_ORFS) $(PLACE_STEPS))
 
 top-cts: top-place
-	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/post_cts.tcl,$(TOP_ORFS) do-cts)
+	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/post_cts.tcl,$(TOP_ORFS) $(CTS_ARGS) do-cts)
 
 top-grt: top-cts
-	@$(call stage,hmb_top,grt,$(TOP_STAMP)/cts $(GRT_FILES),$(TOP_ORFS) $(ROUTE_ARGS) do-5_1_grt)
+	@$(call stage,hmb_top,grt,$(TOP_STAMP)/cts $(GRT_FILES) flow/hmb_top/antenna_diodes.tcl,$(TOP_ORFS) $(ROUTE_ARGS) do-5_1_grt)
 
 top-route: top-grt
 	@$(call stage,hmb_top,route,$(TOP_STAMP)/grt,$(TOP_ORFS) $(ROUTE_ARGS) $(ROUTE_STEPS))
@@ -195,3 +208,4 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 include checks.mk
+include scripts/sims.mk

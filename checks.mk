@@ -6,7 +6,7 @@ SIGNOFF      = signoff run
 SIGNOFF_OUT  = build/signoff
 CHECK_CORES ?= 6
 
-.PHONY: test bench mutants model model-test window-depth early ci
+.PHONY: test bench mutants coverage model model-test window-depth early ci
 
 # ----------------------------------------------------------------------------
 # Function
@@ -20,10 +20,15 @@ mutants:
 	$(SIGNOFF) signoff/hmb_top.toml --only mutants --out $(SIGNOFF_OUT)/top_mutants -j $(CHECK_CORES)
 	$(SIGNOFF) signoff/hmb_part.toml --only mutants --out $(SIGNOFF_OUT)/part_mutants -j $(CHECK_CORES)
 
+# Coverage runs in CI from RTL freeze on
+coverage:
+	$(SIGNOFF) signoff/hmb_top.toml --only coverage --out $(SIGNOFF_OUT)/top_coverage -j $(CHECK_CORES)
+	$(SIGNOFF) signoff/hmb_part.toml --only coverage --out $(SIGNOFF_OUT)/part_coverage -j $(CHECK_CORES)
+
 model-test:
 	python3 -m unittest model/test_model.py
 
-test: model-test bench mutants
+test: model-test bench coverage mutants
 
 # The Murphi models run outside CI
 model:

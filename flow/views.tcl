@@ -22,7 +22,14 @@ if {[string match 4_* $stage] || [string match 5_* $stage] || [string match 6_* 
   set ::clock_tree_built 1
 }
 read_sdc $::env(HMB_SDC)
-estimate_parasitics -placement
+
+# Extracted parasitics of the routed partition, else placement estimates
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
