@@ -58,3 +58,14 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Macro pins
+# ----------------------------------------------------------------------------
+
+# The kit's SRAM Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, a
+# value written in farads, which no load meets. The SDC holds these pins to
+# 0.064 pF instead.
+[[timing.macro_pin]]
+name   = ["g_bank*u_sram/A_DOUT*"]
+reason = "the kit's A_DOUT capacitance limit is written in farads; held to the SDC's 0.064 pF"

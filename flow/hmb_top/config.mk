@@ -83,4 +83,5 @@ export GPL_TIMING_DRIVEN            = 0
 # Routing
 # ----------------------------------------------------------------------------
 
-export MAX_ROUTING_LAYER = TopMetal1
+export MAX_ROUTING_LAYER    = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hmb_top/antenna_diodes.tcl
