@@ -438,9 +438,11 @@ east of the rows and 936 um of the core height between them.
 The top places two partitions side by side with the 60 um channel between
 them and a margin of 40.32 um outside each, so its width is 3,903.84 um. Its
 height holds two partitions, their margins and the spine. The top's own
-776,988 um2 of cells (run place02) at 70% density along the 3,863.52 um of
-core width need a spine of 287.3 um, which rounds up to 77 rows (291.06 um),
-so the die is 3,059.70 um tall.
+776,988 um2 of cells (run place02) at 60% density along the 3,863.52 um of
+core width need a spine of 335.2 um, which rounds up to 89 rows (336.42 um),
+so the die is 3,105.06 um tall. At 70% (77 rows) the clock tree's delay
+buffers, which hold the top's registers back by the partition's own
+insertion delay, could not be legalized (run route02).
 
 Both levels are far above their estimates of 16,000 and 14,000 cells (45,870
 and 30,907 after synthesis in run place03, without buffers and ties). In the
