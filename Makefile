@@ -43,13 +43,15 @@ $(KIT_COPY)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 #   $(call stage,LEVEL,STAMP,INPUT FILES,COMMAND)
 STAMPS = $(FLOW_BUILD)/stamps
 
+# The thread count is left out of the hash. STAMP_ONLY=1 records results that
+# are already in place as built from the current inputs, without running.
 define stage
-hash=$$( (echo '$(4)'; cat $(3)) | sha1sum | cut -c1-40); \
+hash=$$( (echo '$(subst NUM_CORES=$(FLOW_THREADS),,$(4))'; cat $(3)) | sha1sum | cut -c1-40); \
 stamp=$(STAMPS)/$(1)/$(2); \
 if [ "$$(cat $$stamp 2> /dev/null)" = "$$hash" ]; then \
   echo "$(1) $(2): inputs unchanged, stage kept"; \
 else \
-  rm -f $$stamp && $(4) && mkdir -p $(STAMPS)/$(1) && echo $$hash > $$stamp; \
+  rm -f $$stamp && $(if $(STAMP_ONLY),true,$(4)) && mkdir -p $(STAMPS)/$(1) && echo $$hash > $$stamp; \
 fi
 endef
 
@@ -80,7 +82,7 @@ PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 .PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-views \
         top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final early-netlists \
-        flow-ci check-floorplan flow-timing flow-images flow-clean
+        flow-ci check-floorplan flow-timing flow-images flow-clean signoff
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -153,7 +155,8 @@ top-place: top-gp
 	@$(call stage,hmb_top,place,$(TOP_STAMP)/gp $(PLACE_FILES) flow/hmb_top/release_fences.tcl,$(TOP_ORFS) $(PLACE_STEPS))
 
 top-cts: top-place
-	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/post_cts.tcl,$(TOP_ORFS) $(CTS_ARGS) do-cts)
+	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl,\
+	  $(TOP_ORFS) $(CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
 
 top-grt: top-cts
 	@$(call stage,hmb_top,grt,$(TOP_STAMP)/cts $(GRT_FILES) flow/hmb_top/antenna_diodes.tcl,$(TOP_ORFS) $(ROUTE_ARGS) do-5_1_grt)
@@ -161,8 +164,11 @@ top-grt: top-cts
 top-route: top-grt
 	@$(call stage,hmb_top,route,$(TOP_STAMP)/grt,$(TOP_ORFS) $(ROUTE_ARGS) $(ROUTE_STEPS))
 
-top-final: top-route
-	@$(call stage,hmb_top,final,$(TOP_STAMP)/route,$(TOP_ORFS) $(ROUTE_ARGS) $(FINAL_STEPS))
+# The top's GDS takes the routed partition's GDS beside the SRAM's
+TOP_GDS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds $(PART_RESULTS)/6_final.gds"
+
+top-final: top-route part-final
+	@$(call stage,hmb_top,final,$(TOP_STAMP)/route $(PART_STAMP)/final,$(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(FINAL_STEPS))
 
 # The top's netlist for the early constraint check, with the partition as a
 # black box, so that it needs no partition views and builds in a minute
@@ -206,6 +212,33 @@ flow-images:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the partition first, then the sign-off command on each
+# and the project's own checks. Every step runs even when an earlier check
+# fails, and the target fails if any did.
+SIGNOFF_STEPS = \
+  "signoff run signoff/hmb_part.toml --out build/signoff/hmb_part" \
+  "signoff run signoff/hmb_top.toml --out build/signoff/hmb_top" \
+  "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_part" \
+  "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_top" \
+  "$(MAKE) --no-print-directory xcheck LEVEL=hmb_part" \
+  "$(MAKE) --no-print-directory xcheck LEVEL=hmb_top" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory insertion-delay" \
+  "$(MAKE) --no-print-directory power-ratios"
+
+signoff: part-final part-views top-final
+	mkdir -p build/signoff
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $$step || { echo "FAILED: $$step"; status=1; }; \
+	done; \
+	exit $$status
 
 include checks.mk
 include scripts/sims.mk

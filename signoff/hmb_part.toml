@@ -5,6 +5,9 @@
 include = "signoff/hmb_part.limits.toml"
 design  = "designs/hmb_part.json"
 
+# Every tool time-out is tripled for a partition of 66,000 cells and 4 SRAMs
+patience = 3
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/hmb_part/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/hmb_part/base/6_final.odb"

@@ -5,6 +5,9 @@
 include = "signoff/hmb_top.limits.toml"
 design  = "design.json"
 
+# Every tool time-out is tripled for the four partitions and the top
+patience = 3
+
 # clk_ctrl is clk_core divided by two at the source, edges coincident
 related_clocks = [["clk_core", "clk_ctrl"]]
 
