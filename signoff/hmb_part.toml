@@ -72,3 +72,12 @@ load_ff   = 20
 [[timing.macro_pin]]
 name   = ["g_bank*u_sram/A_DOUT*"]
 reason = "the kit's A_DOUT capacitance limit is written in farads; held to the SDC's 0.064 pF"
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["drn_data[29]", "drn_data[30]", "drn_data[31]"]
+reason = "bits 31:29 of a cell result are zero by definition (specification section 1.7, result table)"

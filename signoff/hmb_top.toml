@@ -58,3 +58,15 @@ reason = "scan chains are stitched after global placement"
 module = "hmb_ring_table"
 text   = ["default:     state_next = IDLE"]
 reason = "the state register resets to IDLE and loads only the nine named codes, so no input reaches the other seven"
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_grid_tdata[29]", "m_axis_grid_tdata[30]", "m_axis_grid_tdata[31]",
+          "m_axis_grid_tdata[61]", "m_axis_grid_tdata[62]", "m_axis_grid_tdata[63]",
+          "m_axis_grid_tdata[93]", "m_axis_grid_tdata[94]", "m_axis_grid_tdata[95]",
+          "m_axis_grid_tdata[125]", "m_axis_grid_tdata[126]", "m_axis_grid_tdata[127]"]
+reason = "bits 31:29 of each cell result are zero by definition (specification section 1.7, result table)"

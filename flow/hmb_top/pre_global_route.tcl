@@ -1,0 +1,8 @@
+# ============================================================================
+# pre_global_route.tcl: top routing capacity, then partition antenna diodes
+# ============================================================================
+
+# The floorplan stored the partition's layer reductions in the database, and
+# the top's own take their place here.
+source $::env(FLOW_DIR)/hmb_top/fastroute.tcl
+source $::env(FLOW_DIR)/hmb_top/antenna_diodes.tcl
