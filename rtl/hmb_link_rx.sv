@@ -24,6 +24,11 @@ module hmb_link_rx
   output logic [13:0] head_rz,
   input  logic        head_accept,
 
+  // Both candidate head cells, for the window's parallel match
+  output logic        head_in_fifo,
+  output logic [10:0] fifo_cell,
+  output logic [10:0] input_cell,
+
   // Status
   output logic [3:0]  bank_hint,
   output logic        busy
@@ -73,6 +78,7 @@ module hmb_link_rx
   assign pop_push    = in_valid & slot_valid[0];
   assign pop_filled  = pop_push ? {pop_kept[SLOTS-2:0], 1'b1} : pop_kept;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
@@ -80,6 +86,20 @@ module hmb_link_rx
       slot_valid <= pop_filled;
     end else begin
       slot_valid <= stay_filled;
+    end
+  end
+
+  // Copy of slot_valid[0] for the window's match selects only, so that the
+  // 36-bit head mux is not on its net. Both registers carry keep, because
+  // synthesis merges equal flops and keeps only one of them.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_in_fifo <= 1'b0;
+    end else if (head_accept) begin
+      head_in_fifo <= pop_filled[0];
+    end else begin
+      head_in_fifo <= stay_filled[0];
     end
   end
 
@@ -129,6 +149,9 @@ module hmb_link_rx
   assign head_cell = head_data[34:24];
   assign head_z    = head_data[23:14];
   assign head_rz   = head_data[13:0];
+
+  assign fifo_cell  = slot_data[0][34:24];
+  assign input_cell = in_data[34:24];
 
   // ==========================================================================
   // Credit return

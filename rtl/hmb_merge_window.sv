@@ -17,6 +17,9 @@ module hmb_merge_window
   input  logic [9:0]            src_z,
   input  logic [13:0]           src_rz,
   input  logic                  src_hold,
+  input  logic                  src_in_fifo,
+  input  logic [10:0]           src_fifo_cell,
+  input  logic [10:0]           src_input_cell,
   output logic                  src_accept,
   output logic                  token_enter,
 
@@ -136,15 +139,25 @@ module hmb_merge_window
   // Cell match
   // ==========================================================================
 
-  // The drain's fold lookup shares the comparators, because no return
-  // reaches the window while the drain runs.
-  logic [10:0]      compare_cell;
-  logic [DEPTH-1:0] match;
+  // The FIFO head and the input register are both compared, and the head
+  // select picks a result, so the 36-bit head mux stays off the match. Both
+  // results are kept nets, because area mapping would otherwise share one
+  // comparator behind the mux again. The drain's fold lookup shares the FIFO
+  // comparators, because no return reaches the window while the drain runs.
+  logic [10:0]                 fifo_side_cell;
+  logic                        use_fifo_match;
+  (* keep *) logic [DEPTH-1:0] fifo_match;
+  (* keep *) logic [DEPTH-1:0] input_match;
+  logic [DEPTH-1:0]            match;
 
-  assign compare_cell = probe_valid ? probe_cell : src_cell;
+  assign fifo_side_cell = probe_valid ? probe_cell : src_fifo_cell;
+  assign use_fifo_match = probe_valid | src_in_fifo;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
-    assign match[entry] = entry_valid[entry] && (entry_cell[entry] == compare_cell);
+    assign fifo_match[entry]  = entry_cell[entry] == fifo_side_cell;
+    assign input_match[entry] = entry_cell[entry] == src_input_cell;
+    assign match[entry]       = entry_valid[entry]
+                              & (use_fifo_match ? fifo_match[entry] : input_match[entry]);
   end
 
   // ==========================================================================
@@ -155,6 +168,8 @@ module hmb_merge_window
   logic [DEPTH-1:0] queued;
   logic [DEPTH-1:0] free_slot;
   logic [DEPTH-1:0] alloc_select;
+  logic [DEPTH-1:0] alloc_load;
+  logic [DEPTH-1:0] merge_load;
   logic             stage_open;
   logic             is_return;
   logic             merge_now;
@@ -175,6 +190,11 @@ module hmb_merge_window
 
   assign token_enter = stage_open & src_eof;
   assign src_accept  = token_enter | merge_now | alloc_now;
+
+  // A cell's mergeable entry is never free, so each entry's merge needs only
+  // its own match and not the OR over the window.
+  assign alloc_load = {DEPTH{alloc_now}} & alloc_select;
+  assign merge_load = {DEPTH{is_return}} & mergeable;
 
   // A new entry behind an older one of its cell must read after that
   // entry's write. One cycle of hold behind an entry in ADDRESS, then the
@@ -235,19 +255,29 @@ module hmb_merge_window
     assign append_high[entry]   = (return_z > entry_high[entry]) ? return_z : entry_high[entry];
 
     always_ff @(posedge clk) begin
-      if (alloc_now && alloc_select[entry]) begin
-        entry_cell[entry]      <= src_cell;
-        entry_count[entry]     <= 3'd1;
+      if (alloc_load[entry]) begin
+        entry_cell[entry]  <= src_cell;
+        entry_count[entry] <= 3'd1;
+        entry_low[entry]   <= return_z;
+        entry_high[entry]  <= return_z;
+      end else if (merge_load[entry]) begin
+        entry_count[entry] <= entry_count[entry] + 3'd1;
+        entry_low[entry]   <= append_low[entry];
+        entry_high[entry]  <= append_high[entry];
+      end
+    end
+
+    // The slot after the last prefix takes the sum with the current return
+    // on every edge, merged or not, and a free entry's first slot takes the
+    // return itself. The count alone marks which slots hold prefixes, so the
+    // late merge decision drives 23 enables of an entry instead of 135.
+    always_ff @(posedge clk) begin
+      if (!entry_valid[entry]) begin
         entry_sum_z[entry][0]  <= 12'(return_z);
         entry_sum_rz[entry][0] <= 16'(return_rz);
-        entry_low[entry]       <= return_z;
-        entry_high[entry]      <= return_z;
-      end else if (merge_now && mergeable[entry]) begin
-        entry_count[entry]                           <= entry_count[entry] + 3'd1;
+      end else if (!is_full[entry]) begin
         entry_sum_z[entry][entry_count[entry][1:0]]  <= append_sum_z[entry];
         entry_sum_rz[entry][entry_count[entry][1:0]] <= append_sum_rz[entry];
-        entry_low[entry]                             <= append_low[entry];
-        entry_high[entry]                            <= append_high[entry];
       end
     end
   end
@@ -279,23 +309,47 @@ module hmb_merge_window
   // The bank takes its copy at e + 2 from the entry in ACCESS. A return that
   // merges into that entry at the same edge is added after the select, so
   // the late match stays off the wide mux. The hit compares the return with
-  // the one entry in ACCESS instead of going through the window match,
-  // because it drives about 150 selects in each bank.
+  // the one entry in ACCESS instead of going through the window match. That
+  // entry's cell is registered as it enters ACCESS, which is safe because an
+  // entry's cell never changes in flight.
+  logic [3:0][10:0] issued_cell;
+  logic [3:0][10:0] access_cell;
+
+  always_comb begin
+    issued_cell = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (issued[b][entry]) begin
+          issued_cell[b] = issued_cell[b] | entry_cell[entry];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_cell <= issued_cell;
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_copy
     logic             hit;
+    logic             same_cell;
+    (* keep *) logic  fifo_hit;
+    (* keep *) logic  input_hit;
     logic [2:0]       count;
     logic [3:0][11:0] sum_z;
     logic [3:0][15:0] sum_rz;
     logic [9:0]       low;
     logic [9:0]       high;
-    logic [10:0]      access_cell;
     logic             access_open;
     logic [11:0]      next_sum_z;
     logic [15:0]      next_sum_rz;
     logic [9:0]       next_low;
     logic [9:0]       next_high;
 
-    assign hit = is_return & access_open & (access_cell == src_cell);
+    assign fifo_hit  = access_cell[b] == src_fifo_cell;
+    assign input_hit = access_cell[b] == src_input_cell;
+    assign same_cell = src_in_fifo ? fifo_hit : input_hit;
+    assign hit       = is_return & access_open & same_cell;
 
     always_comb begin
       count       = '0;
@@ -303,7 +357,6 @@ module hmb_merge_window
       sum_rz      = '0;
       low         = '0;
       high        = '0;
-      access_cell = '0;
       access_open = 1'b0;
       next_sum_z  = '0;
       next_sum_rz = '0;
@@ -316,7 +369,6 @@ module hmb_merge_window
           sum_rz      = sum_rz      | entry_sum_rz[entry];
           low         = low         | entry_low[entry];
           high        = high        | entry_high[entry];
-          access_cell = access_cell | entry_cell[entry];
           access_open = access_open | (entry_valid[entry] & ~is_capture[entry] & ~is_full[entry]);
           next_sum_z  = next_sum_z  | append_sum_z[entry];
           next_sum_rz = next_sum_rz | append_sum_rz[entry];
@@ -327,15 +379,18 @@ module hmb_merge_window
     end
 
     assign batch_load[b]  = |accessing[b];
-    assign batch_addr[b]  = access_cell[10:2];
+    assign batch_addr[b]  = access_cell[b][10:2];
     assign batch_count[b] = hit ? count + 3'd1 : count;
     assign batch_low[b]   = hit ? next_low : low;
     assign batch_high[b]  = hit ? next_high : high;
 
+    // The slot after the batch takes the sum with the current return whether
+    // or not it hits, as in the entry itself, so the hit selects only the
+    // count and the extremes.
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
       logic fill;
 
-      assign fill                  = hit && (count[1:0] == 2'(slot));
+      assign fill                  = ~count[2] && (count[1:0] == 2'(slot));
       assign batch_sum_z[b][slot]  = fill ? next_sum_z : sum_z[slot];
       assign batch_sum_rz[b][slot] = fill ? next_sum_rz : sum_rz[slot];
     end

@@ -98,26 +98,32 @@ module hmb_part
   logic [9:0]  head_z;
   logic [13:0] head_rz;
   logic        head_accept;
+  logic        head_in_fifo;
+  logic [10:0] fifo_cell;
+  logic [10:0] input_cell;
   logic [3:0]  link_bank_hint;
   logic        link_busy;
 
   hmb_link_rx u_link_rx (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .lnk_valid   (lnk_valid),
-    .lnk_eof     (lnk_eof),
-    .lnk_cell    (lnk_cell),
-    .lnk_z       (lnk_z),
-    .lnk_rz      (lnk_rz),
-    .lnk_credit  (lnk_credit),
-    .head_valid  (head_valid),
-    .head_eof    (head_eof),
-    .head_cell   (head_cell),
-    .head_z      (head_z),
-    .head_rz     (head_rz),
-    .head_accept (head_accept),
-    .bank_hint   (link_bank_hint),
-    .busy        (link_busy)
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .lnk_valid    (lnk_valid),
+    .lnk_eof      (lnk_eof),
+    .lnk_cell     (lnk_cell),
+    .lnk_z        (lnk_z),
+    .lnk_rz       (lnk_rz),
+    .lnk_credit   (lnk_credit),
+    .head_valid   (head_valid),
+    .head_eof     (head_eof),
+    .head_cell    (head_cell),
+    .head_z       (head_z),
+    .head_rz      (head_rz),
+    .head_accept  (head_accept),
+    .head_in_fifo (head_in_fifo),
+    .fifo_cell    (fifo_cell),
+    .input_cell   (input_cell),
+    .bank_hint    (link_bank_hint),
+    .busy         (link_busy)
   );
 
   // ==========================================================================
@@ -169,36 +175,39 @@ module hmb_part
   hmb_merge_window #(
     .DEPTH (WINDOW_DEPTH_P)
   ) u_window (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .src_valid    (head_valid),
-    .src_eof      (head_eof),
-    .src_cell     (head_cell),
-    .src_z        (head_z),
-    .src_rz       (head_rz),
-    .src_hold     (sweep_active | bist_busy | read_hold),
-    .src_accept   (head_accept),
-    .token_enter  (token_enter),
-    .read_hold    (read_hold),
-    .probe_valid  (probe_valid),
-    .probe_cell   (probe_cell),
-    .read_valid   (window_read),
-    .read_addr    (window_read_addr),
-    .write_valid  (window_write),
-    .batch_load   (batch_load),
-    .batch_addr   (batch_addr),
-    .batch_count  (batch_count),
-    .batch_sum_z  (batch_sum_z),
-    .batch_sum_rz (batch_sum_rz),
-    .batch_low    (batch_low),
-    .batch_high   (batch_high),
-    .fold_count   (fold_count),
-    .fold_sum_z   (fold_sum_z),
-    .fold_sum_rz  (fold_sum_rz),
-    .fold_low     (fold_low),
-    .fold_high    (fold_high),
-    .bank_pending (window_bank_pending),
-    .busy         (window_busy)
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .src_valid      (head_valid),
+    .src_eof        (head_eof),
+    .src_cell       (head_cell),
+    .src_z          (head_z),
+    .src_rz         (head_rz),
+    .src_hold       (sweep_active | bist_busy | read_hold),
+    .src_in_fifo    (head_in_fifo),
+    .src_fifo_cell  (fifo_cell),
+    .src_input_cell (input_cell),
+    .src_accept     (head_accept),
+    .token_enter    (token_enter),
+    .read_hold      (read_hold),
+    .probe_valid    (probe_valid),
+    .probe_cell     (probe_cell),
+    .read_valid     (window_read),
+    .read_addr      (window_read_addr),
+    .write_valid    (window_write),
+    .batch_load     (batch_load),
+    .batch_addr     (batch_addr),
+    .batch_count    (batch_count),
+    .batch_sum_z    (batch_sum_z),
+    .batch_sum_rz   (batch_sum_rz),
+    .batch_low      (batch_low),
+    .batch_high     (batch_high),
+    .fold_count     (fold_count),
+    .fold_sum_z     (fold_sum_z),
+    .fold_sum_rz    (fold_sum_rz),
+    .fold_low       (fold_low),
+    .fold_high      (fold_high),
+    .bank_pending   (window_bank_pending),
+    .busy           (window_busy)
   );
 
   // ==========================================================================
