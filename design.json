@@ -12,6 +12,7 @@
     "rtl/hmb_fit.sv",
     "rtl/hmb_div_mean.sv",
     "rtl/hmb_carry_save.sv",
+    "rtl/hmb_prefix_add.sv",
     "rtl/hmb_bist.sv",
     "rtl/hmb_clock_gate.sv",
     "rtl/hmb_reset_sync.sv",

@@ -248,11 +248,30 @@ module hmb_merge_window
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_data
     logic [1:0] last_slot;
 
-    assign last_slot            = entry_count[entry][1:0] - 2'd1;
-    assign append_sum_z[entry]  = entry_sum_z[entry][last_slot] + 12'(return_z);
-    assign append_sum_rz[entry] = entry_sum_rz[entry][last_slot] + 16'(return_rz);
-    assign append_low[entry]    = (return_z < entry_low[entry]) ? return_z : entry_low[entry];
-    assign append_high[entry]   = (return_z > entry_high[entry]) ? return_z : entry_high[entry];
+    assign last_slot = entry_count[entry][1:0] - 2'd1;
+
+    // The sums feed the bank copy behind the head mux, so they use the
+    // prefix adder
+    hmb_prefix_add #(
+      .WIDTH (12)
+    ) u_append_z (
+      .a        (entry_sum_z[entry][last_slot]),
+      .b        (12'(return_z)),
+      .carry_in (1'b0),
+      .sum      (append_sum_z[entry])
+    );
+
+    hmb_prefix_add #(
+      .WIDTH (16)
+    ) u_append_rz (
+      .a        (entry_sum_rz[entry][last_slot]),
+      .b        (16'(return_rz)),
+      .carry_in (1'b0),
+      .sum      (append_sum_rz[entry])
+    );
+
+    assign append_low[entry]  = (return_z < entry_low[entry]) ? return_z : entry_low[entry];
+    assign append_high[entry] = (return_z > entry_high[entry]) ? return_z : entry_high[entry];
 
     always_ff @(posedge clk) begin
       if (alloc_load[entry]) begin
