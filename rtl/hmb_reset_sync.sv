@@ -11,7 +11,10 @@ module hmb_reset_sync (
 
   logic [1:0] stage;
 
-  // Assert at once, release after two edges
+  // Assert at once, release after two edges. Instances with the same input
+  // are kept apart, because each one is placed beside its own loads and
+  // synthesis would otherwise merge them into one synchronizer.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage <= 2'b00;
