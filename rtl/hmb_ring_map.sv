@@ -182,8 +182,10 @@ module hmb_ring_map (
   // Input register, group register and output register. The group register
   // holds an 8:1 select by the low ring bits for each group of eight rings,
   // and the output register takes the final 8:1 select by the high bits.
+  // The high bits are registered one-hot, so each group line drives only the
+  // 18 gates of its own group.
   logic [3:0][5:0]       request_ring;
-  logic [3:0][2:0]       request_group;
+  logic [3:0][7:0]       request_group;
   logic [3:0][7:0][13:0] group_ref;
   logic [3:0][7:0][3:0]  group_shift;
 
@@ -197,10 +199,26 @@ module hmb_ring_map (
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      request_group[q] <= request_ring[q][5:3];
+      for (int g = 0; g < 8; g++) begin
+        request_group[q][g] <= (request_ring[q][5:3] == 3'(g));
+      end
       for (int g = 0; g < 8; g++) begin
         group_ref[q][g]   <= centre[8 * g + int'(request_ring[q][2:0])];
         group_shift[q][g] <= shift[8 * g + int'(request_ring[q][2:0])];
+      end
+    end
+  end
+
+  logic [3:0][13:0] ring_ref_next;
+  logic [3:0][3:0]  ring_shift_next;
+
+  always_comb begin
+    ring_ref_next   = '0;
+    ring_shift_next = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int g = 0; g < 8; g++) begin
+        ring_ref_next[q]   = ring_ref_next[q] | (group_ref[q][g] & {14{request_group[q][g]}});
+        ring_shift_next[q] = ring_shift_next[q] | (group_shift[q][g] & {4{request_group[q][g]}});
       end
     end
   end
@@ -210,10 +228,8 @@ module hmb_ring_map (
       drn_ring_ref   <= '0;
       drn_ring_shift <= '0;
     end else begin
-      for (int q = 0; q < 4; q++) begin
-        drn_ring_ref[q]   <= group_ref[q][request_group[q]];
-        drn_ring_shift[q] <= group_shift[q][request_group[q]];
-      end
+      drn_ring_ref   <= ring_ref_next;
+      drn_ring_shift <= ring_shift_next;
     end
   end
 
