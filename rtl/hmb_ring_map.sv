@@ -139,6 +139,18 @@ module hmb_ring_map (
     end
   end
 
+  // The subtraction after the table select uses the prefix adder
+  logic [14:0] offset;
+
+  hmb_prefix_add #(
+    .WIDTH (15)
+  ) u_offset (
+    .a        ({1'b0, encode_range}),
+    .b        (~{1'b0, ring_centre}),
+    .carry_in (1'b1),
+    .sum      (offset)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -153,7 +165,7 @@ module hmb_ring_map (
       out_quadrant <= encode_sector[6:5];
       out_cell     <= {ring, encode_sector[4:0]};
       out_height   <= encode_height;
-      out_offset   <= {1'b0, encode_range} - {1'b0, ring_centre};
+      out_offset   <= offset;
       for (int k = 0; k < 16; k++) begin
         out_shift_select[k] <= (ring_shift == 4'(k));
       end
