@@ -18,6 +18,8 @@ module hmb_input_slice (
   input  logic        hold,
   input  logic        take,
   output logic        accept,
+  output logic        accepted,
+  output logic        accepted_last,
 
   // Head entry
   output logic        head_valid,
@@ -78,7 +80,18 @@ module hmb_input_slice (
         head_valid <= skid_valid | accept;
       end
       skid_valid    <= skid_valid_next;
-      s_axis_tready <= ~skid_valid_next & ~hold;
+      s_axis_tready <= ~skid_valid_next & ~hold & ~(accept & s_axis_tlast);
+    end
+  end
+
+  // Accept of the previous edge, for the frame state in the register file
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted      <= 1'b0;
+      accepted_last <= 1'b0;
+    end else begin
+      accepted      <= accept;
+      accepted_last <= accept & s_axis_tlast;
     end
   end
 
@@ -86,7 +99,9 @@ module hmb_input_slice (
     if (head_load) begin
       head <= skid_valid ? skid : incoming;
     end
-    if (!head_load && accept) begin
+    // The skid loads whenever it is open, so the port's valid is not an
+    // enable of 31 flops. Its content counts only once skid_valid is set.
+    if (!head_load && s_axis_tready) begin
       skid <= incoming;
     end
   end

@@ -31,7 +31,8 @@ module hmb_regfile (
 
   // Frame events
   input  logic              return_accept,
-  input  logic              return_last,
+  input  logic              accepted,
+  input  logic              accepted_last,
   input  logic              grid_last_accept,
   output logic              accept_hold,
 
@@ -140,22 +141,25 @@ module hmb_regfile (
   // Frame state
   // ---------------------------------------------------------------------------
 
+  // The input slice registers each accept beside the return port, and the
+  // state is completed here one edge later from that register, so that the
+  // port's valid does not cross the spine within the cycle. frame_open and
+  // drain still equal their values after the accepting edge.
   logic frame_open;
   logic drain;
+  logic frame_open_q;
+  logic drain_q;
+
+  assign frame_open = accepted ? ~accepted_last : frame_open_q;
+  assign drain      = drain_q | (accepted & accepted_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open <= 1'b0;
-      drain      <= 1'b0;
+      frame_open_q <= 1'b0;
+      drain_q      <= 1'b0;
     end else begin
-      if (return_accept) begin
-        frame_open <= ~return_last;
-      end
-      if (return_accept && return_last) begin
-        drain <= 1'b1;
-      end else if (grid_last_accept) begin
-        drain <= 1'b0;
-      end
+      frame_open_q <= frame_open;
+      drain_q      <= drain & ~grid_last_accept;
     end
   end
 
@@ -211,7 +215,8 @@ module hmb_regfile (
   // Return acceptance
   // ---------------------------------------------------------------------------
 
-  assign accept_hold = ~core_ready | drain | (return_accept & return_last)
+  // The slice holds itself after a tlast that it accepts on this edge
+  assign accept_hold = ~core_ready | drain
                      | bist_request | bist_pending | bist_running | table_hold;
 
   // ---------------------------------------------------------------------------

@@ -149,7 +149,8 @@ module hmb_top
   );
 
   logic return_accept;
-  logic return_last;
+  logic return_accepted;
+  logic return_accepted_last;
   logic grid_last_accept;
 
   hmb_regfile u_regfile (
@@ -173,7 +174,8 @@ module hmb_top
     .bist_done          (bist_done_seen),
     .bist_fail          (bist_fail_seen),
     .return_accept      (return_accept),
-    .return_last        (return_last),
+    .accepted           (return_accepted),
+    .accepted_last      (return_accepted_last),
     .grid_last_accept   (grid_last_accept),
     .accept_hold        (accept_hold),
     .power              (power),
@@ -224,6 +226,8 @@ module hmb_top
     .hold          (accept_hold),
     .take          (advance),
     .accept        (return_accept),
+    .accepted      (return_accepted),
+    .accepted_last (return_accepted_last),
     .head_valid    (head_valid),
     .head_last     (head_last),
     .head_sector   (head_sector),
@@ -231,8 +235,6 @@ module hmb_top
     .head_height   (head_height),
     .quadrant_busy (slice_busy)
   );
-
-  assign return_last = s_axis_ret_tlast;
 
   logic             mapped_valid;
   logic             mapped_last;
