@@ -26,9 +26,10 @@ module hmb_output_slice (
   logic         push;
 
   // The main register loads from registered terms only, so that the packer's
-  // pop does not reach its 128 enables.
+  // pop does not reach its 128 enables. The ready to the packer is a register
+  // of its own, the inverse of skid_valid, because skid_valid also selects
+  // the 128 data bits and its buffer tree would otherwise lie on the pop.
   assign main_load = ~m_axis_tvalid | m_axis_tready;
-  assign ready     = ~skid_valid;
   assign push      = push_valid & ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,13 +37,16 @@ module hmb_output_slice (
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
       skid_valid    <= 1'b0;
+      ready         <= 1'b1;
     end else begin
       if (main_load) begin
         m_axis_tvalid <= skid_valid | push_valid;
         m_axis_tlast  <= skid_valid ? skid_last : push_last;
         skid_valid    <= 1'b0;
+        ready         <= 1'b1;
       end else if (push) begin
         skid_valid <= 1'b1;
+        ready      <= 1'b0;
       end
     end
   end
