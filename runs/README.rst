@@ -24,6 +24,8 @@ place02    hmb_part  3_place   -0.915      -80.14      -0.695     --        --  
 place02    hmb_top   3_place   -2.253      -193.7      +0.143     --        --     776,988
 place03    hmb_part  3_place   -0.529      -12.16      -0.698     --        --     968,245
 place03    hmb_top   3_place   -1.451      -20.78      +0.143     --        --     821,491
+place04    hmb_part  3_place   -0.169      -0.26       -0.690     --        --     973,800
+place04    hmb_top   3_place   -0.580      -2.79       +0.102     --        --     821,900
 =========  ========  ========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
