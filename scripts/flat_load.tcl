@@ -1,0 +1,108 @@
+# ============================================================================
+# flat_load.tcl: both levels linked flat with parasitics
+# ============================================================================
+
+# Expects corner, mode, part_dir, top_dir, kit_copy and clock_tree from the
+# calling script. Leaves the partition instances in partitions.
+
+proc fail {message} {
+  puts "FLAT ERROR: $message"
+  exit 1
+}
+
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram         RM_IHPSG13_1P_512x64_c2_bm_bist
+set corner_libs  [dict create \
+  slow    [list sg13g2_stdcell_slow_1p08V_125C ${sram}_slow_1p08V_125C] \
+  fast    [list sg13g2_stdcell_fast_1p32V_m40C ${sram}_fast_1p32V_m55C] \
+  typical [list sg13g2_stdcell_typ_1p20V_25C   ${sram}_typ_1p20V_25C]]
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+if {![dict exists $corner_libs $corner]} {
+  fail "unknown corner $corner"
+}
+lassign [dict get $corner_libs $corner] cell_lib sram_lib
+
+# A level's SPEF for this corner is CORNER.spef, or the one file whose name
+# holds the corner's name
+proc corner_spef {dir corner} {
+  set exact $dir/parasitics/$corner.spef
+  if {[file exists $exact]} {
+    return $exact
+  }
+  set found [glob -nocomplain $dir/parasitics/*[string range $corner 0 2]*.spef]
+  if {[llength $found] != 1} {
+    fail "no single $corner SPEF in $dir/parasitics"
+  }
+  return [lindex $found 0]
+}
+set part_spef [corner_spef $part_dir $corner]
+set top_spef  [corner_spef $top_dir $corner]
+
+set inputs [list \
+  $platform_lib/$cell_lib.lib $kit_copy/$sram_lib.lib \
+  $part_dir/layout/final.v $top_dir/layout/final.v \
+  $part_spef $top_spef constraints/hmb_top.sdc]
+foreach path $inputs {
+  if {![file readable $path]} {
+    fail "$path is missing"
+  }
+}
+
+read_liberty $platform_lib/$cell_lib.lib
+read_liberty $kit_copy/$sram_lib.lib
+read_verilog $part_dir/layout/final.v
+read_verilog $top_dir/layout/final.v
+if {[catch {link_design hmb_top} message]} {
+  fail "hmb_top does not link: $message"
+}
+
+set partitions [get_cells -quiet -filter "ref_name == hmb_part" u_part*]
+if {[llength $partitions] != 4} {
+  fail "[llength $partitions] partition instances found, 4 expected"
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+read_spef $top_spef
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $part_spef
+}
+
+# Unused inputs of the top drive no load and carry no parasitics. Every
+# other driver must be annotated.
+with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set unannotated 0
+set annotation_read 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set annotation_read 1
+    continue
+  }
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]] == 0} {
+    continue
+  }
+  incr unannotated
+}
+if {!$annotation_read} {
+  fail "parasitic annotation report not read"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set ::SIGNOFF_MODE     $mode
+set ::clock_tree_built $clock_tree
+read_sdc constraints/hmb_top.sdc
