@@ -22,6 +22,9 @@ int main(int argc, char** argv) {
   context->commandArgs(argc, argv);
   context->traceEverOn(true);
 
+  // The model sets the context's time precision, so it comes first
+  auto model = std::make_unique<Vhmb_tb>(context.get());
+
   // Without +dump_file the bench only runs, to find its window
   const std::string file = plusarg(context.get(), "dump_file");
   const double ticks_per_ns = std::pow(10.0, -9 - context->timeprecision());
@@ -36,7 +39,6 @@ int main(int argc, char** argv) {
     }
   }
 
-  auto model = std::make_unique<Vhmb_tb>(context.get());
   auto saif = std::make_unique<VerilatedSaifC>();
   model->trace(saif.get(), 99);
   saif->dumpvars(0, "hmb_tb.dut");

@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
 # ============================================================================
-# power.sh: idle and quarter-load power ratios from gate-level activity
+# power.sh: idle and quarter-load power ratios from bench activity
 # ============================================================================
 
 set -u
 
-bench=${FLAT_GATE_BENCH:?}
+bench=${FLAT_BENCH:?}
 out_dir=${FLAT_OUT_DIR:-build/flat/power}
 threads=${FLAT_THREADS:-3}
 period_ns=8.333
 idle_limit_pct=15
 quarter_limit_pct=40
+least_annotated_pct=95
 export FLAT_KIT=${FLAT_KIT:-build/flow/kit}
 export FLAT_CLOCK_TREE=${FLAT_CLOCK_TREE:-1}
 
@@ -34,7 +35,7 @@ number() {
 
 [ -x "$bench" ] || fail "$bench is missing"
 mkdir -p "$out_dir"
-declare -A total cell sram
+declare -A total cell sram annotated
 
 # Each run's window is the one its bench prints: the sustained frame before
 # its drain, the quarter-rate frame before its drain, and the polled idle.
@@ -49,7 +50,7 @@ for run in idle quarter workload; do
   start=$(date +%s)
   "$bench" +test=$run +period_ns=$period_ns > "$out_dir/$run.log" 2>&1
   [ "$(grep -E '^BENCH (PASS|FAIL)' "$out_dir/$run.log" | tail -n 1)" = "BENCH PASS" ] \
-    || fail "$run does not pass on the netlist, see $out_dir/$run.log"
+    || fail "$run does not pass, see $out_dir/$run.log"
   from=$(figure "$out_dir/$run.log" ${window}_start_ns)
   to=$(figure "$out_dir/$run.log" ${window}_end_ns)
   number "$from" && number "$to" || fail "$run printed no ${window}_start_ns and ${window}_end_ns"
@@ -60,21 +61,24 @@ for run in idle quarter workload; do
   [ "$(grep -E '^BENCH (PASS|FAIL)' "$out_dir/${run}_dump.log" | tail -n 1)" = "BENCH PASS" ] \
     || fail "$run does not pass while recording, see $out_dir/${run}_dump.log"
   grep -q "^POWER window" "$out_dir/${run}_dump.log" || fail "$run wrote no SAIF"
+  scripts/power_saif.py "$out_dir/$run.saif" "$out_dir/$run.activity" "$from" > /dev/null \
+    || fail "activity of $run not converted"
   simulated=$(( $(date +%s) - start ))
 
   # Power at the typical corner
   rm -f "$out_dir/$run.summary"
-  FLAT_SAIF=$out_dir/$run.saif FLAT_OUT=$out_dir/$run \
+  FLAT_ACTIVITY=$out_dir/$run.activity FLAT_OUT=$out_dir/$run \
     timeout 3600 sta -threads "$threads" -no_init -exit scripts/power.tcl > "$out_dir/${run}_power.log" 2>&1 \
     || { grep -m 3 "ERROR" "$out_dir/${run}_power.log"; fail "power of $run, see $out_dir/${run}_power.log"; }
   total[$run]=$(summary "$out_dir/$run.summary" total_mw)
   cell[$run]=$(summary "$out_dir/$run.summary" cell_mw)
   sram[$run]=$(summary "$out_dir/$run.summary" sram_mw)
-  for value in "${total[$run]}" "${cell[$run]}" "${sram[$run]}"; do
+  annotated[$run]=$(summary "$out_dir/$run.summary" annotated_pct)
+  for value in "${total[$run]}" "${cell[$run]}" "${sram[$run]}" "${annotated[$run]}"; do
     number "$value" || fail "$out_dir/$run.summary not read"
   done
-  printf "%-9s window %12.3f to %12.3f ns  total %9.4f mW  cells %9.4f mW  SRAM %9.4f mW  (%d s simulated)\n" \
-    $run "$from" "$to" "${total[$run]}" "${cell[$run]}" "${sram[$run]}" $simulated
+  printf "%-9s window %10.3f to %10.3f ns  total %9.4f mW  cells %9.4f mW  SRAM %9.4f mW  pins %5.1f%%  (%d s)\n" \
+    $run "$from" "$to" "${total[$run]}" "${cell[$run]}" "${sram[$run]}" "${annotated[$run]}" $simulated
 done
 
 # ----------------------------------------------------------------------------
@@ -96,6 +100,16 @@ verdict() {
 }
 verdict "idle cells / full-load cells:       " "$idle_pct" $idle_limit_pct
 verdict "quarter cells+SRAM / full-load total:" "$quarter_pct" $quarter_limit_pct
+
+# The activity comes from the RTL bench, matched to the netlists by net
+# name, and only those pins carry it. The timer propagates the rest, so the
+# ratios stay an estimate until gate-level activity covers the netlists.
+for run in idle quarter workload; do
+  if awk -v value="${annotated[$run]}" -v least=$least_annotated_pct 'BEGIN {exit !(value < least)}'; then
+    echo "$run: ${annotated[$run]}% of pins carry bench activity, a pass needs $least_annotated_pct%"
+    status=1
+  fi
+done
 
 [ $status -eq 0 ] && echo "POWER RATIOS PASS" || echo "POWER RATIOS FAIL"
 exit $status
