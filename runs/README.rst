@@ -24,6 +24,7 @@ place02    hmb_part  3_place   -0.915      -80.14      -0.695     --        --  
 place02    hmb_top   3_place   -2.253      -193.7      +0.143     --        --     776,988
 place03    hmb_part  3_place   -0.529      -12.16      -0.698     --        --     968,245
 place03    hmb_top   3_place   -1.451      -20.78      +0.143     --        --     821,491
+flat01     flat      3_place   -1.451      -68.31      -0.290     --        --     --
 =========  ========  ========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or

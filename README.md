@@ -26,9 +26,9 @@ with 5% OCV and the specification's uncertainty.
 | Channel between partitions | at most 60 um | 60 um | place03 |
 | Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.529 ns | place03 |
 | Setup WNS at placement, hmb_top | no worse than -0.42 ns | -1.451 ns | place03 |
-| Insertion delay to partition flops | 5.1 ns | not measured | no clock tree yet |
-| Idle power ratio | at most 15% | not measured | no routed netlist yet |
-| Quarter-load power ratio | at most 40% | not measured | no routed netlist yet |
+| Insertion delay to partition flops | 5.1 ns | no top clock tree yet; 4.335 ns inside the partition (estimate) | flat01 |
+| Idle power ratio | at most 15% | not measured; RTL activity reaches 10.7% of pins | flat01 |
+| Quarter-load power ratio | at most 40% | not measured; as above | flat01 |
 | Static IR drop | 0.64% (part), 0.96% (top) | not measured | no routed database yet |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 25 / 17; partition 27 / 18 | `make mutants`, commit c1f5394 |
 
@@ -56,6 +56,7 @@ stands in `signoff/pending` with its figure.
 | `make model` | the Murphi models under rumur (not in CI) |
 | `make window-depth` | the `quadrant` run rebuilt at WINDOW_DEPTH 8, 12 and 16 |
 | `make part-place`, `make top-place` | the flow of each level through placement |
+| `make flat-timing`, `make insertion-delay`, `make power-ratios` | both levels linked flat (`scripts/flat.mk`); inputs from the sign-off folders, or `FLAT_SOURCE=flow` or `placed` |
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD
 with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
