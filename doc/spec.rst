@@ -388,6 +388,12 @@ SRAM's clock pins) and the drain and fit branch have their own gates. Every
 gate is ``sg13g2_slgcp_1`` behind the wrapper ``hmb_clock_gate``, with its
 test enable tied to ``scan_en``, so it is transparent in shift mode.
 
+The idle run's standard-cell power of the whole block (top and four
+partitions) must be at most 15% of the standard-cell power of the sustained
+workload. The quarter run's standard-cell plus SRAM power must be at most 40%
+of the workload's standard-cell plus SRAM power, both taken over the windows
+that the testbench prints, at the typical corner, on the routed netlists.
+
 6. Memory BIST
 ==============
 

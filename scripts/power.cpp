@@ -1,5 +1,5 @@
 // ============================================================================
-// power.cpp: bench driver recording switching activity in a window
+// power.cpp: bench driver recording one scope's activity in a window
 // ============================================================================
 
 #include <cmath>
@@ -39,9 +39,13 @@ int main(int argc, char** argv) {
     }
   }
 
+  // Scope of the netlist under measurement
+  std::string scope = plusarg(context.get(), "dump_scope");
+  if (scope.empty())
+    scope = "hmb_tb.dut";
   auto saif = std::make_unique<VerilatedSaifC>();
   model->trace(saif.get(), 99);
-  saif->dumpvars(0, "hmb_tb.dut");
+  saif->dumpvars(0, scope);
 
   // The record opens and closes exactly on the window's edges, which fall
   // between events, so that the SAIF duration is the window's length.
@@ -75,6 +79,7 @@ int main(int argc, char** argv) {
     return 3;
   }
   if (!file.empty())
-    std::printf("POWER window %.3f to %.3f ns in %s\n", from / ticks_per_ns, to / ticks_per_ns, file.c_str());
+    std::printf("POWER window %.3f to %.3f ns of %s in %s\n", from / ticks_per_ns, to / ticks_per_ns, scope.c_str(),
+                file.c_str());
   return 0;
 }

@@ -1,19 +1,19 @@
 #!/usr/bin/env bash
 # ============================================================================
-# power.sh: idle and quarter-load power ratios from bench activity
+# power.sh: idle and quarter-load power ratios from gate-level activity
 # ============================================================================
 
 set -u
 
-bench=${FLAT_BENCH:?}
+part_bench=${FLAT_PART_BENCH:?}
+top_bench=${FLAT_TOP_BENCH:?}
 out_dir=${FLAT_OUT_DIR:-build/flat/power}
-threads=${FLAT_THREADS:-3}
 period_ns=8.333
 idle_limit_pct=15
 quarter_limit_pct=40
-least_annotated_pct=95
 export FLAT_KIT=${FLAT_KIT:-build/flow/kit}
-export FLAT_CLOCK_TREE=${FLAT_CLOCK_TREE:-1}
+export FLAT_VIEWS=${FLAT_VIEWS:?}
+export OMP_NUM_THREADS=1
 
 fail() {
   echo "FAIL: $*"
@@ -33,12 +33,21 @@ number() {
   [[ $1 =~ ^-?[0-9]+(\.[0-9]+)?$ ]]
 }
 
-[ -x "$bench" ] || fail "$bench is missing"
-mkdir -p "$out_dir"
-declare -A total cell sram annotated
+passed() {
+  [ "$(grep -E '^BENCH (PASS|FAIL)' "$1" | tail -n 1)" = "BENCH PASS" ]
+}
 
-# Each run's window is the one its bench prints: the sustained frame before
-# its drain, the quarter-rate frame before its drain, and the polled idle.
+[ -x "$part_bench" ] || fail "$part_bench is missing"
+[ -x "$top_bench" ] || fail "$top_bench is missing"
+mkdir -p "$out_dir"
+declare -A part_cell part_sram top_cell part_pins top_pins
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# The partition bench records u_part0 alone and the top bench records the
+# top's own cells, each over the window that the bench prints for its run.
 for run in idle quarter workload; do
   case $run in
     idle)     window=idle ;;
@@ -46,49 +55,87 @@ for run in idle quarter workload; do
     workload) window=full ;;
   esac
 
-  # First pass finds the window, the second records it
+  # Window from a run without a record
   start=$(date +%s)
-  "$bench" +test=$run +period_ns=$period_ns > "$out_dir/$run.log" 2>&1
-  [ "$(grep -E '^BENCH (PASS|FAIL)' "$out_dir/$run.log" | tail -n 1)" = "BENCH PASS" ] \
-    || fail "$run does not pass, see $out_dir/$run.log"
+  "$top_bench" +test=$run +period_ns=$period_ns > "$out_dir/$run.log" 2>&1
+  passed "$out_dir/$run.log" || fail "$run does not pass on the top netlist, see $out_dir/$run.log"
   from=$(figure "$out_dir/$run.log" ${window}_start_ns)
   to=$(figure "$out_dir/$run.log" ${window}_end_ns)
   number "$from" && number "$to" || fail "$run printed no ${window}_start_ns and ${window}_end_ns"
 
-  rm -f "$out_dir/$run.saif"
-  "$bench" +test=$run +period_ns=$period_ns +dump_file="$out_dir/$run.saif" \
-    +dump_from_ns="$from" +dump_to_ns="$to" > "$out_dir/${run}_dump.log" 2>&1
-  [ "$(grep -E '^BENCH (PASS|FAIL)' "$out_dir/${run}_dump.log" | tail -n 1)" = "BENCH PASS" ] \
-    || fail "$run does not pass while recording, see $out_dir/${run}_dump.log"
-  grep -q "^POWER window" "$out_dir/${run}_dump.log" || fail "$run wrote no SAIF"
-  scripts/power_saif.py "$out_dir/$run.saif" "$out_dir/$run.activity" "$from" > /dev/null \
-    || fail "activity of $run not converted"
-  simulated=$(( $(date +%s) - start ))
+  for level in hmb_part hmb_top; do
+    if [ $level = hmb_part ]; then
+      bench=$part_bench
+      scope=hmb_tb.dut.u_part0
+      level_dir=$FLAT_PART_DIR
+    else
+      bench=$top_bench
+      scope=hmb_tb.dut
+      level_dir=$FLAT_TOP_DIR
+    fi
+    prefix=$out_dir/${run}_$level
 
-  # Power at the typical corner
-  rm -f "$out_dir/$run.summary"
-  FLAT_ACTIVITY=$out_dir/$run.activity FLAT_OUT=$out_dir/$run \
-    timeout 3600 sta -threads "$threads" -no_init -exit scripts/power.tcl > "$out_dir/${run}_power.log" 2>&1 \
-    || { grep -m 3 "ERROR" "$out_dir/${run}_power.log"; fail "power of $run, see $out_dir/${run}_power.log"; }
-  total[$run]=$(summary "$out_dir/$run.summary" total_mw)
-  cell[$run]=$(summary "$out_dir/$run.summary" cell_mw)
-  sram[$run]=$(summary "$out_dir/$run.summary" sram_mw)
-  annotated[$run]=$(summary "$out_dir/$run.summary" annotated_pct)
-  for value in "${total[$run]}" "${cell[$run]}" "${sram[$run]}" "${annotated[$run]}"; do
-    number "$value" || fail "$out_dir/$run.summary not read"
+    # Record, then check that the run and its window are unchanged
+    rm -f "$prefix.raw.saif" "$prefix.saif"
+    "$bench" +test=$run +period_ns=$period_ns +dump_file="$prefix.raw.saif" +dump_scope=$scope \
+      +dump_from_ns="$from" +dump_to_ns="$to" > "$prefix.log" 2>&1
+    passed "$prefix.log" || fail "$run does not pass with $level as netlist, see $prefix.log"
+    grep -q "^POWER window" "$prefix.log" || fail "$run wrote no SAIF of $scope"
+    [ "$(figure "$prefix.log" ${window}_start_ns) $(figure "$prefix.log" ${window}_end_ns)" = "$from $to" ] \
+      || fail "$run printed another window with $level as netlist, see $prefix.log"
+    scripts/power_saif.py "$prefix.raw.saif" "$prefix.saif" "$from" "$scope" > "$prefix.saif.log" 2>&1 \
+      || { cat "$prefix.saif.log"; fail "activity of $scope in $run not converted"; }
+
+    # Power at the typical corner
+    rm -f "$prefix.summary"
+    POWER_LEVEL=$level POWER_LEVEL_DIR=$level_dir POWER_ACTIVITY=$prefix.saif POWER_SCOPE=${scope##*.} POWER_PERIOD_NS=$period_ns \
+      POWER_OUT=$prefix timeout 3600 sta -threads 1 -no_init -exit scripts/power.tcl > "${prefix}_power.log" 2>&1 \
+      || { grep -m 3 "ERROR" "${prefix}_power.log"; fail "power of $level in $run, see ${prefix}_power.log"; }
+    for key in cell_mw macro_mw pins unannotated annotated_pct; do
+      number "$(summary "$prefix.summary" $key)" || fail "$prefix.summary not read ($key)"
+    done
+    unannotated=$(summary "$prefix.summary" unannotated)
+    pins=$(summary "$prefix.summary" pins)
+    [ "$unannotated" -eq 0 ] \
+      || fail "$unannotated of $pins pins of $level in $run have no simulated activity, see $prefix.txt"
+    if [ $level = hmb_part ]; then
+      part_cell[$run]=$(summary "$prefix.summary" cell_mw)
+      part_sram[$run]=$(summary "$prefix.summary" macro_mw)
+      part_pins[$run]=$pins
+    else
+      top_cell[$run]=$(summary "$prefix.summary" cell_mw)
+      top_pins[$run]=$pins
+    fi
   done
-  printf "%-9s window %10.3f to %10.3f ns  total %9.4f mW  cells %9.4f mW  SRAM %9.4f mW  pins %5.1f%%  (%d s)\n" \
-    $run "$from" "$to" "${total[$run]}" "${cell[$run]}" "${sram[$run]}" "${annotated[$run]}" $simulated
+  printf "%-9s window %10.3f to %10.3f ns, %s and %s pins from the simulation, %d s\n" \
+    $run "$from" "$to" "${part_pins[$run]}" "${top_pins[$run]}" $(( $(date +%s) - start ))
 done
+
+# ----------------------------------------------------------------------------
+# Chip
+# ----------------------------------------------------------------------------
+
+# Every run treats the four quadrants alike (the quarter run visits them in
+# turn with the same pattern), so each copy is taken as u_part0's figure.
+echo
+printf "%-9s %12s %12s %12s %12s %12s %12s\n" run "part cells" "part SRAM" "top cells" "chip cells" "chip SRAM" "chip total"
+declare -A chip_cell chip_total
+for run in idle quarter workload; do
+  chip_cell[$run]=$(awk -v p="${part_cell[$run]}" -v t="${top_cell[$run]}" 'BEGIN {printf "%.4f", t + 4 * p}')
+  chip_sram=$(awk -v s="${part_sram[$run]}" 'BEGIN {printf "%.4f", 4 * s}')
+  chip_total[$run]=$(awk -v c="${chip_cell[$run]}" -v s="$chip_sram" 'BEGIN {printf "%.4f", c + s}')
+  printf "%-9s %12.4f %12.4f %12.4f %12.4f %12.4f %12.4f\n" $run "${part_cell[$run]}" "${part_sram[$run]}" \
+    "${top_cell[$run]}" "${chip_cell[$run]}" "$chip_sram" "${chip_total[$run]}"
+done
+echo "(mW at the typical corner)"
+echo
 
 # ----------------------------------------------------------------------------
 # Ratios
 # ----------------------------------------------------------------------------
 
-# Idle is held to the cells of full load, the stricter of the two readings
-# of a standard-cell share.
-idle_pct=$(awk -v a="${cell[idle]}" -v b="${cell[workload]}" 'BEGIN {printf "%.2f", 100 * a / b}')
-quarter_pct=$(awk -v a="${total[quarter]}" -v b="${total[workload]}" 'BEGIN {printf "%.2f", 100 * a / b}')
+idle_pct=$(awk -v a="${chip_cell[idle]}" -v b="${chip_cell[workload]}" 'BEGIN {printf "%.2f", 100 * a / b}')
+quarter_pct=$(awk -v a="${chip_total[quarter]}" -v b="${chip_total[workload]}" 'BEGIN {printf "%.2f", 100 * a / b}')
 status=0
 verdict() {
   if awk -v value="$2" -v limit="$3" 'BEGIN {exit !(value <= limit)}'; then
@@ -98,18 +145,8 @@ verdict() {
     status=1
   fi
 }
-verdict "idle cells / full-load cells:       " "$idle_pct" $idle_limit_pct
-verdict "quarter cells+SRAM / full-load total:" "$quarter_pct" $quarter_limit_pct
-
-# The activity comes from the RTL bench, matched to the netlists by net
-# name, and only those pins carry it. The timer propagates the rest, so the
-# ratios stay an estimate until gate-level activity covers the netlists.
-for run in idle quarter workload; do
-  if awk -v value="${annotated[$run]}" -v least=$least_annotated_pct 'BEGIN {exit !(value < least)}'; then
-    echo "$run: ${annotated[$run]}% of pins carry bench activity, a pass needs $least_annotated_pct%"
-    status=1
-  fi
-done
+verdict "idle cells / full-load cells:              " "$idle_pct" $idle_limit_pct
+verdict "quarter cells+SRAM / full-load cells+SRAM: " "$quarter_pct" $quarter_limit_pct
 
 [ $status -eq 0 ] && echo "POWER RATIOS PASS" || echo "POWER RATIOS FAIL"
 exit $status

@@ -1,81 +1,110 @@
 # ============================================================================
-# power.tcl: flat power of one bench run from its SAIF
+# power.tcl: power of one level from its own simulation
 # ============================================================================
 
-set mode       func
-set corner     typical
-set part_dir   $::env(FLAT_PART_DIR)
-set top_dir    $::env(FLAT_TOP_DIR)
+set level      $::env(POWER_LEVEL)
+set level_dir  $::env(POWER_LEVEL_DIR)
+set activity   $::env(POWER_ACTIVITY)
+set scope      $::env(POWER_SCOPE)
+set out        $::env(POWER_OUT)
 set kit_copy   $::env(FLAT_KIT)
-set clock_tree $::env(FLAT_CLOCK_TREE)
-set activity   $::env(FLAT_ACTIVITY)
-set out        $::env(FLAT_OUT)
+set period_ns  $::env(POWER_PERIOD_NS)
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram       RM_IHPSG13_1P_512x64_c2_bm_bist
 
-source [file dirname [info script]]/flat_load.tcl
-
-# ----------------------------------------------------------------------------
-# Activity from the bench
-# ----------------------------------------------------------------------------
-
-# Each line names a net of the flat design with its transitions per ns and
-# its duty, and every pin on that net takes them.
-if {![file readable $activity]} {
-  fail "$activity is missing"
+proc fail {message} {
+  puts "POWER ERROR: $message"
+  exit 1
 }
-set activities [dict create]
-set stream [open $activity r]
-while {[gets $stream line] >= 0} {
-  if {[llength $line] != 3} {
-    fail "unread activity line: $line"
+
+# ----------------------------------------------------------------------------
+# Netlist and parasitics
+# ----------------------------------------------------------------------------
+
+set libraries [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $kit_copy/${sram}_typ_1p20V_25C.lib]
+if {$level eq "hmb_top"} {
+  lappend libraries $::env(FLAT_VIEWS)/hmb_part_typ.lib
+}
+set spef [glob -nocomplain $level_dir/parasitics/typical.spef $level_dir/parasitics/*typ*.spef]
+if {[llength $spef] == 0} {
+  fail "no typical SPEF in $level_dir/parasitics"
+}
+set spef [lindex $spef 0]
+foreach path [concat $libraries [list $level_dir/layout/final.v $spef $activity]] {
+  if {![file readable $path]} {
+    fail "$path is missing"
   }
-  dict set activities {*}$line
 }
-close $stream
 
-set matched 0
-foreach net [get_nets -hierarchical *] {
-  set name [string map {\\ ""} [get_full_name $net]]
-  if {![dict exists $activities $name]} {
-    continue
-  }
-  set pins [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"]
-  if {[llength $pins] == 0} {
-    continue
-  }
-  lassign [dict get $activities $name] density duty
-  set_power_activity -pins $pins -density $density -duty $duty
-  incr matched
+foreach library $libraries {
+  read_liberty $library
 }
-if {$matched == 0} {
-  fail "no net of $activity found in the netlists"
+read_verilog $level_dir/layout/final.v
+if {[catch {link_design $level} message]} {
+  fail "$level does not link: $message"
+}
+read_spef $spef
+
+# The timer gives every pin of a clock network two transitions per period
+# and ignores its SAIF activity, which would charge a gated tree as if it
+# ran. The level's constraints are therefore left out, and one virtual clock
+# of the bench's period only scales the toggle counts.
+create_clock -name core_virtual -period $period_ns
+
+# Macros of the level: the SRAMs in the partition, the partitions in the top
+set macro_ref [expr {$level eq "hmb_part" ? $sram : "hmb_part"}]
+set macros [get_cells -quiet -filter "ref_name == $macro_ref" *]
+set others [get_cells -quiet -filter "ref_name != $macro_ref && ref_name !~ sg13g2_*" *]
+if {[llength $macros] != 4 || [llength $others] != 0} {
+  fail "[llength $macros] $macro_ref and [llength $others] other non-kit instances in $level, 4 and 0 expected"
 }
 
 # ----------------------------------------------------------------------------
-# Activity coverage
+# Activity
 # ----------------------------------------------------------------------------
 
+if {[catch {read_saif -scope $scope $activity} message]} {
+  fail "$activity not read: $message"
+}
+
+# Every pin must take its activity from the simulation. The unannotated
+# pins are counted from the listing, because the summary line subtracts two
+# counts that treat supply pins differently.
 with_output_to_variable coverage {
-  report_activity_annotation
+  report_activity_annotation -report_unannotated
 }
-set sources [dict create]
+set listing 0
+set summary_read 0
+set saif_pins 0
+set unannotated {}
 foreach line [split $coverage "\n"] {
-  if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
-    dict set sources $source $count
+  if {[regexp {^saif\s+(\d+)$} [string trim $line] -> count]} {
+    set saif_pins $count
+  } elseif {[regexp {^unannotated\s+\d+$} [string trim $line]]} {
+    set summary_read 1
+  } elseif {[string trim $line] eq "Unannotated pins:"} {
+    set listing 1
+  } elseif {$listing && [string trim $line] ne ""} {
+    lappend unannotated [string trim $line]
   }
 }
-if {![dict exists $sources unannotated] || [dict size $sources] < 2} {
+
+# The partition's Liberty view declares its supply pins as plain inputs
+# without a net, so they are taken out of the count.
+if {$level eq "hmb_top"} {
+  set unannotated [lsearch -all -inline -not -regexp $unannotated {^u_part[0-3]/(VDD|VSS)$}]
+}
+if {!$listing || !$summary_read} {
   puts $coverage
   fail "activity annotation report not read"
 }
-set pin_count [::tcl::mathop::+ {*}[dict values $sources]]
-set annotated_pct [expr {100.0 * ($pin_count - [dict get $sources unannotated]) / $pin_count}]
+set pin_count [expr {$saif_pins + [llength $unannotated]}]
+set annotated_pct [expr {100.0 * $saif_pins / $pin_count}]
 
 # ----------------------------------------------------------------------------
 # Power by kind
 # ----------------------------------------------------------------------------
 
-# The SRAMs are the only macros in the flat netlist, so the Macro row is
-# their power and the rest is standard cells.
 with_output_to_variable power_text {
   report_power -digits 6
 }
@@ -92,26 +121,28 @@ foreach row {Sequential Combinational Clock Macro Pad Total} {
   }
 }
 set total_mw [dict get $rows Total]
-set sram_mw  [dict get $rows Macro]
-set cell_mw  [expr {$total_mw - $sram_mw - [dict get $rows Pad]}]
+set macro_mw [dict get $rows Macro]
+set cell_mw  [expr {$total_mw - $macro_mw - [dict get $rows Pad]}]
 
 set summary [open $out.summary w]
-puts $summary [format "%-14s %.4f" total_mw $total_mw]
 puts $summary [format "%-14s %.4f" cell_mw $cell_mw]
-puts $summary [format "%-14s %.4f" sram_mw $sram_mw]
-puts $summary [format "%-14s %.1f" annotated_pct $annotated_pct]
+puts $summary [format "%-14s %.4f" macro_mw $macro_mw]
+puts $summary [format "%-14s %.4f" total_mw $total_mw]
+puts $summary [format "%-14s %d" pins $pin_count]
+puts $summary [format "%-14s %d" unannotated [llength $unannotated]]
+puts $summary [format "%-14s %.3f" annotated_pct $annotated_pct]
 close $summary
 
 set report [open $out.txt w]
-puts $report "Power of hmb_top, mode $mode, corner $corner, activity from $activity"
-puts $report "Partition: $part_dir"
-puts $report "Top:       $top_dir"
+puts $report "Power of $level at the typical corner, activity of $scope from $activity"
+puts $report "Netlist: $level_dir/layout/final.v"
+puts $report "SPEF:    $spef"
 puts $report ""
 puts $report $coverage
 close $report
 report_power -digits 4 >> $out.txt
-report_power -instances [get_cells -hierarchical -filter "ref_name == $sram"] -digits 4 >> $out.txt
+report_power -instances $macros -digits 4 >> $out.txt
 
-puts [format "total %.4f mW, cells %.4f mW, SRAM %.4f mW, %.1f%% of pins annotated" \
-  $total_mw $cell_mw $sram_mw $annotated_pct]
+puts [format "%s: cells %.4f mW, macros %.4f mW, %d of %d pins from the simulation" \
+  $level $cell_mw $macro_mw $saif_pins $pin_count]
 exit 0
