@@ -26,6 +26,7 @@ place03    hmb_part  3_place   -0.529      -12.16      -0.698     --        --  
 place03    hmb_top   3_place   -1.451      -20.78      +0.143     --        --     821,491
 place04    hmb_part  3_place   -0.169      -0.26       -0.690     --        --     973,800
 place04    hmb_top   3_place   -0.580      -2.79       +0.102     --        --     821,900
+flat01     flat      3_place   -1.451      -68.31      -0.290     --        --     --
 =========  ========  ========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
