@@ -242,3 +242,4 @@ signoff: part-final part-views top-final
 
 include checks.mk
 include scripts/sims.mk
+include scripts/flat.mk
