@@ -1,5 +1,5 @@
 // ============================================================================
-// hmb_prefix_add.sv: Kogge-Stone adder with kept prefix levels
+// hmb_prefix_add.sv: Sklansky adder with kept prefix levels
 // ============================================================================
 
 module hmb_prefix_add #(
@@ -28,13 +28,16 @@ module hmb_prefix_add #(
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << (level - 1);
 
+    // The upper half of each block joins the last bit of the lower half
     for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-      if (i >= SPAN) begin : g_join
+      if ((i / SPAN) % 2 == 1) begin : g_join
+        localparam int SOURCE = (i / SPAN) * SPAN - 1;
+
         assign prefix_generate[level][i] = prefix_generate[level-1][i]
-                                         | (prefix_propagate[level-1][i] & prefix_generate[level-1][i-SPAN]);
+                                         | (prefix_propagate[level-1][i] & prefix_generate[level-1][SOURCE]);
         if (level < LEVELS) begin : g_span
           assign prefix_propagate[level][i] = prefix_propagate[level-1][i]
-                                            & prefix_propagate[level-1][i-SPAN];
+                                            & prefix_propagate[level-1][SOURCE];
         end
       end else begin : g_pass
         assign prefix_generate[level][i] = prefix_generate[level-1][i];
