@@ -1531,6 +1531,100 @@ module hmb_tb;
     wait_frame_done();
   endtask
 
+  // Range of a ring whose offset from the ring centre is "offset", default
+  // ring table
+  function automatic int range_at_offset(int ring, int offset);
+    return 256 * ring + 128 + 16 * offset + $urandom_range(15);
+  endfunction
+
+  // Every sector holds a ground cell at ring 0, a pair at ring 1 to 4 and a
+  // check cell at ring 16 to 23. The pair has one odd negative offset and odd
+  // heights, so its offset sum is an exact multiple of its height sum, and a
+  // sum two short moves its radius and the line through both cells. The
+  // check cell's zmax lies between its thresholds under the two lines. The
+  // pairs of each quadrant share one bank and arrive one quadrant at a time
+  // with single cells beyond ring 40 between them, so they merge in every
+  // entry of a full window.
+  task automatic odd_moment_frame();
+    fit_state_t  fit;
+    fit_state_t  shifted;
+    cell_state_t pair_state;
+    int          pair_ring   [4][32];
+    int          pair_range  [4][32][2];
+    int          pair_height [4][32][2];
+    int          filler      [4] = '{default: 0};
+    int          offset;
+    int          range;
+    int          check_ring;
+    int          low;
+    int          shifted_low;
+    int          top;
+    int          separated = 0;
+
+    reg_write(ADDR_OBSTACLE, 32'd40);
+    reg_write(ADDR_STEP, 32'h3FF);
+    reg_write(ADDR_GROUND, 32'h338);
+
+    // Ground and check cells
+    for (int sector = 0; sector < sector_count; sector++)
+      for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
+        fit                           = '{default: 0};
+        pair_ring[quadrant][sector]   = 1 + ((quadrant - sector - 1) & 3);
+        offset                        = -1 - 2 * $urandom_range(3);
+        pair_state                    = '{cnt: 2, zmin: 511, zmax: -512, sz: 0, srz: 0};
+        for (int i = 0; i < 2; i++) begin
+          pair_range[quadrant][sector][i]  = range_at_offset(pair_ring[quadrant][sector], offset);
+          pair_height[quadrant][sector][i] = -199 + 2 * (4 * pair_ring[quadrant][sector] + $urandom_range(2));
+          pair_state.sz  += pair_height[quadrant][sector][i];
+          pair_state.srz += offset * pair_height[quadrant][sector][i];
+          if (pair_height[quadrant][sector][i] < pair_state.zmin)
+            pair_state.zmin = pair_height[quadrant][sector][i];
+          if (pair_height[quadrant][sector][i] > pair_state.zmax)
+            pair_state.zmax = pair_height[quadrant][sector][i];
+        end
+
+        range = range_at_offset(0, -8);
+        void'(reference.classify(boundary_cell(range, 0, -200, 0), 0, fit));
+        push_return(return_word(quadrant, sector, range, -200));
+
+        shifted = fit;
+        void'(reference.classify(pair_state, pair_ring[quadrant][sector], fit));
+        pair_state.srz -= 2;
+        void'(reference.classify(pair_state, pair_ring[quadrant][sector], shifted));
+
+        check_ring  = 16 + sector % 8;
+        range       = range_at_offset(check_ring, 0);
+        low         = threshold_top(boundary_cell(range, check_ring, 0, 0), check_ring, fit, -512);
+        shifted_low = threshold_top(boundary_cell(range, check_ring, 0, 0), check_ring, shifted, -512);
+        top         = (low <= shifted_low) ? low : low - 1;
+        if (low != shifted_low)
+          separated++;
+        push_return(return_word(quadrant, sector, range, top));
+      end
+    $display("odd moment frame: %0d of %0d check cells separate the two lines", separated,
+             quadrant_count * sector_count);
+
+    // Pairs behind a full window, one quadrant at a time
+    for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
+      for (int i = 0; i < 12; i++) begin
+        push_return(return_word(quadrant, serial_sector(filler[quadrant], quadrant), 40 * 256 +
+                                range_in_ring(serial_ring(filler[quadrant])), random_height()));
+        filler[quadrant]++;
+      end
+      for (int sector = 0; sector < sector_count; sector++) begin
+        for (int i = 0; i < 2; i++)
+          push_return(return_word(quadrant, sector, pair_range[quadrant][sector][i], pair_height[quadrant][sector][i]));
+        if (sector % 2 == 1) begin
+          push_return(return_word(quadrant, serial_sector(filler[quadrant], quadrant), 40 * 256 +
+                                  range_in_ring(serial_ring(filler[quadrant])), random_height()));
+          filler[quadrant]++;
+        end
+      end
+    end
+    close_frame();
+    wait_frame_done();
+  endtask
+
   task automatic run_fullwindow();
     // Frame ending on same-bank misses in one quadrant
     for (int sector = 0; sector < 6; sector++)
@@ -1565,6 +1659,9 @@ module hmb_tb;
     // Second entries and open entries, one quadrant and bank at a time
     for (int frame = 0; frame < 8; frame++)
       fold_frame(frame % 4, (frame + frame / 4) % 4, 4 + frame);
+
+    // Odd offset sums merged in every entry of every partition
+    odd_moment_frame();
   endtask
 
   // ==========================================================================
