@@ -105,8 +105,8 @@ and 127 x 4,096 = 520,192 for ``srz``, so neither field can overflow.
 1.4 Merge window
 ----------------
 
-The window holds ``WINDOW_DEPTH`` entries (12; 8 to 16 are supported). An
-entry holds one cell's batch of up to four returns:
+The window holds ``WINDOW_DEPTH`` entries (8, derived in section 8; 8 to 16
+are supported). An entry holds one cell's batch of up to four returns:
 
 * the cell and its bank,
 * the batch size ``n`` (1 to 4),
@@ -444,11 +444,14 @@ east of the rows and 936 um of the core height between them.
 The top places two partitions side by side with the 60 um channel between
 them and a margin of 40.32 um outside each, so its width is 3,903.84 um. Its
 height holds two partitions, their margins and the spine. The top's own
-776,988 um2 of cells (run place02) at 60% density along the 3,863.52 um of
-core width need a spine of 335.2 um, which rounds up to 89 rows (336.42 um),
-so the die is 3,105.06 um tall. At 70% (77 rows) the clock tree's delay
-buffers, which hold the top's registers back by the partition's own
-insertion delay, could not be legalized (run route02).
+776,988 um2 of cells (run place02) take 60% of a spine of 89 rows
+(336.42 um) along the 3,863.52 um of core width. That spine placed, but the
+clock tree's delay buffers could not be legalized at 77 rows, and at 89 rows
+global routing overflowed by 24,694 where the ring table's boundary
+registers, the four drain lookups and the link buses meet beside the centre
+(run route02). The spine is therefore sized by wiring rather than by cells,
+at 148 rows (559.44 um), where global routing converged (run route03) with
+the cells at 36%. The die is 3,328.08 um tall.
 
 Both levels are far above their estimates of 16,000 and 14,000 cells (45,870
 and 30,907 after synthesis in run place03, without buffers and ties). In the

@@ -45,15 +45,16 @@ proc ::um {value} {
 # their placed area over the spine's length at the top's utilization:
 #   A = 776,988 um2 of cells placed at 3_place
 #   L = 3,863.52 um, the core's width
-#   U = 0.60, which leaves room for the tree, its delay buffers and repair
-#   W = A / (L U) = 335.2 um, rounded up to 89 rows of 3.78 um (336.42 um)
+#   U = 0.36, since at 0.60 (89 rows) the buses along the spine overflowed
+#     global routing (run route02)
+#   W = A / (L U) = 558.6 um, rounded up to 148 rows of 3.78 um (559.44 um)
 set utilization_target    52.0
 set utilization_tolerance 3.0
 set aspect_target         1.4
 set aspect_tolerance      0.02
 set channel_limit_um      60.0
-set spine_target_um       336.42
-set spine_utilization     0.60
+set spine_target_um       559.44
+set spine_utilization     0.36
 set spine_tolerance_um    10.0
 set pin_keepout_um        4.0
 

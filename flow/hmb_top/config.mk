@@ -37,10 +37,10 @@ endif
 # Partitions 40.32 um in from the die edge, a spine between the pairs and a
 # 60 um channel between the columns, all on the 0.48 x 0.42 um track grid so
 # that mirrored partition pins stay on track. The spine holds the top's own
-# cells in their fences at 60% utilization, which gives 89 rows (336.42 um),
-# as derived in the floorplan check.
+# cells at 36% utilization in 148 rows (559.44 um), which the buses along
+# it need to route (run route02), as derived in the floorplan check.
 export PART_MARGIN_UM = 40.32
-export SPINE_UM       = 336.42
+export SPINE_UM       = 559.44
 export CHANNEL_UM     = 60.00
 
 TOP_WIDTH_UM  := $(shell awk 'BEGIN { printf "%.2f", 2 * ($(PART_MARGIN_UM) + $(PART_WIDTH_UM)) + $(CHANNEL_UM) }')
