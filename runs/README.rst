@@ -27,7 +27,12 @@ place03    hmb_top   3_place   -1.451      -20.78      +0.143     --        --  
 place04    hmb_part  3_place   -0.169      -0.26       -0.690     --        --     973,800
 place04    hmb_top   3_place   -0.580      -2.79       +0.102     --        --     821,900
 flat01     flat      3_place   -1.451      -68.31      -0.290     --        --     --
+route01    hmb_part  5_1_grt   +0.003      0.00        --         10,334    --     968,245
+route02    hmb_part  6_final   -1.184      -215.7      -0.059     0         0      1,130,152
+route02    hmb_top   5_1_grt   +0.005      --          --         24,694    --     --
 =========  ========  ========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
-partitions.
+partitions. Rows at 5_1_grt give the flow's own slack after repair, with
+placement parasitics, and the overflow where global routing stopped. The
+row at 6_final gives sign-off's figures on the extracted layout.

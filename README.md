@@ -7,55 +7,73 @@ top level (`hmb_top`: front end, packer, AXI4-Lite control port) and one
 hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
-<img src="runs/images/hmb_top_layout_small.png" width="420" alt="hmb_top after placement (run place03): four partitions around the spine">
+<img src="runs/images/hmb_part_layout_small.png" width="420" alt="hmb_part routed (run route02): SRAM rows along the north and south edges, logic between them">
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 measured result and the run that measured it. Timing is at the slow corner
-with 5% OCV and the specification's uncertainty.
+with 5% OCV and the specification's uncertainty; hold also at the fast
+corner. Figures from runs before route02 are at placement.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`; also at WINDOW_DEPTH 8, 12, 16 (`scripts/window_depth.sh`) |
-| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 | bench `workload`, commit c1f5394 |
-| Return to SRAM write, no contention | 11 cycles | edge 11 | specification section 2; link transfer at edge 4 in the top's unit bench |
-| Partition size | about 16,000 cells | 45,870 (without buffers and ties) | place03 |
-| Top size | about 14,000 cells | 30,907 | place03 |
-| Partition utilization | 52% | 52.2% | place03 |
-| Channel between partitions | at most 60 um | 60 um | place03 |
-| Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.529 ns | place03 |
-| Setup WNS at placement, hmb_top | no worse than -0.42 ns | -1.451 ns | place03 |
-| Insertion delay to partition flops | 5.1 ns | no top clock tree yet; 4.335 ns inside the partition (estimate) | flat01 |
-| Idle power ratio | at most 15% | not measured; RTL activity reaches 10.7% of pins | flat01 |
-| Quarter-load power ratio | at most 40% | not measured; as above | flat01 |
-| Static IR drop | 0.64% (part), 0.96% (top) | not measured | no routed database yet |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 25 / 17; partition 27 / 18 | `make mutants`, commit c1f5394 |
+| Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`, current RTL; also at WINDOW_DEPTH 8, 12, 16 (`scripts/window_depth.sh`) |
+| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 | bench `workload`, current RTL |
+| Return to SRAM write, no contention | 11 cycles | edge 11 | specification section 2 |
+| Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,795 | synthesis of commit 17e4e91 |
+| Top size after synthesis | at most 42,000 (1.5 x 28,000) | 30,976 | place04 |
+| Partition utilization | 52% | 52.9% | route02 floorplan check |
+| Channel between partitions | at most 60 um | 60 um | route02 |
+| Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
+| Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
+| hmb_part setup / hold, routed, every mode and corner | 0 ns | -1.184 ns / -0.059 ns (missed) | route02, sign-off on RTL c1f5394 |
+| hmb_part IR drop at frame-end drain | 0.64% | 0.123% | route02, sign-off |
+| hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route02, sign-off |
+| hmb_top routed | | not reached: global route overflows in the spine | route02, route03 |
+| Insertion delay, top clock pin to partition flops | 5.1 ns | 7.68 ns (missed; top at its clock tree, estimate) | route02, `make insertion-delay` |
+| Idle power ratio | at most 15% | not measured: gate-level runs fail on the netlists | flat01 |
+| Quarter-load power ratio | at most 40% | not measured, as above | flat01 |
+| Coverage, lines and branches | 90% | 100% / 100% at both levels | `make coverage`, current RTL |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18; partition 27 / 18 | `make mutants`, current RTL |
+| Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top not routed | route02, `make scan-shift` |
+| Four-state reset check | no unknown control output | hmb_part pass; hmb_top not routed | route02, `make xcheck` |
+
+## RTL freeze
+
+The RTL is frozen at commit 17e4e91. The changes that led up to it came
+from the placed timing of runs place03 and place04, from the flat timing
+check (the merged partition resets) and from the size check, and each names
+its report in its commit. From here on every RTL change needs a reason from a
+report, a review or a failing test, written in its commit message, and
+coverage runs in CI with the other function checks.
 
 ## Status
 
-Closed: the specification and interface, the reference model, the two Murphi
-models of the link and the merge window, the full RTL of both levels, the
-self-checking testbench (twelve runs, all passing), constraints by mode, and
-the flow of both levels through placement.
-
-Open: placed timing misses the target at both levels (run place03), both
-levels are far above their size estimates, the top's mutant draw
-(25 of 30 against 26), and everything from the clock tree on (routing,
-sign-off, power, IR, hand-off views). The design is not signed off. Each open item
-stands in `signoff/pending` with its figure.
+The design is not signed off. The partition has been through a whole
+`signoff run` (run route02, on the RTL before the last fixes) and misses
+setup, hold, clock slew and electrical limits by the figures above. The top
+has been through its clock tree; its global route overflows where the ring
+table's boundary registers meet the four drain lookups and the link buses,
+so no top-level sign-off has run. Each miss stands in `signoff/pending` with
+its figure and cause. The next pass rebuilds both levels from the frozen
+RTL with `make signoff`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (below); 14 min 18 s on 15 cores from a clean checkout at commit 84dea1b |
-| `make test` | model self-checks; `signoff` lock, design, bench and mutants on both levels |
+| `make ci` | the test command: everything that CI runs (below); CI_TIME |
+| `make test` | model self-checks; `signoff` lock, design, bench, coverage and mutants on both levels |
 | `make flow-ci` | hmb_part through global placement, with the constraint, macro, supply and floorplan checks |
 | `make early` | `signoff run --early` on both levels |
 | `make model` | the Murphi models under rumur (not in CI) |
 | `make window-depth` | the `quadrant` run rebuilt at WINDOW_DEPTH 8, 12 and 16 |
 | `make part-place`, `make top-place` | the flow of each level through placement |
+| `make part-final`, `make top-final` | each level to GDS; stages rerun only when their inputs' content changes |
+| `make part-views` | the partition's LEF and one Liberty view a corner, from its routed database |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
+| `make scan-shift`, `make xcheck` | scan shift through every chain and the four-state reset check, on a level's final netlist (`LEVEL=`) |
 | `make flat-timing`, `make insertion-delay`, `make power-ratios` | both levels linked flat (`scripts/flat.mk`); inputs from the sign-off folders, or `FLAT_SOURCE=flow` or `placed` |
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD
