@@ -39,11 +39,18 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
 # Abstract
 # ----------------------------------------------------------------------------
 
-# Metal1 to Metal5 are blocked whole over the partition. TopMetal1 keeps only
-# its supply pins, so the top can lay its own straps and wires between them.
+# Metal1 to Metal5 are blocked whole over the partition, edge to edge, since
+# the routed partition's wires reach 4.2 um from its edge while the placed
+# one's stopped at the core (run route03). TopMetal1 keeps only its supply
+# pins, so the top can lay its own straps and wires between them.
 if {$corner eq "slow"} {
   set bloated $views/$::env(DESIGN_NAME).bloated.lef
   write_abstract_lef -bloat_occupied_layers $bloated
+
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set width  [expr {[[$block getDieArea] dx] / double($dbu)}]
+  set height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
   set input  [open $bloated r]
   set output [open $views/$::env(DESIGN_NAME).lef w]
@@ -55,8 +62,15 @@ if {$corner eq "slow"} {
     } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
       set in_obs 0
       set skip 0
-    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      set skip [expr {$layer eq "TopMetal1"}]
+    } elseif {$in_obs && [regexp {^(\s*)LAYER\s+(\S+)} $line -> indent layer]} {
+      if {$layer eq "TopMetal1"} {
+        set skip 1
+      } else {
+        puts $output $line
+        puts $output "$indent  RECT 0 0 $width $height ;"
+        set skip 1
+        continue
+      }
     }
     if {!$skip} {
       puts $output $line
