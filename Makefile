@@ -158,12 +158,9 @@ top-cts: top-place
 	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl,\
 	  $(TOP_ORFS) $(CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
 
-# The top's hook before global routing sets its own layer reductions, since
-# the floorplan stored the common ones, and adds the partition antenna diodes.
 top-grt: top-cts
 	@$(call stage,hmb_top,grt,$(TOP_STAMP)/cts flow/hmb_top/pre_global_route.tcl flow/hmb_top/fastroute.tcl \
-	  flow/hmb_top/antenna_diodes.tcl,\
-	  $(TOP_ORFS) $(ROUTE_ARGS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hmb_top/pre_global_route.tcl do-5_1_grt)
+	  flow/hmb_top/antenna_diodes.tcl,$(TOP_ORFS) $(ROUTE_ARGS) do-5_1_grt)
 
 top-route: top-grt
 	@$(call stage,hmb_top,route,$(TOP_STAMP)/grt,$(TOP_ORFS) $(ROUTE_ARGS) $(ROUTE_STEPS))
