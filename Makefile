@@ -82,7 +82,7 @@ PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 .PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-views \
         top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final early-netlists \
-        flow-ci check-floorplan flow-timing flow-images flow-clean signoff
+        flow-ci check-floorplan flow-timing flow-images flow-clean signoff top-views handoff
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -213,6 +213,38 @@ flow-images:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The top's own abstract and timing views, one session per corner as for
+# the partition
+TOP_VIEW_DIR = $(FLOW_BUILD)/views_top
+
+top-views: top-final
+	@$(call stage,hmb_top,views,$(TOP_STAMP)/final flow/views.tcl,\
+	  for corner in slow fast typ; do \
+	    $(TOP_ORFS) CORNERS=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEW_DIR) \
+	      RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  done)
+
+# GDS, netlist, SDC, LEF and Liberty of each level, and the SPEF of each
+# corner as sign-off extracted it, so make signoff comes first.
+HANDOFF = build/handoff
+
+handoff: part-views top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/hmb_part $(HANDOFF)/hmb_top
+	for level in hmb_part hmb_top; do \
+	  results=$(FLOW_BUILD)/results/ihp-sg13g2/$$level/base; \
+	  cp $$results/6_final.gds $$results/6_final.v $(HANDOFF)/$$level/ || exit 1; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  cp build/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(VIEW_DIR)/hmb_part.lef $(VIEW_DIR)/hmb_part_*.lib $(HANDOFF)/hmb_part/
+	cp $(TOP_VIEW_DIR)/hmb_top.lef $(TOP_VIEW_DIR)/hmb_top_*.lib $(HANDOFF)/hmb_top/
+	ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
 # Sign-off

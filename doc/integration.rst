@@ -14,15 +14,16 @@ section 1).
 1. Hand-off Views
 =================
 
-The following table lists the views that ``make handoff`` builds for each
-level, under ``build/handoff/``.
+The following table lists the views that ``make handoff`` gathers for each
+level under ``build/handoff/``, once ``make signoff`` has built and extracted
+both levels.
 
 =============  ===========================================  ==================
 View           ``hmb_top``                                  ``hmb_part``
 =============  ===========================================  ==================
 GDS            final layout with fill                       final layout
 Netlist        final Verilog netlist with scan              final netlist
-SPEF           slow and fast corners                        slow and fast
+SPEF           slow, typical and fast corners               the same
 SDC            ``func`` and ``shift`` modes                 both modes
 LEF            block abstract                               block abstract
 Liberty        one file per corner                          one per corner
