@@ -36,3 +36,7 @@ Area is the placed standard-cell area of the level itself, without SRAMs or
 partitions. Rows at 5_1_grt give the flow's own slack after repair, with
 placement parasitics, and the overflow where global routing stopped. The
 row at 6_final gives sign-off's figures on the extracted layout.
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the main
+figures that the sign-off check ``record`` compares a later run with. Its
+rows for ``hmb_part`` come from run route02.

@@ -1,0 +1,60 @@
+.. ============================================================================
+.. route03.rst: top with a 148-row spine through routing
+.. ============================================================================
+
+============================================
+Run route03: Top with a Spine Sized by Wiring
+============================================
+
+The top of run route02 (RTL of commit ``c1f5394``) was rebuilt from
+synthesis with a spine of 148 rows (559.44 um) in place of 89, against the
+partition views of route02's clock-tree database, on seven threads. Its
+detailed routing and final stages then ran through the flow's own targets
+(``do-5_2_route`` onward) rather than ``make top-final``, because the
+committed RTL had by then moved to the frozen version and the stage stamps
+would have rebuilt the partition first.
+
+1. Clock Tree
+=============
+
+The tree builder held the top's registers back to the partitions' insertion
+delay with 642 delay buffers, and the clk_ctrl chain took 65 buffers to
+bring its registers from 1.36 ns to clk_core's mean of 7.58 ns. Repair after
+the tree left -0.406 ns at ``u_ring_map.compare_hit[57]`` with 2,804 hold
+buffers.
+
+2. Global Route
+===============
+
+Global routing converged after two extra iterations, with no overflow:
+
+.. code-block:: text
+
+   Metal2          452919        182513           40.30%             0 /  0 /  0
+   Metal3          707487        310428           43.88%             0 /  0 /  0
+   Metal4          649177         93152           14.35%             0 /  0 /  0
+   Metal5          854456        157227           18.40%             0 /  0 /  0
+
+The following table compares the three spines at global route.
+
+=========  ==========  ==================  ========================
+Run        Spine       Layer reductions    Overflow (iteration)
+=========  ==========  ==================  ========================
+route02    89 rows     0.65, 0.5, 0.15     55,081 (15), stopped
+route02    89 rows     0.35, 0.25, 0.10    24,694 (10), stopped
+route03    148 rows    0.35, 0.25, 0.10    0 (2)
+=========  ==========  ==================  ========================
+
+Repair at global route left -0.033 ns at ``u_ring_map.ring[4]`` in the
+flow's view. The router's antenna repair added 66 diodes beside the 568 on
+partition nets.
+
+3. Detailed Route and Final
+===========================
+
+TOP_FINAL_RESULT
+
+4. Not Checked
+==============
+
+TOP_NOT_CHECKED
