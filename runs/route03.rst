@@ -45,16 +45,34 @@ route02    89 rows     0.35, 0.25, 0.10    24,694 (10), stopped
 route03    148 rows    0.35, 0.25, 0.10    0 (2)
 =========  ==========  ==================  ========================
 
-Repair at global route left -0.033 ns at ``u_ring_map.ring[4]`` in the
+Repair at global route left -0.033 ns of setup at ``u_ring_map.ring[4]``
+and -0.133 ns of hold at one endpoint (``u_packer.arrive_data[7]``) in the
 flow's view. The router's antenna repair added 66 diodes beside the 568 on
 partition nets.
 
 3. Detailed Route and Final
 ===========================
 
-TOP_FINAL_RESULT
+Detailed routing started on ten threads and had not finished when this
+pass ended. The router's counts after its first passes were 47,576, 19,885
+and 18,007 violations, against the partition's 21,736 and 5,597, so the
+spine's wiring still needs more iterations than the partition did:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 47576.
+   [INFO DRT-0199]   Number of violations = 19885.
+   [INFO DRT-0199]   Number of violations = 18007.
 
 4. Not Checked
 ==============
 
-TOP_NOT_CHECKED
+No final database, extraction or GDS of the top exists from this run, so no
+top-level sign-off, flat timing, insertion delay on the routed top, scan
+shift, four-state check or power measurement ran on it. The top here
+carries the RTL before freeze and the partition's clock-tree abstract,
+whose obstructions stop at the core edge while the routed partition's wires
+reach 4.2 um from its edge; the abstract now blocks the whole outline.
+
+.. image:: images/route03_hmb_top.png
+   :width: 60%

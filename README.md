@@ -18,8 +18,8 @@ corner. Figures from runs before route02 are at placement.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`, current RTL; also at WINDOW_DEPTH 8, 12, 16 (`scripts/window_depth.sh`) |
-| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 | bench `workload`, current RTL |
+| Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`, commit 6f91dd8; also at WINDOW_DEPTH 8, 12, 16 (`scripts/window_depth.sh`) |
+| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 | bench `workload`, commit 6f91dd8 |
 | Return to SRAM write, no contention | 11 cycles | edge 11 | specification section 2 |
 | Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,795 | synthesis of commit 17e4e91 |
 | Top size after synthesis | at most 42,000 (1.5 x 28,000) | 30,976 | place04 |
@@ -30,12 +30,12 @@ corner. Figures from runs before route02 are at placement.
 | hmb_part setup / hold, routed, every mode and corner | 0 ns | -1.184 ns / -0.059 ns (missed) | route02, sign-off on RTL c1f5394 |
 | hmb_part IR drop at frame-end drain | 0.64% | 0.123% | route02, sign-off |
 | hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route02, sign-off |
-| hmb_top routed | | not reached: global route overflows in the spine | route02, route03 |
+| hmb_top routing | no overflow, no violation | global route clean at a 148-row spine; detailed routing not finished in this pass | route02, route03 |
 | Insertion delay, top clock pin to partition flops | 5.1 ns | 7.68 ns (missed; top at its clock tree, estimate) | route02, `make insertion-delay` |
 | Idle power ratio | at most 15% | not measured: gate-level runs fail on the netlists | flat01 |
 | Quarter-load power ratio | at most 40% | not measured, as above | flat01 |
-| Coverage, lines and branches | 90% | 100% / 100% at both levels | `make coverage`, current RTL |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18; partition 27 / 18 | `make mutants`, current RTL |
+| Coverage, lines and branches | 90% | 100% / 100% at both levels | `make coverage`, commit 6f91dd8 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18; partition 27 / 18 | `make mutants`, commit 6f91dd8 |
 | Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top not routed | route02, `make scan-shift` |
 | Four-state reset check | no unknown control output | hmb_part pass; hmb_top not routed | route02, `make xcheck` |
 
@@ -53,17 +53,19 @@ coverage runs in CI with the other function checks.
 The design is not signed off. The partition has been through a whole
 `signoff run` (run route02, on the RTL before the last fixes) and misses
 setup, hold, clock slew and electrical limits by the figures above. The top
-has been through its clock tree; its global route overflows where the ring
-table's boundary registers meet the four drain lookups and the link buses,
-so no top-level sign-off has run. Each miss stands in `signoff/pending` with
-its figure and cause. The next pass rebuilds both levels from the frozen
-RTL with `make signoff`.
+has been through its clock tree and global route; at a spine of 89 rows its
+global route overflowed where the ring table's boundary registers meet the
+four drain lookups and the link buses, and at 148 rows it converged (run
+route03). Its detailed routing had not finished when this pass ended, so no
+top-level sign-off has run. Each miss stands in `signoff/pending` with its
+figure and cause. The next pass rebuilds both levels from the frozen RTL
+with `make signoff`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (below); CI_TIME |
+| `make ci` | the test command: everything that CI runs (below); 17 min 44 s on 15 cores from a clean checkout at commit 7313566 |
 | `make test` | model self-checks; `signoff` lock, design, bench, coverage and mutants on both levels |
 | `make flow-ci` | hmb_part through global placement, with the constraint, macro, supply and floorplan checks |
 | `make early` | `signoff run --early` on both levels |
