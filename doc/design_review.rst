@@ -8,7 +8,9 @@ Izumo-HMB Design Review Findings
 
 The plan was broken by working concrete cases through it. Each finding below
 held for the plan, and the design was changed before or while its RTL was
-written. The table gives the failing case, its severity, the fix or the
+written, except rows 19 to 25. Those came from a second review, made with
+only the requirements and the plan, of three later changes (the SRAM rows,
+the 148-row spine and the clk_ctrl buffer chain), and most are still open. The table gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Runs are those of the
 top-level testbench (``+test=NAME``) unless another tool is named.
 
@@ -182,3 +184,65 @@ the specification and became a bench test.
        ``part_busy`` covers the FIFO.
      - ``quarter`` (single returns after silences of 1 to 24 cycles), link
        model
+   * - 19
+     - Port registers held back to the partitions' insertion delay (7.6 ns
+       at the slow corner, run route03) arrive at the grid-stream pins at
+       7.6 x 1.05 + 0.39 = 8.37 ns against 8.333 - 3.3 - 0.25 = 4.78 ns
+       allowed, and at the AXI4-Lite outputs about 0.7 ns late.
+     - high
+     - Open. Each interface's port registers get a clock branch of their
+       own with a latency ceiling from its budget (grid slice 4.1 ns,
+       ``s_axis_ret_tready`` 7.2 ns, AXI4-Lite 6.9 ns).
+     - sign-off ``slack`` and ``clocks`` on the routed top (not yet run)
+   * - 20
+     - The insertion delay from the top's clock pin to a partition flop is
+       7.7 ns (run route02) against 5.1 ns, while a buffered trunk at about
+       0.45 ns/mm over the longest route (1.95 mm to the centre and 3.2 mm
+       inside a partition) with gates and leaves comes to about 3.5 ns.
+     - high
+     - Open. Buffer the root gates' outputs, feed them from the pin by a
+       trunk of their own, and root the partition's tree at its clock pin;
+       then re-derive the spine, which fewer delay buffers need.
+     - ``make insertion-delay``
+   * - 21
+     - With a minimum input delay on the return stream well below the
+       capture clock's 8.0 ns latency, hold at the input slice fails by up
+       to 4.3 ns on about 50 bits, about 350 delay cells in the west spine.
+     - medium
+     - Open, with row 19: the input slice goes on an early branch.
+     - sign-off ``slack`` hold on the routed top (not yet run)
+   * - 22
+     - clk_ctrl's 65-buffer chain shares no clock path with clk_core, so
+       5% OCV on 7.6 ns costs 0.76 ns of hold at the slow corner on every
+       crossing bit, and the chain scales differently from clk_core's delay
+       cells between corners (up to 0.38 ns at the fast corner).
+     - medium
+     - Open. Shorter latencies (rows 19 and 20) shrink both. The pin skew
+       that the chip may leave between the clocks goes into the integration
+       notes with a figure.
+     - sign-off ``slack`` on the routed top at both corners (not yet run)
+   * - 23
+     - The plan gave no split of the 2% static drop between the levels, and
+       the taps stand on the north and south edges, 1,664 um from the spine
+       centre, with only TopMetal1 running north and south.
+     - medium
+     - The split (1.2% top, 0.8% partition at 1.25 times drain power) is now
+       in section 5. Vertical straps from the taps to the spine remain open.
+     - sign-off ``ir``: partition 0.123% (run route02); top not yet run
+   * - 24
+     - The partition core holds 2,455,649 um2 in whole rows, 6,770 um2 short
+       of the derivation's 52%, which gives 52.2% (52.9% measured after
+       placement).
+     - low
+     - None yet. 52.2% is within the floorplan check's tolerance; an outline
+       of 1,888.32 x 1,348.80 um would give 51.7%.
+     - floorplan check
+   * - 25
+     - Read literally, the 559.44 um spine between the north and south
+       partition pairs misses the limit of 60 um on channels between
+       partitions.
+     - low
+     - The plan takes the spine as the top's placement region and the 60 um
+       channel as the one between the columns. This reading is stated in
+       section 7 and needs the customer's confirmation.
+     - floorplan check (channel between the columns 60.00 um)

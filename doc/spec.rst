@@ -394,6 +394,12 @@ workload. The quarter run's standard-cell plus SRAM power must be at most 40%
 of the workload's standard-cell plus SRAM power, both taken over the windows
 that the testbench prints, at the typical corner, on the routed netlists.
 
+The static drop limit of 2% per rail, at 1.25 times the power of a
+frame-end drain in all four partitions, is shared as 1.2% for the top and
+0.8% for the partition, because the two drops add. At the drain power itself
+these are 0.96% and 0.64%, which sign-off checks over the drain window of
+the workload run.
+
 6. Memory BIST
 ==============
 
@@ -426,7 +432,10 @@ The top places ``u_part0`` (south-west) R0, ``u_part1`` (south-east) MY,
 ``u_part2`` (north-west) MX and ``u_part3`` (north-east) R180 around a
 horizontal spine, so every partition's ports meet at the die centre. The
 return stream enters on the west edge, the grid stream leaves on the east
-edge and AXI4-Lite enters on the south edge through a 60 um channel.
+edge and AXI4-Lite enters on the south edge through a 60 um channel. The
+spine is the top's own placement region. The specification's limit of 60 um
+on channels between partitions is read as applying to the channel between
+the two columns, which is 60 um.
 
 8. Sizes and Margins
 ====================
