@@ -30,12 +30,13 @@ flat01     flat      3_place   -1.451      -68.31      -0.290     --        --  
 route01    hmb_part  5_1_grt   +0.003      0.00        --         10,334    --     968,245
 route02    hmb_part  6_final   -1.184      -215.7      -0.059     0         0      1,130,152
 route02    hmb_top   5_1_grt   +0.005      --          --         24,694    --     --
-route03    hmb_top   5_1_grt   -0.033      0.00        -0.133     0         --     --
+route03    hmb_top   5_2_route -0.033      0.00        -0.133     0         740    --
 =========  ========  ========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
 partitions. Rows at 5_1_grt give the flow's own slack after repair, with
-placement parasitics, and the overflow where global routing stopped. The
+placement parasitics, and the overflow where global routing stopped; route03
+gives them too, with the detailed router's count when the pass ended. The
 row at 6_final gives sign-off's figures on the extracted layout.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main

@@ -53,16 +53,19 @@ partition nets.
 3. Detailed Route and Final
 ===========================
 
-Detailed routing started on ten threads and had not finished when this
-pass ended. The router's counts after its first passes were 47,576, 19,885
-and 18,007 violations, against the partition's 21,736 and 5,597, so the
-spine's wiring still needs more iterations than the partition did:
+Detailed routing ran on ten threads for 55 minutes and had not finished
+when this pass ended. The router's counts fell from 47,576 violations after
+the first pass to 740 after the sixth, against the partition's 21,736 and
+none after eight:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 47576.
    [INFO DRT-0199]   Number of violations = 19885.
    [INFO DRT-0199]   Number of violations = 18007.
+   [INFO DRT-0199]   Number of violations = 2689.
+   [INFO DRT-0199]   Number of violations = 1126.
+   [INFO DRT-0199]   Number of violations = 740.
 
 4. Not Checked
 ==============

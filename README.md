@@ -30,7 +30,7 @@ corner. Figures from runs before route02 are at placement.
 | hmb_part setup / hold, routed, every mode and corner | 0 ns | -1.184 ns / -0.059 ns (missed) | route02, sign-off on RTL c1f5394 |
 | hmb_part IR drop at frame-end drain | 0.64% | 0.123% | route02, sign-off |
 | hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route02, sign-off |
-| hmb_top routing | no overflow, no violation | global route clean at a 148-row spine; detailed routing not finished in this pass | route02, route03 |
+| hmb_top routing | no overflow, no violation | global route clean at a 148-row spine; 740 detailed-routing violations after six passes, not finished | route02, route03 |
 | Insertion delay, top clock pin to partition flops | 5.1 ns | 7.68 ns (missed; top at its clock tree, estimate) | route02, `make insertion-delay` |
 | Idle power ratio | at most 15% | not measured: gate-level runs fail on the netlists | flat01 |
 | Quarter-load power ratio | at most 40% | not measured, as above | flat01 |
