@@ -155,7 +155,8 @@ top-place: top-gp
 	@$(call stage,hmb_top,place,$(TOP_STAMP)/gp $(PLACE_FILES) flow/hmb_top/release_fences.tcl,$(TOP_ORFS) $(PLACE_STEPS))
 
 top-cts: top-place
-	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl,\
+	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/pre_cts.tcl flow/hmb_top/clock_trunk.tcl \
+	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl,\
 	  $(TOP_ORFS) $(CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
 
 top-grt: top-cts

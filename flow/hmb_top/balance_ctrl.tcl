@@ -3,9 +3,9 @@
 # ============================================================================
 
 # clk_ctrl enters on its own port, so the tree builder balances it alone,
-# about 5 ns ahead of clk_core's registers, which the builder holds back to
-# the partitions' own insertion delay. A chain of buffers after the port
-# brings clk_ctrl's registers to clk_core's mean latency at the slow corner.
+# about 1.8 ns ahead of clk_core's registers, whose tree spans the whole
+# spine. A chain of buffers after the port brings clk_ctrl's registers to
+# clk_core's mean latency at the slow corner.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sg13g2_buf_16]

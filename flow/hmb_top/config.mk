@@ -84,4 +84,5 @@ export GPL_TIMING_DRIVEN            = 0
 # ----------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER    = TopMetal1
+export PRE_CTS_TCL          = $(FLOW_DIR)/hmb_top/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hmb_top/pre_global_route.tcl

@@ -2,6 +2,9 @@
 # post_cts.tcl: top port budgets, clk_ctrl balance, then repair
 # ============================================================================
 
+# Partition clock trunk
+source $::env(FLOW_DIR)/hmb_top/clock_trunk.tcl
+
 # The SDC is read once the tree exists, so that every port delay counts from
 # the registers' mean clock arrival, and read again after the clk_ctrl chain.
 # Port delays that the flow's own copy of the SDC left, which count from an
