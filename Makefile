@@ -81,7 +81,7 @@ GP_STEPS    = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 .PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-views \
-        top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final early-netlists \
+        top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-eco early-netlists \
         flow-ci check-floorplan flow-timing flow-images flow-clean signoff top-views handoff
 
 # ----------------------------------------------------------------------------
@@ -156,7 +156,7 @@ top-place: top-gp
 
 top-cts: top-place
 	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/pre_cts.tcl flow/hmb_top/clock_trunk.tcl \
-	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl,\
+	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl flow/hmb_top/flow_modes.tcl,\
 	  $(TOP_ORFS) $(CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
 
 top-grt: top-cts
@@ -171,6 +171,17 @@ TOP_GDS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds $(PA
 
 top-final: top-route part-final
 	@$(call stage,hmb_top,final,$(TOP_STAMP)/route $(PART_STAMP)/final,$(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(FINAL_STEPS))
+
+# ECO on the routed top: repair on the flow's extraction, incremental
+# routing, then the flow's own final report and GDS in the variant eco,
+# which sign-off reads.
+TOP_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hmb_top/eco
+ECO_ARGS = FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) ECO_MODES_TCL=$(CURDIR)/flow/hmb_top/flow_modes.tcl
+
+top-eco: top-final
+	@$(call stage,hmb_top,eco,$(TOP_STAMP)/final flow/eco.tcl flow/hmb_top/flow_modes.tcl,\
+	  $(TOP_ORFS) $(ROUTE_ARGS) $(ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(ECO_ARGS) do-6_final.sdc do-6_report do-gds)
 
 # The top's netlist for the early constraint check, with the partition as a
 # black box, so that it needs no partition views and builds in a minute

@@ -1,0 +1,111 @@
+# ============================================================================
+# eco.tcl: timing and electrical repair on the routed database
+# ============================================================================
+
+# Run in a flow variant of its own. ECO_SOURCE names the routed level's
+# results folder, whose 6_final database and extraction are read, and the
+# repaired database goes out as this variant's 6_1_fill, from which the
+# flow's own final report and GDS steps follow.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source $::env(ECO_SOURCE)
+read_db $source/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(HMB_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_MODES_TCL)]} {
+  source $::env(ECO_MODES_TCL)
+}
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+
+proc ::eco_report {label} {
+  puts "== $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+::eco_report "before"
+
+# Net and placement snapshot
+set block [ord::get_db_block]
+proc ::net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set before_pins [dict create]
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [::net_pins $net]
+}
+set before_place [dict create]
+foreach inst [$block getInsts] {
+  dict set before_place [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_place $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or whose cells moved
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [::net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set key [$inst getName]
+      if {![dict exists $before_place $key]
+          || [dict get $before_place $key] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+utl::info FLW 960 "ECO rerouting $touched nets"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+  -droute_end_iter 30 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
