@@ -40,6 +40,8 @@ passed() {
 [ -x "$part_bench" ] || fail "$part_bench is missing"
 [ -x "$top_bench" ] || fail "$top_bench is missing"
 mkdir -p "$out_dir"
+echo "hmb_part: $(readlink -f "$FLAT_PART_DIR/layout/final.v"), parasitics ${FLAT_PART_PARASITICS:-spef}"
+echo "hmb_top:  $(readlink -f "$FLAT_TOP_DIR/layout/final.v"), parasitics ${FLAT_TOP_PARASITICS:-spef}"
 declare -A part_cell part_sram top_cell part_pins top_pins
 
 # ----------------------------------------------------------------------------
@@ -68,10 +70,12 @@ for run in idle quarter workload; do
       bench=$part_bench
       scope=hmb_tb.dut.u_part0
       level_dir=$FLAT_PART_DIR
+      parasitics=${FLAT_PART_PARASITICS:-spef}
     else
       bench=$top_bench
       scope=hmb_tb.dut
       level_dir=$FLAT_TOP_DIR
+      parasitics=${FLAT_TOP_PARASITICS:-spef}
     fi
     prefix=$out_dir/${run}_$level
 
@@ -89,7 +93,7 @@ for run in idle quarter workload; do
     # Power at the typical corner
     rm -f "$prefix.summary"
     POWER_LEVEL=$level POWER_LEVEL_DIR=$level_dir POWER_ACTIVITY=$prefix.saif POWER_SCOPE=${scope##*.} POWER_PERIOD_NS=$period_ns \
-      POWER_OUT=$prefix timeout 3600 sta -threads 1 -no_init -exit scripts/power.tcl > "${prefix}_power.log" 2>&1 \
+      POWER_PARASITICS=$parasitics POWER_OUT=$prefix timeout 3600 sta -threads 1 -no_init -exit scripts/power.tcl > "${prefix}_power.log" 2>&1 \
       || { grep -m 3 "ERROR" "${prefix}_power.log"; fail "power of $level in $run, see ${prefix}_power.log"; }
     for key in cell_mw macro_mw pins unannotated annotated_pct; do
       number "$(summary "$prefix.summary" $key)" || fail "$prefix.summary not read ($key)"

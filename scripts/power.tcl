@@ -25,12 +25,24 @@ set libraries [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $kit_copy/${s
 if {$level eq "hmb_top"} {
   lappend libraries $::env(FLAT_VIEWS)/hmb_part_typ.lib
 }
-set spef [glob -nocomplain $level_dir/parasitics/typical.spef $level_dir/parasitics/*typ*.spef]
-if {[llength $spef] == 0} {
-  fail "no typical SPEF in $level_dir/parasitics"
+
+# A synthesized netlist has no SPEF, so it is read without parasitics only
+# when POWER_PARASITICS is none, and its report says so.
+set parasitics $::env(POWER_PARASITICS)
+set inputs [concat $libraries [list $level_dir/layout/final.v $activity]]
+if {$parasitics eq "none"} {
+  set spef "none, no parasitics read"
+} elseif {$parasitics eq "spef"} {
+  set spef [glob -nocomplain $level_dir/parasitics/typical.spef $level_dir/parasitics/*typ*.spef]
+  if {[llength $spef] == 0} {
+    fail "no typical SPEF in $level_dir/parasitics"
+  }
+  set spef [lindex $spef 0]
+  lappend inputs $spef
+} else {
+  fail "POWER_PARASITICS is $parasitics, spef or none expected"
 }
-set spef [lindex $spef 0]
-foreach path [concat $libraries [list $level_dir/layout/final.v $spef $activity]] {
+foreach path $inputs {
   if {![file readable $path]} {
     fail "$path is missing"
   }
@@ -43,7 +55,9 @@ read_verilog $level_dir/layout/final.v
 if {[catch {link_design $level} message]} {
   fail "$level does not link: $message"
 }
-read_spef $spef
+if {$parasitics eq "spef"} {
+  read_spef $spef
+}
 
 # The timer gives every pin of a clock network two transitions per period
 # and ignores its SAIF activity, which would charge a gated tree as if it
