@@ -92,9 +92,9 @@ quarter and workload runs the netlist partition returns wrong cell results
 netlist sends no grid beat after ``tlast`` (``grid not complete 20000 cycles
 after the frame closed, 0 beats``). Both runs still print the same windows as
 the RTL, so the activity below is recorded, but it is the activity of a
-netlist that computes wrong results, and the script fails on it. The cause
-is not yet known. Zero-delay races between flops behind the clock gates and
-flops on the ungated tree are the first suspect.
+netlist that computes wrong results, and the script fails on it. Run
+power01 traced the wrong results to Verilator's evaluation of the kit's flop
+tables, not to the clock gates, and its figures replace those below.
 
 The following table gives the measured power, in mW at the typical corner.
 The chip figure adds four times ``u_part0``, because every run treats the

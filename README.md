@@ -32,8 +32,8 @@ corner. Figures from runs before route02 are at placement.
 | hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route02, sign-off |
 | hmb_top routing | no overflow, no violation | global route clean at a 148-row spine; 740 detailed-routing violations after six passes, not finished | route02, route03 |
 | Insertion delay, top clock pin to partition flops | 5.1 ns | 7.68 ns (missed; top at its clock tree, estimate) | route02, `make insertion-delay` |
-| Idle power ratio | at most 15% | not measured: gate-level runs fail on the netlists | flat01 |
-| Quarter-load power ratio | at most 40% | not measured, as above | flat01 |
+| Idle power ratio | at most 15% | 28.3% (missed; routed partition, top synthesized, estimate) | power01 |
+| Quarter-load power ratio | at most 40% | 66.6% (missed, as above) | power01 |
 | Coverage, lines and branches | 90% | 100% / 100% at both levels | `make coverage`, commit 6f91dd8 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18; partition 27 / 18 | `make mutants`, commit 6f91dd8 |
 | Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top not routed | route02, `make scan-shift` |
@@ -76,7 +76,7 @@ with `make signoff`.
 | `make part-views` | the partition's LEF and one Liberty view a corner, from its routed database |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-shift`, `make xcheck` | scan shift through every chain and the four-state reset check, on a level's final netlist (`LEVEL=`) |
-| `make flat-timing`, `make insertion-delay`, `make power-ratios` | both levels linked flat (`scripts/flat.mk`); inputs from the sign-off folders, or `FLAT_SOURCE=flow` or `placed` |
+| `make flat-timing`, `make insertion-delay`, `make power-ratios` | both levels linked flat (`scripts/flat.mk`); inputs from the sign-off folders, or `FLAT_SOURCE=flow` or `placed`, or folders named by `FLAT_PART_DIR` and `FLAT_TOP_DIR` (`FLAT_PART_PARASITICS=none` or `FLAT_TOP_PARASITICS=none` for a netlist without SPEF) |
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD
 with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
