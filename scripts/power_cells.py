@@ -149,8 +149,7 @@ endmodule
 }
 
 PRIMITIVE = re.compile(r"^primitive\s+(\w+)\s*\(.*?^endprimitive\s*$", re.MULTILINE | re.DOTALL)
-MODULE = re.compile(r"^module\s+\w+.*?^endmodule\s*$", re.MULTILINE | re.DOTALL)
-INSTANCE = re.compile(r"^(\s*)(ihp_\w+)\s*\(", re.MULTILINE)
+INSTANCE = re.compile(r"^(\s*)(ihp_\w+)\s*\(")
 
 
 def fail(message):
@@ -174,24 +173,19 @@ def main():
     text = PRIMITIVE.sub(lambda match: MODULES[match.group(1)].rstrip("\n"), text)
 
     # Instance names, which a module needs and a UDP does not
+    lines = []
+    index = 0
     named = 0
-
-    def name_instances(module):
-        nonlocal named
-        count = 0
-
-        def rename(match):
-            nonlocal count, named
-            if match.group(2) not in MODULES:
-                return match.group(0)
-            label = f"{match.group(1)}{match.group(2)} u_table{count} ("
-            count += 1
+    for line in text.splitlines(keepends=True):
+        if line.startswith("module "):
+            index = 0
+        match = INSTANCE.match(line)
+        if match and match.group(2) in MODULES:
+            line = f"{match.group(1)}{match.group(2)} u_table{index} (" + line[match.end():]
+            index += 1
             named += 1
-            return label
-
-        return INSTANCE.sub(rename, module.group(0))
-
-    text = MODULE.sub(name_instances, text)
+        lines.append(line)
+    text = "".join(lines)
     if named == 0:
         fail(f"no UDP instance found in {source}")
 
