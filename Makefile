@@ -80,7 +80,7 @@ CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_betwee
 GP_STEPS    = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-views \
+.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-eco part-views \
         top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-eco early-netlists \
         flow-ci check-floorplan flow-timing flow-images flow-clean signoff top-views handoff
 
@@ -172,16 +172,23 @@ TOP_GDS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds $(PA
 top-final: top-route part-final
 	@$(call stage,hmb_top,final,$(TOP_STAMP)/route $(PART_STAMP)/final,$(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(FINAL_STEPS))
 
-# ECO on the routed top: repair on the flow's extraction, incremental
-# routing, then the flow's own final report and GDS in the variant eco,
-# which sign-off reads.
-TOP_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hmb_top/eco
-ECO_ARGS = FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) ECO_MODES_TCL=$(CURDIR)/flow/hmb_top/flow_modes.tcl
+# ECO on a routed level: repair on the extraction that ECO_SPEF_DIR names
+# (a sign-off folder's parasitics) or else the flow's, with unchanged cells
+# locked, incremental routing, then the flow's own final report and GDS in
+# the variant eco. Sign-off still reads the base variant.
+ECO_SPEF = $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)))
+PART_ECO_ARGS = FLOW_VARIANT=eco ECO_SOURCE=$(PART_RESULTS) $(ECO_SPEF)
+TOP_ECO_ARGS  = FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) ECO_MODES_TCL=$(CURDIR)/flow/hmb_top/flow_modes.tcl $(ECO_SPEF)
+
+part-eco: part-final
+	@$(call stage,hmb_part,eco,$(PART_STAMP)/final flow/eco.tcl,\
+	  $(PART_ORFS) $(ROUTE_ARGS) $(PART_ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $(PART_ORFS) $(ROUTE_ARGS) $(PART_ECO_ARGS) do-6_final.sdc do-6_report do-gds)
 
 top-eco: top-final
 	@$(call stage,hmb_top,eco,$(TOP_STAMP)/final flow/eco.tcl flow/hmb_top/flow_modes.tcl,\
-	  $(TOP_ORFS) $(ROUTE_ARGS) $(ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
-	  $(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(ECO_ARGS) do-6_final.sdc do-6_report do-gds)
+	  $(TOP_ORFS) $(ROUTE_ARGS) $(TOP_ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(TOP_ECO_ARGS) do-6_final.sdc do-6_report do-gds)
 
 # The top's netlist for the early constraint check, with the partition as a
 # black box, so that it needs no partition views and builds in a minute

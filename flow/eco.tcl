@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Run in a flow variant of its own. ECO_SOURCE names the routed level's
-# results folder, whose 6_final database and extraction are read, and the
-# repaired database goes out as this variant's 6_1_fill, from which the
-# flow's own final report and GDS steps follow.
+# results folder, whose 6_final database is read, and the repaired database
+# goes out as this variant's 6_1_fill, from which the flow's own final
+# report and GDS steps follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -19,8 +19,15 @@ if {[info exists ::env(ECO_MODES_TCL)]} {
   source $::env(ECO_MODES_TCL)
 }
 
+# Sign-off's own extraction when a sign-off folder is named, since the
+# flow's read the partition's setup 0.66 ns better than sign-off (run
+# route04), else the flow's
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source/6_final.spef
+  set spef $source/6_final.spef
+  if {[info exists ::env(ECO_SPEF_DIR)]} {
+    set spef [lindex [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
+  }
+  read_spef -corner $corner $spef
 }
 
 proc ::eco_report {label} {
@@ -64,11 +71,15 @@ repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_place $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before_place $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before_place $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
