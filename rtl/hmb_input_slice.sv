@@ -95,8 +95,10 @@ module hmb_input_slice (
     end
   end
 
+  // The head loads only with a return. Its enable takes the port's valid,
+  // which reaches one clock gate here rather than 32 flops.
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (head_load && (skid_valid || accept)) begin
       head <= skid_valid ? skid : incoming;
     end
     // The skid loads whenever it is open, so the port's valid is not an

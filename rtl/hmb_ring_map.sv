@@ -68,7 +68,7 @@ module hmb_ring_map (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && in_valid) begin
       compare_last   <= in_last;
       compare_sector <= in_sector;
       compare_range  <= in_range;
@@ -107,7 +107,7 @@ module hmb_ring_map (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && compare_valid) begin
       encode_last   <= compare_last;
       encode_sector <= compare_sector;
       encode_range  <= compare_range;
@@ -160,7 +160,7 @@ module hmb_ring_map (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && encode_valid) begin
       out_last     <= encode_last;
       out_quadrant <= encode_sector[6:5];
       out_cell     <= {ring, encode_sector[4:0]};
