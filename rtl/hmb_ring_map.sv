@@ -32,6 +32,7 @@ module hmb_ring_map (
   output logic [3:0]            quadrant_busy,
 
   // Drain ring lookups
+  input  logic                  table_hold,
   input  logic [3:0][5:0]       drn_ring,
   output logic [3:0][13:0]      drn_ring_ref,
   output logic [3:0][3:0]       drn_ring_shift
@@ -197,9 +198,13 @@ module hmb_ring_map (
   // The high bits are registered one-hot, so each group line drives only the
   // 18 gates of its own group.
   logic [3:0][5:0]       request_ring;
+  logic [3:0][5:0]       looked_up_ring;
   logic [3:0][7:0]       request_group;
   logic [3:0][7:0][13:0] group_ref;
   logic [3:0][7:0][3:0]  group_shift;
+  logic                  lookup_primed;
+  logic [3:0]            lookup_load;
+  logic [3:0]            result_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,14 +214,37 @@ module hmb_ring_map (
     end
   end
 
+  // The group and output registers load only when their ring or the table
+  // has changed, so they hold still while the drain is off. The enable is
+  // taken from top registers, because drn_ring arrives late from the
+  // partition. Each register also loads once after reset.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      lookup_load[q] = (request_ring[q] != looked_up_ring[q]) | table_hold | ~lookup_primed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_primed <= 1'b0;
+      result_load   <= '1;
+    end else begin
+      lookup_primed <= 1'b1;
+      result_load   <= lookup_load;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      for (int g = 0; g < 8; g++) begin
-        request_group[q][g] <= (request_ring[q][5:3] == 3'(g));
-      end
-      for (int g = 0; g < 8; g++) begin
-        group_ref[q][g]   <= centre[8 * g + int'(request_ring[q][2:0])];
-        group_shift[q][g] <= shift[8 * g + int'(request_ring[q][2:0])];
+      if (lookup_load[q]) begin
+        looked_up_ring[q] <= request_ring[q];
+        for (int g = 0; g < 8; g++) begin
+          request_group[q][g] <= (request_ring[q][5:3] == 3'(g));
+        end
+        for (int g = 0; g < 8; g++) begin
+          group_ref[q][g]   <= centre[8 * g + int'(request_ring[q][2:0])];
+          group_shift[q][g] <= shift[8 * g + int'(request_ring[q][2:0])];
+        end
       end
     end
   end
@@ -240,8 +268,12 @@ module hmb_ring_map (
       drn_ring_ref   <= '0;
       drn_ring_shift <= '0;
     end else begin
-      drn_ring_ref   <= ring_ref_next;
-      drn_ring_shift <= ring_shift_next;
+      for (int q = 0; q < 4; q++) begin
+        if (result_load[q]) begin
+          drn_ring_ref[q]   <= ring_ref_next[q];
+          drn_ring_shift[q] <= ring_shift_next[q];
+        end
+      end
     end
   end
 

@@ -270,6 +270,7 @@ module hmb_top
     .out_shift_select (mapped_shift_select),
     .empty            (map_empty),
     .quadrant_busy    (map_busy),
+    .table_hold       (table_hold),
     .drn_ring         (drn_ring),
     .drn_ring_ref     (drn_ring_ref),
     .drn_ring_shift   (drn_ring_shift)
