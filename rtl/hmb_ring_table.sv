@@ -143,8 +143,10 @@ module hmb_ring_table (
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        fetch_index  <= write_index;
-        fetch_beyond <= 1'b0;
+        if (write_request) begin
+          fetch_index  <= write_index;
+          fetch_beyond <= 1'b0;
+        end
       end
       FETCH_UPPER: begin
         fetch_index  <= index + 6'd1;
@@ -162,19 +164,23 @@ module hmb_ring_table (
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      fetch_group[g] <= bound[{3'(g), fetch_index[2:0]}];
+    if (state != IDLE) begin
+      for (int g = 0; g < 8; g++) begin
+        fetch_group[g] <= bound[{3'(g), fetch_index[2:0]}];
+      end
+      fetch_high <= fetch_index[5:3];
+      fetch_top  <= fetch_beyond;
     end
-    fetch_high <= fetch_index[5:3];
-    fetch_top  <= fetch_beyond;
   end
 
   // Ring 63 ends at 16,384
   always_ff @(posedge clk) begin
-    if (fetch_top) begin
-      fetch_word <= 15'd16384;
-    end else begin
-      fetch_word <= {1'b0, fetch_group[fetch_high]};
+    if (state != IDLE) begin
+      if (fetch_top) begin
+        fetch_word <= 15'd16384;
+      end else begin
+        fetch_word <= {1'b0, fetch_group[fetch_high]};
+      end
     end
   end
 
@@ -217,9 +223,11 @@ module hmb_ring_table (
   end
 
   always_ff @(posedge clk) begin
-    derive_ring       <= (state == UPPER) ? index : index - 6'd1;
-    derive_lower      <= lower;
-    derive_difference <= difference;
+    if (state == UPPER || state == LOWER) begin
+      derive_ring       <= (state == UPPER) ? index : index - 6'd1;
+      derive_lower      <= lower;
+      derive_difference <= difference;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -274,11 +282,13 @@ module hmb_ring_table (
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 64; i++) begin
-      apply_select[i] <= (derive_ring == 6'(i));
+    if (derive_valid) begin
+      for (int i = 0; i < 64; i++) begin
+        apply_select[i] <= (derive_ring == 6'(i));
+      end
+      apply_centre <= derived_centre;
+      apply_shift  <= derived_shift;
     end
-    apply_centre <= derived_centre;
-    apply_shift  <= derived_shift;
   end
 
   always_ff @(posedge clk or negedge table_rst_n) begin
