@@ -38,6 +38,7 @@ module hmb_axil_slave (
   output logic [13:0] write_data,
   output logic [1:0]  write_byte_enable,
   output logic [9:0]  read_word,
+  output logic        read_busy,
   input  logic [31:0] read_data
 );
 
@@ -138,13 +139,23 @@ module hmb_axil_slave (
 
   // The register file takes two core edges to register the addressed word,
   // so the data are sampled two cycles of this clock after the address.
+  // The core's read stages are enabled by read_busy, so read_wait takes the
+  // reset synchronously.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_wait <= '0;
+    end else begin
+      read_wait <= {read_wait[0], read_accept};
+    end
+  end
+
+  assign read_busy = |read_wait;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_wait     <= '0;
       s_axil_rvalid <= 1'b0;
       s_axil_rdata  <= '0;
     end else begin
-      read_wait <= {read_wait[0], read_accept};
       if (read_wait[1]) begin
         s_axil_rvalid <= 1'b1;
         s_axil_rdata  <= read_data;

@@ -12,6 +12,7 @@ module hmb_regfile (
   input  logic [13:0]       write_data,
   input  logic [1:0]        write_byte_enable,
   input  logic [9:0]        read_word,
+  input  logic              read_busy,
   output logic [31:0]       read_data,
   output logic              core_ready,
 
@@ -224,7 +225,12 @@ module hmb_regfile (
   // ---------------------------------------------------------------------------
 
   // The read takes two core edges. The first registers eight ring groups
-  // and the other registers, the second picks one of them.
+  // and the other registers, the second picks one of them. The first stage
+  // loads only while the slave waits for the data (read_busy, a clk_ctrl
+  // term), and the slave's sampling edge sees the value of a stage loaded on
+  // every edge.
+  // The second stage keeps its synchronous reset and no enable, so that the
+  // reset tree does not reach a clock gate.
   logic [31:0]      read_value;
   logic             bist_complete;
   logic [7:0][13:0] ring_group;
@@ -272,12 +278,14 @@ module hmb_regfile (
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      ring_group[g] <= bound[{3'(g), read_word[2:0]}];
+    if (read_busy) begin
+      for (int g = 0; g < 8; g++) begin
+        ring_group[g] <= bound[{3'(g), read_word[2:0]}];
+      end
+      register_value <= read_value;
+      read_ring      <= (read_word[9:6] == PAGE_RING);
+      read_high      <= read_word[5:3];
     end
-    register_value <= read_value;
-    read_ring      <= (read_word[9:6] == PAGE_RING);
-    read_high      <= read_word[5:3];
   end
 
   // The control slave samples this register, so it takes the reset

@@ -94,6 +94,7 @@ module hmb_top
   logic [13:0]       write_data;
   logic [1:0]        write_byte_enable;
   logic [9:0]        read_word;
+  logic              read_busy;
   logic [31:0]       read_data;
   logic              core_ready;
   logic              table_busy;
@@ -145,6 +146,7 @@ module hmb_top
     .write_data        (write_data),
     .write_byte_enable (write_byte_enable),
     .read_word         (read_word),
+    .read_busy         (read_busy),
     .read_data         (read_data)
   );
 
@@ -161,6 +163,7 @@ module hmb_top
     .write_data         (write_data),
     .write_byte_enable  (write_byte_enable),
     .read_word          (read_word),
+    .read_busy          (read_busy),
     .read_data          (read_data),
     .core_ready         (core_ready),
     .ring_write_request (ring_write_request),
