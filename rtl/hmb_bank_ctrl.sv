@@ -143,11 +143,24 @@ module hmb_bank_ctrl
   end
 
   // Clears and the sweep write zero, so the register drops to zero
-  // whenever no merged word is loaded.
+  // whenever no merged word is loaded. It loads only with a merged word and
+  // on the edge after one, and once after reset, which gives the same value
+  // as loading on every edge.
   cell_word_t merged;
+  logic       write_data_held;
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data_held <= 1'b1;
+    end else begin
+      write_data_held <= window_write;
+    end
+  end
 
   always_ff @(posedge bank_clk) begin
-    write_data_q <= window_write ? merged : '0;
+    if (window_write || write_data_held) begin
+      write_data_q <= window_write ? merged : '0;
+    end
   end
 
   // ==========================================================================
@@ -174,9 +187,23 @@ module hmb_bank_ctrl
     .bist_din  (bist_din)
   );
 
-  // Clock-to-output leaves about 1 ns, so nothing sits before these flops
+  // The SRAM keeps its read data until the next read, so the capture loads
+  // only on the edge after a functional or BIST read, and once after reset.
+  // Clock-to-output leaves about 1 ns, so nothing sits before these flops.
+  logic read_capture;
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_capture <= 1'b1;
+    end else begin
+      read_capture <= ren_q | (bist_men & bist_ren);
+    end
+  end
+
   always_ff @(posedge bank_clk) begin
-    read_data_q <= sram_dout;
+    if (read_capture) begin
+      read_data_q <= sram_dout;
+    end
   end
 
   assign read_data = read_data_q;
