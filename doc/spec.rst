@@ -388,6 +388,39 @@ SRAM's clock pins) and the drain and fit branch have their own gates. Every
 gate is ``sg13g2_slgcp_1`` behind the wrapper ``hmb_clock_gate``, with its
 test enable tied to ``scan_en``, so it is transparent in shift mode.
 
+All other gates are inferred by synthesis from register enables, and the
+registers that hold state across idle are written so that those enables are
+low while nothing changes. The following table gives the enable of each such
+group. A register loaded under its enable holds the value that it would have
+taken from an unenabled load wherever that value is used, so function and
+cycle timing at the ports are those of unenabled registers.
+
+==========================  ==============================================
+Registers                   Loaded when
+==========================  ==============================================
+Input slice head            a return enters the head (from the port or
+                            the skid entry)
+Ring map edges 1 to 3       ``advance`` is high and the stage before holds
+                            a valid return
+Drain ring lookup, group    the quadrant's registered ``drn_ring`` differs
+and output registers        from the ring last looked up, or the ring table
+                            is updating (``table_hold``), and once after
+                            reset, with the output register one edge later
+Ring table fetch, width     the update sequence is running, in the state
+and write stages            that feeds each stage
+Register file read stage    the control slave waits for read data
+                            (``read_busy``, from ``clk_ctrl`` registers with
+                            a synchronous reset)
+Bank read capture           the edge after a functional or BIST read, and
+                            once after reset
+Bank write data             a merged word is loaded and the edge after it,
+                            and once after reset
+==========================  ==============================================
+
+The bank capture relies on the SRAM keeping ``A_DOUT`` until its next read
+(section 3). No enable of these groups takes a partition output or the reset
+tree, because both arrive late at a gate's early clock edge.
+
 The idle run's standard-cell power of the whole block (top and four
 partitions) must be at most 15% of the standard-cell power of the sustained
 workload. The quarter run's standard-cell plus SRAM power must be at most 40%
