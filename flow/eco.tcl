@@ -19,6 +19,14 @@ if {[info exists ::env(ECO_MODES_TCL)]} {
   source $::env(ECO_MODES_TCL)
 }
 
+remove_fillers
+global_route -start_incremental
+
+# Placement estimates first, so that nets which repair creates or changes are
+# estimated rather than taken as wire loads (EST-0027), which sized a buffer
+# into 332 fF as a buf_1 (second trial, run route04)
+estimate_parasitics -placement
+
 # Sign-off's own extraction when a sign-off folder is named, since the
 # flow's read the partition's setup 0.66 ns better than sign-off (run
 # route04), else the flow's
@@ -59,8 +67,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 repair_design -slew_margin 10 -cap_margin 10
