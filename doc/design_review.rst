@@ -190,9 +190,10 @@ the specification and became a bench test.
        7.6 x 1.05 + 0.39 = 8.37 ns against 8.333 - 3.3 - 0.25 = 4.78 ns
        allowed, and at the AXI4-Lite outputs about 0.7 ns late.
      - high
-     - Open. Each interface's port registers get a clock branch of their
-       own with a latency ceiling from its budget (grid slice 4.1 ns,
-       ``s_axis_ret_tready`` 7.2 ns, AXI4-Lite 6.9 ns).
+     - Partly fixed. The root gates left the core tree (run route04), so
+       the top's registers, port registers included, sit at a mean of
+       3.2 ns at the clock tree, under the grid slice's 4.1 ns ceiling. Not
+       yet confirmed on a routed top.
      - sign-off ``slack`` and ``clocks`` on the routed top (not yet run)
    * - 20
      - The insertion delay from the top's clock pin to a partition flop is
@@ -200,16 +201,19 @@ the specification and became a bench test.
        0.45 ns/mm over the longest route (1.95 mm to the centre and 3.2 mm
        inside a partition) with gates and leaves comes to about 3.5 ns.
      - high
-     - Open. Buffer the root gates' outputs, feed them from the pin by a
-       trunk of their own, and root the partition's tree at its clock pin;
-       then re-derive the spine, which fewer delay buffers need.
+     - Partly fixed. The root gates hang on a trunk of their own with a
+       buffer after each (partition pins at 2.05 to 2.17 ns, run route04).
+       The partition's own tree (3.4 to 3.8 ns, 112 gates nested under the
+       bank gates, 243 delay buffers) and the spine remain open.
      - ``make insertion-delay``
    * - 21
      - With a minimum input delay on the return stream well below the
        capture clock's 8.0 ns latency, hold at the input slice fails by up
        to 4.3 ns on about 50 bits, about 350 delay cells in the west spine.
      - medium
-     - Open, with row 19: the input slice goes on an early branch.
+     - Partly fixed with row 19: the input slice is on the early core
+       tree. Hold now pads the top-to-partition paths instead (762 hold
+       buffers at the tree, against 2,804).
      - sign-off ``slack`` hold on the routed top (not yet run)
    * - 22
      - clk_ctrl's 65-buffer chain shares no clock path with clk_core, so
@@ -217,9 +221,9 @@ the specification and became a bench test.
        crossing bit, and the chain scales differently from clk_core's delay
        cells between corners (up to 0.38 ns at the fast corner).
      - medium
-     - Open. Shorter latencies (rows 19 and 20) shrink both. The pin skew
-       that the chip may leave between the clocks goes into the integration
-       notes with a figure.
+     - Partly fixed. The chain is 19 buffers at a 3.2 ns mean (run
+       route04), so the OCV share falls to about 0.16 ns. The figure on a
+       routed top is open.
      - sign-off ``slack`` on the routed top at both corners (not yet run)
    * - 23
      - The plan gave no split of the 2% static drop between the levels, and

@@ -37,13 +37,15 @@ with coincident rising edges. The block contains no synchronizer between
 them, so the chip's clock tree must keep their skew within the budget of the
 ``func`` SDC. In shift mode both clocks run at 20 MHz.
 
-Inside the block the top's registers are held back to the partitions' own
-insertion delay, and a chain of buffers after the ``clk_ctrl`` pin brings
-that clock's registers to the same mean latency, about 7.6 ns after the pins
-at the slow corner (run route03, at the clock tree). The two clocks must
-therefore arrive aligned at the pins, not at the registers. The insertion
-delay to the partitions' flops misses the specification's 5.1 ns (7.7 ns
-estimated in run route02).
+Inside the block the partition root gates take ``clk_core`` from a trunk
+of their own, so the top's registers are not held back to the partitions'
+latency. At the clock tree (run route04, slow corner, placement parasitics)
+the top's registers sit at a mean of 3.2 ns after the pin, the partitions'
+clock pins at 2.05 to 2.17 ns, and a chain of 19 buffers after the
+``clk_ctrl`` pin brings that clock's registers to the same mean. The two
+clocks must therefore arrive aligned at the pins. The insertion delay to the
+partitions' flops, about 5.9 ns at the clock tree, misses the
+specification's 5.1 ns, and has not been measured on a routed top.
 
 ``rst_core_n`` and ``rst_ctrl_n`` may assert asynchronously and must stay low
 for at least two cycles of their own clocks. The block synchronizes their

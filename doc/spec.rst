@@ -311,18 +311,25 @@ cycle. A write strobe from the slave lasts one ``clk_ctrl`` cycle, so the core
 sees it on two edges. Plain registers take the same value twice, and the BIST
 start bit is edge-detected.
 
+The four partition root gates take ``clk_core`` from a buffered trunk of
+their own, which leaves the top's tree, and each gate drives its partition's
+clock pin through a buffer. The top's registers are therefore balanced among
+themselves and are not held back to the partitions' internal latency. The
+paths between the top and the partitions are timed with that skew, and hold
+repair pads the top-to-partition paths.
+
 4.2 Modes
 ---------
 
 The following table gives the modes.
 
-=======  =============  ==========  ==========================================
+=======  =============  ===========  ==========================================
 Mode     ``test_mode``  ``scan_en``  Behaviour
-=======  =============  ==========  ==========================================
+=======  =============  ===========  ==========================================
 func     0              0            normal operation
 shift    1              1            scan chains shift, every clock gate is
                                      transparent, resets come from the pins
-=======  =============  ==========  ==========================================
+=======  =============  ===========  ==========================================
 
 4.3 Resets
 ----------

@@ -31,12 +31,15 @@ route01    hmb_part  5_1_grt   +0.003      0.00        --         10,334    --  
 route02    hmb_part  6_final   -1.184      -215.7      -0.059     0         0      1,130,152
 route02    hmb_top   5_1_grt   +0.005      --          --         24,694    --     --
 route03    hmb_top   5_2_route -0.033      0.00        -0.133     0         740    --
+route04    hmb_part  6_final   -1.533      -152.8      -0.107     0         0      1,118,079
+route04    hmb_top   5_2_route -0.034      -0.13       -0.004     0         14     --
 =========  ========  ========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
 partitions. Rows at 5_1_grt give the flow's own slack after repair, with
 placement parasitics, and the overflow where global routing stopped; route03
-gives them too, with the detailed router's count when the pass ended. The
+gives them too, with the detailed router's count when the pass ended, and so
+does route04's top. The
 row at 6_final gives sign-off's figures on the extracted layout.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main

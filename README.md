@@ -27,17 +27,17 @@ corner. Figures from runs before route02 are at placement.
 | Channel between partitions | at most 60 um | 60 um | route02 |
 | Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
 | Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
-| hmb_part setup / hold, routed, every mode and corner | 0 ns | -1.184 ns / -0.059 ns (missed) | route02, sign-off on RTL c1f5394 |
-| hmb_part IR drop at frame-end drain | 0.64% | 0.123% | route02, sign-off |
-| hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route02, sign-off |
-| hmb_top routing | no overflow, no violation | global route clean at a 148-row spine; 740 detailed-routing violations after six passes, not finished | route02, route03 |
-| Insertion delay, top clock pin to partition flops | 5.1 ns | 7.68 ns (missed; top at its clock tree, estimate) | route02, `make insertion-delay` |
+| hmb_part setup / hold, routed, every mode and corner | 0 ns | -1.533 ns / -0.107 ns (missed; an ECO trial reached -0.802 ns / met) | route04, sign-off on RTL 17e4e91 |
+| hmb_part IR drop at frame-end drain | 0.64% | 0.127% | route04, sign-off |
+| hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route04, sign-off |
+| hmb_top routing | no overflow, no violation | global route clean at a 148-row spine; detailed routing at 14 violations in its 39th pass, not finished | route04 |
+| Insertion delay, top clock pin to partition flops | 5.1 ns | about 5.9 ns at the clock tree (partition pins 2.05 to 2.17 ns, leaves 3.4 to 3.8 ns after them); not measured routed | route04 (7.68 ns in route02 before the clock trunk) |
 | Idle power ratio | at most 15% | 28.3% (missed; routed partition, top synthesized, estimate) | power01 |
 | Quarter-load power ratio | at most 40% | 66.6% (missed, as above) | power01 |
-| Coverage, lines and branches | 90% | 100% / 100% at both levels | `make coverage`, commit 6f91dd8 |
+| Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18; partition 27 / 18 | `make mutants`, commit 6f91dd8 |
-| Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top not routed | route02, `make scan-shift` |
-| Four-state reset check | no unknown control output | hmb_part pass; hmb_top not routed | route02, `make xcheck` |
+| Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top not routed | route04, `make scan-shift` |
+| Four-state reset check | no unknown control output | hmb_part pass; hmb_top not routed | route04, `make xcheck` |
 
 ## RTL freeze
 
@@ -46,20 +46,26 @@ from the placed timing of runs place03 and place04, from the flat timing
 check (the merged partition resets) and from the size check, and each names
 its report in its commit. From here on every RTL change needs a reason from a
 report, a review or a failing test, written in its commit message, and
-coverage runs in CI with the other function checks.
+coverage runs in CI with the other function checks. The clock-gating changes
+of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
 
 ## Status
 
-The design is not signed off. The partition has been through a whole
-`signoff run` (run route02, on the RTL before the last fixes) and misses
-setup, hold, clock slew and electrical limits by the figures above. The top
-has been through its clock tree and global route; at a spine of 89 rows its
-global route overflowed where the ring table's boundary registers meet the
-four drain lookups and the link buses, and at 148 rows it converged (run
-route03). Its detailed routing had not finished when this pass ended, so no
-top-level sign-off has run. Each miss stands in `signoff/pending` with its
-figure and cause. The next pass rebuilds both levels from the frozen RTL
-with `make signoff`.
+The design is not signed off. Run route04 rebuilt both levels from the
+frozen RTL (commit 17e4e91). The partition went through a whole `signoff
+run` and ends OPEN: it misses setup (-1.533 ns), hold (-0.107 ns), clock
+slew on three pins and electrical limits on fourteen pins, and the ECO stage
+(`make part-eco`, `make top-eco`) has been tried on it but not adopted. The
+top's root gates now take the clock from a trunk of their own, which brought
+the top's registers from 7.98 ns to 3.34 ns and the partition clock pins to
+about 2.1 ns. The top's detailed routing had not finished (14 violations in
+its 39th pass) when this pass ended, so no top-level sign-off has run. Each
+miss stands in `signoff/pending` with its figure and cause.
+
+After route04, five RTL changes for clock gating (run power02, each with its
+reason in its commit) took the estimated idle ratio from 44.9% to 12.7% and
+the quarter ratio from 70.2% to 48.2%. No layout has been built from them
+yet.
 
 ## Use
 
@@ -73,6 +79,7 @@ with `make signoff`.
 | `make window-depth` | the `quadrant` run rebuilt at WINDOW_DEPTH 8, 12 and 16 |
 | `make part-place`, `make top-place` | the flow of each level through placement |
 | `make part-final`, `make top-final` | each level to GDS; stages rerun only when their inputs' content changes |
+| `make part-eco`, `make top-eco` | timing and electrical repair on a routed level in the variant `eco` (`ECO_SPEF_DIR=` a sign-off folder's parasitics) |
 | `make part-views` | the partition's LEF and one Liberty view a corner, from its routed database |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-shift`, `make xcheck` | scan shift through every chain and the four-state reset check, on a level's final netlist (`LEVEL=`) |
