@@ -599,14 +599,30 @@ module hmb_fit
     end
   end
 
-  assert property (@(posedge clk) !(stage_valid[3] && pending_write_s3));
-
   // Every height is at least -512, which bounds the mean divider
   logic [16:0] in_sz_magnitude;
 
   assign in_sz_magnitude = in_word.sz[16] ? 17'(-in_word.sz) : in_word.sz;
 
-  assert property (@(posedge clk) !(in_valid && in_sz_magnitude > {1'b0, in_word.cnt, 9'd0}));
-  assert property (@(posedge clk) !(in_valid && in_ring_shift > 4'd10));
+  // The checks hold from the first clock edge at which reset is seen low. A
+  // simulation that starts from random register values with reset already
+  // low has no reset edge, so until that clock edge the pipeline holds the
+  // random start, which the checks must not judge.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !(stage_valid[3] && pending_write_s3));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !(in_valid && in_sz_magnitude > {1'b0, in_word.cnt, 9'd0}));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !(in_valid && in_ring_shift > 4'd10));
+`endif
 
 endmodule
