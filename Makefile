@@ -77,6 +77,14 @@ ROUTE_ARGS = FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 # the flow's own cluster settings, so they are repeated here.
 CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -balance_levels"
+# The top's tree: 296 clock gates, each with its own tree of buf_16 and a
+# double-spaced root net, put 255 buf_16 and 63 gates in one 400 by 140 um
+# patch at the spine's west end, where detailed routing of run route04 kept
+# Metal2 shorts on the root nets for 39 passes. The top builds its trees of
+# buf_8 (half the area) and without the non-default rule.
+TOP_CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -balance_levels \
+  -apply_ndr none -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8"
 GP_STEPS    = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -157,7 +165,7 @@ top-place: top-gp
 top-cts: top-place
 	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/pre_cts.tcl flow/hmb_top/clock_trunk.tcl \
 	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl flow/hmb_top/flow_modes.tcl,\
-	  $(TOP_ORFS) $(CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
+	  $(TOP_ORFS) $(TOP_CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
 
 top-grt: top-cts
 	@$(call stage,hmb_top,grt,$(TOP_STAMP)/cts flow/hmb_top/pre_global_route.tcl flow/hmb_top/fastroute.tcl \
