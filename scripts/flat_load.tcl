@@ -74,7 +74,8 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $part_spef
 }
 
-# Unused inputs of the top drive no load and carry no parasitics. Every
+# Unused inputs of the top and the clock tree's dummy loads (clkload*,
+# whose outputs are left open) drive no load and carry no parasitics. Every
 # other driver must be annotated.
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
@@ -90,7 +91,12 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set port [get_ports -quiet $name]
-  if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]] == 0} {
+  if {$port ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  }
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
     continue
   }
   incr unannotated
