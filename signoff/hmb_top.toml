@@ -70,3 +70,49 @@ names  = ["m_axis_grid_tdata[29]", "m_axis_grid_tdata[30]", "m_axis_grid_tdata[3
           "m_axis_grid_tdata[93]", "m_axis_grid_tdata[94]", "m_axis_grid_tdata[95]",
           "m_axis_grid_tdata[125]", "m_axis_grid_tdata[126]", "m_axis_grid_tdata[127]"]
 reason = "bits 31:29 of each cell result are zero by definition (specification section 1.7, result table)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "the control port answers every transfer OKAY (interface section 1.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[23]", "s_axil_rdata[24]",
+          "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[28]", "s_axil_rdata[29]",
+          "s_axil_rdata[31]"]
+reason = "no register has a field above bit 19 but ID, whose constant 0x484D4201 is zero in these bits, and unused bits read as zero (interface section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "address bits 1:0 are ignored (interface section 1.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]",
+          "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]",
+          "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+          "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no writable field reaches above bit 13 (RING_BOUND, interface section 3), so the upper data bits and their byte strobes select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_ret_tdata[0]", "s_axis_ret_tdata[1]", "s_axis_ret_tdata[2]", "s_axis_ret_tdata[3]",
+          "s_axis_ret_tdata[4]", "s_axis_ret_tdata[36]", "s_axis_ret_tdata[37]", "s_axis_ret_tdata[38]",
+          "s_axis_ret_tdata[39]", "s_axis_ret_tdata[40]", "s_axis_ret_tdata[41]", "s_axis_ret_tdata[42]",
+          "s_axis_ret_tdata[43]", "s_axis_ret_tdata[44]", "s_axis_ret_tdata[45]", "s_axis_ret_tdata[46]",
+          "s_axis_ret_tdata[47]"]
+reason = "the sector is azimuth bits 11:5, so bits 4:0 select nothing, and bits 47:36 are sensor tags, which the binner ignores (specification section 1.2)"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra DRC rules run flat over the whole top. In run route05 one
+# of their decks grew past 33 GB and the machine's 47 GB ran out, so the
+# process was killed. The top runs the main rules, in tiles, as a release of
+# over 10,000 cells does; the partition's own runs include the extra rules.
+[decks]
+extra_rules = false
