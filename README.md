@@ -7,7 +7,7 @@ top level (`hmb_top`: front end, packer, AXI4-Lite control port) and one
 hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
-<img src="runs/images/hmb_part_layout_small.png" width="420" alt="hmb_part routed (run route02): SRAM rows along the north and south edges, logic between them">
+<img src="runs/images/route05_hmb_top.png" width="420" alt="hmb_top routed (run route05): four partitions around the spine, whose routing shows between them">
 
 ## Targets and results
 
@@ -27,17 +27,20 @@ corner. Figures from runs before route02 are at placement.
 | Channel between partitions | at most 60 um | 60 um | route02 |
 | Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
 | Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
-| hmb_part setup / hold, routed, every mode and corner | 0 ns | -1.533 ns / -0.107 ns (missed; an ECO trial reached -0.802 ns / met) | route04, sign-off on RTL 17e4e91 |
-| hmb_part IR drop at frame-end drain | 0.64% | 0.127% | route04, sign-off |
-| hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route04, sign-off |
-| hmb_top routing | no overflow, no violation | global route clean at a 148-row spine; detailed routing at 14 violations in its 39th pass, not finished | route04 |
-| Insertion delay, top clock pin to partition flops | 5.1 ns | about 5.9 ns at the clock tree (partition pins 2.05 to 2.17 ns, leaves 3.4 to 3.8 ns after them); not measured routed | route04 (7.68 ns in route02 before the clock trunk) |
+| hmb_part setup / hold, routed, every mode and corner | 0 ns | -1.879 ns / -0.085 ns (missed; a trial with the flow's wire capacitance raised 1.35 times reached -0.946 ns / -0.112 ns) | route05, sign-off |
+| hmb_part IR drop at frame-end drain | 0.64% | 0.130% | route05, sign-off |
+| hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route05, sign-off |
+| hmb_top setup / hold, routed, every mode and corner | 0 ns | -1.589 ns / -0.075 ns, recovery -0.902 ns (missed) | route05, sign-off |
+| hmb_top IR drop at frame-end drain | 0.96% | 7.84% (missed: the spine is fed over TopMetal1 across the partitions) | route05, sign-off |
+| hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean | route05, sign-off |
+| hmb_top routing | no overflow, no violation | no overflow; 0 violations after six passes (21 min) | route05 |
+| Insertion delay, top clock pin to partition flops | 5.1 ns | 5.443 ns (missed; partition flops 4.730 to 5.443 ns, routed, flat, slow corner) | route05, `make insertion-delay` (7.68 ns in route02 before the clock trunk) |
 | Idle power ratio | at most 15% | 28.3% (missed; routed partition, top synthesized, estimate) | power01 |
 | Quarter-load power ratio | at most 40% | 66.6% (missed, as above) | power01 |
 | Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18; partition 27 / 18 | `make mutants`, commit 6f91dd8 |
-| Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top not routed | route04, `make scan-shift` |
-| Four-state reset check | no unknown control output | hmb_part pass; hmb_top not routed | route04, `make xcheck` |
+| Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top pass (20 chains) | route05, `make scan-shift` |
+| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route05, `make xcheck` |
 
 ## RTL freeze
 
@@ -51,27 +54,37 @@ of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
 
 ## Status
 
-The design is not signed off. Run route04 rebuilt both levels from the
-frozen RTL (commit 17e4e91). The partition went through a whole `signoff
-run` and ends OPEN: it misses setup (-1.533 ns), hold (-0.107 ns), clock
-slew on three pins and electrical limits on fourteen pins, and the ECO stage
-(`make part-eco`, `make top-eco`) has been tried on it but not adopted. The
-top's root gates now take the clock from a trunk of their own, which brought
-the top's registers from 7.98 ns to 3.34 ns and the partition clock pins to
-about 2.1 ns. The top's detailed routing had not finished (14 violations in
-its 39th pass) when this pass ended, so no top-level sign-off has run. Each
-miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off. Run route05 rebuilt both levels from the RTL
+with the clock-gating changes of run power02 and took each through a whole
+`signoff run`. The top now routes in 21 minutes (route04 had not finished
+in four hours), after its clock trees changed to `buf_8` without the
+non-default rule and global routing kept more reserve.
 
-After route04, five RTL changes for clock gating (run power02, each with its
-reason in its commit) took the estimated idle ratio from 44.9% to 12.7% and
-the quarter ratio from 70.2% to 48.2%. No layout has been built from them
-yet.
+- hmb_part ends SIGNOFF OPEN (25 checks pass): setup -1.879 ns (a clock gate's enable and the
+  window-to-bank paths), hold -0.085 ns, clock slew on 10 pins and
+  electrical limits on 16 pins. The flow reads its paths 0.6 ns kinder than
+  sign-off, at typical RC and with global-route estimates that leave long
+  nets 1.2 to 1.7 times short; a trial with the flow's wire capacitance
+  raised 1.35 times (`flow/set_rc.tcl`, not yet in the configuration)
+  halved the setup miss.
+- hmb_top ends SIGNOFF OPEN (27 checks pass, DRC and LVS clean among them) and misses static drop (7.84% against 0.96%), setup (-1.589 ns),
+  reset recovery (-0.902 ns), hold on 17 scan inputs and electrical limits,
+  and `levels` stays open while the partition is open. DRC runs the kit's
+  main rules only: its extra rules, run flat over the whole top, exhausted
+  the machine's 47 GB (`[decks] extra_rules = false` in
+  `signoff/hmb_top.toml`). The partition's runs include the extra rules.
+- Own checks on the routed levels: scan shift and the four-state check pass
+  at both levels; insertion delay is 5.443 ns against 5.1 ns; flat timing
+  and the power ratios miss (see `signoff/pending`).
+
+Each miss stands in `signoff/pending` with its figure and cause; the run
+record is `runs/route05.rst`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (below); 17 min 44 s on 15 cores from a clean checkout at commit 7313566 |
+| `make ci` | the test command: everything that CI runs (below); 15 min 8 s on 15 cores from a clean checkout at commit 74e791d |
 | `make test` | model self-checks; `signoff` lock, design, bench, coverage and mutants on both levels |
 | `make flow-ci` | hmb_part through global placement, with the constraint, macro, supply and floorplan checks |
 | `make early` | `signoff run --early` on both levels |
