@@ -56,7 +56,7 @@ fi
 endef
 
 RTL_FILES   = $(sort $(wildcard rtl/*.sv))
-SYNTH_FILES = $(RTL_FILES) flow/common.mk flow/synth.tcl $(SRAM_LIBS)
+SYNTH_FILES = $(RTL_FILES) flow/common.mk flow/synth.tcl flow/set_rc.tcl $(SRAM_LIBS)
 PLACE_FILES = flow/scan_stitch.tcl flow/global_connect.tcl flow/fastroute.tcl
 VIEW_DIR    = $(FLOW_BUILD)/views
 VIEW_FILES  = $(VIEW_DIR)/hmb_part.lef $(foreach corner,slow fast typ,$(VIEW_DIR)/hmb_part_$(corner).lib)
@@ -115,7 +115,7 @@ part-place: part-gp
 	@$(call stage,hmb_part,place,$(PART_STAMP)/gp $(PLACE_FILES),$(PART_ORFS) $(PLACE_STEPS))
 
 part-cts: part-place
-	@$(call stage,hmb_part,cts,$(PART_STAMP)/place flow/post_cts.tcl,$(PART_ORFS) $(CTS_ARGS) do-cts)
+	@$(call stage,hmb_part,cts,$(PART_STAMP)/place flow/post_cts.tcl flow/clock_fanout.tcl,$(PART_ORFS) $(CTS_ARGS) do-cts)
 
 part-grt: part-cts
 	@$(call stage,hmb_part,grt,$(PART_STAMP)/cts $(GRT_FILES),$(PART_ORFS) $(ROUTE_ARGS) do-5_1_grt)
@@ -164,7 +164,7 @@ top-place: top-gp
 
 top-cts: top-place
 	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/pre_cts.tcl flow/hmb_top/clock_trunk.tcl \
-	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl flow/hmb_top/flow_modes.tcl,\
+	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl flow/hmb_top/flow_modes.tcl flow/clock_fanout.tcl,\
 	  $(TOP_ORFS) $(TOP_CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
 
 top-grt: top-cts

@@ -78,7 +78,14 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+
+# Wire estimates before extraction: the platform's figures with the signal
+# capacitance raised 1.35 times, as run route05's comparison of estimate and
+# extraction on the routed partition found for the long nets (set_rc.tcl).
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/set_rc.tcl
+# Hold margin: 0.05 ns left 39 partition endpoints short at sign-off's fast
+# corner (run route05), and 0.15 ns took 3,587 hold buffers in a trial.
+export HOLD_SLACK_MARGIN      = 0.10
 export SETUP_SLACK_MARGIN     = 0.0
 export TNS_END_PERCENT        = 100
 

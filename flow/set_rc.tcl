@@ -10,9 +10,9 @@
 # lie; short nets came out below their estimates. Repair therefore sized the
 # long nets' drivers for too little load.
 #
-# Not yet in either level's configuration: run route05's trial (variant
-# rc135) passed it to the flow as LAYER_PARASITICS_FILE. RC_CAP_SCALE sets
-# the factor (default 1.35).
+# Both levels read it as LAYER_PARASITICS_FILE (common.mk); run route05's
+# trial (variant rc135) took the partition's sign-off setup from -1.879 to
+# -0.946 ns with it. RC_CAP_SCALE sets the factor (default 1.35).
 set scale [expr {[info exists ::env(RC_CAP_SCALE)] ? $::env(RC_CAP_SCALE) : 1.35}]
 
 set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10

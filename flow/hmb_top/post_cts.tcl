@@ -5,6 +5,9 @@
 # Partition clock trunk
 source $::env(FLOW_DIR)/hmb_top/clock_trunk.tcl
 
+# Gated trees' roots over the fanout limit (32 and 16 in run route05)
+source $::env(FLOW_DIR)/clock_fanout.tcl
+
 # The SDC is read once the tree exists, so that every port delay counts from
 # the registers' mean clock arrival, and read again after the clk_ctrl chain.
 # Port delays that the flow's own copy of the SDC left, which count from an
