@@ -6,7 +6,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
 set layer  [[ord::get_db_tech] findLayer TopMetal2]
-set width  [expr {int(16.0 * $dbu)}]
+set width  [expr {int([::grid_value GRID_TAP_UM 30.0] * $dbu)}]
 set gap    [expr {int(3.0 * $dbu)}]
 set die_dx [expr {[$die xMax] - [$die xMin]}]
 
@@ -91,3 +91,75 @@ foreach side {north south} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Spokes
+# ----------------------------------------------------------------------------
+
+# The 6 um ring alone spreads each tap's current along the edge. Each tap
+# goes on as a TopMetal2 spoke across the margin and the partition to the
+# spine, merging with its own net's east-west straps on the way. Straps of
+# the other net are cut around the spoke, and their vias under it removed.
+set spoke_length [expr {int([::grid_value GRID_SPOKE_UM \
+  [expr {([$die yMax] - [$die yMin]) / 2.0 / $dbu}]] * $dbu)}]
+if {$spoke_length > 0} {
+  set spokes {}
+  foreach side {north south} {
+    foreach fraction {0.25 0.5 0.75} {
+      set center [expr {[$die xMin] + int($fraction * $die_dx)}]
+      foreach net {VDD VSS} shift [list [expr {-$width}] $width] {
+        set x1 [expr {$center + $shift - $width / 2}]
+        set x2 [expr {$x1 + $width}]
+        if {$side eq "north"} {
+          lappend spokes [list $net $x1 [expr {[$die yMax] - $spoke_length}] $x2 [$die yMax]]
+        } else {
+          lappend spokes [list $net $x1 [$die yMin] $x2 [expr {[$die yMin] + $spoke_length}]]
+        }
+      }
+    }
+  }
+  foreach spoke $spokes {
+    lassign $spoke net x1 y1 x2 y2
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    set cx1 [expr {$x1 - $gap}]
+    set cx2 [expr {$x2 + $gap}]
+    foreach wire [[$block findNet $other] getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape xMin] >= $cx2 || [$shape xMax] <= $cx1 || [$shape yMin] >= $y2 || [$shape yMax] <= $y1} {
+          continue
+        }
+        if {[$shape isVia]} {
+          set via [$shape getBlockVia]
+          if {$via eq "NULL"} {
+            set top [[[$shape getTechVia] getTopLayer] getName]
+          } else {
+            set top [[$via getTopLayer] getName]
+          }
+          if {$top eq "TopMetal2"} {
+            odb::dbSBox_destroy $shape
+          }
+          continue
+        }
+        if {[$shape getTechLayer] ne $layer} {
+          continue
+        }
+        set type [$shape getWireShapeType]
+        set sx1 [$shape xMin]
+        set sy1 [$shape yMin]
+        set sx2 [$shape xMax]
+        set sy2 [$shape yMax]
+        odb::dbSBox_destroy $shape
+        if {$sx1 < $cx1} {
+          odb::dbSBox_create $wire $layer $sx1 $sy1 $cx1 $sy2 $type
+        }
+        if {$sx2 > $cx2} {
+          odb::dbSBox_create $wire $layer $cx2 $sy1 $sx2 $sy2 $type
+        }
+      }
+    }
+    set wire [lindex [[$block findNet $net] getSWires] 0]
+    odb::dbSBox_create $wire $layer $x1 $y1 $x2 $y2 STRIPE
+  }
+}
+
+source $::env(FLOW_DIR)/hmb_top/edge_straps.tcl

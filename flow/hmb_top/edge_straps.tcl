@@ -1,0 +1,148 @@
+# ============================================================================
+# edge_straps.tcl: partition straps joined to the edge rings
+# ============================================================================
+
+# The top's TopMetal1 straps over the partitions end 20 um inside each
+# partition, so the taps on the north and south edges reached them only
+# along the 6 um ring to the channel and the die corners: a grid trial on a
+# placed top dropped 5.6% on average (scripts/ir_trial.tcl). Each such strap
+# is extended across the margin to the ring of its own net and joined to it
+# by a via array. A strap whose extension would come near a shape of the
+# other net is left as it is and counted.
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set lower  [[ord::get_db_tech] findLayer TopMetal1]
+set upper  [[ord::get_db_tech] findLayer TopMetal2]
+set band   [expr {int(25.0 * $dbu)}]
+set reach  [expr {int(100.0 * $dbu)}]
+set clear  [expr {int(2.0 * $dbu)}]
+
+# Shapes of one net on one layer, as {xMin yMin xMax yMax shape}
+proc ::supply_shapes {block net layer} {
+  set found {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+        continue
+      }
+      lappend found [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $shape]
+    }
+  }
+  return $found
+}
+
+# Via array from TopMetal1 to TopMetal2 for a crossing of the given size,
+# built from the parameters of a via that pdngen made for the ring
+proc ::edge_via {block width height} {
+  set name "edge_via_${width}_${height}"
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set model "NULL"
+  foreach candidate [$block getVias] {
+    if {[$candidate hasParams] && [[$candidate getBottomLayer] getName] eq "TopMetal1" \
+        && [[$candidate getTopLayer] getName] eq "TopMetal2"} {
+      set model $candidate
+      break
+    }
+  }
+  if {$model eq "NULL"} {
+    utl::error FLW 970 "no TopMetal1 to TopMetal2 via to copy"
+  }
+  set params  [$model getViaParams]
+  set cut_x   [$params getXCutSize]
+  set cut_y   [$params getYCutSize]
+  set space_x [$params getXCutSpacing]
+  set space_y [$params getYCutSpacing]
+  set enc_x   [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+  set enc_y   [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+  set cols    [expr {($width - 2 * $enc_x + $space_x) / ($cut_x + $space_x)}]
+  set rows    [expr {($height - 2 * $enc_y + $space_y) / ($cut_y + $space_y)}]
+  if {$cols < 1 || $rows < 1} {
+    return "NULL"
+  }
+  $params setNumCutCols $cols
+  $params setNumCutRows $rows
+  set via [odb::dbVia_create $block $name]
+  $via setViaParams $params
+  return $via
+}
+
+set added   0
+set skipped 0
+foreach net {VDD VSS} other {VSS VDD} {
+  set wire    [lindex [[$block findNet $net] getSWires] 0]
+  set straps  [::supply_shapes $block $net $lower]
+  set blocked [concat [::supply_shapes $block $other $lower]]
+  set rings   [::supply_shapes $block $net $upper]
+
+  foreach side {south north} {
+    # Ring pieces of this net along the edge
+    set pieces {}
+    foreach ring $rings {
+      lassign $ring x1 y1 x2 y2
+      if {($side eq "south" && $y2 <= [$die yMin] + $band && $y1 > [$die yMin]) ||
+          ($side eq "north" && $y1 >= [$die yMax] - $band && $y2 < [$die yMax])} {
+        lappend pieces $ring
+      }
+    }
+    if {[llength $pieces] == 0} {
+      utl::error FLW 971 "no $net ring on the $side edge"
+    }
+    set ring_y1 [lindex [lindex $pieces 0] 1]
+    set ring_y2 [lindex [lindex $pieces 0] 3]
+
+    foreach strap $straps {
+      lassign $strap x1 y1 x2 y2
+      if {$y2 - $y1 < 5 * $reach} {
+        continue
+      }
+      if {$side eq "south"} {
+        if {$y1 <= $ring_y2 || $y1 > $ring_y2 + $reach} {
+          continue
+        }
+        set box [list $x1 $ring_y1 $x2 $y1]
+      } else {
+        if {$y2 >= $ring_y1 || $y2 < $ring_y1 - $reach} {
+          continue
+        }
+        set box [list $x1 $y2 $x2 $ring_y2]
+      }
+      lassign $box bx1 by1 bx2 by2
+
+      # Keep clear of the other net's TopMetal1
+      set conflict 0
+      foreach shape $blocked {
+        lassign $shape ox1 oy1 ox2 oy2
+        if {$ox1 < $bx2 + $clear && $ox2 > $bx1 - $clear && $oy1 < $by2 + $clear && $oy2 > $by1 - $clear} {
+          set conflict 1
+          break
+        }
+      }
+      set piece ""
+      foreach ring $pieces {
+        lassign $ring rx1 ry1 rx2 ry2
+        if {$rx1 <= $bx1 && $rx2 >= $bx2} {
+          set piece $ring
+        }
+      }
+      if {$conflict || $piece eq ""} {
+        incr skipped
+        continue
+      }
+
+      odb::dbSBox_create $wire $lower $bx1 $by1 $bx2 $by2 STRIPE
+      set via [::edge_via $block [expr {$bx2 - $bx1}] [expr {$ring_y2 - $ring_y1}]]
+      if {$via eq "NULL"} {
+        incr skipped
+        continue
+      }
+      odb::dbSBox_create $wire $via [expr {($bx1 + $bx2) / 2}] [expr {($ring_y1 + $ring_y2) / 2}] STRIPE
+      incr added
+    }
+  }
+}
+utl::info FLW 972 "edge straps: $added partition straps joined to the rings, $skipped left"
