@@ -231,8 +231,9 @@ the specification and became a bench test.
        centre, with only TopMetal1 running north and south.
      - medium
      - The split (1.2% top, 0.8% partition at 1.25 times drain power) is now
-       in section 5. Vertical straps from the taps to the spine remain open.
-     - sign-off ``ir``: partition 0.123% (run route02); top not yet run
+       in section 5. The top dropped 7.84% in run route05; each tap now
+       continues as a TopMetal2 spoke to the die centre (section 7).
+     - sign-off ``ir`` on both levels (run route06)
    * - 24
      - The partition core holds 2,455,649 um2 in whole rows, 6,770 um2 short
        of the derivation's 52%, which gives 52.2% (52.9% measured after

@@ -477,6 +477,20 @@ spine is the top's own placement region. The specification's limit of 60 um
 on channels between partitions is read as applying to the channel between
 the two columns, which is 60 um.
 
+The partition's grid is Metal1 rails, Metal5 straps over the SRAMs and pairs
+of 5 um TopMetal1 straps every 151.2 um, centred on the partition's centre
+line, which are its supply pins. The top's grid has a ring of TopMetal2 and
+TopMetal1 inside the die edge, TopMetal2 straps of 20 um running east-west
+every 75.6 um per pair, and TopMetal1 straps running north-south: pairs of
+40 um in the free positions halfway between the partition's pairs, and pairs
+of 20 um every 75.6 um in the spine, the channel and the margins. Each of
+the six taps per rail on the north and south edges continues as a 30 um
+TopMetal2 spoke to the die centre, merging with the straps of its own net.
+The straps of the other net are cut 3 um clear of the spoke. Without the
+spokes the current of each tap spread along the 6 um ring, and the top
+dropped 7.84% (run route05). A trial on a placed top with each partition at
+its sign-off power gave 0.83% (VDD) and 0.88% (VSS) with this grid.
+
 8. Sizes and Margins
 ====================
 
