@@ -154,7 +154,7 @@ top-synth: part-views
 top-floorplan: top-synth
 	@$(call stage,hmb_top,floorplan,$(TOP_STAMP)/synth flow/make_tracks.tcl flow/scan_replace.tcl \
 	  flow/hmb_top/macros.tcl flow/hmb_top/pins.tcl flow/hmb_top/pdn.tcl flow/hmb_top/taps.tcl \
-	  flow/hmb_top/edge_straps.tcl flow/set_rc.tcl,\
+	  flow/hmb_top/edge_straps.tcl flow/hmb_top/grid_check.tcl flow/set_rc.tcl,\
 	  $(TOP_ORFS) do-floorplan)
 
 top-gp: top-floorplan

@@ -251,3 +251,35 @@ the specification and became a bench test.
        channel as the one between the columns. This reading is stated in
        section 7 and needs the customer's confirmation.
      - floorplan check (channel between the columns 60.00 um)
+   * - 26
+     - The tap spokes of run route06's first grid stood in the same order on
+       both edges (VDD west of VSS), so each spoke cut the other net's
+       TopMetal2 from edge to edge. West of x = 928 um VSS, and east of
+       x = 2,976 um VDD, reached the taps only through the Metal1 rails.
+     - high
+     - Fixed. The south taps stand in the other order, and the floorplan step
+       checks that every TopMetal1 and TopMetal2 shape of the grid reaches a
+       tap over those layers (190 shapes failed it on the first grid).
+     - ``flow/hmb_top/grid_check.tcl``; sign-off ``ir`` (run route06)
+   * - 27
+     - The grid trial puts each partition's current on one node at the
+       centre of its pins, so it cannot show how that current spreads over
+       the partition's 26 pin straps.
+     - medium
+     - None. The trial ranks grids only; sign-off's ``ir`` judges the top.
+     - sign-off ``ir`` (run route06)
+   * - 28
+     - Only 25 of the 97 partition straps are joined to the edge rings,
+       because the top's TopMetal1 stubs in the north and south margins
+       stand where the 40 um extensions would run.
+     - low
+     - None yet. The spokes carry the taps' current into the grid.
+     - grid trial (``scripts/ir_trial.tcl``)
+   * - 29
+     - TopMetal1 of the other net under a spoke lost every via to TopMetal2,
+       and a spoke had no via to its own net's TopMetal1 below it.
+     - low
+     - Fixed. The other net's TopMetal1 wholly under a spoke is removed with
+       its vias, and via arrays join each spoke to its own net's TopMetal1
+       every 37.8 um between the existing vias.
+     - ``flow/hmb_top/grid_check.tcl``

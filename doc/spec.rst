@@ -483,13 +483,24 @@ line, which are its supply pins. The top's grid has a ring of TopMetal2 and
 TopMetal1 inside the die edge, TopMetal2 straps of 20 um running east-west
 every 75.6 um per pair, and TopMetal1 straps running north-south: pairs of
 40 um in the free positions halfway between the partition's pairs, and pairs
-of 20 um every 75.6 um in the spine, the channel and the margins. Each of
-the six taps per rail on the north and south edges continues as a 30 um
-TopMetal2 spoke to the die centre, merging with the straps of its own net.
-The straps of the other net are cut 3 um clear of the spoke. Without the
-spokes the current of each tap spread along the 6 um ring, and the top
-dropped 7.84% (run route05). A trial on a placed top with each partition at
-its sign-off power gave 0.83% (VDD) and 0.88% (VSS) with this grid.
+of 20 um every 75.6 um in the spine, the channel and the margins. The via
+stacks from the Metal1 rails to those straps are at most six cuts wide, so
+that they leave Metal2 to Metal5 to the signals.
+
+Each of the six taps per rail continues as a 30 um TopMetal2 spoke to the
+die centre, merging with the straps of its own net. The straps of the other
+net are cut 3 um clear of the spoke, and its TopMetal1 lying wholly under a
+spoke is removed. VDD is west of VSS on the north edge and east of it on the
+south edge, so that no net is cut from edge to edge. The middle pair stands
+120 um east of the die centre, because a spoke over the channel would cut
+off the channel's own rails. The floorplan step fails if any TopMetal1 or
+TopMetal2 shape of the top's grid reaches no tap over those two layers.
+
+Without the spokes the current of each tap spread along the 6 um ring, and
+the top dropped 7.84% (run route05). A trial on a placed top, with each
+partition's power at the centre of its pins, gave 1.49% (VDD) and 1.19%
+(VSS) with this grid, against 0.96%. Wider stacks gave 0.88% in the same
+trial but overflowed global routing in the spine (run route06).
 
 8. Sizes and Margins
 ====================

@@ -33,44 +33,6 @@ proc ::supply_shapes {block net layer} {
   return $found
 }
 
-# Via array from TopMetal1 to TopMetal2 for a crossing of the given size,
-# built from the parameters of a via that pdngen made for the ring
-proc ::edge_via {block width height} {
-  set name "edge_via_${width}_${height}"
-  set via [$block findVia $name]
-  if {$via ne "NULL"} {
-    return $via
-  }
-  set model "NULL"
-  foreach candidate [$block getVias] {
-    if {[$candidate hasParams] && [[$candidate getBottomLayer] getName] eq "TopMetal1" \
-        && [[$candidate getTopLayer] getName] eq "TopMetal2"} {
-      set model $candidate
-      break
-    }
-  }
-  if {$model eq "NULL"} {
-    utl::error FLW 970 "no TopMetal1 to TopMetal2 via to copy"
-  }
-  set params  [$model getViaParams]
-  set cut_x   [$params getXCutSize]
-  set cut_y   [$params getYCutSize]
-  set space_x [$params getXCutSpacing]
-  set space_y [$params getYCutSpacing]
-  set enc_x   [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
-  set enc_y   [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
-  set cols    [expr {($width - 2 * $enc_x + $space_x) / ($cut_x + $space_x)}]
-  set rows    [expr {($height - 2 * $enc_y + $space_y) / ($cut_y + $space_y)}]
-  if {$cols < 1 || $rows < 1} {
-    return "NULL"
-  }
-  $params setNumCutCols $cols
-  $params setNumCutRows $rows
-  set via [odb::dbVia_create $block $name]
-  $via setViaParams $params
-  return $via
-}
-
 set added   0
 set skipped 0
 foreach net {VDD VSS} other {VSS VDD} {

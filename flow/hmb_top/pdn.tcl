@@ -39,7 +39,8 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $spine_width -spacing $strap_ga
   -pitch [expr {$strap_pitch / 2.0}] -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal2 -width $upper_width -spacing $upper_gap -pitch 75.6 \
   -offset 30.0 -extend_to_core_ring
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} \
+  -max_columns [::grid_value GRID_STACK_COLUMNS 6]
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,136 @@
+# ============================================================================
+# grid_check.tcl: every top supply strap reaches a tap
+# ============================================================================
+
+# The cuts around the spokes can leave straps of the other net joined to the
+# taps only through the Metal1 rails, which check_power_grid still accepts.
+# Here TopMetal1 and TopMetal2 shapes count as joined only where they touch
+# on one layer or share a via between the two, and every shape must reach a
+# tap that way. GRID_CHECK_REPORT, if set, names a file for the shapes that
+# do not.
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set bucket [expr {200 * [$block getDbUnitsPerMicron]}]
+
+proc ::grid_find {parent_name node} {
+  upvar $parent_name parent
+  while {$parent($node) != $node} {
+    set parent($node) $parent($parent($node))
+    set node $parent($node)
+  }
+  return $node
+}
+
+proc ::grid_join {parent_name a b} {
+  upvar $parent_name parent
+  set root_a [::grid_find parent $a]
+  set root_b [::grid_find parent $b]
+  if {$root_a != $root_b} {
+    set parent($root_a) $root_b
+  }
+}
+
+set failures {}
+foreach net {VDD VSS} {
+  array unset grid_shape
+  array unset grid_parent
+  array unset grid_cells
+  set vias {}
+  set count 0
+
+  # Shapes and vias between the two layers
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+          lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ne "TopMetal1" && $layer ne "TopMetal2"} {
+        continue
+      }
+      set grid_shape($count) [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set grid_parent($count) $count
+      for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+          lappend grid_cells($bx,$by) $count
+        }
+      }
+      incr count
+    }
+  }
+
+  # Touching shapes on one layer
+  foreach key [array names grid_cells] {
+    set members $grid_cells($key)
+    set size [llength $members]
+    for {set i 0} {$i < $size} {incr i} {
+      lassign $grid_shape([lindex $members $i]) layer_a ax1 ay1 ax2 ay2
+      for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
+        lassign $grid_shape([lindex $members $j]) layer_b bx1 by1 bx2 by2
+        if {$layer_a eq $layer_b && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
+          ::grid_join grid_parent [lindex $members $i] [lindex $members $j]
+        }
+      }
+    }
+  }
+
+  # Shapes sharing a via
+  foreach via $vias {
+    lassign $via vx1 vy1 vx2 vy2
+    set cx [expr {($vx1 + $vx2) / 2}]
+    set cy [expr {($vy1 + $vy2) / 2}]
+    set found {}
+    foreach member $grid_cells([expr {$cx / $bucket}],[expr {$cy / $bucket}]) {
+      lassign $grid_shape($member) layer x1 y1 x2 y2
+      if {$x1 <= $cx && $cx <= $x2 && $y1 <= $cy && $cy <= $y2} {
+        lappend found $member
+      }
+    }
+    for {set i 1} {$i < [llength $found]} {incr i} {
+      ::grid_join grid_parent [lindex $found 0] [lindex $found $i]
+    }
+  }
+
+  # Shapes under a tap
+  set roots {}
+  foreach pin [[$block findBTerm $net] getBPins] {
+    foreach pin_box [$pin getBoxes] {
+      set px1 [$pin_box xMin]
+      set py1 [$pin_box yMin]
+      set px2 [$pin_box xMax]
+      set py2 [$pin_box yMax]
+      for {set id 0} {$id < $count} {incr id} {
+        lassign $grid_shape($id) layer x1 y1 x2 y2
+        if {$layer eq "TopMetal2" && $x1 <= $px2 && $px1 <= $x2 && $y1 <= $py2 && $py1 <= $y2} {
+          lappend roots [::grid_find grid_parent $id]
+        }
+      }
+    }
+  }
+
+  set lost 0
+  for {set id 0} {$id < $count} {incr id} {
+    if {[lsearch -exact $roots [::grid_find grid_parent $id]] < 0} {
+      incr lost
+      lappend failures "$net $grid_shape($id)"
+    }
+  }
+  utl::info FLW 973 "$net: $count TopMetal1 and TopMetal2 shapes, [llength $vias] vias, $lost not joined to a tap"
+}
+
+if {[info exists ::env(GRID_CHECK_REPORT)]} {
+  set report [open $::env(GRID_CHECK_REPORT) w]
+  puts $report [join $failures "\n"]
+  close $report
+}
+if {[llength $failures] > 0} {
+  utl::error FLW 974 "[llength $failures] supply shapes reach no tap over TopMetal1 and TopMetal2, first: [lindex $failures 0]"
+}
