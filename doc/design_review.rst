@@ -269,12 +269,12 @@ the specification and became a bench test.
      - None. The trial ranks grids only; sign-off's ``ir`` judges the top.
      - sign-off ``ir`` (run route06)
    * - 28
-     - Only 25 of the 97 partition straps are joined to the edge rings,
+     - Only 24 of the 98 partition straps are joined to the edge rings,
        because the top's TopMetal1 stubs in the north and south margins
        stand where the 40 um extensions would run.
      - low
      - None yet. The spokes carry the taps' current into the grid.
-     - grid trial (``scripts/ir_trial.tcl``)
+     - floorplan log of run route06 (FLW-0972)
    * - 29
      - TopMetal1 of the other net under a spoke lost every via to TopMetal2,
        and a spoke had no via to its own net's TopMetal1 below it.
