@@ -35,6 +35,7 @@ route04    hmb_part  6_final   -1.533      -152.8      -0.107     0         0   
 route04    hmb_top   5_2_route -0.034      -0.13       -0.004     0         14     --
 route05    hmb_part  6_final   -1.879      -223.2      -0.085     0         0      1,120,922
 route05    hmb_top   6_final   -1.589      -52.70      -0.075     0         0      917,754
+route06    hmb_part  6_final   +0.001      0           -0.063     0         0      1,163,640
 =========  ========  ========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
@@ -46,4 +47,4 @@ row at 6_final gives sign-off's figures on the extracted layout.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that the sign-off check ``record`` compares a later run with. Its
-rows for both levels come from run route05.
+partition's rows come from run route06, the top's from run route05.

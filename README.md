@@ -27,9 +27,9 @@ corner. Figures from runs before route02 are at placement.
 | Channel between partitions | at most 60 um | 60 um | route02 |
 | Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
 | Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
-| hmb_part setup / hold, routed, every mode and corner | 0 ns | -1.879 ns / -0.085 ns (missed; a trial with the flow's wire capacitance raised 1.35 times reached -0.946 ns / -0.112 ns) | route05, sign-off |
-| hmb_part IR drop at frame-end drain | 0.64% | 0.130% | route05, sign-off |
-| hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route05, sign-off |
+| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.001 ns / -0.063 ns (hold missed on 61 endpoints) | route06, sign-off |
+| hmb_part IR drop at frame-end drain | 0.64% | 0.135% | route06, sign-off |
+| hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route06, sign-off |
 | hmb_top setup / hold, routed, every mode and corner | 0 ns | -1.589 ns / -0.075 ns, recovery -0.902 ns (missed) | route05, sign-off |
 | hmb_top IR drop at frame-end drain | 0.96% | 7.84% (missed: the spine is fed over TopMetal1 across the partitions) | route05, sign-off |
 | hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean | route05, sign-off |
@@ -53,6 +53,15 @@ coverage runs in CI with the other function checks. The clock-gating changes
 of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
 
 ## Status
+
+Run route06 (partition only signed off): the flow's wire capacitance raised
+1.35 times and a hold margin of 0.10 ns took the partition's setup from
+-1.879 ns to met and met its electrical limits; hold (-0.063 ns) and clock
+slew under the window gates stay open, and sign-off's `rtl` check fails on
+the routed netlist while its `equiv` passes, which stands as a `tool:` row
+in `signoff/pending` with no own check in its place. The top was rebuilt to
+GDS on a new grid (TopMetal2 spokes from every tap, `runs/route06.rst`) but
+has no sign-off of that layout yet; the top figures below are route05's.
 
 The design is not signed off. Run route05 rebuilt both levels from the RTL
 with the clock-gating changes of run power02 and took each through a whole
