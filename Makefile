@@ -280,10 +280,12 @@ handoff: part-views top-views
 
 # Both levels to GDS, the partition first, then the sign-off command on each
 # and the project's own checks. Every step runs even when an earlier check
-# fails, and the target fails if any did.
+# fails, and the target fails if any did. SIGNOFF_ARGS=--record renews the
+# figures in runs/signoff.csv, to be committed with the run's record.
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = \
-  "signoff run signoff/hmb_part.toml --out build/signoff/hmb_part" \
-  "signoff run signoff/hmb_top.toml --out build/signoff/hmb_top" \
+  "signoff run signoff/hmb_part.toml --out build/signoff/hmb_part $(SIGNOFF_ARGS)" \
+  "signoff run signoff/hmb_top.toml --out build/signoff/hmb_top $(SIGNOFF_ARGS)" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_part" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_top" \
   "$(MAKE) --no-print-directory xcheck LEVEL=hmb_part" \
