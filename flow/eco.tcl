@@ -69,9 +69,17 @@ foreach inst [$block getInsts] {
 # Repair
 set_dont_use $::env(DONT_USE_CELLS)
 
-repair_design -slew_margin 10 -cap_margin 10
+# repair_design only when ECO_REPAIR_DESIGN=1: the routed partition met
+# sign-off's electrical limits already (run route06), and in the first ECO
+# trial of run route07 repair_design split nets over the flow's fanout limit
+# with an sg13g2_buf_1 into 195 fF (fanout35209), which cost 0.46 ns of
+# setup at sign-off. Hold is repaired without leave to break setup, at the
+# flow's hold margin.
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only new and resized cells move
 set locked {}
@@ -118,6 +126,17 @@ utl::info FLW 960 "ECO rerouting $touched nets"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
   -droute_end_iter 30 -verbose 1
+
+# Rerouted nets can break antenna rules again (six nets at sign-off after the
+# first ECO of run route07): repair and route again, as the flow does after
+# its own detailed routing
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+    -droute_end_iter 30 -verbose 1
+  incr rounds
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
