@@ -1,5 +1,6 @@
 # ============================================================================
-# grid_check.tcl: every top supply strap reaches a tap
+# grid_check.tcl: every top supply strap reaches a tap, and no strap of one
+# supply touches or crowds the other's
 # ============================================================================
 
 # The cuts around the spokes can leave straps of the other net joined to the
@@ -12,6 +13,7 @@
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
 set bucket [expr {200 * [$block getDbUnitsPerMicron]}]
+set um     [expr {double([$block getDbUnitsPerMicron])}]
 
 proc ::grid_find {parent_name node} {
   upvar $parent_name parent
@@ -126,10 +128,73 @@ foreach net {VDD VSS} {
   utl::info FLW 973 "$net: $count TopMetal1 and TopMetal2 shapes, [llength $vias] vias, $lost not joined to a tap"
 }
 
+# Shapes of VDD and VSS on one layer that overlap, abut or stand closer than
+# the layer's minimum spacing. Run route07's spokes from the north and south
+# taps met end to end at the die centre, VDD against VSS on TopMetal2, which
+# sign-off's routing check found as a short and the check above could not.
+array unset short_cells
+set short_shapes {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ne "TopMetal1" && $layer ne "TopMetal2"} {
+        continue
+      }
+      set id [llength $short_shapes]
+      lappend short_shapes [list $net $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+          lappend short_cells($bx,$by) $id
+        }
+      }
+    }
+  }
+}
+array unset short_seen
+set shorts {}
+foreach key [array names short_cells] {
+  set members $short_cells($key)
+  set size [llength $members]
+  for {set i 0} {$i < $size} {incr i} {
+    set a [lindex $members $i]
+    lassign [lindex $short_shapes $a] net_a layer_a ax1 ay1 ax2 ay2
+    set space [[$tech findLayer $layer_a] getSpacing]
+    for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
+      set b [lindex $members $j]
+      lassign [lindex $short_shapes $b] net_b layer_b bx1 by1 bx2 by2
+      if {$net_a eq $net_b || $layer_a ne $layer_b} {
+        continue
+      }
+      set dx [expr {max($bx1 - $ax2, $ax1 - $bx2, 0)}]
+      set dy [expr {max($by1 - $ay2, $ay1 - $by2, 0)}]
+      if {$dx < $space && $dy < $space} {
+        set pair [lsort -integer [list $a $b]]
+        if {![info exists short_seen($pair)]} {
+          set short_seen($pair) 1
+          lappend shorts [format "%s at (%.3f, %.3f) to (%.3f, %.3f) against %s at (%.3f, %.3f) to (%.3f, %.3f) on %s" \
+            $net_a [expr {$ax1 / $um}] [expr {$ay1 / $um}] [expr {$ax2 / $um}] [expr {$ay2 / $um}] \
+            $net_b [expr {$bx1 / $um}] [expr {$by1 / $um}] [expr {$bx2 / $um}] [expr {$by2 / $um}] $layer_a]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 976 "[llength $short_shapes] TopMetal1 and TopMetal2 shapes, [llength $shorts] pairs of VDD and VSS closer than the layer's spacing"
+foreach short $shorts {
+  lappend failures "short: $short"
+}
+
 if {[info exists ::env(GRID_CHECK_REPORT)]} {
   set report [open $::env(GRID_CHECK_REPORT) w]
   puts $report [join $failures "\n"]
   close $report
+}
+if {[llength $shorts] > 0} {
+  utl::error FLW 977 "[llength $shorts] pairs of VDD and VSS shapes closer than the layer's spacing, first: [lindex $shorts 0]"
 }
 if {[llength $failures] > 0} {
   utl::error FLW 974 "[llength $failures] supply shapes reach no tap over TopMetal1 and TopMetal2, first: [lindex $failures 0]"

@@ -110,8 +110,12 @@ foreach side {north south} {
 # The order of the taps differs between the edges, so that no net's straps are
 # cut from edge to edge: the north spokes cut the other net only in the north
 # half, and the spine's TopMetal1 straps join it across the centre line.
+# Each spoke stops GRID_SPOKE_GAP_UM / 2 short of the centre line: in run
+# route07 they met there end to end, the north spoke of one net on the
+# south spoke of the other, which shorted VDD to VSS on TopMetal2.
+set spoke_gap [::grid_value GRID_SPOKE_GAP_UM 10.0]
 set spoke_length [expr {int([::grid_value GRID_SPOKE_UM \
-  [expr {([$die yMax] - [$die yMin]) / 2.0 / $dbu}]] * $dbu)}]
+  [expr {([$die yMax] - [$die yMin]) / 2.0 / $dbu - $spoke_gap / 2.0}]] * $dbu)}]
 set piece_min  [expr {int(50.0 * $dbu)}]
 set via_step   [expr {int(37.8 * $dbu)}]
 set via_height [expr {int(6.0 * $dbu)}]
