@@ -283,3 +283,15 @@ the specification and became a bench test.
        its vias, and via arrays join each spoke to its own net's TopMetal1
        every 37.8 um between the existing vias.
      - ``flow/hmb_top/grid_check.tcl``
+   * - 30
+     - The north and south spokes of each tap column ran half the die high
+       and met end to end at the centre line, VDD against VSS, since the
+       two edges hold the taps in opposite order. The connectivity check of
+       row 26 cannot see a short; sign-off's routing check of run route07
+       found it on TopMetal2.
+     - high
+     - Fixed. Each spoke stops 5 um short of the centre line, and the
+       floorplan step fails on VDD and VSS shapes closer than the layer's
+       spacing (6 pairs on route07's floorplan, none with the gap). No top
+       has been built with the gap yet.
+     - ``flow/hmb_top/grid_check.tcl``; sign-off ``routing`` (run route07)

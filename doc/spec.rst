@@ -487,14 +487,17 @@ of 20 um every 75.6 um in the spine, the channel and the margins. The via
 stacks from the Metal1 rails to those straps are at most six cuts wide, so
 that they leave Metal2 to Metal5 to the signals.
 
-Each of the six taps per rail continues as a 30 um TopMetal2 spoke to the
-die centre, merging with the straps of its own net. The straps of the other
+Each of the six taps per rail continues as a 30 um TopMetal2 spoke that
+ends 5 um short of the die's centre line, merging with the straps of its own
+net. The gap keeps a north spoke of one net clear of the south spoke of the
+other, which stands in the same column. The straps of the other
 net are cut 3 um clear of the spoke, and its TopMetal1 lying wholly under a
 spoke is removed. VDD is west of VSS on the north edge and east of it on the
 south edge, so that no net is cut from edge to edge. The middle pair stands
 120 um east of the die centre, because a spoke over the channel would cut
 off the channel's own rails. The floorplan step fails if any TopMetal1 or
-TopMetal2 shape of the top's grid reaches no tap over those two layers.
+TopMetal2 shape of the top's grid reaches no tap over those two layers, or if
+shapes of VDD and VSS on one of them stand closer than the layer's spacing.
 
 Without the spokes the current of each tap spread along the 6 um ring, and
 the top dropped 7.84% (run route05). A trial on a placed top, with each
