@@ -7,7 +7,7 @@ top level (`hmb_top`: front end, packer, AXI4-Lite control port) and one
 hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
-<img src="runs/images/route05_hmb_top.png" width="420" alt="hmb_top routed (run route05): four partitions around the spine, whose routing shows between them">
+<img src="runs/images/route07_hmb_top.png" width="420" alt="hmb_top routed (run route07): four partitions around the spine, whose routing shows between them">
 
 ## Targets and results
 
@@ -27,20 +27,20 @@ corner. Figures from runs before route02 are at placement.
 | Channel between partitions | at most 60 um | 60 um | route02 |
 | Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
 | Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
-| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.001 ns / -0.063 ns (hold missed on 61 endpoints) | route06, sign-off |
-| hmb_part IR drop at frame-end drain | 0.64% | 0.135% | route06, sign-off |
+| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.001 ns / -0.063 ns (hold missed on 61 endpoints) | route07 (as route06), sign-off |
+| hmb_part IR drop at frame-end drain | 0.64% | 0.13% | route07, sign-off |
 | hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route06, sign-off |
-| hmb_top setup / hold, routed, every mode and corner | 0 ns | -1.589 ns / -0.075 ns, recovery -0.902 ns (missed) | route05, sign-off |
-| hmb_top IR drop at frame-end drain | 0.96% | 7.84% (missed: the spine is fed over TopMetal1 across the partitions) | route05, sign-off |
+| hmb_top setup / hold, routed, every mode and corner | 0 ns | -0.005 ns / -0.116 ns (missed on 1 and 22 endpoints); recovery met | route07, sign-off |
+| hmb_top IR drop at frame-end drain | 0.96% | 0.10% (on a grid with a VDD to VSS short, see Status) | route07, sign-off |
 | hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean | route05, sign-off |
-| hmb_top routing | no overflow, no violation | no overflow; 0 violations after six passes (21 min) | route05 |
-| Insertion delay, top clock pin to partition flops | 5.1 ns | 5.443 ns (missed; partition flops 4.730 to 5.443 ns, routed, flat, slow corner) | route05, `make insertion-delay` (7.68 ns in route02 before the clock trunk) |
-| Idle power ratio | at most 15% | 28.3% (missed; routed partition, top synthesized, estimate) | power01 |
-| Quarter-load power ratio | at most 40% | 66.6% (missed, as above) | power01 |
+| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; sign-off finds 1 VDD to VSS short on TopMetal2 (missed; grid fixed, not rebuilt) | route07 |
+| Insertion delay, top clock pin to partition flops | 5.1 ns | 5.470 ns (missed; partition flops 4.821 to 5.470 ns, routed, flat, slow corner) | route07, `make insertion-delay` (7.68 ns in route02 before the clock trunk) |
+| Idle power ratio | at most 15% | 17.97% (missed; routed netlists of both levels) | route05, `make power-ratios` |
+| Quarter-load power ratio | at most 40% | 58.34% (missed, as above) | route05, `make power-ratios` |
 | Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18; partition 27 / 18 | `make mutants`, commit 6f91dd8 |
-| Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top pass (20 chains) | route05, `make scan-shift` |
-| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route05, `make xcheck` |
+| Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top pass (20 chains) | route07, `make scan-shift` |
+| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route07, `make xcheck` |
 
 ## RTL freeze
 
@@ -54,40 +54,33 @@ of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
 
 ## Status
 
-Run route06 (partition only signed off): the flow's wire capacitance raised
-1.35 times and a hold margin of 0.10 ns took the partition's setup from
--1.879 ns to met and met its electrical limits; hold (-0.063 ns) and clock
-slew under the window gates stay open, and sign-off's `rtl` check fails on
-the routed netlist while its `equiv` passes, which stands as a `tool:` row
-in `signoff/pending` with no own check in its place. The top was rebuilt to
-GDS on a new grid (TopMetal2 spokes from every tap, `runs/route06.rst`) but
-has no sign-off of that layout yet; the top figures below are route05's.
+The design is not signed off. Run route07 rebuilt both levels from an empty
+build folder with `make signoff` (commit d20fb8b) and took each through a
+whole `signoff run --record`, then the project's own checks
+(`runs/route07.rst`). The layouts came out as run route06's. Both runs'
+DRC and the power ratios had not finished when the record was written, so
+neither run has a verdict; the DRC rows below are route06's and route05's.
 
-The design is not signed off. Run route05 rebuilt both levels from the RTL
-with the clock-gating changes of run power02 and took each through a whole
-`signoff run`. The top now routes in 21 minutes (route04 had not finished
-in four hours), after its clock trees changed to `buf_8` without the
-non-default rule and global routing kept more reserve.
+- hmb_part: setup met; hold -0.063 ns on 61 endpoints, clock slew 249 ps on
+  32 pins under the window's clock gates, and the `rtl` check open as a
+  `tool:` row (it fails only after the flow's post-tree setup repair, while
+  `equiv` passes); electrical limits, IR (0.13%), LVS, routing, coverage
+  and mutants pass.
+- hmb_top: setup -0.005 ns on one endpoint (was -1.589 ns), recovery met,
+  hold -0.116 ns on 22 scan inputs that reach a partition's scan pin
+  directly, 13 slew and 22 capacitance pins over their limits, and one VDD
+  to VSS short on TopMetal2 where the grid's north and south tap spokes met
+  at the die centre. The floorplan now stops the spokes 5 um short and its
+  grid check fails on such shapes, but no top has been built with the fix.
+  IR reads 0.10% (route05: 7.84%) on the layout with the short. DRC runs
+  the kit's main rules only: its extra rules, run flat over the whole top,
+  exhausted the machine's 47 GB in run route05 (`[decks] extra_rules =
+  false` in `signoff/hmb_top.toml`); the partition's runs include them.
+- Own checks: scan shift and the four-state check pass at both levels;
+  insertion delay 5.470 ns against 5.1 ns, flat timing and the power ratios
+  miss.
 
-- hmb_part ends SIGNOFF OPEN (25 checks pass): setup -1.879 ns (a clock gate's enable and the
-  window-to-bank paths), hold -0.085 ns, clock slew on 10 pins and
-  electrical limits on 16 pins. The flow reads its paths 0.6 ns kinder than
-  sign-off, at typical RC and with global-route estimates that leave long
-  nets 1.2 to 1.7 times short; a trial with the flow's wire capacitance
-  raised 1.35 times (`flow/set_rc.tcl`, not yet in the configuration)
-  halved the setup miss.
-- hmb_top ends SIGNOFF OPEN (27 checks pass, DRC and LVS clean among them) and misses static drop (7.84% against 0.96%), setup (-1.589 ns),
-  reset recovery (-0.902 ns), hold on 17 scan inputs and electrical limits,
-  and `levels` stays open while the partition is open. DRC runs the kit's
-  main rules only: its extra rules, run flat over the whole top, exhausted
-  the machine's 47 GB (`[decks] extra_rules = false` in
-  `signoff/hmb_top.toml`). The partition's runs include the extra rules.
-- Own checks on the routed levels: scan shift and the four-state check pass
-  at both levels; insertion delay is 5.443 ns against 5.1 ns; flat timing
-  and the power ratios miss (see `signoff/pending`).
-
-Each miss stands in `signoff/pending` with its figure and cause; the run
-record is `runs/route05.rst`.
+Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Use
 
