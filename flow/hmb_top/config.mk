@@ -86,3 +86,11 @@ export GPL_TIMING_DRIVEN            = 0
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_CTS_TCL          = $(FLOW_DIR)/hmb_top/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hmb_top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hmb_top/post_global_route.tcl
+
+# Repair holds slew and load 40% under the limits. In run route07, with the
+# stock 1%, detailed routing and antenna diodes took 13 pins to 2.80 ns against
+# 2.51 ns and 22 flop outputs to 401 fF against 300 fF, all on long wires
+# between the top's registers and the partitions.
+export CAP_MARGIN  = 40
+export SLEW_MARGIN = 40
