@@ -100,8 +100,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net whose pins changed or whose cells moved
+# Wires of every net whose pins changed or whose cells moved. Hold repair
+# that guards setup destroys the wires of the nets that it edits or tries
+# itself (2,985 nets for 235 buffers on the partition), so most changed nets
+# have none left here; both kinds are counted.
 set touched 0
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
 foreach net [$block getNets] {
   set name [$net getName]
   set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [::net_pins $net]}]
@@ -121,7 +130,7 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-utl::info FLW 960 "ECO rerouting $touched nets"
+utl::info FLW 960 "ECO rerouting $touched nets whose wires were destroyed here and $unwired nets without wires"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
