@@ -7,7 +7,7 @@ top level (`hmb_top`: front end, packer, AXI4-Lite control port) and one
 hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
-<img src="runs/images/route07_hmb_top.png" width="420" alt="hmb_top routed (run route07): four partitions around the spine, whose routing shows between them">
+<img src="runs/images/route08_hmb_top.png" width="420" alt="hmb_top routed (run route08): four partitions around the spine, whose routing shows between them">
 
 ## Targets and results
 
@@ -27,19 +27,19 @@ corner. Figures from runs before route02 are at placement.
 | Channel between partitions | at most 60 um | 60 um | route02 |
 | Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
 | Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
-| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.001 ns / -0.063 ns (hold missed on 61 endpoints) | route07 (as route06), sign-off |
+| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.001 ns / -0.063 ns (hold missed on 61 endpoints) | route08 (as route06 and route07), sign-off |
 | hmb_part IR drop at frame-end drain | 0.64% | 0.13% | route07, sign-off |
-| hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route06, sign-off |
-| hmb_top setup / hold, routed, every mode and corner | 0 ns | -0.005 ns / -0.116 ns (missed on 1 and 22 endpoints); recovery met | route07, sign-off |
-| hmb_top IR drop at frame-end drain | 0.96% | 0.10% (on a grid with a VDD to VSS short, see Status) | route07, sign-off |
-| hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean | route05, sign-off |
-| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; sign-off finds 1 VDD to VSS short on TopMetal2 (missed; grid fixed, not rebuilt) | route07 |
+| hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route08, sign-off |
+| hmb_top setup / hold, routed, every mode and corner | 0 ns | -0.093 ns / -0.192 ns (missed on 1 output and 16 endpoints); recovery met | route08, sign-off |
+| hmb_top IR drop at frame-end drain | 0.96% | passes (0.10% in route07) | route08, sign-off |
+| hmb_top DRC / LVS | clean | 567 TV2.a and 630 TV2.b errors on the north edge (missed; the kit's main rules, extra rules not run, see Status) / clean | route08, sign-off |
+| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short | route08, sign-off |
 | Insertion delay, top clock pin to partition flops | 5.1 ns | 5.470 ns (missed; partition flops 4.821 to 5.470 ns, routed, flat, slow corner) | route07, `make insertion-delay` (7.68 ns in route02 before the clock trunk) |
 | Idle power ratio | at most 15% | 17.97% (missed; routed netlists of both levels) | route05, `make power-ratios` |
 | Quarter-load power ratio | at most 40% | 58.34% (missed, as above) | route05, `make power-ratios` |
 | Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18; partition 27 / 18 | `make mutants`, commit 6f91dd8 |
-| Scan shift, every chain | pass | hmb_part pass (4 chains); hmb_top pass (20 chains) | route07, `make scan-shift` |
+| Scan shift, every chain | pass | hmb_part pass (4 chains, route07); hmb_top pass (20 chains, route08) | route07 and route08, `make scan-shift` |
 | Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route07, `make xcheck` |
 
 ## RTL freeze
@@ -54,31 +54,36 @@ of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
 
 ## Status
 
-The design is not signed off. Run route07 rebuilt both levels from an empty
-build folder with `make signoff` (commit d20fb8b) and took each through a
-whole `signoff run --record`, then the project's own checks
-(`runs/route07.rst`). The layouts came out as run route06's. Both runs'
-DRC and the power ratios had not finished when the record was written, so
-neither run has a verdict; the DRC rows below are route06's and route05's.
+The design is not signed off. Run route08 (`runs/route08.rst`) rebuilt the
+top with the grid's spoke gap and took both levels through a whole
+`signoff run --record` to a verdict. The partition is run route07's layout,
+rebuilt from an empty build folder by `make signoff` (commit d20fb8b).
 
-- hmb_part: setup met; hold -0.063 ns on 61 endpoints, clock slew 249 ps on
-  32 pins under the window's clock gates, and the `rtl` check open as a
-  `tool:` row (it fails only after the flow's post-tree setup repair, while
-  `equiv` passes); electrical limits, IR (0.13%), LVS, routing, coverage
-  and mutants pass.
-- hmb_top: setup -0.005 ns on one endpoint (was -1.589 ns), recovery met,
-  hold -0.116 ns on 22 scan inputs that reach a partition's scan pin
-  directly, 13 slew and 22 capacitance pins over their limits, and one VDD
-  to VSS short on TopMetal2 where the grid's north and south tap spokes met
-  at the die centre. The floorplan now stops the spokes 5 um short and its
-  grid check fails on such shapes, but no top has been built with the fix.
-  IR reads 0.10% (route05: 7.84%) on the layout with the short. DRC runs
-  the kit's main rules only: its extra rules, run flat over the whole top,
-  exhausted the machine's 47 GB in run route05 (`[decks] extra_rules =
-  false` in `signoff/hmb_top.toml`); the partition's runs include them.
-- Own checks: scan shift and the four-state check pass at both levels;
-  insertion delay 5.470 ns against 5.1 ns, flat timing and the power ratios
-  miss.
+- hmb_part: **SIGNOFF OPEN**.
+  - Open: hold -0.063 ns on 61 endpoints; clock slew 249 ps on 32 pins under
+    the window's clock gates; the `rtl` check, as a `tool:` row (it fails
+    only after the flow's post-tree setup repair, while `equiv` passes).
+  - Pass: DRC with the kit's extra rules, LVS, IR (0.13%), electrical
+    limits, routing, coverage and mutants.
+  - An ECO trial on sign-off's parasitics met hold at every corner, leaving
+    -0.083 ns of setup on 2 endpoints. It is not adopted.
+- hmb_top: **SIGNOFF FAIL**.
+  - DRC: 567 TopVia2 width and 630 TopVia2 space errors along the north
+    edge, cause not yet found.
+  - Hold -0.192 ns on 16 endpoints: the scan inputs wired straight to a
+    partition's scan pin.
+  - Setup -0.093 ns at one output (a partition's scan output).
+  - 2 slew and 5 capacitance pins over their limits (route07: 13 and 22).
+  - The VDD to VSS short of route07 is gone.
+  - DRC runs the kit's main rules only: its extra rules, run flat over the
+    whole top, exhausted the machine's 47 GB in run route05 (`[decks]
+    extra_rules = false` in `signoff/hmb_top.toml`). The partition's runs
+    include them.
+- Own checks:
+  - scan shift passes at both levels;
+  - the four-state check passes (route07);
+  - insertion delay (5.470 ns against 5.1 ns in route07), flat timing and
+    the power ratios miss, and were not measured again on route08's top.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
