@@ -75,8 +75,9 @@ and placed netlists. The row stays ``tool:``.
                   pending row hmb_top:routing no longer covered a miss (row
                   now removed)
    FAIL  drc      TV2.a 567 (TopVia2 width 0.9 um), TV2.b 630 (TopVia2
-                  space 1.06 um), from (2987.59, 3310.54) um along the north
-                  edge; main rules only
+                  space 1.06 um), at the north (y 3310 to 3315 um) and south
+                  (y 15 to 19 um) edges between x 2223 and 3753 um; main
+                  rules only
    OPEN  slack    setup -0.093 ns func slow, u_part0/scan_out[1] to the
                   output scan_out[1] (1 of 167 output endpoints)
                   hold -0.192 ns fast on 16 endpoints, -0.125 ns typical on 3,
@@ -93,9 +94,13 @@ power 304.6 mW.
 
 What the changes did:
 
-- The spoke gap removed the VDD-to-VSS short. The DRC now finds TopVia2
-  width and space errors along the north edge. route05's layout, from
-  before the spoke change, passed the same deck. The cause is not yet found.
+- The spoke gap removed the VDD-to-VSS short.
+- The DRC now finds TopVia2 errors in the grid's tap region on the north and
+  south edges, east half only. The cuts there are 0.92 um wide (the rule
+  asks for exactly 0.9 um) and stand closer than 1.06 um. route05's grid
+  passed the same deck. The grids of route06 and route07, which changed the
+  taps for IR, never had a DRC verdict. So the error may come from those
+  changes or from the gap. The cause is not yet found.
 - The delay-cell pass did not reach the worst hold misses. They are the
   scan inputs wired straight to a partition's scan_in pin. The pass placed
   1,820 cells elsewhere, but these ports were above its 0.15 ns margin on

@@ -32,7 +32,7 @@ corner. Figures from runs before route02 are at placement.
 | hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route08, sign-off |
 | hmb_top setup / hold, routed, every mode and corner | 0 ns | -0.093 ns / -0.192 ns (missed on 1 output and 16 endpoints); recovery met | route08, sign-off |
 | hmb_top IR drop at frame-end drain | 0.96% | passes (0.10% in route07) | route08, sign-off |
-| hmb_top DRC / LVS | clean | 567 TV2.a and 630 TV2.b errors on the north edge (missed; the kit's main rules, extra rules not run, see Status) / clean | route08, sign-off |
+| hmb_top DRC / LVS | clean | 567 TV2.a and 630 TV2.b errors in the grid at the north and south edges (missed; the kit's main rules, extra rules not run, see Status) / clean | route08, sign-off |
 | hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short | route08, sign-off |
 | Insertion delay, top clock pin to partition flops | 5.1 ns | 5.470 ns (missed; partition flops 4.821 to 5.470 ns, routed, flat, slow corner) | route07, `make insertion-delay` (7.68 ns in route02 before the clock trunk) |
 | Idle power ratio | at most 15% | 17.97% (missed; routed netlists of both levels) | route05, `make power-ratios` |
@@ -68,8 +68,8 @@ rebuilt from an empty build folder by `make signoff` (commit d20fb8b).
   - An ECO trial on sign-off's parasitics met hold at every corner, leaving
     -0.083 ns of setup on 2 endpoints. It is not adopted.
 - hmb_top: **SIGNOFF FAIL**.
-  - DRC: 567 TopVia2 width and 630 TopVia2 space errors along the north
-    edge, cause not yet found.
+  - DRC: 567 TopVia2 width and 630 TopVia2 space errors at the grid's taps
+    on the north and south edges (cuts 0.92 um wide), cause not yet found.
   - Hold -0.192 ns on 16 endpoints: the scan inputs wired straight to a
     partition's scan pin.
   - Setup -0.093 ns at one output (a partition's scan output).
