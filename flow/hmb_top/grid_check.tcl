@@ -1,6 +1,6 @@
 # ============================================================================
-# grid_check.tcl: every top supply strap reaches a tap, and no strap of one
-# supply touches or crowds the other's
+# grid_check.tcl: every top supply strap reaches a tap, no strap of one
+# supply touches or crowds the other's, and no two TopVia2 arrays crowd
 # ============================================================================
 
 # The cuts around the spokes can leave straps of the other net joined to the
@@ -188,6 +188,93 @@ foreach short $shorts {
   lappend failures "short: $short"
 }
 
+# Cut arrays between TopMetal1 and TopMetal2, of either net, whose cuts
+# overlap or stand closer than the cut layer's spacing. In run route08 an
+# edge strap's via array lay over a via that pdngen had put on the ring,
+# 0.02 um apart, and sign-off's DRC found 567 TV2.a and 630 TV2.b errors
+# that the checks above could not see.
+set cut_layer [$tech findLayer TopVia2]
+set cut_space [$cut_layer getSpacing]
+array unset cut_cells
+set cut_arrays {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getTopLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      # The via's boxes stand relative to its origin; the shape's bounding
+      # box is their union moved to the origin.
+      set min_x ""
+      set min_y ""
+      set cut_box ""
+      foreach part [$via getBoxes] {
+        set min_x [expr {$min_x eq "" ? [$part xMin] : min($min_x, [$part xMin])}]
+        set min_y [expr {$min_y eq "" ? [$part yMin] : min($min_y, [$part yMin])}]
+        if {[$part getTechLayer] ne "NULL" && [[$part getTechLayer] getName] eq "TopVia2"} {
+          if {$cut_box eq ""} {
+            set cut_box [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+          } else {
+            lassign $cut_box cx1 cy1 cx2 cy2
+            set cut_box [list [expr {min($cx1, [$part xMin])}] [expr {min($cy1, [$part yMin])}] \
+              [expr {max($cx2, [$part xMax])}] [expr {max($cy2, [$part yMax])}]]
+          }
+        }
+      }
+      if {$cut_box eq ""} {
+        utl::error FLW 979 "via [$via getName] of $net has no TopVia2 cut"
+      }
+      set origin_x [expr {[$box xMin] - $min_x}]
+      set origin_y [expr {[$box yMin] - $min_y}]
+      lassign $cut_box cx1 cy1 cx2 cy2
+      set id [llength $cut_arrays]
+      lappend cut_arrays [list $net [expr {$cx1 + $origin_x}] [expr {$cy1 + $origin_y}] \
+        [expr {$cx2 + $origin_x}] [expr {$cy2 + $origin_y}]]
+      for {set bx [expr {($cx1 + $origin_x) / $bucket}]} {$bx <= ($cx2 + $origin_x) / $bucket} {incr bx} {
+        for {set by [expr {($cy1 + $origin_y) / $bucket}]} {$by <= ($cy2 + $origin_y) / $bucket} {incr by} {
+          lappend cut_cells($bx,$by) $id
+        }
+      }
+    }
+  }
+}
+array unset cut_seen
+set crowded {}
+foreach key [array names cut_cells] {
+  set members $cut_cells($key)
+  set size [llength $members]
+  for {set i 0} {$i < $size} {incr i} {
+    set a [lindex $members $i]
+    lassign [lindex $cut_arrays $a] net_a ax1 ay1 ax2 ay2
+    for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
+      set b [lindex $members $j]
+      lassign [lindex $cut_arrays $b] net_b bx1 by1 bx2 by2
+      set dx [expr {max($bx1 - $ax2, $ax1 - $bx2, 0)}]
+      set dy [expr {max($by1 - $ay2, $ay1 - $by2, 0)}]
+      if {$dx < $cut_space && $dy < $cut_space} {
+        set pair [lsort -integer [list $a $b]]
+        if {![info exists cut_seen($pair)]} {
+          set cut_seen($pair) 1
+          lappend crowded [format "%s cuts at (%.3f, %.3f) to (%.3f, %.3f) against %s cuts at (%.3f, %.3f) to (%.3f, %.3f)" \
+            $net_a [expr {$ax1 / $um}] [expr {$ay1 / $um}] [expr {$ax2 / $um}] [expr {$ay2 / $um}] \
+            $net_b [expr {$bx1 / $um}] [expr {$by1 / $um}] [expr {$bx2 / $um}] [expr {$by2 / $um}]]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 978 "[llength $cut_arrays] TopVia2 cut arrays, [llength $crowded] pairs closer than [expr {$cut_space / $um}] um"
+foreach pair $crowded {
+  lappend failures "cuts: $pair"
+}
+
 if {[info exists ::env(GRID_CHECK_REPORT)]} {
   set report [open $::env(GRID_CHECK_REPORT) w]
   puts $report [join $failures "\n"]
@@ -195,6 +282,9 @@ if {[info exists ::env(GRID_CHECK_REPORT)]} {
 }
 if {[llength $shorts] > 0} {
   utl::error FLW 977 "[llength $shorts] pairs of VDD and VSS shapes closer than the layer's spacing, first: [lindex $shorts 0]"
+}
+if {[llength $crowded] > 0} {
+  utl::error FLW 978 "[llength $crowded] pairs of TopVia2 cut arrays closer than the cut spacing, first: [lindex $crowded 0]"
 }
 if {[llength $failures] > 0} {
   utl::error FLW 974 "[llength $failures] supply shapes reach no tap over TopMetal1 and TopMetal2, first: [lindex $failures 0]"

@@ -1,8 +1,10 @@
 # ============================================================================
-# pre_global_route.tcl: top routing capacity, then partition antenna diodes
+# pre_global_route.tcl: top routing capacity, partition antenna diodes, and
+# buffers at the partition scan outputs
 # ============================================================================
 
 # The floorplan stored the partition's layer reductions in the database, and
 # the top's own take their place here.
 source $::env(FLOW_DIR)/hmb_top/fastroute.tcl
 source $::env(FLOW_DIR)/hmb_top/antenna_diodes.tcl
+source $::env(FLOW_DIR)/hmb_top/scan_out_buffers.tcl
