@@ -74,12 +74,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 # trial of run route07 repair_design split nets over the flow's fanout limit
 # with an sg13g2_buf_1 into 195 fF (fanout35209), which cost 0.46 ns of
 # setup at sign-off. Hold is repaired without leave to break setup, at the
-# flow's hold margin.
+# flow's hold margin, and keeps ECO_HOLD_SETUP_MARGIN (0.15 ns by default)
+# of setup slack on the estimate. In run route08's trial sign-off read setup
+# -0.083 ns on two endpoints (u_window.fold_count[1] to u_drain.fit_word[48])
+# after rerouting; run route09's trial with this margin placed the same 235
+# buffers and read the same -0.083 ns, the loss lying in the rerouted load
+# of an a221oi_1 (106 fF, 1.74 ns) rather than in a hold buffer.
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set eco_setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.15}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $eco_setup_margin
 
 # Only new and resized cells move
 set locked {}

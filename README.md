@@ -7,7 +7,7 @@ top level (`hmb_top`: front end, packer, AXI4-Lite control port) and one
 hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
-<img src="runs/images/route08_hmb_top.png" width="420" alt="hmb_top routed (run route08): four partitions around the spine, whose routing shows between them">
+<img src="runs/images/route09_hmb_top.png" width="420" alt="hmb_top routed (run route09): four partitions around the spine, whose routing shows between them">
 
 ## Targets and results
 
@@ -30,17 +30,17 @@ corner. Figures from runs before route02 are at placement.
 | hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.001 ns / -0.063 ns (hold missed on 61 endpoints) | route08 (as route06 and route07), sign-off |
 | hmb_part IR drop at frame-end drain | 0.64% | 0.13% | route07, sign-off |
 | hmb_part DRC / LVS | clean | clean / clean (the kit's SRAM as a black box) | route08, sign-off |
-| hmb_top setup / hold, routed, every mode and corner | 0 ns | -0.093 ns / -0.192 ns (missed on 1 output and 16 endpoints); recovery met | route08, sign-off |
-| hmb_top IR drop at frame-end drain | 0.96% | passes (0.10% in route07) | route08, sign-off |
-| hmb_top DRC / LVS | clean | 567 TV2.a and 630 TV2.b errors in the grid at the north and south edges (missed; the kit's main rules, extra rules not run, see Status) / clean | route08, sign-off |
-| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short | route08, sign-off |
-| Insertion delay, top clock pin to partition flops | 5.1 ns | 5.470 ns (missed; partition flops 4.821 to 5.470 ns, routed, flat, slow corner) | route07, `make insertion-delay` (7.68 ns in route02 before the clock trunk) |
-| Idle power ratio | at most 15% | 17.97% (missed; routed netlists of both levels) | route05, `make power-ratios` |
-| Quarter-load power ratio | at most 40% | 58.34% (missed, as above) | route05, `make power-ratios` |
+| hmb_top setup / hold, routed, every mode and corner | 0 ns | +0.132 ns / -0.129 ns (hold missed on 13 partition input pins); recovery met | route09, sign-off |
+| hmb_top IR drop at frame-end drain | 0.96% | 0.46% (5.5 mV) | route09, sign-off |
+| hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean (partitions as black boxes, each passed in its own run) | route09, sign-off |
+| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short | route09, sign-off |
+| Insertion delay, top clock pin to partition flops | 5.1 ns | 5.475 ns (missed; partition flops 4.810 to 5.475 ns, routed, flat, slow corner) | route09, `make insertion-delay` (7.68 ns in route02 before the clock trunk) |
+| Idle power ratio | at most 15% | 17.88% (missed; routed netlists of both levels with sign-off SPEF) | route09, `make power-ratios` |
+| Quarter-load power ratio | at most 40% | 57.67% (missed, as above) | route09, `make power-ratios` |
 | Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 26 / 18; partition 27 / 18 | `make mutants`, commit 6f91dd8 |
-| Scan shift, every chain | pass | hmb_part pass (4 chains, route07); hmb_top pass (20 chains, route08) | route07 and route08, `make scan-shift` |
-| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route07, `make xcheck` |
+| Scan shift, every chain | pass | hmb_part pass (4 chains, route07); hmb_top pass (20 chains, 39,662 flops, route09) | route07 and route09, `make scan-shift` |
+| Four-state reset check | no unknown control output | hmb_part pass (route07); hmb_top pass (route09) | route07 and route09, `make xcheck` |
 
 ## RTL freeze
 
@@ -54,36 +54,42 @@ of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
 
 ## Status
 
-The design is not signed off. Run route08 (`runs/route08.rst`) rebuilt the
-top with the grid's spoke gap and took both levels through a whole
-`signoff run --record` to a verdict. The partition is run route07's layout,
-rebuilt from an empty build folder by `make signoff` (commit d20fb8b).
+The design is not signed off. Run route09 (`runs/route09.rst`) rebuilt the
+top from its floorplan with the TopVia2 fix and the scan path repairs and
+took it through a whole `signoff run --record`. The partition is the layout
+of runs route06 to route08, signed off whole in route08 (rebuilt from an
+empty build folder by `make signoff` in route07, commit d20fb8b).
 
-- hmb_part: **SIGNOFF OPEN**.
+- hmb_part: **SIGNOFF OPEN** (route08).
   - Open: hold -0.063 ns on 61 endpoints; clock slew 249 ps on 32 pins under
     the window's clock gates; the `rtl` check, as a `tool:` row (it fails
     only after the flow's post-tree setup repair, while `equiv` passes).
   - Pass: DRC with the kit's extra rules, LVS, IR (0.13%), electrical
     limits, routing, coverage and mutants.
-  - An ECO trial on sign-off's parasitics met hold at every corner, leaving
-    -0.083 ns of setup on 2 endpoints. It is not adopted.
-- hmb_top: **SIGNOFF FAIL**.
-  - DRC: 567 TopVia2 width and 630 TopVia2 space errors at the grid's taps
-    on the north and south edges (cuts 0.92 um wide), cause not yet found.
-  - Hold -0.192 ns on 16 endpoints: the scan inputs wired straight to a
-    partition's scan pin.
-  - Setup -0.093 ns at one output (a partition's scan output).
-  - 2 slew and 5 capacitance pins over their limits (route07: 13 and 22).
-  - The VDD to VSS short of route07 is gone.
+  - ECO trials on sign-off's parasitics (route08 and route09) met hold at
+    every corner and left -0.083 ns of setup on 2 endpoints. Not adopted.
+- hmb_top: **SIGNOFF FAIL** in route09's whole run, where the only failing
+  item was the pending row for route08's TopVia2 errors, which no longer
+  covered a miss. The row is removed; with it gone the open items are the
+  pending rows below.
+  - DRC (the kit's main rules), LVS, routing, antenna, IR (0.46%), clocks,
+    equiv, rtl, gatesim and mutants pass. Setup is met at every mode and
+    corner (+0.132 ns).
+  - Hold -0.129 ns on 13 partition input pins driven by top registers
+    (worst `u_regfile.cfg_obstacle[9]`): the global-route estimate reads
+    these pins too well for the hold pass's 0.15 ns margin. The scan inputs,
+    given 0.50 ns, now meet hold.
+  - Capacitance up to 377 fF against 300 fF on 3 flop outputs, on nets that
+    detailed routing took about 2.5 times their span.
   - DRC runs the kit's main rules only: its extra rules, run flat over the
     whole top, exhausted the machine's 47 GB in run route05 (`[decks]
     extra_rules = false` in `signoff/hmb_top.toml`). The partition's runs
     include them.
-- Own checks:
-  - scan shift passes at both levels;
-  - the four-state check passes (route07);
-  - insertion delay (5.470 ns against 5.1 ns in route07), flat timing and
-    the power ratios miss, and were not measured again on route08's top.
+- Own checks (route09's top, route07's partition, same partition layout):
+  - scan shift and the four-state check pass at both levels;
+  - insertion delay 5.475 ns against 5.1 ns, flat timing (setup -1.199 ns
+    at top endpoints and partition scan inputs) and the power ratios
+    (17.88% and 57.67%) miss.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
