@@ -33,6 +33,56 @@ proc ::grid_join {parent_name a b} {
   }
 }
 
+# Boxes of {net layer xMin yMin xMax yMax}, indexed by bucket of the die
+proc ::grid_index {cells_name id x1 y1 x2 y2} {
+  upvar $cells_name cells
+  for {set bx [expr {$x1 / $::grid_bucket}]} {$bx <= $x2 / $::grid_bucket} {incr bx} {
+    for {set by [expr {$y1 / $::grid_bucket}]} {$by <= $y2 / $::grid_bucket} {incr by} {
+      lappend cells($bx,$by) $id
+    }
+  }
+}
+
+# Pairs of boxes on one layer that overlap, abut or stand closer than the
+# layer's spacing (spaces: layer to spacing), of two nets only when
+# other_net_only is set; each pair as a text with both boxes in um
+proc ::grid_close_pairs {cells_name boxes spaces other_net_only} {
+  upvar $cells_name cells
+  array set space $spaces
+  array set seen {}
+  set pairs {}
+  foreach key [array names cells] {
+    set members $cells($key)
+    set size [llength $members]
+    for {set i 0} {$i < $size} {incr i} {
+      set a [lindex $members $i]
+      lassign [lindex $boxes $a] net_a layer_a ax1 ay1 ax2 ay2
+      for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
+        set b [lindex $members $j]
+        lassign [lindex $boxes $b] net_b layer_b bx1 by1 bx2 by2
+        if {$layer_a ne $layer_b || ($other_net_only && $net_a eq $net_b)} {
+          continue
+        }
+        set dx [expr {max($bx1 - $ax2, $ax1 - $bx2, 0)}]
+        set dy [expr {max($by1 - $ay2, $ay1 - $by2, 0)}]
+        if {$dx < $space($layer_a) && $dy < $space($layer_a)} {
+          set pair [lsort -integer [list $a $b]]
+          if {![info exists seen($pair)]} {
+            set seen($pair) 1
+            set um $::grid_um
+            lappend pairs [format "%s at (%.3f, %.3f) to (%.3f, %.3f) against %s at (%.3f, %.3f) to (%.3f, %.3f) on %s" \
+              $net_a [expr {$ax1 / $um}] [expr {$ay1 / $um}] [expr {$ax2 / $um}] [expr {$ay2 / $um}] \
+              $net_b [expr {$bx1 / $um}] [expr {$by1 / $um}] [expr {$bx2 / $um}] [expr {$by2 / $um}] $layer_a]
+          }
+        }
+      }
+    }
+  }
+  return $pairs
+}
+set ::grid_bucket $bucket
+set ::grid_um $um
+
 set failures {}
 foreach net {VDD VSS} {
   array unset grid_shape
@@ -146,43 +196,12 @@ foreach net {VDD VSS} {
       }
       set id [llength $short_shapes]
       lappend short_shapes [list $net $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
-          lappend short_cells($bx,$by) $id
-        }
-      }
+      ::grid_index short_cells $id [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
   }
 }
-array unset short_seen
-set shorts {}
-foreach key [array names short_cells] {
-  set members $short_cells($key)
-  set size [llength $members]
-  for {set i 0} {$i < $size} {incr i} {
-    set a [lindex $members $i]
-    lassign [lindex $short_shapes $a] net_a layer_a ax1 ay1 ax2 ay2
-    set space [[$tech findLayer $layer_a] getSpacing]
-    for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
-      set b [lindex $members $j]
-      lassign [lindex $short_shapes $b] net_b layer_b bx1 by1 bx2 by2
-      if {$net_a eq $net_b || $layer_a ne $layer_b} {
-        continue
-      }
-      set dx [expr {max($bx1 - $ax2, $ax1 - $bx2, 0)}]
-      set dy [expr {max($by1 - $ay2, $ay1 - $by2, 0)}]
-      if {$dx < $space && $dy < $space} {
-        set pair [lsort -integer [list $a $b]]
-        if {![info exists short_seen($pair)]} {
-          set short_seen($pair) 1
-          lappend shorts [format "%s at (%.3f, %.3f) to (%.3f, %.3f) against %s at (%.3f, %.3f) to (%.3f, %.3f) on %s" \
-            $net_a [expr {$ax1 / $um}] [expr {$ay1 / $um}] [expr {$ax2 / $um}] [expr {$ay2 / $um}] \
-            $net_b [expr {$bx1 / $um}] [expr {$by1 / $um}] [expr {$bx2 / $um}] [expr {$by2 / $um}] $layer_a]
-        }
-      }
-    }
-  }
-}
+set shorts [::grid_close_pairs short_cells $short_shapes \
+  [list TopMetal1 [[$tech findLayer TopMetal1] getSpacing] TopMetal2 [[$tech findLayer TopMetal2] getSpacing]] 1]
 utl::info FLW 976 "[llength $short_shapes] TopMetal1 and TopMetal2 shapes, [llength $shorts] pairs of VDD and VSS closer than the layer's spacing"
 foreach short $shorts {
   lappend failures "short: $short"
@@ -235,41 +254,16 @@ foreach net {VDD VSS} {
       set origin_y [expr {[$box yMin] - $min_y}]
       lassign $cut_box cx1 cy1 cx2 cy2
       set id [llength $cut_arrays]
-      lappend cut_arrays [list $net [expr {$cx1 + $origin_x}] [expr {$cy1 + $origin_y}] \
-        [expr {$cx2 + $origin_x}] [expr {$cy2 + $origin_y}]]
-      for {set bx [expr {($cx1 + $origin_x) / $bucket}]} {$bx <= ($cx2 + $origin_x) / $bucket} {incr bx} {
-        for {set by [expr {($cy1 + $origin_y) / $bucket}]} {$by <= ($cy2 + $origin_y) / $bucket} {incr by} {
-          lappend cut_cells($bx,$by) $id
-        }
-      }
+      set x1 [expr {$cx1 + $origin_x}]
+      set y1 [expr {$cy1 + $origin_y}]
+      set x2 [expr {$cx2 + $origin_x}]
+      set y2 [expr {$cy2 + $origin_y}]
+      lappend cut_arrays [list $net TopVia2 $x1 $y1 $x2 $y2]
+      ::grid_index cut_cells $id $x1 $y1 $x2 $y2
     }
   }
 }
-array unset cut_seen
-set crowded {}
-foreach key [array names cut_cells] {
-  set members $cut_cells($key)
-  set size [llength $members]
-  for {set i 0} {$i < $size} {incr i} {
-    set a [lindex $members $i]
-    lassign [lindex $cut_arrays $a] net_a ax1 ay1 ax2 ay2
-    for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
-      set b [lindex $members $j]
-      lassign [lindex $cut_arrays $b] net_b bx1 by1 bx2 by2
-      set dx [expr {max($bx1 - $ax2, $ax1 - $bx2, 0)}]
-      set dy [expr {max($by1 - $ay2, $ay1 - $by2, 0)}]
-      if {$dx < $cut_space && $dy < $cut_space} {
-        set pair [lsort -integer [list $a $b]]
-        if {![info exists cut_seen($pair)]} {
-          set cut_seen($pair) 1
-          lappend crowded [format "%s cuts at (%.3f, %.3f) to (%.3f, %.3f) against %s cuts at (%.3f, %.3f) to (%.3f, %.3f)" \
-            $net_a [expr {$ax1 / $um}] [expr {$ay1 / $um}] [expr {$ax2 / $um}] [expr {$ay2 / $um}] \
-            $net_b [expr {$bx1 / $um}] [expr {$by1 / $um}] [expr {$bx2 / $um}] [expr {$by2 / $um}]]
-        }
-      }
-    }
-  }
-}
+set crowded [::grid_close_pairs cut_cells $cut_arrays [list TopVia2 $cut_space] 0]
 utl::info FLW 978 "[llength $cut_arrays] TopVia2 cut arrays, [llength $crowded] pairs closer than [expr {$cut_space / $um}] um"
 foreach pair $crowded {
   lappend failures "cuts: $pair"
