@@ -85,10 +85,9 @@ What the changes did:
 
 - TopVia2: the kit's main rules pass. The 567 TV2.a and 630 TV2.b errors of
   route08 are gone, and the grid check now fails a floorplan that would bring
-  them back. With the pending row removed the top's verdict would be OPEN
-  (slack, electrical and levels, each a pending row); a second run of the
-  drc check alone (``--only drc --out build/signoff/hmb_top_drc``) was
-  started to show it without the row, see section 5.
+  them back. A second run of the drc check alone passed without the row
+  (section 5); the other items that did not pass (slack, electrical, levels)
+  are open under pending rows. No whole run without the row was made.
 - The partition scan outputs now meet setup: the worst output was
   ``scan_out[1]`` at -0.093 ns in route08, and no setup endpoint misses.
 - The scan-input hold misses (route08: -0.192 ns on 16 endpoints) are gone.
@@ -180,7 +179,24 @@ The trial is not adopted.
 5. DRC Without the Pending Row
 ==============================
 
-DRC_ONLY
+``signoff run signoff/hmb_top.toml --only drc --out build/signoff/hmb_top_drc``
+at commit 5e1afb5 (pending row removed), on the same GDS:
+
+.. code-block:: text
+
+   PASS  drc  3 of 3 items passed, 2790 s (the kit's main rules; hmb_part
+              as a black box, passed in its own run; extra rules not run)
+   SIGNOFF PARTIAL hmb_top (not signed off): 1 passed; the other checks not
+              run, as --only asks
+
+With the row gone, the top's open items are slack, electrical and levels,
+each a pending row.
+
+The grid check was rewritten after this run (commit e70d9d9: both pair
+searches share one procedure). On route09's floorplan database it reports
+the same counts, and it fails on a copied via array (FLW-0978) and on a VSS
+shape 0.5 um from a VDD one (FLW-0977). The top's stage stamps were renewed
+with ``STAMP_ONLY=1``, as the check changes nothing in the floorplan.
 
 6. Open
 =======

@@ -70,8 +70,8 @@ empty build folder by `make signoff` in route07, commit d20fb8b).
     every corner and left -0.083 ns of setup on 2 endpoints. Not adopted.
 - hmb_top: **SIGNOFF FAIL** in route09's whole run, where the only failing
   item was the pending row for route08's TopVia2 errors, which no longer
-  covered a miss. The row is removed; with it gone the open items are the
-  pending rows below.
+  covered a miss. The row is removed, and the drc check run alone without
+  it passes (route09 section 5); the open items are the pending rows below.
   - DRC (the kit's main rules), LVS, routing, antenna, IR (0.46%), clocks,
     equiv, rtl, gatesim and mutants pass. Setup is met at every mode and
     corner (+0.132 ns).
