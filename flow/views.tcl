@@ -21,7 +21,20 @@ set ::env(HMB_VIEW) 1
 if {[string match 4_* $stage] || [string match 5_* $stage] || [string match 6_* $stage]} {
   set ::clock_tree_built 1
 }
+
+# Port delays are left out while the SDC is read. write_timing_model sets them
+# aside anyway, and the margins below launch every input at the clock edge,
+# which an input delay with a reference pin would block (OpenSTA can neither
+# replace nor unset one).
+rename ::set_input_delay  ::view_set_input_delay
+rename ::set_output_delay ::view_set_output_delay
+proc ::set_input_delay {args} {}
+proc ::set_output_delay {args} {}
 read_sdc $::env(HMB_SDC)
+rename ::set_input_delay  {}
+rename ::set_output_delay {}
+rename ::view_set_input_delay  ::set_input_delay
+rename ::view_set_output_delay ::set_output_delay
 
 # Sign-off's extraction of this corner where VIEW_SPEF_DIR names it, since
 # the flow's one extraction read 0.157 ns early at the slow corner and
@@ -42,13 +55,23 @@ if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# The top's buffer delivers the clock with about this slew (run flat02),
-# which an ideal edge would leave out of every arc.
-set clock_slew [dict get {slow 0.10 fast 0.03 typ 0.06} $corner]
+# The top's buffer delivers the clock with about this slew, which an ideal
+# edge would leave out of every arc. Run views03 read 0.082 to 0.138 ns slow
+# and 0.042 to 0.081 ns fast at the four partition pins, and the typical
+# figure is taken between the two.
+set clock_slew [dict get {slow 0.11 fast 0.06 typ 0.08} $corner]
 set_input_transition $clock_slew [get_ports clk_core]
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $views/$::env(DESIGN_NAME)_$corner.lib
+set liberty $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
+
+# Setup and hold margins again with the derates, over the input transition,
+# for the partition views that the top's sign-off times by (run views03). The
+# top's own views keep write_timing_model's margins.
+if {$::env(DESIGN_NAME) eq "hmb_part"} {
+  source $::env(PROJECT_ROOT)/scripts/view_margins.tcl
+  view_margins::apply $liberty
+}
 
 # ----------------------------------------------------------------------------
 # Abstract

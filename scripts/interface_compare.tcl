@@ -16,6 +16,9 @@ set classes {
 set sessions {func slow func fast shift slow shift fast}
 set scan_only {scan_in scan_out}
 set signoff_tolerance_ns 0.001
+
+# A view may read better than flat timing by this much on any class
+set optimism_limit_ns 0.020
 set status 0
 
 proc problem {message} {
@@ -82,6 +85,8 @@ proc read_summary {path} {
       dict set data $key $value
     } elseif {[regexp {^reference\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> clock pin value]} {
       dict set data reference $clock [list $pin $value]
+    } elseif {[regexp {^slew\s+(\S+)\s+(.*)$} $line -> partition text]} {
+      dict set data "slew $partition" "$partition $text"
     }
   }
   close $file
@@ -133,31 +138,51 @@ lappend lines "Top:    $top_dir"
 lappend lines ""
 lappend lines "Slack in ns. same: flat slack of the worst path through the views' worst"
 lappend lines "partition pin; diff: same minus views (negative where the views are"
-lappend lines "optimistic)."
+lappend lines "optimistic); over: views minus flat, by class, at most [format %.3f $optimism_limit_ns]."
 lappend lines ""
-set header [format "%-6s %-5s %-13s %-5s %8s %8s %8s %8s  %s" mode corner class check views flat same diff \
+set header [format "%-6s %-5s %-13s %-5s %8s %8s %8s %8s %8s  %s" mode corner class check views flat same diff over \
   "views' worst path (start / partition pin / end)"]
 lappend lines $header
 lappend lines [string repeat - [string length $header]]
 
 set checks [list]
+set slews  [list]
 foreach {mode corner} $sessions {
   set views   [read_interface $views_dir/views_${mode}_${corner}.interface]
   set flat    [read_interface $flat_dir/${mode}_${corner}.interface]
-  set summary [read_summary $views_dir/views_${mode}_${corner}.summary]
   set signoff [read_signoff $top_dir $mode $corner]
 
-  # The views session must reproduce the top's own sign-off
+  # The views session must reproduce the top's own sign-off, on sign-off's
+  # views where the compared views are others
+  set session views
+  if {[file exists $views_dir/signoff_${mode}_${corner}.log]} {
+    set session signoff
+  }
+  set summary [read_summary $views_dir/${session}_${mode}_${corner}.summary]
   foreach key {setup_wns_ns hold_wns_ns} {
-    if {[dict exists $summary $key] && [dict exists $signoff $key]} {
+    if {![dict exists $summary $key]} {
+      problem "$session $mode $corner: no $key in the session's summary"
+    } elseif {[dict exists $signoff $key]} {
       set apart [expr {abs([dict get $summary $key] - [dict get $signoff $key])}]
       if {$apart > $signoff_tolerance_ns} {
-        problem [format "%s %s %s: views session %.4f ns, sign-off %.4f ns" $mode $corner $key \
+        problem [format "%s %s %s: %s session %.4f ns, sign-off %.4f ns" $mode $corner $key $session \
           [dict get $summary $key] [dict get $signoff $key]]
       }
-      lappend checks [format "%-6s %-5s %-13s views %+.4f  sign-off %+.4f" $mode $corner $key \
+      lappend checks [format "%-6s %-5s %-13s %-7s %+.4f  sign-off %+.4f" $mode $corner $key $session \
         [dict get $summary $key] [dict get $signoff $key]]
     }
+  }
+  if {$session eq "signoff"} {
+    set summary [read_summary $views_dir/views_${mode}_${corner}.summary]
+    foreach key {setup_wns_ns hold_wns_ns} {
+      if {[dict exists $summary $key] && [dict exists $signoff $key]} {
+        lappend checks [format "%-6s %-5s %-13s %-7s %+.4f  (compared views)" $mode $corner $key views \
+          [dict get $summary $key]]
+      }
+    }
+  }
+  foreach key [lsort [dict keys $summary slew*]] {
+    lappend slews "$mode $corner [dict get $summary $key]"
   }
 
   dict for {class title} $classes {
@@ -175,8 +200,8 @@ foreach {mode corner} $sessions {
         continue
       }
       if {[dict get $views count $class $side] == 0 && [dict get $flat count $class $side] == 0} {
-        lappend lines [format "%-6s %-5s %-13s %-5s %8s %8s %8s %8s  %s" $mode $corner $class $check \
-          none none - - "no path in either"]
+        lappend lines [format "%-6s %-5s %-13s %-5s %8s %8s %8s %8s %8s  %s" $mode $corner $class $check \
+          none none - - - "no path in either"]
         continue
       }
       set view_slack ""
@@ -194,8 +219,15 @@ foreach {mode corner} $sessions {
         set flat_slack [lindex [dict get $flat worst $class $side] 0]
       }
       set diff [expr {$same ne "" && $view_slack ne "" ? $same - $view_slack : ""}]
-      lappend lines [format "%-6s %-5s %-13s %-5s %8s %8s %8s %8s  %s" $mode $corner $class $check \
-        [number $view_slack] [number $flat_slack] [number $same] [number $diff] $path]
+      set over [expr {$flat_slack ne "" && $view_slack ne "" ? $view_slack - $flat_slack : ""}]
+      if {$over eq "" || $diff eq ""} {
+        problem "$mode $corner $class $check: views or flat slack missing, not compared"
+      } elseif {$over > $optimism_limit_ns || -$diff > $optimism_limit_ns} {
+        problem [format "%s %s %s %s: views %+.4f ns, flat %+.4f ns, same path %+.4f ns" \
+          $mode $corner $class $check $view_slack $flat_slack $same]
+      }
+      lappend lines [format "%-6s %-5s %-13s %-5s %8s %8s %8s %8s %8s  %s" $mode $corner $class $check \
+        [number $view_slack] [number $flat_slack] [number $same] [number $diff] [number $over] $path]
     }
   }
 }
@@ -221,6 +253,10 @@ foreach {mode corner} $sessions {
 lappend lines ""
 lappend lines "Views session against the top's sign-off record"
 lappend lines {*}$checks
+
+lappend lines ""
+lappend lines "Slews at the partition pins in the views session (ns, worst of the clock pin and of the inputs)"
+lappend lines {*}$slews
 
 set file [open $out w]
 puts $file [join $lines \n]

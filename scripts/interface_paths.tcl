@@ -76,6 +76,30 @@ proc crossing_pin {path_pins partition_names direction} {
   return ?
 }
 
+# Latch checks at the closing edge
+# OpenSTA times a latch against its opening edge plus the time it may borrow,
+# and reads 0 while the data borrows. The view times a lock-up latch against
+# its closing edge, so a latch check is compared at that edge: its slack plus
+# the time the latch could still lend. The borrow figures come from the
+# path's own report, which must give the same slack.
+proc closing_slack {from to slack} {
+  set start  [get_full_name $from]
+  set stop   [get_full_name $to]
+  # The command runs in with_output_to_variable's own frame, so its
+  # arguments are substituted here.
+  with_output_to_variable report [list report_checks -from $from -to $to -path_delay max \
+    -format full -digits 4]
+  if {![regexp {max time borrow\s+(-?[0-9.]+)} $report -> most]
+      || ![regexp {actual time borrow\s+(-?[0-9.]+)} $report -> actual]
+      || ![regexp {(-?[0-9.]+)\s+slack \(} $report -> reported]} {
+    interface_fail "no time borrowing figures in the report of latch check $start to $stop"
+  }
+  if {abs($reported - $slack) > 0.0005} {
+    interface_fail "latch check $start to $stop reports slack $reported, the search $slack"
+  }
+  return [expr {$slack + $most - $actual}]
+}
+
 # Class query
 proc class_paths {file class side direction partition_names args} {
   set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1000000 \
@@ -84,8 +108,7 @@ proc class_paths {file class side direction partition_names args} {
   if {[llength $ends] == 0} {
     return
   }
-  set worst_at [dict create]
-  set first 1
+  set records {}
   foreach end $ends {
     set slack [sta::time_sta_ui [$end slack]]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
@@ -93,6 +116,8 @@ proc class_paths {file class side direction partition_names args} {
     }
     set path  [$end path]
     set start [get_property $end startpoint]
+    set from  $start
+    set to    [get_property $end endpoint]
     if {[get_property $start is_port]} {
       set start [get_full_name $start]
     } else {
@@ -100,11 +125,29 @@ proc class_paths {file class side direction partition_names args} {
     }
     set stop  [get_full_name [get_property $end endpoint]]
     set pin   [crossing_pin [$path pins] $partition_names $direction]
-    if {$first} {
-      puts $file [format "worst\t%s\t%s\t%.4f\t%s\t%s\t%s\t%s" $class $side $slack $start $pin $stop \
-        [$end check_role]]
-      set first 0
+    lappend records [list $slack $start $pin $stop [$end check_role] [$end is_latch_check] $from $to]
+  }
+  if {[llength $records] == 0} {
+    return
+  }
+
+  # A new search frees the path ends above, so the latch reports come after
+  set adjusted {}
+  foreach record $records {
+    lassign $record slack start pin stop role latch from to
+    if {$latch} {
+      set slack [closing_slack $from $to $slack]
+      set role  "latch closing"
     }
+    lappend adjusted [list $slack $start $pin $stop $role]
+  }
+  set adjusted [lsort -real -index 0 $adjusted]
+
+  set worst_at [dict create]
+  lassign [lindex $adjusted 0] slack start pin stop role
+  puts $file [format "worst\t%s\t%s\t%.4f\t%s\t%s\t%s\t%s" $class $side $slack $start $pin $stop $role]
+  foreach record $adjusted {
+    lassign $record slack start pin stop
     if {![dict exists $worst_at $pin] || $slack < [lindex [dict get $worst_at $pin] 0]} {
       dict set worst_at $pin [list $slack $start $stop]
     }
@@ -115,7 +158,6 @@ proc class_paths {file class side direction partition_names args} {
   }
   flush $file
 
-  # A new search frees the path ends above, so it comes last
   set channel [open $::interface_report a]
   puts $channel "\n==== $class [expr {$side eq "max" ? "setup" : "hold"}]"
   close $channel

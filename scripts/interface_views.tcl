@@ -93,6 +93,19 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   set arrival [lindex [dict get [::clock_arrival::at_vertex $vertex rise] $clock] 1]
   puts $summary [format "reference %s %s %.4f" $clock $pin [sta::time_sta_ui $arrival]]
 }
+
+# Slews at the partition pins, against those the views were written for
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  set clock_slew [get_property [get_pins $name/clk_core] slew_max]
+  set data_slew 0.0
+  foreach pin [get_pins -of_objects $partition -filter "direction == input"] {
+    if {[lindex [split [get_full_name $pin] /] end] ne "clk_core"} {
+      set data_slew [expr {max($data_slew, [get_property $pin slew_max])}]
+    }
+  }
+  puts $summary [format "slew %s clk_core %.4f inputs %.4f" $name $clock_slew $data_slew]
+}
 close $summary
 
 source [file dirname [info script]]/interface_paths.tcl

@@ -1004,8 +1004,8 @@ def check_liberty(report, corner, view, macro, signals, supplies, layout):
         if macro.pins[name].direction == "INPUT":
             inputs += 1
             # A scan input enters through a lock-up latch that closes on the
-            # falling edge, so its hold is checked against that edge.
-            latched = name.startswith("scan_in") and {"setup_rising", "hold_falling"} <= kinds
+            # falling edge, so its setup and hold are checked against that edge.
+            latched = name.startswith("scan_in") and {"setup_falling", "hold_falling"} <= kinds
             if not ({"setup_rising", "hold_rising"} <= kinds or {"recovery_rising", "removal_rising"} <= kinds
                     or latched):
                 input_misses.append(f"{name}: arcs {sorted(kinds) or 'none'}")
