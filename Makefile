@@ -15,6 +15,14 @@ TOP_CONFIG   = DESIGN_CONFIG=$(CURDIR)/flow/hmb_top/config.mk
 PART_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hmb_part/base
 TOP_RESULTS  = $(FLOW_BUILD)/results/ihp-sg13g2/hmb_top/base
 
+# The layouts that the views, the top, the hand-off and sign-off take: the
+# flow's own (base), or eco, which scripts/eco_rounds.sh links to the first
+# ECO round on which sign-off's timing and electrical checks pass.
+PART_VARIANT ?= eco
+TOP_VARIANT  ?= eco
+PART_LAYOUT   = $(FLOW_BUILD)/results/ihp-sg13g2/hmb_part/$(PART_VARIANT)
+TOP_LAYOUT    = $(FLOW_BUILD)/results/ihp-sg13g2/hmb_top/$(TOP_VARIANT)
+
 # The platform bars sg13g2_slgcp_1, which every clock gate uses, and only a
 # value given on the command line replaces the platform's list.
 DONT_USE  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -91,7 +99,7 @@ PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 .PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-eco part-views \
         top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-eco early-netlists \
         flow-ci check-floorplan flow-timing flow-images flow-clean signoff top-views handoff \
-        view-check pin-map
+        view-check pin-map analyses
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -116,7 +124,7 @@ part-place: part-gp
 	@$(call stage,hmb_part,place,$(PART_STAMP)/gp $(PLACE_FILES),$(PART_ORFS) $(PLACE_STEPS))
 
 part-cts: part-place
-	@$(call stage,hmb_part,cts,$(PART_STAMP)/place flow/gate_flatten.tcl flow/post_cts.tcl flow/clock_trim.tcl flow/clock_fanout.tcl,\
+	@$(call stage,hmb_part,cts,$(PART_STAMP)/place flow/gate_flatten.tcl flow/post_cts.tcl flow/clock_trim.tcl flow/clock_fanout.tcl flow/clock_split.tcl,\
 	  $(PART_ORFS) $(CTS_ARGS) PRE_CTS_TCL=$(CURDIR)/flow/gate_flatten.tcl do-cts)
 
 part-grt: part-cts
@@ -130,17 +138,20 @@ part-final: part-route
 
 # Partition views for the top, one session per corner, because a session with
 # several corners loaded writes the slow clock-to-output into the fast view.
-# They come from the routed partition unless VIEW_SOURCE names an earlier
-# stage (4_cts lets the top start before the partition is routed).
+# Each session also times the views' setup and hold margins again with the
+# derates (scripts/view_margins.tcl). They come from the routed partition
+# unless VIEW_SOURCE names an earlier stage (4_cts lets the top start before
+# the partition is routed).
 VIEW_SOURCE ?= 6_final
 # Sign-off's extraction of each corner, where a partition sign-off has run
 VIEW_SPEF_DIR ?= $(if $(wildcard build/signoff/hmb_part/parasitics/slow_1p08V_125C.spef),$(CURDIR)/build/signoff/hmb_part/parasitics)
 VIEW_STAMP   = $(if $(filter 3_%,$(VIEW_SOURCE)),place,$(if $(filter 4_%,$(VIEW_SOURCE)),cts,final))
 
 part-views: part-$(VIEW_STAMP)
-	@$(call stage,hmb_part,views,$(PART_STAMP)/$(VIEW_STAMP) flow/views.tcl $(wildcard $(VIEW_SPEF_DIR)/*.spef),\
+	@$(call stage,hmb_part,views,$(PART_STAMP)/$(VIEW_STAMP) $(PART_LAYOUT)/$(VIEW_SOURCE).odb flow/views.tcl scripts/view_margins.tcl \
+	  $(wildcard $(VIEW_SPEF_DIR)/*.spef),\
 	  for corner in slow fast typ; do \
-	    $(PART_ORFS) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) \
+	    $(PART_ORFS) FLOW_VARIANT=$(PART_VARIANT) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) \
 	      RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	      RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	  done)
@@ -170,7 +181,7 @@ top-place: top-gp
 
 top-cts: top-place
 	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/pre_cts.tcl flow/hmb_top/clock_trunk.tcl \
-	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl flow/hmb_top/flow_modes.tcl flow/clock_fanout.tcl,\
+	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl flow/hmb_top/flow_modes.tcl flow/clock_fanout.tcl flow/clock_split.tcl,\
 	  $(TOP_ORFS) $(TOP_CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
 
 top-grt: top-cts
@@ -182,28 +193,36 @@ top-route: top-grt
 	@$(call stage,hmb_top,route,$(TOP_STAMP)/grt,$(TOP_ORFS) $(ROUTE_ARGS) $(ROUTE_STEPS))
 
 # The top's GDS takes the routed partition's GDS beside the SRAM's
-TOP_GDS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds $(PART_RESULTS)/6_final.gds"
+TOP_GDS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds $(PART_LAYOUT)/6_final.gds"
 
 top-final: top-route part-final
 	@$(call stage,hmb_top,final,$(TOP_STAMP)/route $(PART_STAMP)/final,$(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(FINAL_STEPS))
 
-# ECO on a routed level: repair on the extraction that ECO_SPEF_DIR names
-# (a sign-off folder's parasitics) or else the flow's, with unchanged cells
-# locked, incremental routing, then the flow's own final report and GDS in
-# the variant eco. Sign-off still reads the base variant.
-ECO_SPEF = $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)))
-PART_ECO_ARGS = FLOW_VARIANT=eco ECO_SOURCE=$(PART_RESULTS) $(ECO_SPEF)
-TOP_ECO_ARGS  = FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) ECO_MODES_TCL=$(CURDIR)/flow/hmb_top/flow_modes.tcl $(ECO_SPEF)
+# ECO rounds on a routed level: repair on sign-off's extraction of the layout
+# before, with unchanged cells locked, incremental routing, then the flow's
+# own final report and GDS. Round N reads the variant before it (base for
+# round 1) and the parasitics in build/signoff/LEVEL_VARIANT, and writes the
+# variant ecoN. scripts/eco_rounds.sh runs the rounds and the extractions.
+ECO_ROUND ?= 1
+ECO_FROM   = $(if $(filter 1,$(ECO_ROUND)),base,eco$(shell expr $(ECO_ROUND) - 1))
+ECO_STAMP  = $(if $(filter base,$(ECO_FROM)),final,$(ECO_FROM))
+ECO_ARGS   = FLOW_VARIANT=eco$(ECO_ROUND) ECO_SOURCE=$(FLOW_BUILD)/results/ihp-sg13g2/$(1)/$(ECO_FROM) \
+             ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(1)_$(ECO_FROM)/parasitics
+ECO_SPEFS  = $(wildcard build/signoff/$(1)_$(ECO_FROM)/parasitics/*.spef)
 
+# The partition's ECO runs repair_design too, for an SRAM's A_WEN whose slew
+# sign-off read at 0.660 ns against 0.595 ns (run route10).
 part-eco: part-final
-	@$(call stage,hmb_part,eco,$(PART_STAMP)/final flow/eco.tcl,\
-	  $(PART_ORFS) $(ROUTE_ARGS) $(PART_ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
-	  $(PART_ORFS) $(ROUTE_ARGS) $(PART_ECO_ARGS) do-6_final.sdc do-6_report do-gds)
+	@$(call stage,hmb_part,eco$(ECO_ROUND),$(PART_STAMP)/$(ECO_STAMP) flow/eco.tcl flow/clock_split.tcl $(call ECO_SPEFS,hmb_part),\
+	  $(PART_ORFS) $(ROUTE_ARGS) $(call ECO_ARGS,hmb_part) ECO_REPAIR_DESIGN=1 \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $(PART_ORFS) $(ROUTE_ARGS) $(call ECO_ARGS,hmb_part) do-6_final.sdc do-6_report do-gds)
 
 top-eco: top-final
-	@$(call stage,hmb_top,eco,$(TOP_STAMP)/final flow/eco.tcl flow/hmb_top/flow_modes.tcl,\
-	  $(TOP_ORFS) $(ROUTE_ARGS) $(TOP_ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
-	  $(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(TOP_ECO_ARGS) do-6_final.sdc do-6_report do-gds)
+	@$(call stage,hmb_top,eco$(ECO_ROUND),$(TOP_STAMP)/$(ECO_STAMP) flow/eco.tcl flow/clock_split.tcl flow/hmb_top/flow_modes.tcl $(call ECO_SPEFS,hmb_top),\
+	  $(TOP_ORFS) $(ROUTE_ARGS) $(call ECO_ARGS,hmb_top) ECO_MODES_TCL=$(CURDIR)/flow/hmb_top/flow_modes.tcl \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(call ECO_ARGS,hmb_top) do-6_final.sdc do-6_report do-gds)
 
 # The top's netlist for the early constraint check, with the partition as a
 # black box, so that it needs no partition views and builds in a minute
@@ -270,8 +289,9 @@ HANDOFF = build/handoff
 handoff: part-views top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/hmb_part $(HANDOFF)/hmb_top
-	for level in hmb_part hmb_top; do \
-	  results=$(FLOW_BUILD)/results/ihp-sg13g2/$$level/base; \
+	for level in hmb_part:$(PART_VARIANT) hmb_top:$(TOP_VARIANT); do \
+	  results=$(FLOW_BUILD)/results/ihp-sg13g2/$${level%:*}/$${level#*:}; \
+	  level=$${level%:*}; \
 	  cp $$results/6_final.gds $$results/6_final.v $(HANDOFF)/$$level/ || exit 1; \
 	  cp constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  cp build/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/ || exit 1; \
@@ -287,13 +307,13 @@ VIEW_CHECK_DIR ?= $(VIEW_DIR)
 TECH_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 view-check:
-	python3 scripts/view_check.py --layout $(PART_RESULTS)/6_final.def --tech-lef $(TECH_LEF) \
+	python3 scripts/view_check.py --layout $(PART_LAYOUT)/6_final.def --tech-lef $(TECH_LEF) \
 	  --lef $(VIEW_CHECK_DIR)/hmb_part.lef --slow $(VIEW_CHECK_DIR)/hmb_part_slow.lib \
 	  --typ $(VIEW_CHECK_DIR)/hmb_part_typ.lib --fast $(VIEW_CHECK_DIR)/hmb_part_fast.lib
 
 # Pin order of the partition's edge and the top's edges, for the integration notes
 PIN_MAP_LEF    ?= $(VIEW_DIR)/hmb_part.lef
-PIN_MAP_DEF    ?= $(TOP_RESULTS)/6_final.def
+PIN_MAP_DEF    ?= $(TOP_LAYOUT)/6_final.def
 PIN_MAP_SOURCE ?= the flow's partition LEF and routed top DEF
 
 pin-map:
@@ -309,8 +329,10 @@ pin-map:
 # fails, and the target fails if any did. SIGNOFF_ARGS=--record renews the
 # figures in runs/signoff.csv, to be committed with the run's record.
 SIGNOFF_ARGS ?=
+PART_SIGNOFF  = signoff run signoff/hmb_part.toml -D variant=$(PART_VARIANT)
+TOP_SIGNOFF   = signoff run signoff/hmb_top.toml -D variant=$(TOP_VARIANT) -D part_variant=$(PART_VARIANT)
 SIGNOFF_STEPS = \
-  "signoff run signoff/hmb_top.toml --out build/signoff/hmb_top $(SIGNOFF_ARGS)" \
+  "$(TOP_SIGNOFF) --out build/signoff/hmb_top $(SIGNOFF_ARGS)" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_part" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_top" \
   "$(MAKE) --no-print-directory xcheck LEVEL=hmb_part" \
@@ -320,12 +342,17 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory power-ratios"
 
 # The partition is signed off first, so that its views come from sign-off's
-# extraction of each corner, and the top is built on them.
+# extraction of each corner, and the top is built on them. A level whose
+# variant is eco takes its ECO rounds first, at most ECO_ROUNDS.
+ECO_ROUNDS ?= 3
+
 signoff: part-final
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/hmb_part.toml --out build/signoff/hmb_part $(SIGNOFF_ARGS) || status=1; \
+	$(if $(filter eco,$(PART_VARIANT)),scripts/eco_rounds.sh hmb_part $(ECO_ROUNDS) || status=1;) \
+	$(PART_SIGNOFF) --out build/signoff/hmb_part $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory top-final || exit 1; \
+	$(if $(filter eco,$(TOP_VARIANT)),scripts/eco_rounds.sh hmb_top $(ECO_ROUNDS) -D part_variant=$(PART_VARIANT) || status=1;) \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $$step || { echo "FAILED: $$step"; status=1; }; \
@@ -335,3 +362,17 @@ signoff: part-final
 include checks.mk
 include scripts/sims.mk
 include scripts/flat.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off analyses
+# ----------------------------------------------------------------------------
+
+# Timing, power, IR drop and area of the signed-off layouts, with the flat
+# checks' outputs where they were made from the same folders
+ANALYSES_RUN    ?= route10
+ANALYSES_RECORD ?= analyses01
+
+analyses:
+	$(PYTHON_EXE) scripts/analyses.py --part build/signoff/hmb_part --top build/signoff/hmb_top \
+	  --flat $(FLAT_BUILD) --run $(ANALYSES_RUN) --record $(ANALYSES_RECORD) \
+	  --out runs/$(ANALYSES_RECORD).rst --images doc/images

@@ -14,67 +14,20 @@
 
 set ::hmb_clock_group [expr {[info exists ::env(HMB_CLOCK_GROUP)] ? $::env(HMB_CLOCK_GROUP) : 8}]
 
-proc hmb_split_clock_net {block master net group tag tile} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-
-  # Loads in order of x, cut into groups of equal size, within each tile
-  set tiles [dict create]
-  foreach load $loads {
-    set key all
-    if {$tile > 0} {
-      set key [expr {[lindex $load 0] / $tile}],[expr {[lindex $load 1] / $tile}]
-    }
-    dict lappend tiles $key $load
-  }
-  set parts {}
-  foreach key [lsort [dict keys $tiles]] {
-    set members [lsort -integer -index 0 [dict get $tiles $key]]
-    set count [expr {int(ceil(double([llength $members]) / $group))}]
-    set size  [expr {int(ceil(double([llength $members]) / $count))}]
-    for {set index 0} {$index < $count} {incr index} {
-      lappend parts [lrange $members [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-    }
-  }
-
-  set count [llength $parts]
-  for {set index 0} {$index < $count} {incr index} {
-    set part [lindex $parts $index]
-    set sum_x 0
-    set sum_y 0
-    foreach load $part {
-      incr sum_x [lindex $load 0]
-      incr sum_y [lindex $load 1]
-    }
-    set name "clk_split_${tag}_$index"
-    set inst [odb::dbInst_create $block $master $name]
-    set new  [odb::dbNet_create $block ${name}_net]
-    $new setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $new
-    foreach load $part {
-      set iterm [lindex $load 2]
-      $iterm disconnect
-      $iterm connect $new
-    }
-    $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-    $inst setPlacementStatus PLACED
-  }
-  return $count
-}
+source $::env(FLOW_DIR)/clock_split.tcl
 
 # A gate's registers follow their data across the block: in run route08 a
 # window gate drove seven registers spread over 450 to 1,100 um through one
 # buffer, 249 ps of slew against 150 ps. A gated net wider than
-# HMB_CLOCK_SPAN_UM is therefore split by tiles of that size.
+# HMB_CLOCK_SPAN_UM is therefore split by tiles of that size. The tree's
+# own leaf nets under those gates reach as far: in run route10 the six that
+# missed the slew limit at sign-off spread their loads over 614 to 955 um of
+# half-perimeter, so a leaf net over HMB_CLOCK_LEAF_UM is split the same way.
 set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
-set span   [expr {int(([info exists ::env(HMB_CLOCK_SPAN_UM)] ? $::env(HMB_CLOCK_SPAN_UM) : 150) * [$block getDbUnitsPerMicron])}]
+set span   [expr {int(([info exists ::env(HMB_CLOCK_SPAN_UM)] ? $::env(HMB_CLOCK_SPAN_UM) : 150) * $dbu)}]
+set leaf_span [expr {int(([info exists ::env(HMB_CLOCK_LEAF_UM)] ? $::env(HMB_CLOCK_LEAF_UM) : 500) * $dbu)}]
 set nets   {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
@@ -88,6 +41,7 @@ foreach inst [$block getInsts] {
     }
     set net   [$iterm getNet]
     set loads 0
+    set leaf  1
     set xs    {}
     set ys    {}
     foreach load [$net getITerms] {
@@ -96,15 +50,24 @@ foreach inst [$block getInsts] {
         lassign [[$load getInst] getLocation] x y
         lappend xs $x
         lappend ys $y
+        if {[string match clkbuf_* [[$load getInst] getName]]} {
+          set leaf 0
+        }
       }
     }
     set wide 0
-    if {$gate && $loads > 1} {
+    if {$loads > 1} {
       set xs [lsort -integer $xs]
       set ys [lsort -integer $ys]
-      set wide [expr {[lindex $xs end] - [lindex $xs 0] > $span || [lindex $ys end] - [lindex $ys 0] > $span}]
+      set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+      set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+      if {$gate} {
+        set wide [expr {$width > $span || $height > $span}]
+      } elseif {$leaf} {
+        set wide [expr {$width + $height > $leaf_span}]
+      }
     }
-    if {$loads > $::hmb_clock_group || ($gate && ($loads >= 3 || $wide))} {
+    if {$loads > $::hmb_clock_group || ($gate && $loads >= 3) || $wide} {
       lappend nets [list $net [$inst getName] $loads [expr {$wide ? $span : 0}]]
     }
   }

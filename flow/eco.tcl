@@ -30,13 +30,16 @@ estimate_parasitics -placement
 # Sign-off's own extraction when a sign-off folder is named, since the
 # flow's read the partition's setup 0.66 ns better than sign-off (run
 # route04), else the flow's
-foreach corner $::env(CORNERS) {
-  set spef $source/6_final.spef
-  if {[info exists ::env(ECO_SPEF_DIR)]} {
-    set spef [lindex [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
+proc ::eco_read_spef {source} {
+  foreach corner $::env(CORNERS) {
+    set spef $source/6_final.spef
+    if {[info exists ::env(ECO_SPEF_DIR)]} {
+      set spef [lindex [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
+::eco_read_spef $source
 
 proc ::eco_report {label} {
   puts "== $label"
@@ -66,6 +69,37 @@ foreach inst [$block getInsts] {
   dict set before_place [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Clock leaf nets over the slew goal
+# The tree's leaf nets under the window's and the fit's gates carry six or
+# seven registers spread over 400 to 900 um. Sign-off read up to 181.8 ps of
+# clock slew at the typical corner (limit 150 ps) on them in run route10,
+# where the same pins read 1.26 times as much at the slow corner as at the
+# typical one. Nets with a clock pin over ECO_CLOCK_SLEW at the slow corner
+# (0.17 ns by default, about 135 ps typical) are split by tiles of 150 um.
+set clock_slew_goal [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.17}]
+set slow_clock_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_goal} {
+    dict set slow_clock_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+source $::env(FLOW_DIR)/clock_split.tcl
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_tile   [expr {150 * [$block getDbUnitsPerMicron]}]
+set split_index  0
+foreach name [dict keys $slow_clock_nets] {
+  set buffers [hmb_split_clock_net $block $split_master [$block findNet $name] 8 eco$split_index $split_tile]
+  utl::info FLW 962 "clock net $name split behind $buffers sg13g2_buf_8"
+  incr split_index
+}
+# Repair stops on nets that the estimator has not seen (EST-0104), so the
+# new nets are estimated and the extraction is read again over the rest.
+if {$split_index > 0} {
+  estimate_parasitics -placement
+  ::eco_read_spef $source
+  ::eco_report "after the clock split"
+}
+
 # Repair
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -83,9 +117,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 10 -cap_margin 10
 }
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap
+# Setup repair keeps repair_design's buffers: in run route11's first round it
+# removed the one that repair_design had put ahead of an SRAM's A_WEN, and
+# sign-off read the pin's slew unchanged at 0.660 ns.
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 set eco_setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.15}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $eco_setup_margin
+
+# SRAM inputs over the slew goal
+# Sign-off read 0.660 ns against the SRAM Liberty's 0.595 ns at an A_WEN that
+# an sg13g2_buf_1 drives over 66 fF of wire, and repair_design left that
+# driver as it was in both rounds of run route11, so it is sized up here.
+set macro_slew_goal [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.50}]
+set sram_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
+foreach pin [get_pins -of_objects $sram_cells -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= $macro_slew_goal} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL" && [regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
+      utl::info FLW 963 "[get_full_name $pin]: driver [$inst getName] [[$inst getMaster] getName] sized up to sg13g2_buf_8"
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+  }
+}
 
 # Only new and resized cells move
 set locked {}

@@ -5,8 +5,8 @@
 # Level and netlist, e.g. LEVEL=hmb_top NETLIST=build/sims/placed/hmb_top.v.
 # The top also reads the partition's netlist, PART_NETLIST.
 LEVEL        ?= hmb_part
-NETLIST      ?= build/flow/results/ihp-sg13g2/$(LEVEL)/base/6_final.v
-PART_NETLIST ?= build/flow/results/ihp-sg13g2/hmb_part/base/6_final.v
+NETLIST      ?= build/flow/results/ihp-sg13g2/$(LEVEL)/$(if $(filter hmb_top,$(LEVEL)),$(TOP_VARIANT),$(PART_VARIANT))/6_final.v
+PART_NETLIST ?= build/flow/results/ihp-sg13g2/hmb_part/$(PART_VARIANT)/6_final.v
 
 .PHONY: scan-shift xcheck bist-faults bist-faults-rtl
 

@@ -8,10 +8,14 @@ design  = "designs/hmb_part.json"
 # Every tool time-out is tripled for a partition of 66,000 cells and 4 SRAMs
 patience = 3
 
+# The flow's layout, or its repaired copy with -D variant=eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/hmb_part/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/hmb_part/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/hmb_part/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/hmb_part/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/hmb_part/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

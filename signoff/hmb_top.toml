@@ -11,10 +11,16 @@ patience = 3
 # clk_ctrl is clk_core divided by two at the source, edges coincident
 related_clocks = [["clk_core", "clk_ctrl"]]
 
+# The flow's layouts, or their repaired copies with -D variant=eco and
+# -D part_variant=eco
+[vars]
+variant      = "base"
+part_variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/hmb_top/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/hmb_top/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/hmb_top/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/hmb_top/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/hmb_top/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -41,7 +47,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "hmb_part"
 lef  = "build/flow/views/hmb_part.lef"
-gds  = "build/flow/results/ihp-sg13g2/hmb_part/base/6_final.gds"
+gds  = "build/flow/results/ihp-sg13g2/hmb_part/$part_variant/6_final.gds"
 lib  = { slow = "build/flow/views/hmb_part_slow.lib", typical = "build/flow/views/hmb_part_typ.lib", fast = "build/flow/views/hmb_part_fast.lib" }
 
 [[inserted]]
