@@ -116,10 +116,21 @@ set_output_delay {*}$outside -max $output_max  $control_out
 set_output_delay {*}$outside -min 0.0          $control_out
 
 # Scan
-set scan_in  [get_ports {scan_en test_mode scan_in[*]}]
+set scan_in      [get_ports {scan_en test_mode scan_in[*]}]
+set scan_in_data [get_ports scan_in[*]]
 set scan_out [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$outside -max $port_budget $scan_in
 set_input_delay  {*}$outside -min 0.0          $scan_in
 set_output_delay {*}$outside -max $output_max  $scan_out
 set_output_delay {*}$outside -min 0.0          $scan_out
+
+# Outside shift mode the scan inputs reach only the lock-up latches, and a
+# latch's output drives nothing but the scan data pin of the chain's first
+# flop, which scan_en holds deselected. Their setup is therefore timed in
+# shift mode alone, and hold everywhere. The chain trace of
+# scripts/scan_chains.py fails when a lock-up latch drives any other pin.
+# The timing views keep the setup arcs, for the top's shift mode.
+if {!$shift && ![info exists ::env(HMB_VIEW)]} {
+  set_false_path -setup -from $scan_in_data
+}

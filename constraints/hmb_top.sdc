@@ -121,3 +121,13 @@ set_input_delay  {*}$core_outside -max $test_time $test_in
 set_input_delay  {*}$core_outside -min 0.0        $test_in
 set_output_delay {*}$core_outside -max $test_time $test_out
 set_output_delay {*}$core_outside -min 0.0        $test_out
+
+# Outside shift mode a scan input that enters a partition reaches only the
+# partition's lock-up latch, whose output drives nothing but the scan data
+# pin of the chain's first flop, and one that stays in the top reaches only
+# a scan data pin. scan_en holds both deselected, so their setup is timed
+# in shift mode alone, and hold everywhere. The chain trace of
+# scripts/scan_chains.py fails when a lock-up latch drives any other pin.
+if {!$shift} {
+  set_false_path -setup -from [get_ports scan_in[*]]
+}

@@ -17,6 +17,7 @@ LOCKUP = re.compile(r"sg13g2_dlhq_\d+$")
 
 
 LOCKUPS_ON_CHAINS = set()
+LOCKUP_OUTPUTS = {}
 
 
 class NetlistError(Exception):
@@ -240,6 +241,7 @@ def trace(modules, module, start, prefix):
             net = pins["A"]
         elif LOCKUP.match(master):
             LOCKUPS_ON_CHAINS.add(prefix + name)
+            LOCKUP_OUTPUTS[prefix + name] = (module, pins["Q"], prefix)
             net = pins["D"]
         elif INVERTER.match(master):
             inversions += 1
@@ -254,6 +256,45 @@ def trace(modules, module, start, prefix):
             net = pins[port]
         else:
             raise NetlistError(f"{module.name}: scan path from {start} reaches {master} {name}.{pin}")
+
+
+def loads(modules, module, net, prefix, library):
+    """Every cell pin that NET reaches through buffers, inverters and module inputs."""
+    found = []
+    for name, (master, pins) in module.instances.items():
+        for pin, value in pins.items():
+            if value != net:
+                continue
+            if master == "assign":
+                if pin == "A":
+                    found += loads(modules, module, pins["X"], prefix, library)
+            elif master in modules:
+                if modules[master].ports[pin.split("[")[0]][0] == "input":
+                    found += loads(modules, modules[master], pin, f"{prefix}{name}/", library)
+            elif library[master][pin.split("[")[0]][0] == "input":
+                if BUFFER.match(master) or INVERTER.match(master):
+                    output = next(key for key in pins if library[master][key.split("[")[0]][0] == "output")
+                    found += loads(modules, module, pins[output], prefix, library)
+                else:
+                    found.append((f"{prefix}{name}", master, pin))
+    return found
+
+
+def scan_data_only(modules, top, library):
+    """Outside shift mode, scan inputs and lock-up latches must reach scan data pins alone."""
+    failures = []
+    for name, (module, net, prefix) in sorted(LOCKUP_OUTPUTS.items()):
+        ends = loads(modules, module, net, prefix, library)
+        if not ends:
+            failures.append(f"lock-up latch {name} drives nothing")
+        for end, master, pin in ends:
+            if pin != "SCD":
+                failures.append(f"lock-up latch {name} drives {end}.{pin} ({master}), not only scan data")
+    for bit in top.bits("scan_in"):
+        for end, master, pin in loads(modules, top, bit, "", library):
+            if pin != "SCD" and not (LOCKUP.match(master) and pin == "D" and end in LOCKUPS_ON_CHAINS):
+                failures.append(f"{bit} drives {end}.{pin} ({master}), not only scan data")
+    return failures
 
 
 def storage(modules, module, prefix, library):
@@ -330,6 +371,7 @@ def main():
             chained[flop] = index
     for name in sorted(set(scan) - set(chained)):
         failures.append(f"scan flop {name} is on no chain")
+    failures += scan_data_only(modules, top, library)
     total = sum(len(flops) for _, _, flops, _ in chains)
 
     # Report
