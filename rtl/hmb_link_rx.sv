@@ -52,8 +52,12 @@ module hmb_link_rx
     end
   end
 
+  // Every use of the data is qualified by in_valid, so it loads only with
+  // a transfer and holds between them.
   always_ff @(posedge clk) begin
-    in_data <= {lnk_eof, lnk_cell, lnk_z, lnk_rz};
+    if (lnk_valid) begin
+      in_data <= {lnk_eof, lnk_cell, lnk_z, lnk_rz};
+    end
   end
 
   // ==========================================================================

@@ -286,17 +286,21 @@ module hmb_merge_window
       end
     end
 
-    // The slot after the last prefix takes the sum with the current return
-    // on every edge, merged or not, and a free entry's first slot takes the
-    // return itself. The count alone marks which slots hold prefixes, so the
-    // late merge decision drives 23 enables of an entry instead of 135.
+    // Prefix slots load only on allocation and merge, so an entry's sum
+    // gates stay closed between its returns. This puts the late merge
+    // decision on the enables of all 135 flops of an entry. A merging entry
+    // is never full and holds at least one prefix, so slot 0 loads only on
+    // allocation.
     always_ff @(posedge clk) begin
-      if (!entry_valid[entry]) begin
+      if (alloc_load[entry]) begin
         entry_sum_z[entry][0]  <= 12'(return_z);
         entry_sum_rz[entry][0] <= 16'(return_rz);
-      end else if (!is_full[entry]) begin
-        entry_sum_z[entry][entry_count[entry][1:0]]  <= append_sum_z[entry];
-        entry_sum_rz[entry][entry_count[entry][1:0]] <= append_sum_rz[entry];
+      end
+      for (int slot = 1; slot < 4; slot++) begin
+        if (merge_load[entry] && entry_count[entry][1:0] == 2'(slot)) begin
+          entry_sum_z[entry][slot]  <= append_sum_z[entry];
+          entry_sum_rz[entry][slot] <= append_sum_rz[entry];
+        end
       end
     end
   end
@@ -346,7 +350,11 @@ module hmb_merge_window
   end
 
   always_ff @(posedge clk) begin
-    access_cell <= issued_cell;
+    for (int b = 0; b < 4; b++) begin
+      if (|issued[b]) begin
+        access_cell[b] <= issued_cell[b];
+      end
+    end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_copy
@@ -421,10 +429,18 @@ module hmb_merge_window
       accessing <= '0;
       writing   <= '0;
     end else begin
-      issued    <= read_select;
-      accessing <= issued;
       for (int b = 0; b < 4; b++) begin
-        writing[b] <= |accessing[b];
+        if (read_valid[b] || |issued[b]) begin
+          issued[b] <= read_select[b];
+        end
+        if (|issued[b] || |accessing[b]) begin
+          accessing[b] <= issued[b];
+        end
+      end
+      if (|accessing || |writing) begin
+        for (int b = 0; b < 4; b++) begin
+          writing[b] <= |accessing[b];
+        end
       end
     end
   end

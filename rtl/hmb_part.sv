@@ -80,12 +80,37 @@ module hmb_part
     end
   end
 
+  // The ring answer and the thresholds change rarely, so each group loads
+  // only when its input differs from the copy, which keeps the value of a
+  // register loaded on every edge. Both also load on the first edge after
+  // reset, so that an unknown copy cannot hold itself in simulation.
+  logic copy_reload;
+  logic ring_changed;
+  logic threshold_changed;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_reload <= 1'b1;
+    end else begin
+      copy_reload <= 1'b0;
+    end
+  end
+
+  assign ring_changed      = copy_reload
+                           | ({drn_ring_ref, drn_ring_shift} != {ring_ref_q, ring_shift_q});
+  assign threshold_changed = copy_reload
+                           | ({cfg_obstacle, cfg_step, cfg_ground} != {obstacle_q, step_q, ground_q});
+
   always_ff @(posedge clk_core) begin
-    ring_ref_q   <= drn_ring_ref;
-    ring_shift_q <= drn_ring_shift;
-    obstacle_q   <= cfg_obstacle;
-    step_q       <= cfg_step;
-    ground_q     <= cfg_ground;
+    if (ring_changed) begin
+      ring_ref_q   <= drn_ring_ref;
+      ring_shift_q <= drn_ring_shift;
+    end
+    if (threshold_changed) begin
+      obstacle_q <= cfg_obstacle;
+      step_q     <= cfg_step;
+      ground_q   <= cfg_ground;
+    end
   end
 
   // ==========================================================================
