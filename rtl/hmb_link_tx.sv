@@ -130,8 +130,10 @@ module hmb_link_tx
       end
     end else begin
       credit_return <= lnk_credit;
-      for (int q = 0; q < 4; q++) begin
-        credit[q] <= credit[q] - 3'(sent[q]) + 3'(credit_return[q]);
+      if ((|sent) || (|credit_return)) begin
+        for (int q = 0; q < 4; q++) begin
+          credit[q] <= credit[q] - 3'(sent[q]) + 3'(credit_return[q]);
+        end
       end
     end
   end

@@ -7,6 +7,7 @@ module hmb_packer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Drain links
   input  logic [3:0]       drn_valid,
@@ -75,7 +76,27 @@ module hmb_packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ---------------------------------------------------------------------------
+  // Packer clock gate
+  // ---------------------------------------------------------------------------
+
+  // Every register below changes only while a result arrives, is held or
+  // waits for its credit pulse to end, so one gate ahead of the inferred
+  // gates stops the whole branch between drains. The input registers stay
+  // on the core clock, because drn_valid arrives late from the partitions.
+  logic packer_active;
+  logic packer_clk;
+
+  assign packer_active = (|arrive_valid) | (|head_valid) | (|stored) | (|drn_credit);
+
+  hmb_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (packer_active),
+    .scan_en   (scan_en),
+    .clk_gated (packer_clk)
+  );
+
+  always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -95,7 +116,7 @@ module hmb_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packer_clk) begin
     for (int q = 0; q < 4; q++) begin
       if (arrive_valid[q] && (stored[q] || !head_load[q])) begin
         storage[q][write_pointer[q][INDEX_BITS-1:0]] <= arrive_data[q];
@@ -114,7 +135,7 @@ module hmb_packer
 
   logic [10:0] beat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat       <= '0;
       drn_credit <= '0;

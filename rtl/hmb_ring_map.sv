@@ -33,6 +33,7 @@ module hmb_ring_map (
 
   // Drain ring lookups
   input  logic                  table_hold,
+  input  logic [3:0]            root_enable,
   input  logic [3:0][5:0]       drn_ring,
   output logic [3:0][13:0]      drn_ring_ref,
   output logic [3:0][3:0]       drn_ring_shift
@@ -206,11 +207,29 @@ module hmb_ring_map (
   logic [3:0]            lookup_load;
   logic [3:0]            result_load;
 
+  // A partition's drn_ring can change only on an edge that its root gate
+  // passes, which follows each cycle with the root enable high. The input
+  // register therefore loads one edge after such a cycle and holds while the
+  // partition's clock is stopped.
+  logic [3:0] ring_moved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_moved <= '1;
+    end else begin
+      ring_moved <= root_enable;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_ring <= '0;
     end else begin
-      request_ring <= drn_ring;
+      for (int q = 0; q < 4; q++) begin
+        if (ring_moved[q]) begin
+          request_ring[q] <= drn_ring[q];
+        end
+      end
     end
   end
 

@@ -5,6 +5,7 @@
 module hmb_ring_table (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              test_mode,
 
   // Register write
@@ -70,6 +71,38 @@ module hmb_ring_table (
   );
 
   // ---------------------------------------------------------------------------
+  // Table clock gate
+  // ---------------------------------------------------------------------------
+
+  // Every register of the table changes only during an update, so one gate
+  // ahead of the inferred gates stops the whole branch between updates.
+  // The busy flag and the reset synchronizer stay on the core clock, because
+  // both must see the reset.
+  logic table_active;
+  logic table_clk;
+  logic table_released;
+
+  // The gate also stays open until the first edge after the table reset.
+  // A simulation that starts with the reset already low sees no falling
+  // edge, and the table's reset values are then loaded only by clock edges.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      table_released <= 1'b0;
+    end else begin
+      table_released <= 1'b1;
+    end
+  end
+
+  assign table_active = write_request | (state != IDLE) | ~table_released;
+
+  hmb_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (table_active),
+    .scan_en   (scan_en),
+    .clk_gated (table_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Update sequence
   // ---------------------------------------------------------------------------
 
@@ -93,7 +126,7 @@ module hmb_ring_table (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
@@ -112,7 +145,7 @@ module hmb_ring_table (
 
   assign table_hold = write_request | (state != IDLE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (state == IDLE && write_request) begin
       index  <= write_index;
       data   <= write_data;
@@ -140,7 +173,7 @@ module hmb_ring_table (
   logic [2:0]       fetch_high;
   logic             fetch_top;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     case (state)
       IDLE: begin
         if (write_request) begin
@@ -163,7 +196,7 @@ module hmb_ring_table (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (state != IDLE) begin
       for (int g = 0; g < 8; g++) begin
         fetch_group[g] <= bound[{3'(g), fetch_index[2:0]}];
@@ -174,7 +207,7 @@ module hmb_ring_table (
   end
 
   // Ring 63 ends at 16,384
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (state != IDLE) begin
       if (fetch_top) begin
         fetch_word <= 15'd16384;
@@ -188,7 +221,7 @@ module hmb_ring_table (
   // Boundaries
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge table_rst_n) begin
+  always_ff @(posedge table_clk or negedge table_rst_n) begin
     if (!table_rst_n) begin
       for (int i = 0; i < 64; i++) begin
         bound[i] <= 14'(256 * i);
@@ -214,7 +247,7 @@ module hmb_ring_table (
 
   assign difference = {1'b0, upper} - {2'b00, lower};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       derive_valid <= 1'b0;
     end else begin
@@ -222,7 +255,7 @@ module hmb_ring_table (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (state == UPPER || state == LOWER) begin
       derive_ring       <= (state == UPPER) ? index : index - 6'd1;
       derive_lower      <= lower;
@@ -273,7 +306,7 @@ module hmb_ring_table (
   logic [13:0] apply_centre;
   logic [3:0]  apply_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_valid <= 1'b0;
     end else begin
@@ -281,7 +314,7 @@ module hmb_ring_table (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (derive_valid) begin
       for (int i = 0; i < 64; i++) begin
         apply_select[i] <= (derive_ring == 6'(i));
@@ -291,7 +324,7 @@ module hmb_ring_table (
     end
   end
 
-  always_ff @(posedge clk or negedge table_rst_n) begin
+  always_ff @(posedge table_clk or negedge table_rst_n) begin
     if (!table_rst_n) begin
       for (int i = 0; i < 64; i++) begin
         centre[i] <= 14'(256 * i + 128);

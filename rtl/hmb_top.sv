@@ -194,6 +194,7 @@ module hmb_top
   hmb_ring_table u_ring_table (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .test_mode       (test_mode),
     .write_request   (ring_write_request),
     .write_index     (ring_write_index),
@@ -274,6 +275,7 @@ module hmb_top
     .empty            (map_empty),
     .quadrant_busy    (map_busy),
     .table_hold       (table_hold),
+    .root_enable      (root_enable),
     .drn_ring         (drn_ring),
     .drn_ring_ref     (drn_ring_ref),
     .drn_ring_shift   (drn_ring_shift)
@@ -328,6 +330,7 @@ module hmb_top
   hmb_packer u_packer (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .drn_valid  (drn_valid),
     .drn_data   (drn_data),
     .drn_credit (drn_credit),
