@@ -6,7 +6,7 @@ SIGNOFF      = signoff run
 SIGNOFF_OUT  = build/signoff
 CHECK_CORES ?= 6
 
-.PHONY: test bench mutants coverage model model-test window-depth early ci
+.PHONY: test bench bench-gating mutants coverage model model-test window-depth early ci
 
 # ----------------------------------------------------------------------------
 # Function
@@ -15,6 +15,11 @@ CHECK_CORES ?= 6
 bench:
 	$(SIGNOFF) signoff/hmb_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top_bench -j $(CHECK_CORES)
 	$(SIGNOFF) signoff/hmb_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/part_bench -j $(CHECK_CORES)
+
+# The register enables that the power ratios rest on, watched in the RTL
+# alone, since the monitor reads RTL names
+bench-gating:
+	BENCH_DEFINES=+define+HMB_GATING_CHECK tb/run_bench.sh
 
 mutants:
 	$(SIGNOFF) signoff/hmb_top.toml --only mutants --out $(SIGNOFF_OUT)/top_mutants -j $(CHECK_CORES)
@@ -28,7 +33,7 @@ coverage:
 model-test:
 	python3 -m unittest model/test_model.py
 
-test: model-test bench coverage mutants
+test: model-test bench bench-gating coverage mutants
 
 # The Murphi models run outside CI
 model:

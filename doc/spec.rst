@@ -329,6 +329,10 @@ Mode     ``test_mode``  ``scan_en``  Behaviour
 func     0              0            normal operation
 shift    1              1            scan chains shift, every clock gate is
                                      transparent, resets come from the pins
+capture  1              0            the logic runs as in func, resets come
+                                     from the pins, and the SRAM enables are
+                                     held low, so the banks keep their
+                                     contents and BIST sets every fail bit
 =======  =============  ===========  ==========================================
 
 4.3 Resets
@@ -366,8 +370,10 @@ Reset           Minimum low time            Reason
 ``rst_ctrl_n``  2 ``clk_ctrl`` cycles       covers one whole slave cycle
 ==============  ==========================  ===================================
 
-The first accepted transfer after a core reset comes after the bank sweep,
-about 520 ``clk_core`` cycles after release. After a control reset alone the
+The first accepted transfer after a core reset comes after the bank sweep.
+``s_axis_ret_tready`` rises 523 ``clk_core`` cycles after release in func
+mode: six synchronizer flops, the 512-cycle sweep, one bank register, two
+boundary registers, the ready flag and the ``tready`` register. After a control reset alone the
 slave accepts a transfer three ``clk_ctrl`` cycles after release.
 
 4.4 Clock Latency Budget
@@ -465,11 +471,39 @@ Bank read capture           the edge after a functional or BIST read, and
                             once after reset
 Bank write data             a merged word is loaded and the edge after it,
                             and once after reset
+Window entry sums, slot 0   the entry is allocated
+Window entry sums, slots    the entry merges and its count's low bits name
+1 to 3                      the slot
+Link input data             ``lnk_valid`` is high
+Batch address of a bank     the bank has an issued read
+Issue and access selects    the stage or the stage before holds an entry
+                            of that bank
+Write stage flags           an access or a write stage is occupied
+Ring answer and threshold   the partition's input differs from the copy,
+copies                      and on the first edge after reset
+Drain ring requests of      the edge after a cycle with that partition's
+a quadrant                  root enable high
+Link credit counters        a transfer is sent or a credit returns
 ==========================  ==============================================
+
+Slots past an entry's count keep stale sums, which no reader uses, because
+the bank's write stage and the drain's fold select a prefix by the count. A
+batch address keeps its last cell, and is read only while its bank's access
+stage is occupied.
+
+The packer and the ring table each have one ``hmb_clock_gate`` at the root
+of their branch, ahead of their inferred gates. The packer's gate is open
+while a result arrives, is buffered or is held, or a credit pulse is high,
+and the ring table's while a write request or an update runs, and until the
+first edge after the table's reset. Both enables come from top registers.
+The packer's input registers, the ring table's busy flag and its reset
+synchronizer stay on ``clk_core``.
 
 The bank capture relies on the SRAM keeping ``A_DOUT`` until its next read
 (section 3). No enable of these groups takes a partition output or the reset
-tree, because both arrive late at a gate's early clock edge.
+tree, because both arrive late at a gate's early clock edge. Inside the
+partition, the link input and the copies take their enables from partition
+inputs, which arrive within the input budget of section 4.4.
 
 The idle run's standard-cell power of the whole block (top and four
 partitions) must be at most 15% of the standard-cell power of the sustained

@@ -1171,16 +1171,30 @@ module hmb_tb;
     real    start_ns;
     longint start_cycle;
     int     polls = 0;
+`ifdef HMB_GATING_CHECK
+    int     packer_start;
+    int     table_start;
+`endif
 
     core_cycles(64);
     start_ns    = $realtime;
     start_cycle = core_cycle;
+`ifdef HMB_GATING_CHECK
+    packer_start = packer_edges;
+    table_start  = table_edges;
+`endif
     while (core_cycle - start_cycle < 3000) begin
       status_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0001);
       polls++;
     end
     reg_check(ADDR_ID);
     $display("idle: %0d STATUS polls", polls);
+`ifdef HMB_GATING_CHECK
+    if (packer_edges != packer_start || table_edges != table_start)
+      fail($sformatf("idle: packer clock took %0d edges and ring table clock %0d",
+                     packer_edges - packer_start, table_edges - table_start));
+    $display("idle: packer and ring table clocks stopped");
+`endif
     $display("FIGURE idle_start_ns %0.3f", start_ns);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
   endtask
@@ -1421,6 +1435,9 @@ module hmb_tb;
     // every quadrant
     for (int turn = 0; turn < 4; turn++)
       window_copy_frame(turn);
+
+    // Second entries held behind their own cell, in every entry
+    held_entry_frame();
   endtask
 
   // ==========================================================================
@@ -1961,6 +1978,10 @@ module hmb_tb;
       fail($sformatf("BIST_STATUS %08h after the second run, expected 00000002", status));
     close_frame();
     wait_frame_done();
+
+    // Test mode with scan_en low, in a frame and in a run
+    test_mode_frame();
+    test_mode_bist();
   endtask
 
   // ==========================================================================
@@ -2102,6 +2123,67 @@ module hmb_tb;
     if (status !== status_expected)
       fail($sformatf("%s: BIST_STATUS %08h, expected %08h", what, status, status_expected));
   endtask
+`endif
+
+  // ==========================================================================
+  // Register holds
+  // ==========================================================================
+
+  // Each window sum slot and batch address of every partition must hold
+  // between the cycles that load it (an allocation for slot 0, a merge at
+  // the slot's count for the others), and the packer and ring table clocks
+  // must stay stopped at idle. The monitor reads RTL names, so it is
+  // compiled only with HMB_GATING_CHECK defined and never on a netlist.
+`ifdef HMB_GATING_CHECK
+  localparam int WINDOW_ENTRIES = hmb_pkg::WINDOW_DEPTH;
+
+  int packer_edges = 0;
+  int table_edges  = 0;
+
+  always @(posedge dut.u_packer.packer_clk) packer_edges++;
+  always @(posedge dut.u_ring_table.table_clk) table_edges++;
+
+  // Values are compared at each falling edge with those of the one before,
+  // against the load conditions seen there.
+  `define HMB_HOLD_CHECK(PART) \
+  if (1) begin : g_hold_``PART \
+    logic [3:0][11:0]          sum_z [WINDOW_ENTRIES]; \
+    logic [3:0][15:0]          sum_rz [WINDOW_ENTRIES]; \
+    logic [3:0]                slot_loaded [WINDOW_ENTRIES]; \
+    logic [3:0][10:0]          access_cell; \
+    logic [3:0]                access_loaded; \
+    bit                        armed = 0; \
+    always @(negedge clk_core) begin \
+      if (armed) begin \
+        for (int e = 0; e < WINDOW_ENTRIES; e++) \
+          for (int slot = 0; slot < 4; slot++) \
+            if (!slot_loaded[e][slot] && (dut.PART.u_window.entry_sum_z[e][slot] !== sum_z[e][slot] \
+                                          || dut.PART.u_window.entry_sum_rz[e][slot] !== sum_rz[e][slot])) \
+              fail($sformatf("%s: window entry %0d slot %0d changed without its allocation or merge", `"PART`", e, slot)); \
+        for (int b = 0; b < 4; b++) \
+          if (!access_loaded[b] && dut.PART.u_window.access_cell[b] !== access_cell[b]) \
+            fail($sformatf("%s: bank %0d batch address changed without an issued read", `"PART`", b)); \
+      end \
+      for (int e = 0; e < WINDOW_ENTRIES; e++) begin \
+        sum_z[e]          = dut.PART.u_window.entry_sum_z[e]; \
+        sum_rz[e]         = dut.PART.u_window.entry_sum_rz[e]; \
+        slot_loaded[e][0] = dut.PART.u_window.alloc_load[e]; \
+        for (int slot = 1; slot < 4; slot++) \
+          slot_loaded[e][slot] = dut.PART.u_window.merge_load[e] \
+                               && dut.PART.u_window.entry_count[e][1:0] == 2'(slot); \
+      end \
+      for (int b = 0; b < 4; b++) begin \
+        access_cell[b]   = dut.PART.u_window.access_cell[b]; \
+        access_loaded[b] = |dut.PART.u_window.issued[b]; \
+      end \
+      armed = 1; \
+    end \
+  end
+
+  `HMB_HOLD_CHECK(u_part0)
+  `HMB_HOLD_CHECK(u_part1)
+  `HMB_HOLD_CHECK(u_part2)
+  `HMB_HOLD_CHECK(u_part3)
 `endif
 
   task automatic run_bistfault();
@@ -2451,6 +2533,139 @@ module hmb_tb;
     shift_table(table_values);
     write_ring_table(table_values);
     boundary_frame(5, 20, -400);
+  endtask
+
+  // ==========================================================================
+  // Reset release timing
+  // ==========================================================================
+
+  // The partitions leave reset six edges after rst_core_n rises (two flops
+  // of the top's synchronizer, two beside each partition and two inside
+  // it), and their sweep then writes 512 words through the banks' address
+  // and control registers. part_busy is registered on both sides of the
+  // partition boundary, the ready flag that STATUS shows is a register, and
+  // tready is registered, so tready cannot rise before edge 523 after the
+  // release. In test mode the synchronizers are bypassed, so no release is
+  // timed there.
+  localparam int READY_EARLIEST = 6 + 512 + 1 + 2 + 1 + 1;
+
+  bit release_timed = 0;
+
+  always @(posedge rst_core_n)
+    release_timed = checks_on && !test_mode;
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n)
+      release_timed = 0;
+    else if (release_timed && s_axis_ret_tready === 1'b1) begin
+      release_timed = 0;
+      if (core_cycle - core_release_cycle < READY_EARLIEST)
+        fail($sformatf("s_axis_ret_tready rose %0d cycles after core reset release, expected at least %0d",
+                       core_cycle - core_release_cycle, READY_EARLIEST));
+    end
+  end
+
+  // ==========================================================================
+  // Entries held behind their own cell
+  // ==========================================================================
+
+  // Each pattern sends single returns to other cells of bank B (that of
+  // cell X), C (two banks on) or D (one bank on) in the order given, a full
+  // batch of X before entry "lead" of that order, and a fifth return to X
+  // last. The fifth return waits for the batch's read and allocates a second
+  // entry of X while that read is in its address register, with nothing
+  // older waiting in bank B, so without its hold the new entry would read
+  // before the older write. Over the patterns the held entry is placed in
+  // entries 0 to 6 of the window. The orders come from a search over random
+  // orders on the current window, and a change of window timing may move
+  // them, which weakens the run but cannot fail it.
+  localparam int HELD_PATTERNS = 10;
+
+  string held_order [HELD_PATTERNS] = '{"BBBBBB", "BBBBBBBBBBBBDDCD", "BBBBBBBBBBDBBCCCDC", "BBBBBBBBBBBBDDCCCC",
+                                        "BBBBBBBBBBDBBCDCDCDD", "BBBBBBDCCD", "BCBCBDDCBCBBBBBBDCCC",
+                                        "BDBBBBBBDDDC", "BDBCBBCBBBBBDCCD", "DBDBBBBBBDCDD"};
+  int    held_lead  [HELD_PATTERNS] = '{6, 13, 13, 15, 13, 6, 16, 8, 12, 9};
+
+  function automatic void push_held_entry(int quadrant, int bank, int pattern);
+    int    slot     = pattern % 8;
+    int    sector_x = bank_sector(22, bank, slot);
+    int    quiet    = 40;
+    string order    = held_order[pattern];
+    int    target;
+
+    for (int i = 0; i <= order.len(); i++) begin
+      if (i == held_lead[pattern]) begin
+        for (int j = 0; j < 4; j++) begin
+          push_return(return_word(quadrant, sector_x, range_in_ring(22), random_height()), quiet);
+          quiet = 0;
+        end
+      end
+      if (i == order.len())
+        break;
+      target = (order[i] == "B") ? bank : (order[i] == "C") ? (bank + 2) % 4 : (bank + 1) % 4;
+      push_return(return_word(quadrant, bank_sector(24 + i, target, slot), range_in_ring(24 + i), random_height()), quiet);
+      quiet = 0;
+    end
+    push_return(return_word(quadrant, sector_x, range_in_ring(22), random_height()));
+  endfunction
+
+  task automatic held_entry_frame();
+    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+      for (int pattern = 0; pattern < HELD_PATTERNS; pattern++)
+        push_held_entry(quadrant, (quadrant + pattern) % 4, pattern);
+    close_frame();
+    wait_frame_done();
+  endtask
+
+  // ==========================================================================
+  // Test mode with scan_en low
+  // ==========================================================================
+
+  // test_mode forces every SRAM enable low and selects the raw reset pins.
+  // With scan_en low nothing shifts and no clock gate is forced open, so
+  // the logic runs on in every netlist and only the arrays stand still.
+
+  task automatic set_test_mode(logic value);
+    @(posedge clk_core);
+    #(drive_delay_ns);
+    test_mode = value;
+  endtask
+
+  // Returns binned in test mode read stale data and lose their writes, so
+  // the cleared banks stay cleared and only the later returns are counted
+  task automatic test_mode_frame();
+    set_test_mode(1'b1);
+    for (int sector = 0; sector < 4; sector++)
+      for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+        push_firing(quadrant, 8 * sector + 2 * quadrant, 0, 1);
+    wait_returns_sent();
+    core_cycles(64);
+    status_expect(ADDR_STATUS, 32'h0000_00F0, 32'h0);
+    set_test_mode(1'b0);
+    reference.clear_cells();
+    push_random(200);
+    close_frame();
+    wait_frame_done();
+  endtask
+
+  // Writes of up(r0, w1) that fall in test mode are lost, so up(r1, w0)
+  // reads zero there and every bank of every partition fails
+  task automatic test_mode_bist();
+    logic [31:0] status;
+    longint      start_cycle;
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    start_cycle = core_cycle;
+    core_cycles(800);
+    set_test_mode(1'b1);
+    core_cycles(200);
+    set_test_mode(1'b0);
+    do begin
+      core_cycles(100);
+      reg_read(ADDR_BIST_STATUS, status);
+    end while (!status[1] && core_cycle - start_cycle < 8000);
+    $display("BIST with test mode done after about %0d cycles, status %08h", core_cycle - start_cycle, status);
+    if (status !== 32'h000F_FFF2)
+      fail($sformatf("BIST_STATUS %08h after a run with lost writes, expected 000FFFF2", status));
   endtask
 
   // ==========================================================================

@@ -13,7 +13,7 @@ mkdir -p $out/logs
 # Build
 if [ "${BUILD:-1}" = 1 ]; then
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    +define+FUNCTIONAL --top-module hmb_tb -Mdir $out/obj -o hmb_tb \
+    +define+FUNCTIONAL ${BENCH_DEFINES:-} --top-module hmb_tb -Mdir $out/obj -o hmb_tb \
     rtl/hmb_pkg.sv $(ls rtl/*.sv | grep -v hmb_pkg.sv) \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
