@@ -324,7 +324,9 @@ the specification and became a bench test.
        joined by an AND (50 gates), and clock nets run on Metal4 and Metal5
        with a buffer every 400 um. At the tree: 2.10 to 2.66 ns on the flow's
        estimate against 3.20 to 3.71 ns for route09's tree, and 92 delay
-       buffers (run route10).
+       buffers (run route10). Flat, on route10's routed levels, the
+       partition flops sit 3.805 to 4.541 ns from the top's clock pin
+       (limit 5.1 ns, route09: 5.475 ns; run route11).
      - ``make insertion-delay``; sign-off ``clocks``, ``equiv`` and ``rtl``
    * - 32
      - The partition's SDC placed the outside clock at its own mean flop
@@ -337,7 +339,8 @@ the specification and became a bench test.
      - The latency budget of section 4.4. The partition's SDC lets inputs
        change 0.8 ns before its mean edge, so it pads its own inputs, and
        captures outputs 1.5 ns early; each scan chain enters through a
-       lock-up latch.
+       lock-up latch. The top built on route10's views meets hold at every
+       mode and corner (+0.054 ns fast before its ECO, run route11).
      - sign-off ``slack`` of both levels; ``make flat-timing``
    * - 33
      - The partition's Liberty views read up to 0.30 ns of setup and
@@ -346,10 +349,12 @@ the specification and became a bench test.
        views were written from one extraction for every corner, and the
        clock pin took an ideal edge.
      - high
-     - Partly fixed. Each view reads sign-off's extraction of its corner and
-       the clock slew that the top delivers. The derates are not yet
-       written into the views; the top keeps 0.45 ns of hold margin at every
-       partition input pin meanwhile.
+     - Fixed in the views' generator, not yet in a built top. Each view
+       reads sign-off's extraction of its corner, and its setup and hold
+       values are timed again with the derates at five input transitions
+       (``scripts/view_margins.tcl``); a lock-up latch's check moves to the
+       falling edge. No class reads more than 17 ps better than flat on
+       route10's levels (run views03); the compare fails above 20 ps.
      - ``make interface-compare``
    * - 34
      - The flat check counted port budgets from the mean of all registers,
@@ -378,7 +383,12 @@ the specification and became a bench test.
        (run route08).
      - medium
      - Gated nets wider than 150 um are split by 150 um tiles, one buffer
-       each (``flow/clock_fanout.tcl``, run route10).
+       each (``flow/clock_fanout.tcl``, run route10). The tree builder's own
+       leaf nets under the gates spread as far (six nets of 614 to 955 um
+       missed 150 ps in route10), so leaf nets over 500 um are split too,
+       and the ECO splits any leaf net still over 0.17 ns at the slow
+       corner. Round 1 of the partition's ECO passed ``clocks`` (run
+       route11).
      - sign-off ``clocks``
    * - 37
      - Three ring table bound registers reached 377 fF against 300 fF
@@ -387,7 +397,60 @@ the specification and became a bench test.
        and moves them across the spine, and the incremental reroutes after
        the last repair detoured them.
      - medium
-     - Loads over 150 um from a bound register move to one buffer, and
-       repair runs again after the hold pass's reroute (run capfix01, a
-       global-route trial). No top has been built with it.
+     - Fixed. Loads over 150 um from a bound register move to one buffer,
+       and repair runs again after the hold pass's reroute (run capfix01).
+       The top built with it passes sign-off's ``electrical`` (run
+       route11).
      - sign-off ``electrical`` on the top
+   * - 38
+     - Flat timing reads -0.854 ns of setup in func mode from a top scan
+       input into a partition's lock-up latch (run route11): the top's
+       3.3 ns input budget, 1.4 ns of top wiring and the partition's input
+       buffer bring the data after the latch closes. The views had written
+       the latch's check on the rising edge, so the top's sign-off did not
+       see it.
+     - medium
+     - Outside shift mode a scan input reaches only a lock-up latch or a
+       scan data pin, and a lock-up latch only the scan data pin of its
+       chain's first flop, both deselected by ``scan_en``, so both SDCs time
+       that setup in shift mode alone and keep hold. The chain trace fails
+       when the structure is otherwise (seen failing on an added NAND). The
+       views now write the latch's check on the falling edge (run views03).
+       Not yet built.
+     - ``make scan-shift``; sign-off ``constrained`` and ``exceptions``;
+       ``make flat-timing``
+   * - 39
+     - In the partition's first ECO round, setup repair removed the buffer
+       that ``repair_design`` had put ahead of an SRAM's ``A_WEN``, and in
+       the second ``repair_design`` left the ``sg13g2_buf_1`` driver, which
+       drives 66 fF of wire at 0.660 ns against the SRAM's 0.595 ns (run
+       route11).
+     - medium
+     - Setup repair in the ECO keeps buffers, and the ECO sizes up a small
+       buffer that drives an SRAM input slower than 0.50 ns at the slow
+       corner (round 3 of route11).
+     - sign-off ``electrical``
+   * - 40
+     - The partition's power followed its root gate's open time rather than
+       its returns: the window's entry-sum gates opened on every edge that
+       a free or valid entry could take the return, and 322 partition and
+       172 top flops had no enable (runs power03 and route11: idle 18.87%,
+       quarter 51.03% against 15% and 40%).
+     - high
+     - Entry sums load only on allocation and merge, the link input, batch
+       addresses, issue flags and configuration copies take enables, and
+       the packer and ring table each get a gate at their branch's root.
+       On synthesized netlists: 11.61% and 34.37% (run power04). Not yet
+       built; the routed ratios decide.
+     - ``make power-ratios``; ``make bench-gating``
+   * - 41
+     - A mutant in the window's slot decode that loads one more sum slot on
+       every merge (control mutant 102 after the power changes) changes no
+       value that is read, so no port check can catch it (run power04).
+     - low
+     - Open in sign-off's mutant draw. The RTL bench's gating monitor
+       (``make bench-gating``, in ``make test``) fails on it; the monitor
+       reads RTL names, so sign-off's bench, which also runs on netlists,
+       does not include it.
+     - ``make bench-gating``
+

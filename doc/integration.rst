@@ -49,8 +49,12 @@ whose only shapes are the supply pins. Each Liberty view must have the LEF's
 pins, directions and bus widths, ``clk_core`` as its one clock, setup and
 hold arcs on every input and a clock-to-output arc on every output, and
 every clock-to-output delay of the fast view must lie below the typical
-view's, which must lie below the slow view's. The views used by run route09
-pass all 31 checks. The three outputs ``drn_data[31:29]`` are driven by tie
+view's, which must lie below the slow view's. The scan inputs enter through
+lock-up latches that close on the falling edge, so their setup and hold arcs
+are falling-edge arcs. Each view's setup and hold values are timed with the
+sign-off derates over five input transitions (0 to 1.0 ns), so the top's
+sign-off reads no interface class more than 20 ps better than flat timing
+(run views03). The views used by run route09 pass all 31 checks. The three outputs ``drn_data[31:29]`` are driven by tie
 cells (the result word's zero field), so they carry no arc. The Liberty
 views list VDD and VSS as plain input pins without arcs rather than as
 ``pg_pin`` groups.

@@ -44,6 +44,12 @@ route09    hmb_top   6_final     +0.132      0           -0.129     0         0 
 flat02     flat      6_final     -0.047      -0.047      -0.180     --        --     --
 route10    hmb_part  6_final     +0.000      0           -0.052     0         0      --
 route10    hmb_top   5_1_grt     -0.367      -17.02      +0.097     0         --     --
+route11    hmb_top   6_final     -0.049      -0.049      +0.054     0         0      970,201
+route11    hmb_top   eco1        +0.035      0           +0.072     0         0      --
+route11    hmb_part  eco1        -0.064      -0.149      +0.004     0         0      --
+route11    hmb_part  eco2        +0.000      0           +0.078     0         0      --
+route11    flat      6_final     -0.854      -6.870      -0.020     --        --     --
+power04    hmb_part  3_place     -0.167      -0.17       --         --        --     --
 =========  ========  ==========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
@@ -55,4 +61,12 @@ row at 6_final gives sign-off's figures on the extracted layout.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that the sign-off check ``record`` compares a later run with. Its
-partition's rows come from run route10, the top's from run route09.
+partition's rows come from run route10, the top's from run route11 (ECO
+round 1 of route10's top).
+
+Rows named ``eco1`` and ``eco2`` are ECO rounds on the routed layout, with
+sign-off's figures for the round (``scripts/eco_rounds.sh``). Run route11's
+top row at 6_final is route10's top as it was built. Runs power04 (RTL
+changes for power, synthesized and placed), views03 (partition views with
+the derates), mutants02 (bench checks for surviving mutants) and
+analyses01 (hand-off analyses of route10's layouts) change no layout.

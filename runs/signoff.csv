@@ -31,15 +31,15 @@ hmb_top,bench_idle_start_ns,5088.96
 hmb_top,bench_quadrant_rate_pct,100
 hmb_top,bench_quarter_end_ns,38686
 hmb_top,bench_quarter_start_ns,4587.32
-hmb_top,cell_area_um2,980703
+hmb_top,cell_area_um2,971931
 hmb_top,core_area_um2,1.2691e+07
 hmb_top,die_area_um2,1.29923e+07
 hmb_top,excepted_endpoints,0
 hmb_top,exceptions,2
-hmb_top,hold_slack_ns,-0.128701
+hmb_top,hold_slack_ns,0.071567
 hmb_top,period_ns,8.333
-hmb_top,power_mw,304.667
-hmb_top,setup_slack_ns,0.132408
+hmb_top,power_mw,288.79
+hmb_top,setup_slack_ns,0.035249
 hmb_top,synth_cells,37567
 hmb_top,timed_endpoints,39638
-hmb_top,wire_length_um,4.65169e+06
+hmb_top,wire_length_um,4.63566e+06
