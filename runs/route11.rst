@@ -369,8 +369,13 @@ tree before this record was written:
 
 The copies that now load on a compare sit behind a gate, so their capture
 clock comes later while their data still changes 0.8 ns before the mean
-edge, and the link slots' gate enable reaches a gate near the root. Both are
-judged again at global routing in the next run.
+edge, and the link slots' gate enable reaches a gate near the root.
+
+Global routing then finished before landing, with no overflow. Its repair
+took setup from -0.407 ns (76 endpoints, worst
+g_bank[1].u_bank.copy_sum_rz[31]) to met (tns 0), and hold from -0.150 ns
+(149 endpoints, worst u_link_rx.in_data[9]) to +0.100 ns on the flow's
+estimate. Detailed routing was started and did not finish in this run.
 
 6. Not Run
 ==========
