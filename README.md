@@ -61,8 +61,9 @@ the top that run route10 built on the new partition views, ran the project's
 own checks on both levels, and took each level through scripted ECO rounds
 on sign-off's parasitics. The RTL changes for power (run power04) and the
 constraint and clock tree changes of route11, section 5, are committed but
-not yet built; a partition rebuilt from synthesis on them was started at
-landing and has not reached routing.
+not yet built into a routed layout; a partition rebuilt from synthesis on
+them reached global routing (no overflow, setup and hold met on the flow's
+estimate) and was in detailed routing at landing.
 
 - hmb_top (route10's layout after ECO round 1): **SIGNOFF OPEN**, 29 checks
   pass and only `levels` is open, because the partition that the top reads
