@@ -96,7 +96,7 @@ TOP_CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_be
 GP_STEPS    = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-eco part-views \
+.PHONY: part-synth part-floorplan part-gp part-place part-cts part-grt part-route part-final part-eco part-views part-early-views \
         top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-eco early-netlists \
         flow-ci check-floorplan flow-timing flow-images flow-clean signoff top-views handoff \
         view-check pin-map analyses
@@ -140,11 +140,16 @@ part-final: part-route
 # several corners loaded writes the slow clock-to-output into the fast view.
 # Each session also times the views' setup and hold margins again with the
 # derates (scripts/view_margins.tcl). They come from the routed partition
-# unless VIEW_SOURCE names an earlier stage (4_cts lets the top start before
-# the partition is routed).
+# unless VIEW_SOURCE names an earlier stage.
 VIEW_SOURCE ?= 6_final
-# Sign-off's extraction of each corner, where a partition sign-off has run
-VIEW_SPEF_DIR ?= $(if $(wildcard build/signoff/hmb_part/parasitics/slow_1p08V_125C.spef),$(CURDIR)/build/signoff/hmb_part/parasitics)
+# Sign-off's extraction of each corner of the layout that the views are
+# written from: the folder in which scripts/eco_rounds.sh judged that variant,
+# whose layout.sha1 must match the layout's content, else the flow's own.
+VIEW_JUDGE     = build/signoff/hmb_part_$(notdir $(realpath $(PART_LAYOUT)))
+VIEW_JUDGE_SHA  = $(shell cat $(VIEW_JUDGE)/layout.sha1 2> /dev/null)
+VIEW_LAYOUT_SHA = $(shell sha1sum $(PART_LAYOUT)/6_final.odb $(PART_LAYOUT)/6_final.gds 2> /dev/null | sha1sum | cut -c1-40)
+VIEW_SPEF_DIR  ?= $(if $(and $(VIEW_JUDGE_SHA),$(filter $(VIEW_JUDGE_SHA),$(VIEW_LAYOUT_SHA)),\
+                    $(wildcard $(VIEW_JUDGE)/parasitics/slow_1p08V_125C.spef)),$(CURDIR)/$(VIEW_JUDGE)/parasitics)
 VIEW_STAMP   = $(if $(filter 3_%,$(VIEW_SOURCE)),place,$(if $(filter 4_%,$(VIEW_SOURCE)),cts,final))
 
 part-views: part-$(VIEW_STAMP)
@@ -156,47 +161,66 @@ part-views: part-$(VIEW_STAMP)
 	      RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	  done)
 
+# Early views, from the partition's clock tree stage with placement
+# estimates, on which the top is built up to detailed routing while the
+# partition is routed and repaired. Their abstract equals the routed one,
+# since Metal1 to Metal5 are blocked whole and the pins are placed at the
+# floorplan. The top's final stage, its ECO rounds and sign-off take the
+# routed partition's views, so what the early timing missed is repaired there.
+VIEW_EARLY_DIR   = $(FLOW_BUILD)/views_early
+VIEW_EARLY_FILES = $(VIEW_EARLY_DIR)/hmb_part.lef $(foreach corner,slow fast typ,$(VIEW_EARLY_DIR)/hmb_part_$(corner).lib)
+
+part-early-views: part-cts
+	@$(call stage,hmb_part,early_views,$(PART_STAMP)/cts flow/views.tcl scripts/view_margins.tcl,\
+	  for corner in slow fast typ; do \
+	    $(PART_ORFS) CORNERS=$$corner VIEW_SOURCE=4_cts VIEW_SPEF_DIR= VIEW_DIR=$(VIEW_EARLY_DIR) \
+	      RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	      RUN_LOG_NAME_STEM=early_views_$$corner run || exit 1; \
+	  done)
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
 TOP_ORFS  = $(ORFS) $(TOP_CONFIG) $(FLOW_ARGS)
 TOP_STAMP = $(STAMPS)/hmb_top
+# Synthesis to detailed routing read the partition's early views
+TOP_BUILD = $(TOP_ORFS) VIEW_DIR=$(VIEW_EARLY_DIR)
 
-top-synth: part-views
-	@$(call stage,hmb_top,synth,$(SYNTH_FILES) flow/hmb_top/config.mk constraints/hmb_top.sdc $(VIEW_FILES),\
-	  $(TOP_ORFS) $(SYNTH_STEPS))
+top-synth: part-early-views
+	@$(call stage,hmb_top,synth,$(SYNTH_FILES) flow/hmb_top/config.mk constraints/hmb_top.sdc $(VIEW_EARLY_FILES),\
+	  $(TOP_BUILD) $(SYNTH_STEPS))
 
 top-floorplan: top-synth
 	@$(call stage,hmb_top,floorplan,$(TOP_STAMP)/synth flow/make_tracks.tcl flow/scan_replace.tcl \
 	  flow/hmb_top/macros.tcl flow/hmb_top/pins.tcl flow/hmb_top/pdn.tcl flow/hmb_top/taps.tcl \
 	  flow/hmb_top/edge_straps.tcl flow/hmb_top/grid_check.tcl flow/set_rc.tcl,\
-	  $(TOP_ORFS) do-floorplan)
+	  $(TOP_BUILD) do-floorplan)
 
 top-gp: top-floorplan
-	@$(call stage,hmb_top,gp,$(TOP_STAMP)/floorplan $(PLACE_FILES) flow/hmb_top/regions.tcl,$(TOP_ORFS) $(GP_STEPS))
+	@$(call stage,hmb_top,gp,$(TOP_STAMP)/floorplan $(PLACE_FILES) flow/hmb_top/regions.tcl,$(TOP_BUILD) $(GP_STEPS))
 
 top-place: top-gp
-	@$(call stage,hmb_top,place,$(TOP_STAMP)/gp $(PLACE_FILES) flow/hmb_top/release_fences.tcl,$(TOP_ORFS) $(PLACE_STEPS))
+	@$(call stage,hmb_top,place,$(TOP_STAMP)/gp $(PLACE_FILES) flow/hmb_top/release_fences.tcl,$(TOP_BUILD) $(PLACE_STEPS))
 
 top-cts: top-place
 	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/pre_cts.tcl flow/hmb_top/clock_trunk.tcl \
 	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl flow/hmb_top/flow_modes.tcl flow/clock_fanout.tcl flow/clock_split.tcl,\
-	  $(TOP_ORFS) $(TOP_CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
+	  $(TOP_BUILD) $(TOP_CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
 
 top-grt: top-cts
 	@$(call stage,hmb_top,grt,$(TOP_STAMP)/cts flow/hmb_top/pre_global_route.tcl flow/hmb_top/fastroute.tcl \
 	  flow/hmb_top/antenna_diodes.tcl flow/hmb_top/post_global_route.tcl flow/hmb_top/scan_out_buffers.tcl \
-	  flow/hmb_top/bound_buffers.tcl,$(TOP_ORFS) $(ROUTE_ARGS) do-5_1_grt)
+	  flow/hmb_top/bound_buffers.tcl,$(TOP_BUILD) $(ROUTE_ARGS) do-5_1_grt)
 
 top-route: top-grt
-	@$(call stage,hmb_top,route,$(TOP_STAMP)/grt,$(TOP_ORFS) $(ROUTE_ARGS) $(ROUTE_STEPS))
+	@$(call stage,hmb_top,route,$(TOP_STAMP)/grt,$(TOP_BUILD) $(ROUTE_ARGS) $(ROUTE_STEPS))
 
 # The top's GDS takes the routed partition's GDS beside the SRAM's
 TOP_GDS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds $(PART_LAYOUT)/6_final.gds"
 
-top-final: top-route part-final
-	@$(call stage,hmb_top,final,$(TOP_STAMP)/route $(PART_STAMP)/final,$(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(FINAL_STEPS))
+top-final: top-route part-views
+	@$(call stage,hmb_top,final,$(TOP_STAMP)/route $(PART_STAMP)/views $(PART_LAYOUT)/6_final.gds,$(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(FINAL_STEPS))
 
 # ECO rounds on a routed level: repair on sign-off's extraction of the layout
 # before, with unchanged cells locked, incremental routing, then the flow's
@@ -341,18 +365,28 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory insertion-delay" \
   "$(MAKE) --no-print-directory power-ratios"
 
-# The partition is signed off first, so that its views come from sign-off's
-# extraction of each corner, and the top is built on them. A level whose
-# variant is eco takes its ECO rounds first, at most ECO_ROUNDS.
+# The top is built to detailed routing on the partition's early views while
+# the partition is routed. A level whose variant is eco then takes its ECO
+# rounds, at most ECO_ROUNDS, each judged by sign-off's timing and electrical
+# checks. The partition's views come from the judged layout and its
+# extraction, and the top's final stage, ECO rounds and sign-off read them.
+# The partition's whole sign-off runs beside the top's ECO rounds.
 ECO_ROUNDS ?= 3
+PART_SIGNOFF_CORES ?= 8
+TOP_THREADS ?= 7
 
-signoff: part-final
+signoff:
 	mkdir -p build/signoff
+	$(MAKE) --no-print-directory part-early-views
+	$(MAKE) --no-print-directory part-final & part=$$!; \
+	$(MAKE) --no-print-directory top-route FLOW_THREADS=$(TOP_THREADS) || exit 1; \
+	wait $$part
 	status=0; \
 	$(if $(filter eco,$(PART_VARIANT)),scripts/eco_rounds.sh hmb_part $(ECO_ROUNDS) || status=1;) \
-	$(PART_SIGNOFF) --out build/signoff/hmb_part $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory top-final || exit 1; \
-	$(if $(filter eco,$(TOP_VARIANT)),scripts/eco_rounds.sh hmb_top $(ECO_ROUNDS) -D part_variant=$(PART_VARIANT) || status=1;) \
+	$(PART_SIGNOFF) --out build/signoff/hmb_part -j $(PART_SIGNOFF_CORES) $(SIGNOFF_ARGS) & part=$$!; \
+	$(if $(filter eco,$(TOP_VARIANT)),ECO_SIGNOFF_CORES=6 scripts/eco_rounds.sh hmb_top $(ECO_ROUNDS) -D part_variant=$(PART_VARIANT) || status=1;) \
+	wait $$part || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $$step || { echo "FAILED: $$step"; status=1; }; \
