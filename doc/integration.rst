@@ -7,22 +7,28 @@ Izumo-HMB Integration Notes
 =================================
 
 ``hmb_top`` is delivered as a hardened block in IHP SG13G2 with its four
-``hmb_part`` partitions inside. The die is 3,903.84 x 3,328.08 um, runs from
-one supply (VDD, VSS) and takes two clocks from one source, ``clk_core`` at
-120 MHz and ``clk_ctrl`` at 60 MHz. The chip sees only ``hmb_top``'s ports,
-which are given in the interface document (Izumo-HMB Interface
-Specification, section 1).
+``hmb_part`` partitions and their 16 SRAMs inside. The die is 3,903.84 x
+3,328.08 um. The block runs from one supply (VDD, VSS, 1.2 V nominal) and
+takes two clocks from one source, ``clk_core`` at 120 MHz and ``clk_ctrl``
+at 60 MHz. The chip sees only ``hmb_top``'s ports, which are given in the
+interface document (Izumo-HMB Interface Specification, section 1).
 
-The block is not signed off (section 9). Every figure below names the run
-that produced it. The current layout is that of run route09 for the top and
-of runs route06 to route08 for the partition, which route09 kept unchanged.
+The block is not signed off (section 9). The layouts described here are
+those of run route10: the partition as the flow built it, and the top built
+on that partition's views and repaired in ECO round 1 of run route11, which
+also ran its sign-off. Every figure below names the run that produced it. The
+committed RTL and constraints are newer than these layouts (run power04 and
+run route11, section 5), and a rebuild of both levels on them is running.
+No figure here comes from that rebuild. The ports and the floorplan, pin,
+grid and tap scripts have not changed since run route10, so sections 3 and
+4 are expected to carry over to it.
 
 1. Hand-off Views
 =================
 
 The following table lists the views that ``make handoff`` gathers for each
-level under ``build/handoff/``, once ``make signoff`` has built and extracted
-both levels.
+level under ``build/handoff/``, once ``make signoff`` has built and signed
+off both levels.
 
 =============  ===========================================  ==================
 View           ``hmb_top``                                  ``hmb_part``
@@ -35,29 +41,34 @@ LEF            block abstract                               block abstract
 Liberty        one file per corner                          one per corner
 =============  ===========================================  ==================
 
-The SDC of each level holds both modes. The mode is chosen by the Tcl
-variable ``SIGNOFF_MODE`` (or the environment variable of the same name) set
-to ``func`` or ``shift`` before the file is read. Left unset, it times the
-functional periods with ``scan_en`` and ``test_mode`` free, as the flow
-uses it.
+The SPEF files are sign-off's own extraction of each corner (slow 1.08 V
+125 C, typical 1.2 V 25 C, fast 1.32 V -40 C). The SDC of each level holds
+both modes, chosen by the Tcl variable ``SIGNOFF_MODE`` (or the environment
+variable of the same name) set to ``func`` or ``shift`` before the file is
+read. Left unset, it times the functional periods with ``scan_en`` and
+``test_mode`` free, as the flow uses it.
 
-The partition's views are read back and compared with its routed layout by
-``scripts/view_check.py``. The LEF must have every pin of the layout with the
-same name, direction, use, layer and shape, a size equal to the die,
-obstructions over the whole die on Metal1 to Metal5 and none on TopMetal1,
-whose only shapes are the supply pins. Each Liberty view must have the LEF's
-pins, directions and bus widths, ``clk_core`` as its one clock, setup and
-hold arcs on every input and a clock-to-output arc on every output, and
-every clock-to-output delay of the fast view must lie below the typical
-view's, which must lie below the slow view's. The scan inputs enter through
-lock-up latches that close on the falling edge, so their setup and hold arcs
-are falling-edge arcs. Each view's setup and hold values are timed with the
-sign-off derates over five input transitions (0 to 1.0 ns), so the top's
-sign-off reads no interface class more than 20 ps better than flat timing
-(run views03). The views used by run route09 pass all 31 checks. The three outputs ``drn_data[31:29]`` are driven by tie
-cells (the result word's zero field), so they carry no arc. The Liberty
-views list VDD and VSS as plain input pins without arcs rather than as
-``pg_pin`` groups.
+The partition's views are read back against its routed layout by ``make
+view-check`` (``scripts/view_check.py``, 31 checks). The LEF must carry
+every pin of the layout with the same name, direction, layer and shape, the
+die's size, and obstructions over the whole die on Metal1 to Metal5 but not
+on TopMetal1, whose only shapes are the supply pins. Each Liberty view must
+carry the LEF's pins and buses, ``clk_core`` as its one clock, setup and
+hold arcs on every input and a clock-to-output arc on every output, with the
+fast view below the typical and the typical below the slow. The three
+outputs ``drn_data[31:29]`` are driven by tie cells (the result word's zero
+field), so they carry no arc.
+
+The views written by the committed flow time every setup and hold margin
+again with the sign-off derates over five input transitions (0 to 1.0 ns),
+and a scan input's setup against the falling edge on which its lock-up latch
+closes. With them no interface class reads more than 17 ps better than flat
+timing of both levels (run views03). The top of run route11 was built and
+signed off on the older views of run route10, which predate that change.
+Those views read the setup at partition inputs up to 0.653 ns better than
+flat timing (run route11). The committed view check fails them in 3 of its
+31 checks, once in each Liberty view, because their scan inputs carry a
+setup arc on the rising edge.
 
 2. Clocks
 =========
@@ -67,7 +78,8 @@ views list VDD and VSS as plain input pins without arcs rather than as
 
 Both clocks must come from one source with coincident rising edges, because
 every path between them is timed as synchronous and the block contains no
-synchronizer between them. The following table gives the clock ports.
+synchronizer between them. The following table gives the clock ports of
+run route11.
 
 =============  ======  ==========  =============  ==============================
 Port           Edge    Period      Shift period   Pin position
@@ -76,70 +88,115 @@ Port           Edge    Period      Shift period   Pin position
 ``clk_ctrl``   south   16.666 ns   50 ns          x = 1,901.28 um, Metal4
 =============  ======  ==========  =============  ==============================
 
-The SDC applies 250 ps of setup and 50 ps of hold uncertainty to both clocks
-and 5% on-chip variation to cells and nets.
+``clk_core`` feeds the top's own tree and, through a trunk of nine
+``sg13g2_buf_16``, the four partition root gates, each of which drives its
+partition's clock pin through a buffer. ``clk_ctrl`` passes a chain of 20
+``sg13g2_buf_16`` after its pin, which brings its 70 registers close to the
+mean latency of the top's ``clk_core`` registers (run route10). The SDC
+applies 250 ps of setup and 50 ps of hold uncertainty to both clocks and 5%
+on-chip variation to cells and nets.
 
-2.2 Latency inside the block
-----------------------------
+2.2 Latency budget
+------------------
 
-``clk_core`` feeds the top's own tree and, through a separate trunk, the four
-partition root gates, each of which drives its partition's clock pin through
-a buffer. ``clk_ctrl`` passes a chain of 21 ``sg13g2_buf_16`` after its pin,
-which brings its registers to the mean latency of the top's ``clk_core``
-registers (3.307 ns against 1.277 ns without the chain, at the clock tree of
-run route09).
+The design specification sets a latency budget from the top's ``clk_core``
+pin at the slow corner, with the partition timed inside the top (Izumo-HMB
+Height-Map Binner, section 4.4). The partition's SDC takes its boundary skew
+from it, and the top's port budgets count from the registers whose latency
+it sets. The following table gives each segment against the routed block,
+measured flat on sign-off's netlists and SPEF of route10's partition and the
+top's ECO round 1 by ``make insertion-delay`` (run route11), unless a row
+names another source.
 
-The following table gives the latencies of the routed block at the slow
-corner, measured flat on sign-off's netlists and SPEF by ``make
-insertion-delay`` (run route09). The ``clk_ctrl`` figure is read from the
-sign-off timing report of the same run.
+============================================  ==========  ===============  ==========
+Segment                                       Budget      Measured         Run
+                                              (ns)        (ns)
+============================================  ==========  ===============  ==========
+Top pin to a partition clock pin              2.2         1.994 to 2.045   route11
+Partition pin to its flops, latest            2.6         2.496            route11
+Top pin to any partition flop                 4.8         3.805 to 4.541   route11
+Top pin to the top's ``clk_core`` registers   2.8 to 3.6  2.996 to 3.745   route11
+Same, in the top's own sign-off               2.8 to 3.6  2.853 to 3.567   route11
+Top pin to partition SRAM clock pins          none        3.756 to 4.263   route11
+Boundary skew, slow corner                    1.5         1.065            analyses01
+Boundary skew, fast corner                    0.8         not measured
+``clk_ctrl`` less ``clk_core`` mean latency   0.3         -0.206 (slow),   route11
+                                                          -0.102 (typ),
+                                                          -0.023 (fast)
+============================================  ==========  ===============  ==========
 
-==================================================  ==============  ========
-From the pin to                                     Latency (ns)    Sinks
-==================================================  ==============  ========
-top registers on ``clk_core``                       2.834 to 3.582  8,096
-first cells inside each partition's clock pin       2.021 to 2.092  4
-partition flops                                     4.810 to 5.475  31,496
-partition SRAM clock pins                           4.981 to 5.148  16
-registers on ``clk_ctrl``                           about 3.11      --
-==================================================  ==============  ========
+The specification's limit of 5.1 ns from the clock pin to any partition flop
+is met with 0.559 ns to spare. The top's registers exceed their segment by
+0.145 ns in the flat session (3.613 ns before the ECO), because the ECO's
+clock split delayed a few of them, while the top's own sign-off, which times
+the partition by its views, places them within it. That segment and the
+boundary skew are budget figures, not sign-off checks, and neither sets a
+path below zero. The boundary skew was
+taken on route10's top before the ECO (run analyses01), as the mean latency
+of the partition flops less that of the top registers that face them.
 
-Inside a partition the latency from its clock pin to its flops is at most
-3.383 ns. The skew over all flops on ``clk_core`` is 2.641 ns, which the
-paths between the top and the partitions absorb. The specification's limit
-of 5.1 ns from the clock pin to any partition flop is missed by 0.375 ns.
+2.3 Port timing and its reference
+---------------------------------
 
-A latency budget for the chip has not been set yet. As it stands, the chip
-should treat the block's clock pins as sinks with about 3.3 ns of insertion
-delay to the registers that face the ports (section 2.3), and must deliver
-``clk_core`` and ``clk_ctrl`` to the two pins with their rising edges
-aligned. No tolerance for the skew between the two pins has been derived,
-and the block's own timing assumes none.
+Every port budget of the SDC counts from the clock's arrival at the block's
+register nearest the mean latency of that clock, not from the clock pin
+(``at_mean_arrival`` of the sign-off command's SDC procedures). An input
+budget is the latest time after that arrival at which the data may reach the
+pin. An output budget is the time that the block leaves to the chip between
+the pin and the next such arrival. The following table gives the budgets in
+``func`` mode, where every minimum delay is 0 ns. In ``shift`` mode every
+port has 10 ns.
 
-2.3 Port timing
----------------
+===================  ========  =======  =======  ======================================
+Interface            Clock     Input    Output   Ports
+===================  ========  =======  =======  ======================================
+return stream        clk_core  3.75 ns  3.75 ns  ``s_axis_ret_tdata``,
+                                                 ``s_axis_ret_tvalid``,
+                                                 ``s_axis_ret_tlast``,
+                                                 ``s_axis_ret_tready``
+grid stream          clk_core  3.3 ns   3.3 ns   ``m_axis_grid_tdata``,
+                                                 ``m_axis_grid_tvalid``,
+                                                 ``m_axis_grid_tlast``,
+                                                 ``m_axis_grid_tready``
+control port         clk_ctrl  8.3 ns   8.3 ns   ``s_axil_*``
+control reset        clk_ctrl  3.3 ns   none     ``rst_ctrl_n``
+core reset and test  clk_core  3.3 ns   3.3 ns   ``rst_core_n``, ``scan_en``,
+                                                 ``test_mode``, ``scan_in``,
+                                                 ``scan_out``
+===================  ========  =======  =======  ======================================
 
-The port delays of the SDC are referred to the clock arrival at the block's
-register nearest the mean latency of that clock, not to the clock pin. A
-neighbouring register on the chip must therefore be clocked in step with the
-block's registers. The following table gives the budgets in ``func`` mode,
-where every minimum delay is 0 ns. In ``shift`` mode every port has 10 ns.
+Outside shift mode a scan input reaches only a lock-up latch or a scan data
+pin that ``scan_en`` deselects, so the committed SDC times its setup in
+shift mode alone and its hold in every mode. The layouts of run route11
+were signed off on the earlier SDC, which also timed that setup in ``func``
+mode. Inputs are driven in the SDC by ``sg13g2_buf_4``, and every port
+carries a load of 20 fF.
 
-==============================================  ==========  ========  =========
-Ports                                           Clock       Input     Output
-==============================================  ==========  ========  =========
-``s_axis_ret_tdata``, ``tvalid``, ``tlast``,    clk_core    3.75 ns   3.75 ns
-``s_axis_ret_tready``
-``m_axis_grid_tready``, ``m_axis_grid_tdata``,  clk_core    3.3 ns    3.3 ns
-``tvalid``, ``tlast``
-``s_axil_*``                                    clk_ctrl    8.3 ns    8.3 ns
-``rst_ctrl_n``                                  clk_ctrl    3.3 ns    --
-``rst_core_n``, ``scan_en``, ``test_mode``,     clk_core    3.3 ns    3.3 ns
-``scan_in``, ``scan_out``
-==============================================  ==========  ========  =========
+The reference arrival depends on the corner. The following table gives the
+mean latency of each clock's registers in the top of run route11 (ECO round
+1), from sign-off's session of each corner, together with the spread of the
+registers on port paths about the mean at the slow corner. The register that
+the SDC takes as reference lies within 5 ps of the mean at every corner.
 
-Inputs are driven in the SDC by ``sg13g2_buf_4``, and every port carries a
-load of 20 fF.
+==============  ==========  ============  ==========  =====================
+Clock           Slow (ns)   Typical (ns)  Fast (ns)   Port registers, slow
+==============  ==========  ============  ==========  =====================
+``clk_core``    3.178       2.005         1.349       202, within 0.288 ns
+``clk_ctrl``    2.972       1.904         1.327       70, within 0.027 ns
+==============  ==========  ============  ==========  =====================
+
+A register of the chip that faces the block must therefore be clocked about
+3.18 ns (slow), 2.01 ns (typical) and 1.35 ns (fast) after the edge at the
+block's ``clk_core`` pin, and about 2.97, 1.90 and 1.33 ns after the edge at
+its ``clk_ctrl`` pin. Any difference counts against the budgets above, and
+the chip's side of each port path needs its own uncertainty and derates.
+Sign-off's clock check holds the port registers within 0.5 ns of the mean.
+
+No tolerance has been derived for skew between the two clock pins, and the
+block's own timing assumes none. Hold from ``clk_ctrl`` registers to
+``clk_core`` registers has at most 0.124 ns to spare at the fast corner in
+the top's sign-off (run route11), so the chip should treat the two pins as
+one balanced pair of sinks.
 
 3. Pin Map
 ==========
@@ -147,9 +204,9 @@ load of 20 fF.
 3.1 Top level
 -------------
 
-The signal ports lie on three edges, on the spine's side of the die, as the
+The signal ports lie on three edges, near the middle of each, as the
 following table shows. Every port is 0.2 x 0.72 um, on Metal3 on the west
-and east edges and on Metal4 on the south edge.
+and east edges and on Metal4 on the south edge (run route11).
 
 ======  =====  ========================  ====================================
 Edge    Ports  Span (um)                 Ports
@@ -164,34 +221,38 @@ north   0      --                        supply taps only
 ======  =====  ========================  ====================================
 
 The following pictures show the top's edges and the order of its ports
-along each edge. They are drawn by ``scripts/pin_map.py`` from the top's
-routed DEF and the partition's LEF of run route09.
+along each edge. They were drawn by ``scripts/pin_map.py`` (``make
+pin-map``) from the top's routed DEF and the partition's LEF of run route09.
+Drawn again from route10's partition LEF and the routed DEF of the top's ECO
+round 1 (run route11), they differ only in the footer that names the run.
 
 .. figure:: images/pin_map_top.png
    :width: 100%
 
-   Ports, supply taps and partitions of ``hmb_top`` (run route09)
+   Ports, supply taps and partitions of ``hmb_top`` (run route09, unchanged
+   in run route11)
 
 .. figure:: images/pin_map_top_edges.png
    :width: 100%
 
-   Port order on the west, east and south edges (run route09)
+   Port order on the west, east and south edges (run route09, unchanged in
+   run route11)
 
 3.2 Partition
 -------------
 
 Every signal pin of ``hmb_part`` lies on its north long edge in its own
-frame, on Metal4, with centres from x = 1,621.9 to 1,856.2 um. The top places
-the four partitions in mirrored orientations (``u_part0`` N, ``u_part1`` FN,
-``u_part2`` FS, ``u_part3`` S), so that all their pins face the spine near
-the die centre. The following picture shows the partition's pins and its
-TopMetal1 supply pins, drawn by the same script from the partition's LEF of
-run route09.
+frame, on Metal4, with centres from x = 1,621.9 to 1,856.2 um. The top
+places the four partitions in mirrored orientations (``u_part0`` N,
+``u_part1`` FN, ``u_part2`` FS, ``u_part3`` S), so that all their pins face
+the spine near the die centre. The following picture shows the partition's
+pins and its TopMetal1 supply pins, drawn by the same script.
 
 .. figure:: images/pin_map_part.png
    :width: 100%
 
-   Pins of ``hmb_part`` in its own frame (run route09)
+   Pins of ``hmb_part`` in its own frame (run route09, unchanged in run
+   route10)
 
 4. Supply
 =========
@@ -203,7 +264,7 @@ The block takes its supply at six taps per rail on TopMetal2, three on the
 north edge and three on the south edge, and uses TopMetal2 for power only.
 Each tap is 30 um wide and runs from the die edge to the ring segment of its
 own net. VDD is west of VSS on the north edge and east of it on the south
-edge. The following table gives the taps of run route09.
+edge. The following table gives the taps of run route11.
 
 ======  =====  ================================  ======================
 Edge    Net    Centres, x (um)                   Extent, y (um)
@@ -215,7 +276,8 @@ south   VDD    1,005.96, 2,101.92, 2,957.88      0 to 11.68
 ======  =====  ================================  ======================
 
 The chip's grid must connect to all twelve taps on TopMetal2 at the die
-edge. No other supply entry exists, and the rings are not pins.
+edge. No other supply entry exists, the rings are not pins, and the block
+has no power switch of its own.
 
 4.2 Grid inside the block
 -------------------------
@@ -241,18 +303,38 @@ not route over it.
 ---------------
 
 The specification's limit of 2% per rail, at 1.25 times the power of a
-frame-end drain in all four partitions, is divided between the levels because
-their drops add. Sign-off checks the drop at the drain power itself, from
-ideal supply at the taps. The drop of the chip's own grid up to the taps
-comes on top of these figures. The following table gives the shares and the
+frame-end drain in all four partitions, is divided between the levels
+because their drops add. Sign-off checks the drop at the drain power itself,
+from ideal supply at the taps. The following table gives the shares and the
 results.
 
-==========  =============  ==================  ====================  ========
-Level       Share at 1.25  Limit at the drain  Result                Run
-==========  =============  ==================  ====================  ========
-hmb_top     1.2%           0.96%               0.46% (5.5 mV)        route09
-hmb_part    0.8%           0.64%               0.13% (1.6 mV)        route08
-==========  =============  ==================  ====================  ========
+==========  =============  ==================  =====================  ========
+Level       Share at 1.25  Limit at the drain  Result, worst rail     Run
+==========  =============  ==================  =====================  ========
+hmb_top     1.2%           0.96%               0.43% (5.21 mV, VSS)   route11
+hmb_part    0.8%           0.64%               0.10% (1.25 mV, VSS)   route10
+==========  =============  ==================  =====================  ========
+
+Scaled to 1.25 times the drain power, the two levels' worst drops add to at
+most 0.653% on VDD and 0.672% on VSS (run analyses01). The drop of the
+chip's own grid up to the taps comes on top of these figures, and the
+specification's shares leave none of the 2% to it. The top's solve takes
+each partition as one current source at its centre, so its drop around the
+partitions is an estimate. The following pictures show the worst drop per
+point over the drain window.
+
+.. figure:: images/ir_hmb_top.png
+   :width: 100%
+
+   Static drop of ``hmb_top`` over the drain window, VDD left and VSS right
+   (run analyses01, route10's top before the ECO, whose worst drops the ECO
+   left unchanged)
+
+.. figure:: images/ir_hmb_part.png
+   :width: 100%
+
+   Static drop of ``hmb_part`` over the drain window (run analyses01, from
+   run route10)
 
 5. Resets
 =========
@@ -274,14 +356,17 @@ brings the block up as follows:
 4. After the core reset ends, the block sweeps zeros through all 16 banks
    (512 cycles). ``s_axis_ret_tready`` and ``m_axis_grid_tvalid`` stay low,
    and the AXI4-Lite slave holds ``s_axil_awready``, ``s_axil_wready`` and
-   ``s_axil_arready`` low, until the sweep ends, about 520 ``clk_core``
-   cycles after the release. STATUS bit 0 then reads 1.
+   ``s_axil_arready`` low, until the sweep ends. ``s_axis_ret_tready``
+   rises 523 ``clk_core`` cycles after the release, and STATUS bit 0 then
+   reads 1.
 5. After a control reset alone, the slave accepts a transfer three
    ``clk_ctrl`` cycles after the release, and the core runs on.
 
 A core reset during a frame loses the frame, and the grid output stops at
 once without ``tlast``. The design specification gives the behaviour of each
-reset alone (Izumo-HMB Height-Map Binner, section 4.3).
+reset alone (Izumo-HMB Height-Map Binner, section 4.3). The release at 523
+cycles was seen on the RTL and on route10's netlists of both levels (run
+mutants02).
 
 5.2 Minimum lengths
 -------------------
@@ -298,26 +383,44 @@ Reset           Minimum low time          Reason
                 (33.3 ns)
 ==============  ========================  ===================================
 
+5.3 Resets in test mode
+-----------------------
+
+With ``test_mode`` high the reset pins act on the flops directly, without
+the synchronizers, and their release is timed only at the shift period. The
+resets must therefore be held high while a chain shifts, and a pattern that
+pulses them must do so with the clocks stopped or at the shift period.
+
 6. Test
 =======
 
 6.1 Modes
 ---------
 
-The block has full scan, and every clock gate is transparent in shift mode.
-The following table gives the modes that the SDC times.
+The block has full scan, and every clock gate is transparent while
+``scan_en`` is high. ``test_mode`` takes the resets from the pins and forces
+the memory enables of every SRAM low. The following table gives the modes
+of the design specification (Izumo-HMB Height-Map Binner, section 4.2).
 
-=======  =============  ===========  ==========================================
-Mode     ``test_mode``  ``scan_en``  Behaviour
-=======  =============  ===========  ==========================================
-func     0              0            normal operation at 120 and 60 MHz
-shift    1              1            chains shift at 20 MHz on both clocks,
-                                     clock gates transparent, resets taken
-                                     from the pins, SRAM enables forced low
-=======  =============  ===========  ==========================================
+=========  =============  ===========  ==========================================
+Mode       ``test_mode``  ``scan_en``  Behaviour
+=========  =============  ===========  ==========================================
+func       0              0            normal operation at 120 and 60 MHz
+shift      1              1            chains shift at 20 MHz on both clocks,
+                                       clock gates transparent
+capture    1              0            the logic runs as in ``func``, the clock
+                                       gates follow their enables and the
+                                       resets come from the pins, while the
+                                       banks keep their contents
+=========  =============  ===========  ==========================================
 
-In shift mode the reset pins act directly on the flops, so ``rst_core_n``
-and ``rst_ctrl_n`` must be held high while a chain shifts.
+The SDC times ``func`` and ``shift`` only. A capture cycle runs the
+functional paths, which ``func`` mode times at 8.333 ns, but with
+``test_mode`` high, which no timed mode combines with ``scan_en`` low.
+Capture at the shift period relies on ``func`` mode's timing of the same
+paths, and capture at speed has not been analysed. Because the banks cannot
+be read or written with ``test_mode`` high, a frame binned in capture mode
+loses its returns, and a BIST run sets every fail bit.
 
 6.2 Scan chains
 ---------------
@@ -325,8 +428,10 @@ and ``rst_ctrl_n`` must be held high while a chain shifts.
 The block has 20 chains from ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east edge, with 39,662 scan flops and no inversion
 along any chain. Chain ``4 q + k`` runs through chain ``k`` of ``u_part<q>``,
-and chains 16 to 19 hold the top's own flops. The following table gives the
-chains of run route09, as traced by ``make scan-shift``.
+entering it through a lock-up latch that is open while ``clk_core`` is
+high (four in each partition). Chains 16 to 19 hold the top's own flops
+on both clocks. The following table gives the chains of run route11, as
+traced by ``make scan-shift`` on route10's netlists.
 
 =========  ==============  ==================  ===============================
 Chains     Flops a chain   Partition ports     Contents
@@ -336,9 +441,10 @@ Chains     Flops a chain   Partition ports     Contents
 16 to 19   2,041 or 2,042  none                the top's own flops
 =========  ==============  ==================  ===============================
 
-A full load takes 2,042 shift cycles, 102.1 us at 20 MHz. The shift
-simulation through every chain of the routed netlist passed in run route09
-(4,148 cycles at 50 ns).
+Both clocks must carry the same 50 ns waveform while the chains shift. A
+full load takes 2,042 shift cycles, 102.1 us at 20 MHz. The shift
+simulation through every chain of route10's routed netlists passed in run
+route11 (4,148 cycles at 50 ns).
 
 6.3 Memory BIST
 ---------------
@@ -351,14 +457,15 @@ gives the registers involved (Izumo-HMB Interface Specification, section 3).
 Address    Name          Access  Fields
 =========  ============  ======  ================================================
 0x004      STATUS        RO      ``[0]`` ready (sweep done), ``[1]`` frame open,
-                                 ``[2]`` drain
+                                 ``[2]`` drain, ``[7:4]`` ``part_busy``,
+                                 ``[11:8]`` root gate enables
 0x00C      BIST_CTRL     WO      ``[0]`` start, reads as 0
 0x010      BIST_STATUS   RO      ``[0]`` running, ``[1]`` done, ``[2]`` start
                                  ignored, ``[19:4]`` fail, bank ``b`` of
                                  partition ``q`` at bit ``4 + 4 q + b``
 =========  ============  ======  ================================================
 
-A BIST run proceeds as follows:
+A BIST run proceeds as follows, with ``test_mode`` and ``scan_en`` low:
 
 1. Wait until STATUS bit 0 (ready) is 1 and bits 1 (frame open) and 2
    (drain) are 0. A start is accepted only between frames (no return
@@ -371,68 +478,117 @@ A BIST run proceeds as follows:
 5. Bits 19 to 4 give one sticky fail bit per bank. All zero is a pass. An
    accepted start clears them.
 
-The run leaves every bank cleared. The testbench's BIST run passes on the
-routed netlists in sign-off's gate-level simulation of run route09, where
-done was read 5,240 to 5,304 cycles after the write.
+The run leaves every bank cleared. The root gates open for a pending start
+by themselves, so the POWER register need not be set. In sign-off's
+gate-level simulation of the top's ECO round 1 with route10's partition (run
+route11), the testbench read done 5,304 and 5,240 cycles after its two
+writes, with every fail bit clear. The fault test, which plants a stuck bit
+and a coupling fault in each bank in turn and expects that bank's fail bit
+alone, last passed on route09's netlists (run bist01).
 
 6.4 Quiescent-current test
 --------------------------
 
 A supply-current (IDDQ) measurement needs every node of the block at a
-defined level once the clocks stop, with no floating input, no bus with two
-drivers in contention and no circuit that draws static current. The
-conditions follow Design for Testability: IDDQ Test (section "IDDQ
-Testability") and An Effective Design-for-Iddq-Testing Approach for Embedded
-Cores Based System-on-Chip (section 3, rules 1 to 8). The block contains no tri-state driver, pull-up, keeper, oscillator or
-dynamic logic, and sign-off finds no undriven net or pin and no net whose
-drivers can fight (run route09 for the top, run route08 for the partition).
-The following table gives the state that the chip must hold while the
-current is measured.
+defined level once the clocks stop, with every flop in a known state, no
+floating input or node, no bus with two drivers in contention and no circuit
+that draws static current. The conditions follow Design for Testability:
+IDDQ Test (section "IDDQ Testability") and An Effective
+Design-for-Iddq-Testing Approach for Embedded Cores Based System-on-Chip
+(section 3, rules 1 to 8). The following table gives the state that the
+chip must hold while the current is measured.
 
 ==============================  ==============================================
 Item                            State
 ==============================  ==============================================
 flops                           a pattern loaded through the scan chains
                                 (section 6.2), so every flop is known
-``clk_core``, ``clk_ctrl``      stopped low after the last shift edge
+lock-up latches                 closed, holding the last bit shifted in
+``clk_core``, ``clk_ctrl``      stopped low after the last shift edge, so
+                                every gated clock is low as well
 ``test_mode``                   1, which forces ``A_MEN`` and ``A_BIST_MEN``
                                 of all 16 SRAMs low, so every SRAM is
                                 deselected whatever the loaded pattern
 ``scan_en``                     held at 1 or 0, never left open
 ``rst_core_n``, ``rst_ctrl_n``  held high, so the loaded state is kept
-all other inputs                driven to 0 or 1 by the chip
-outputs                         driven by the block only, never by the chip
+all other inputs                driven to 0 or 1 by the chip, the unread
+                                ones included
+outputs                         driven by the block only (it has no
+                                bidirectional port)
 ==============================  ==============================================
 
-The standard-cell leakage at the typical corner is 0.090 mW (0.014 mW in the
-top and 0.019 mW in each partition, from sign-off's power reports of runs
-route09 and route08), about 75 uA at 1.2 V. The SRAMs' Liberty views add
-0.40 uW each. These figures are estimates at 25 C, and no quiescent-current
-pattern has been simulated or measured.
+The routed netlists hold only static CMOS cells: logic gates, buffers and
+delay cells, scan flops, latch-based clock gates, the four lock-up latches
+of each partition, tie cells and the SRAMs. No tri-state driver, pull-up,
+bus keeper, oscillator or dynamic logic is used (route10's partition netlist
+and the top's netlist of ECO round 1). Sign-off's structure check finds no
+undriven net or pin, no net whose drivers can fight and no combinational
+loop at either level (runs route10 and route11). In functional idle the
+SRAM enables are low as well (Izumo-HMB Height-Map Binner, section 3).
+
+The following table gives the leakage from sign-off's power reports at the
+typical corner (1.2 V, 25 C).
+
+==================================  ==============  ==========  ========
+Part                                One level (uW)  Block (uW)  Run
+==================================  ==============  ==========  ========
+top's own cells                     13.66           13.66       route11
+cells of one partition              17.05           68.21       route10
+four SRAMs of one partition         1.58            6.34        route10
+whole block                                         88.20
+==================================  ==============  ==========  ========
+
+The block therefore draws about 73.5 uA of leakage at 1.2 V and 25 C. That
+is already within the range of practical IDDQ thresholds, 10 to 100 uA
+after An Effective Design-for-Iddq-Testing Approach for Embedded Cores Based
+System-on-Chip (section 2), so a defect in the block will be hard to
+resolve in a measurement of the whole chip unless the block's taps are
+supplied apart. Leakage at the slow corner (125 C) has not been reported,
+and no quiescent-current pattern has been simulated or measured.
 
 7. Power
 ========
 
 The following table gives the power of the routed netlists of both levels
 with sign-off's SPEF at the typical corner, over the windows that the
-testbench prints, as measured by ``make power-ratios`` in run route09.
+testbench prints, as measured by ``make power-ratios`` on route10's layouts
+in run route11 (table in run analyses01). Partition figures are those of
+``u_part0``, and the block's cells are the top's and four partitions'. SRAM
+power comes from the counted reads and writes at the kit's Liberty energies.
 
 =============  ==========  ===========  ==========  ==========  ==========
 Workload       Top cells   Partition    Block       Block SRAM  Total
                            cells, each  cells
 =============  ==========  ===========  ==========  ==========  ==========
-idle           8.436 mW    0.032 mW     8.565 mW    0.020 mW    8.585 mW
-quarter load   9.524 mW    4.659 mW     28.160 mW   0.367 mW    28.527 mW
-full load      13.397 mW   8.626 mW     47.902 mW   1.562 mW    49.464 mW
+idle           8.163 mW    0.032 mW     8.292 mW    0.020 mW    8.312 mW
+quarter load   9.223 mW    4.220 mW     26.102 mW   4.824 mW    30.925 mW
+full load      13.048 mW   7.726 mW     43.951 mW   16.653 mW   60.604 mW
 =============  ==========  ===========  ==========  ==========  ==========
+
+The following table gives the two ratios against the specification's
+limits (Izumo-HMB Height-Map Binner, section 5).
+
+=========================================  =======  ======  ======
+Ratio                                      Result   Limit   Status
+=========================================  =======  ======  ======
+idle cells over full-load cells            18.87%   15%     missed
+quarter cells and SRAMs over full load     51.03%   40%     missed
+=========================================  =======  ======  ======
+
+At idle the top's own cells take 8.16 of the block's 8.29 mW. The RTL of
+run power04 gates the packer and ring table at their roots and adds register
+enables in both levels, and on synthesized netlists without clock tree or
+SPEF it gives 11.61% and 34.37%. Those are estimates, and no routed layout
+holds that RTL yet.
 
 The frame-end drain, which lights all 16 banks and the four fit pipelines at
 once, is the peak. Sign-off's power check over the drain window gives
-304.7 mW for the block (run route09), of which 17.9 mW is the top's own and
-71.7 mW each partition's (run route08). This is about 254 mA per rail at
-1.2 V. The SRAM power comes from the kit's SRAM Liberty view at the typical
-corner. Idle and quarter load miss the specification's ratios of 15% and 40%
-(section 9).
+288.8 mW for the block (run route11), of which 17.48 mW is the top's own
+and 67.83 mW each partition's, 59.95 mW in cells and 7.88 mW in SRAMs (run
+route10). This is about 241 mA per rail at 1.2 V, and about 301 mA at 1.25
+times the drain power, where the static drop is limited. These
+figures leave out glitch power, because the activity comes from simulations
+without cell delays.
 
 8. Integration Checklist
 ========================
@@ -441,61 +597,83 @@ The chip must meet the following conditions, which the sections above
 derive:
 
 * ``clk_core`` and ``clk_ctrl`` come from one source with their rising edges
-  aligned at the pins, and the chip's clock balancing allows for the block's
-  register latency of about 3.3 ns (section 2).
+  aligned at the pins (section 2.1).
+* The chip's registers that face the block are clocked in step with the
+  block's reference registers, about 3.18 ns after the block's pin edge at
+  the slow corner, and the port budgets are met from that reference
+  (section 2.3).
 * All twelve TopMetal2 taps are joined to the chip's grid, and the chip
   budgets its own drop up to the taps (section 4).
 * Nothing is routed over the block on any layer (section 4.2).
-* ``test_mode`` and ``scan_en`` are held low in functional operation, and the
-  resets are held high while the chains shift (section 6).
+* Each reset is held low for at least its minimum length, and the first
+  transfers are expected only after the bank sweep (section 5).
+* ``test_mode`` and ``scan_en`` are held low in functional operation, and
+  the resets are held high while a chain shifts (section 5.3).
+* Both clocks shift at 20 MHz with the same waveform, and capture runs at the
+  shift period (section 6).
+* BIST is started between frames with ``test_mode`` low (section 6.3).
+* An IDDQ measurement holds the state of section 6.4.
 
 9. Status and Known Limitations
 ===============================
 
-The block is not signed off. The partition's sign-off ends SIGNOFF OPEN
-(run route08) and the top's SIGNOFF FAIL (run route09, where the one failing
-item was a pending row that no longer covered a miss). The following table
-lists the open items of the pending list after run route09, each with its
+The block is not signed off. The top's whole sign-off on its ECO round 1
+ends SIGNOFF OPEN, with 29 checks passed and only ``levels`` open, because
+the partition that it reads has not passed its own (run route11). The
+partition's whole run ends SIGNOFF FAIL (run route10). Its ECO round 3
+passes sign-off's timing, clock, electrical, routing, antenna and LVS checks
+but has had no whole run, no views and no top built on it (run route11).
+The following table lists the open items of the pending list, each with its
 figure.
 
 ========================  ====================================================
 Item                      Figure and cause
 ========================  ====================================================
-insertion delay           5.475 ns against 5.1 ns from ``clk_core`` to the
-                          partition flops (route09)
-power ratios              idle 17.88% and quarter load 57.67% of full load
-                          against 15% and 40% (route09). At idle the top's
-                          own cells take 8.44 of the 8.56 mW.
-top hold                  -0.129 ns at the fast corner on 13 partition input
-                          pins driven by top registers (route09)
-top capacitance           up to 377.1 fF against 300 fF on 3 flop outputs
-                          whose nets were routed about 2.5 times their span
-                          (route09)
-partition hold            -0.063 ns at the fast corner on 61 endpoints
-                          (route08)
-partition clock slew      249.2 ps against 150 ps on 32 pins under the
-                          window's clock gates (route08)
-partition ``rtl`` check   a fault of the sign-off command's register
-                          comparison on the routed partition, while its
-                          equivalence check passes (route08)
-flat timing               setup -1.199 ns on 12 endpoints and hold at output
-                          ports when both levels are timed flat (route09)
+partition slack           hold -0.052 ns at the fast corner on 10 of 16,479
+                          endpoints (``cfg_step[8]`` to ``step_q[8]``) and
+                          removal -0.043 ns in shift on 5 (route10). ECO
+                          round 3 reads hold +0.078 ns (route11).
+partition clocks          clock slew 181.8 ps at typical against 150 ps on
+                          11 of 7,878 pins (route10). ECO round 3 reads
+                          126.6 ps (route11).
+partition electrical      slew 0.660 ns against 0.595 ns at one SRAM's
+                          ``A_WEN``, slow corner (route10). ECO round 3 reads
+                          0.431 ns at worst on every SRAM input (route11).
+top levels                open until the partition passes its own sign-off
+                          (route11)
 top extra DRC rules       not run, because they exhaust the machine's memory
                           when run flat over the top (route05). The kit's
-                          main rules pass.
-top placement WNS         -0.580 ns at placement against -0.42 ns (place04)
+                          main rules pass (route11), and the partition's
+                          runs include the extra rules (route10).
+flat timing               setup -0.854 ns in ``func`` from ``scan_in[12]`` to
+                          ``u_part3/scan_lockup_0``, which the committed SDCs
+                          time in shift mode alone, and hold -0.020 ns at the
+                          fast corner at SRAM ``A_DIN[42]`` and
+                          ``A_DIN[59]`` inside the partitions, where the
+                          partition alone meets hold (route11)
+power ratios              idle 18.87% and quarter load 51.03% against 15%
+                          and 40% (route11)
 ========================  ====================================================
 
 The hand-off itself has the following limitations:
 
-* The top's own LEF and Liberty views (``make top-views``) have not been
-  built or checked. The abstract script leaves TopMetal1 free over every
-  level it writes, which suits the partition but not the top, whose grid and
-  signal wiring use TopMetal1.
+* The layouts hold neither the committed RTL nor the committed SDCs. The
+  rebuild on them is running, and its netlists, timing, power and views will
+  replace most figures of sections 2, 4.3, 6 and 7.
+* ``make handoff`` has not been run on these layouts. The top's own LEF and
+  Liberty views (``make top-views``) have never been built or checked, so
+  the chip can time the block only flat, from its netlists and SPEF, until
+  they exist. Those Liberty views will keep ``write_timing_model``'s margins,
+  without the derates that the partition's views now carry.
 * The SDC of both levels reads Tcl procedures from the sign-off command's
   installation for the port references of section 2.3, so a chip team needs
-  those procedures or the port delays rewritten against a fixed latency.
-* Only ``func`` and ``shift`` are timed. A capture cycle with ``test_mode``
-  high and ``scan_en`` low is not constrained as a mode of its own.
+  those procedures or the port delays rewritten against the fixed latencies
+  given there.
+* Capture mode is not timed as a mode of its own (section 6.1).
 * The Liberty views give VDD and VSS as plain input pins, not as ``pg_pin``
   groups.
+* The top's registers exceed their latency segment by 0.145 ns in flat
+  timing, the boundary skew has not been measured at the fast corner or on
+  the ECO round, and no skew tolerance has been derived between the two
+  clock pins (section 2).
+* The BIST fault test has not been run on route10's netlists (section 6.3).
