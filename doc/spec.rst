@@ -293,8 +293,9 @@ the wrapper ``hmb_sram_bank``. Bank ``b`` holds the cells with
 next read, and its clock-to-output is 6.4 to 6.6 ns at the slow corner. Read
 data are therefore captured in plain registers beside the pins, with no logic
 in front. ``A_DLY`` is tied to 1 and every bit of ``A_BM`` is set. At idle
-``A_MEN``, ``A_REN``, ``A_WEN`` and the BIST enables are low, and in shift
-mode the memory enables are forced low.
+``A_MEN``, ``A_REN``, ``A_WEN`` and the BIST enables are low. While
+``test_mode`` is high (shift and capture modes) the memory enables are forced
+low.
 
 4. Clocks, Resets and Modes
 ===========================
@@ -342,8 +343,8 @@ capture  1              0            the logic runs as in func, resets come
 through two-flop synchronizers at the top. The synchronized core reset is
 re-timed for each partition by two flops at the top, placed beside that
 partition's ports, and by two more inside the partition, so all four
-partitions leave reset in the same cycle. In shift mode ``test_mode`` selects the raw reset
-pins.
+partitions leave reset in the same cycle. While ``test_mode`` is high (shift
+and capture modes) the raw reset pins are selected.
 
 A core reset alone returns every core register to its default, clears the
 pipelines and then sweeps zeros through all 16 banks (512 cycles).
