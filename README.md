@@ -109,8 +109,9 @@ Each miss stands in `signoff/pending` with its figure and cause.
 | `make part-final`, `make top-final` | each level to GDS; stages rerun only when their inputs' content changes |
 | `make part-eco`, `make top-eco` | one ECO round on a routed level (`ECO_ROUND=N`: from the variant before it and sign-off's parasitics of it in `build/signoff/LEVEL_VARIANT`, into the variant `ecoN`) |
 | `scripts/eco_rounds.sh LEVEL ROUNDS` | ECO rounds until sign-off's parasitics, slack, clocks, electrical, routing and antenna checks pass, each variant judged by `signoff run --only`; links the passing variant as `eco` |
-| `make part-views` | the partition's LEF and one Liberty view a corner, from its routed database |
-| `make signoff` | both levels from a clean checkout to GDS, the partition signed off first so that its views take sign-off's extraction, then the top and the project's own checks |
+| `make part-early-views` | the partition's LEF and one Liberty view a corner from its clock-tree stage, on which the top is built to detailed routing |
+| `make part-views` | the partition's LEF and one Liberty view a corner, from its judged layout and sign-off's extraction of it, for the top's final stage, ECO rounds and sign-off |
+| `make signoff` | both levels from a clean checkout to GDS side by side (the top on the partition's early views), the ECO rounds of each level judged by sign-off, the partition's whole sign-off beside the top's ECO rounds, then the top's and the project's own checks |
 | `make scan-shift`, `make xcheck` | scan shift through every chain and the four-state reset check, on a level's final netlist (`LEVEL=`) |
 | `make bist-faults`, `make bist-faults-rtl` | the memory BIST fault test (a stuck bit and a coupling fault in each bank in turn) on the final netlists of both levels or on the RTL |
 | `make interface-compare` | the top timed with the partition views as sign-off times it, against flat timing, per interface class (after `make flat-timing`) |
