@@ -147,7 +147,7 @@ VIEW_SOURCE ?= 6_final
 # whose layout.sha1 must match the layout's content, else the flow's own.
 VIEW_JUDGE     = build/signoff/hmb_part_$(notdir $(realpath $(PART_LAYOUT)))
 VIEW_JUDGE_SHA  = $(shell cat $(VIEW_JUDGE)/layout.sha1 2> /dev/null)
-VIEW_LAYOUT_SHA = $(shell sha1sum $(PART_LAYOUT)/6_final.odb $(PART_LAYOUT)/6_final.gds 2> /dev/null | sha1sum | cut -c1-40)
+VIEW_LAYOUT_SHA = $(shell (sha1sum < $(PART_LAYOUT)/6_final.odb && sha1sum < $(PART_LAYOUT)/6_final.gds) 2> /dev/null | sha1sum | cut -c1-40)
 VIEW_SPEF_DIR  ?= $(if $(and $(VIEW_JUDGE_SHA),$(filter $(VIEW_JUDGE_SHA),$(VIEW_LAYOUT_SHA)),\
                     $(wildcard $(VIEW_JUDGE)/parasitics/slow_1p08V_125C.spef)),$(CURDIR)/$(VIEW_JUDGE)/parasitics)
 VIEW_STAMP   = $(if $(filter 3_%,$(VIEW_SOURCE)),place,$(if $(filter 4_%,$(VIEW_SOURCE)),cts,final))

@@ -28,12 +28,13 @@ results=build/flow/results/ihp-sg13g2/$level
 checks=parasitics,slack,clocks,electrical,routing,antenna
 cores=${ECO_SIGNOFF_CORES:-8}
 
-# A variant's sign-off run is kept while its layout's content is unchanged
+# A variant's sign-off run is kept while its layout's content is unchanged.
+# The digest leaves the paths out, so that make can compare it for eco too.
 judge() {
   local variant=$1
   local out=build/signoff/${level}_$variant
   local digest
-  digest=$(sha1sum "$results/$variant/6_final.odb" "$results/$variant/6_final.gds" | sha1sum | cut -c1-40)
+  digest=$( (sha1sum < "$results/$variant/6_final.odb"; sha1sum < "$results/$variant/6_final.gds") | sha1sum | cut -c1-40)
   if [ "$(cat "$out/layout.sha1" 2> /dev/null)" != "$digest" ]; then
     signoff run "signoff/$level.toml" -D "variant=$variant" "${defines[@]}" \
       --only "$checks" --out "$out" -j "$cores" || true
