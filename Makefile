@@ -296,13 +296,14 @@ flow-clean:
 # ----------------------------------------------------------------------------
 
 # The top's own abstract and timing views, one session per corner as for
-# the partition
-TOP_VIEW_DIR = $(FLOW_BUILD)/views_top
+# the partition. They go beside the partition's views, because the top's
+# sessions read the partition's Liberty views from VIEW_DIR.
+TOP_VIEW_DIR = $(VIEW_DIR)
 
 top-views: top-final
 	@$(call stage,hmb_top,views,$(TOP_STAMP)/final flow/views.tcl,\
 	  for corner in slow fast typ; do \
-	    $(TOP_ORFS) CORNERS=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEW_DIR) \
+	    $(TOP_ORFS) CORNERS=$$corner VIEW_SOURCE=6_final \
 	      RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	  done)
 
