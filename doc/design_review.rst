@@ -416,7 +416,8 @@ the specification and became a bench test.
        that setup in shift mode alone and keep hold. The chain trace fails
        when the structure is otherwise (seen failing on an added NAND). The
        views now write the latch's check on the falling edge (run views03).
-       Not yet built.
+       Built in run route12: flat timing no longer reads the path, and
+       scan shift passes at both levels.
      - ``make scan-shift``; sign-off ``constrained`` and ``exceptions``;
        ``make flat-timing``
    * - 39
@@ -440,8 +441,10 @@ the specification and became a bench test.
      - Entry sums load only on allocation and merge, the link input, batch
        addresses, issue flags and configuration copies take enables, and
        the packer and ring table each get a gate at their branch's root.
-       On synthesized netlists: 11.61% and 34.37% (run power04). Not yet
-       built; the routed ratios decide.
+       On synthesized netlists: 11.61% and 34.37% (run power04); on the
+       routed layouts of run route12, 16.07% and 45.01%, with a partition
+       at idle taking 0.031 mW. Still missed: the top's own cells take 97%
+       of the idle power (row 42).
      - ``make power-ratios``; ``make bench-gating``
    * - 41
      - A mutant in the window's slot decode that loads one more sum slot on
@@ -454,3 +457,15 @@ the specification and became a bench test.
        does not include it.
      - ``make bench-gating``
 
+   * - 42
+     - With the packer and the ring table behind root gates of their own
+       (run power04, T1), the top's tree builder padded the other gated
+       branches to its estimate of the deepest one: 18 delay buffers
+       (about 2.0 ns) ahead of the input slice's gate. The top's
+       registers spread over 3.25 to 4.60 ns, and sign-off's port skew
+       reads 0.907 ns against 0.5 ns at the slow corner (run route12).
+     - high
+     - Open. The top's tree step is to remove padding above the mean of
+       the port registers, as the partition's does (``flow/clock_trim.tcl``),
+       and the top is to be rebuilt from the clock tree.
+     - sign-off ``clocks``; ``make insertion-delay``

@@ -50,6 +50,12 @@ route11    hmb_part  eco1        -0.064      -0.149      +0.004     0         0 
 route11    hmb_part  eco2        +0.000      0           +0.078     0         0      --
 route11    flat      6_final     -0.854      -6.870      -0.020     --        --     --
 power04    hmb_part  3_place     -0.167      -0.17       --         --        --     --
+route12    hmb_part  5_1_grt     -0.146      -0.6        +0.090     0         --     --
+route12    hmb_part  6_final     +0.100      0           -0.065     0         0      --
+route12    hmb_part  eco1        -0.223      -0.826      +0.052     0         0      --
+route12    hmb_top   5_1_grt     +0.001      0           +0.100     0         --     --
+route12    hmb_top   6_final     -0.394      -0.624      -0.012     0         0      --
+route12    flat      6_final     -0.394      -0.624      -0.022     --        --     --
 =========  ========  ==========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
@@ -70,3 +76,6 @@ top row at 6_final is route10's top as it was built. Runs power04 (RTL
 changes for power, synthesized and placed), views03 (partition views with
 the derates), mutants02 (bench checks for surviving mutants) and
 analyses01 (hand-off analyses of route10's layouts) change no layout.
+Run route12's rows at 6_final and eco1 are sign-off's timing checks
+(``--only``), not whole runs; its flat row reads the partition's and the
+top's layouts before their ECO rounds.

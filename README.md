@@ -7,8 +7,8 @@ top level (`hmb_top`: front end, packer, AXI4-Lite control port) and one
 hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
-<img src="runs/images/route10_hmb_top.png" width="420" alt="hmb_top routed (run route10, signed off in route11): four partitions around the spine, whose routing shows between them">
-<img src="runs/images/route10_hmb_part.png" width="300" alt="hmb_part routed (run route10): SRAM rows along the north and south edges">
+<img src="runs/images/route12_hmb_top.png" width="420" alt="hmb_top routed (run route12): four partitions around the spine, whose routing shows between them">
+<img src="runs/images/route12_hmb_part.png" width="300" alt="hmb_part routed (run route12): SRAM rows along the north and south edges">
 
 ## Targets and results
 
@@ -22,27 +22,27 @@ corner. Figures from runs before route02 are at placement.
 | Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`, commit 6f91dd8; also at WINDOW_DEPTH 8, 12, 16 (`scripts/window_depth.sh`) |
 | Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 | bench `workload`, commit 6f91dd8 |
 | Return to SRAM write, no contention | 11 cycles | edge 11 | specification section 2 |
-| Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,090 | power04 (synthesis of the power changes; 46,692 before) |
-| Top size after synthesis | at most 42,000 (1.5 x 28,000) | 30,933 | power04 (synthesis of the power changes) |
+| Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,090 | route12 (synthesis of the power changes of power04; 46,692 before) |
+| Top size after synthesis | at most 42,000 (1.5 x 28,000) | 30,933 | route12 (synthesis of the power changes of power04) |
 | Partition utilization | 52% | 52.9% | route02 floorplan check |
 | Channel between partitions | at most 60 um | 60 um | route02 |
 | Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
 | Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
-| hmb_part setup / hold, routed, every mode and corner | 0 ns | met / -0.052 ns in the whole run (hold missed on 10 partition inputs; removal -0.043 ns on 5 in shift); met / +0.078 ns after ECO round 3 (sign-off's timing checks only) | route10 and route11, sign-off |
+| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.100 ns / -0.065 ns (12 configuration-copy endpoints, fast corner); ECO round 1: -0.223 ns / +0.052 ns; ECO round 2: +0.032 ns / +0.063 ns | route12, sign-off's timing checks |
 | hmb_part IR drop at frame-end drain | 0.64% | 0.10% (1.25 mV, VSS) | route10, sign-off |
 | hmb_part DRC / LVS | clean | clean, extra rules included / clean (the kit's SRAM as a black box) | route10, sign-off |
-| hmb_top setup / hold, routed, every mode and corner | 0 ns | +0.035 ns / +0.072 ns | route11, route10's top after ECO round 1, sign-off |
+| hmb_top setup / hold, routed, every mode and corner | 0 ns | -0.394 ns / -0.012 ns before any ECO round (route11's top after its ECO: +0.035 / +0.072 ns) | route12, sign-off's timing checks |
 | hmb_top IR drop at frame-end drain | 0.96% | 0.43% (5.2 mV) | route11, sign-off |
 | hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean (partitions as black boxes) | route11, sign-off |
 | hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short | route11, sign-off |
-| Insertion delay, top clock pin to partition flops | 5.1 ns | 4.541 ns (partition flops 3.805 to 4.541 ns, routed, flat, slow corner) | route11 on route10's layouts, `make insertion-delay` (route09: 5.475 ns) |
-| Idle power ratio | at most 15% | 18.87% (missed; route10's routed netlists with sign-off SPEF); 11.61% on the synthesized netlists of the power changes | route11 and power04, `make power-ratios` |
-| Quarter-load power ratio | at most 40% | 51.03% (missed, as above); 34.37% on the synthesized netlists of the power changes | route11 and power04, `make power-ratios` |
+| Insertion delay, top clock pin to partition flops | 5.1 ns | 4.769 ns (partition flops 3.951 to 4.769 ns, routed, flat, slow corner) | route12, `make insertion-delay` (route09: 5.475 ns) |
+| Idle power ratio | at most 15% | 16.07% (missed; route11 on route10's layouts: 18.87%) | route12, `make power-ratios` on sign-off's netlists and SPEF |
+| Quarter-load power ratio | at most 40% | 45.01% (missed; route11: 51.03%) | route12, `make power-ratios` |
 | Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 27 / 18; partition 29 / 18 | mutants02 and power04 together, `make test` at commit a3c38f8 (before the power changes, mutants02: partition 29 / 19) |
-| Scan shift, every chain | pass | hmb_part pass (4 chains through their lock-up latches); hmb_top pass (20 chains, 39,662 flops) | route10 and route11, `make scan-shift` |
-| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route10 and route11, `make xcheck` |
-| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass: 16 banks, stuck read bit and coupling fault each, RTL and route09's netlists of both levels | bist01, `make bist-faults`, commit 34ffa03 |
+| Scan shift, every chain | pass | hmb_part pass (4 chains through their lock-up latches); hmb_top pass (20 chains, 39,527 flops) | route12, `make scan-shift` on the flow's netlists |
+| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route12, `make xcheck` |
+| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on the RTL of the power changes (16 banks, stuck read bit and coupling fault each); the netlist run of route12's layouts did not finish (route09's netlists passed, run bist01) | route12, `make bist-faults-rtl` and `make bist-faults` |
 
 ## RTL freeze
 
@@ -56,40 +56,41 @@ of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
 
 ## Status
 
-The design is not signed off. Run route11 (`runs/route11.rst`) signed off
-the top that run route10 built on the new partition views, ran the project's
-own checks on both levels, and took each level through scripted ECO rounds
-on sign-off's parasitics. The RTL changes for power (run power04) and the
-constraint and clock tree changes of route11, section 5, are committed but
-not yet built into a routed layout; a partition rebuilt from synthesis on
-them reached global routing (no overflow, setup and hold met on the flow's
-estimate) and was in detailed routing at landing.
+The design is not signed off. Run route12 (`runs/route12.rst`) rebuilt both
+levels from synthesis on the committed RTL (the power changes of run
+power04) and judged each with sign-off's timing and electrical checks;
+neither layout has had a whole sign-off run yet (DRC with the extra rules
+takes about 2.3 h on the partition). The top is now built beside the
+partition, on views written from the partition's clock tree stage.
 
-- hmb_top (route10's layout after ECO round 1): **SIGNOFF OPEN**, 29 checks
-  pass and only `levels` is open, because the partition that the top reads
-  has not passed its own sign-off. Setup +0.035 ns and hold +0.072 ns at
-  every mode and corner; DRC (the kit's main rules), LVS, IR (0.43%),
-  electrical and clocks pass. Before the ECO the same layout missed setup
-  by 0.049 ns and recovery by 0.043 ns.
-- hmb_part (route10): **SIGNOFF FAIL** in its whole run, on the `A_WEN`
-  slew, with slack and clocks open. ECO round 1 closed the clock slew, hold
-  and removal; round 2 closed the setup that round 1's rerouting cost. The
-  `A_WEN` slew (0.660 ns against 0.595 ns) survived both rounds, because
-  `repair_design` left its `sg13g2_buf_1` driver; round 3 sized it up,
-  and on round 3 sign-off's slack, clocks, electrical, routing, antenna and
-  LVS checks all pass (setup met, hold +0.078 ns, clock slew 126.6 ps).
-  Round 3 has not had a whole sign-off run (DRC with the extra rules among
-  it), so route10's whole run stands as the partition's record.
-- Own checks on route10's layouts: insertion delay **passes**, 3.805 to
-  4.541 ns against 5.1 ns (route09: 5.475 ns). Scan shift and the
-  four-state check pass at both levels. Flat timing misses: setup
-  -0.854 ns in func mode at a scan input into a partition's lock-up latch,
-  which the committed SDCs now time in shift mode alone, and hold -0.020 ns
-  at SRAM data inputs at the fast corner. Power ratios 18.87% and 51.03%
-  against 15% and 40%. On synthesized netlists, run power04's RTL gives
-  11.61% and 34.37%; no routed layout has it yet.
-- The partition views now carry the derates (run views03): no interface
-  class reads more than 17 ps better than flat timing.
+- hmb_part (route12): clock slew, electrical, routing and antenna pass on
+  the flow's layout, which closes the clock slew and `A_WEN` slew misses
+  of route10 without an ECO. Setup +0.100 ns; hold -0.065 ns at the fast
+  corner on 12 configuration-copy endpoints. ECO round 1 met hold
+  (+0.052 ns) and lost setup in rerouting (-0.223 ns on 8 endpoints);
+  round 2 meets both (setup +0.032 ns, hold +0.063 ns), and sign-off's
+  slack, clocks, electrical, routing, antenna and parasitics checks all
+  pass on it. It has had no whole run.
+- hmb_top (route12, before any ECO round, on the partition's base views):
+  setup -0.394 ns on 3 endpoints and hold -0.012 ns on 2, and **port skew
+  0.907 ns against 0.5 ns**. The new root gates of the packer and the ring
+  table led the tree builder to pad the other gated branches (18 delay
+  buffers ahead of the input slice's gate), so the top's registers spread
+  over 3.25 to 4.60 ns. The fix is a trim of that padding in the top's tree
+  step, as the partition has, and a rebuild of the top from the clock tree.
+  Electrical, routing and antenna pass.
+- The last whole sign-off runs are route11's top (SIGNOFF OPEN, only
+  `levels` open) and route10's partition (SIGNOFF FAIL); both layouts are
+  superseded by route12.
+- Own checks on route12's layouts: insertion delay passes (partition flops
+  3.951 to 4.769 ns against 5.1 ns); scan shift passes at both levels;
+  the four-state check passes at both levels; flat timing
+  reads the top's -0.394 ns setup path and -0.022 ns of hold at the fast
+  corner; the views agree with flat timing within 19 ps in every class but
+  partition-output setup (25 ps, against 20 ps allowed).
+  Power ratios 16.07% idle and 45.01% quarter against 15% and 40%
+  (route11: 18.87% and 51.03%); at idle the top's cells take 5.50 of
+  5.64 mW, and a partition 0.031 mW.
 - The top's DRC runs the kit's main rules only, as sign-off allows above
   10,000 cells.
 
