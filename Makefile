@@ -205,7 +205,7 @@ top-place: top-gp
 
 top-cts: top-place
 	@$(call stage,hmb_top,cts,$(TOP_STAMP)/place flow/hmb_top/pre_cts.tcl flow/hmb_top/clock_trunk.tcl \
-	  flow/hmb_top/post_cts.tcl flow/hmb_top/balance_ctrl.tcl flow/hmb_top/flow_modes.tcl flow/clock_fanout.tcl flow/clock_split.tcl,\
+	  flow/hmb_top/post_cts.tcl flow/clock_trim.tcl flow/hmb_top/balance_ctrl.tcl flow/hmb_top/flow_modes.tcl flow/clock_fanout.tcl flow/clock_split.tcl,\
 	  $(TOP_BUILD) $(TOP_CTS_ARGS) POST_CTS_TCL=$(CURDIR)/flow/hmb_top/post_cts.tcl do-cts)
 
 top-grt: top-cts
