@@ -90,3 +90,19 @@ reason = "bits 31:29 of a cell result are zero by definition (specification sect
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lock-up latch at each scan chain's entry, open while clk_core is high; it passes the shifted bit within the cycle (specification, section on scan)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# The SDC leaves scan_in untimed for setup outside shift mode, so the search
+# takes it as asynchronous in func mode. It reaches only the lock-up latches,
+# whose outputs reach only the first flops' scan-data pins, and func mode
+# holds scan_en low, so no functional register takes it. Shift mode times
+# it for setup, and both modes for hold.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["scan_lockup_*"]
+modes  = ["func"]
+reason = "scan data into the lock-up latches; in func mode scan_en is low and the latches' outputs reach only scan-data pins (SDC: setup timed in shift mode alone)"
