@@ -242,9 +242,14 @@ part-eco: part-final
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  $(PART_ORFS) $(ROUTE_ARGS) $(call ECO_ARGS,hmb_part) do-6_final.sdc do-6_report do-gds)
 
+# The top's ECO also moves port registers more than ECO_PORT_SKEW (ns, on
+# the timer's derated arrivals) over their clock's mean to an earlier buffer
+# of their tree (flow/port_skew.tcl), for sign-off's 0.5 ns port skew.
+ECO_PORT_SKEW ?= 0.40
+
 top-eco: top-final
-	@$(call stage,hmb_top,eco$(ECO_ROUND),$(TOP_STAMP)/$(ECO_STAMP) flow/eco.tcl flow/clock_split.tcl flow/hmb_top/flow_modes.tcl $(call ECO_SPEFS,hmb_top),\
-	  $(TOP_ORFS) $(ROUTE_ARGS) $(call ECO_ARGS,hmb_top) ECO_MODES_TCL=$(CURDIR)/flow/hmb_top/flow_modes.tcl \
+	@$(call stage,hmb_top,eco$(ECO_ROUND),$(TOP_STAMP)/$(ECO_STAMP) flow/eco.tcl flow/clock_split.tcl flow/port_skew.tcl flow/hmb_top/flow_modes.tcl $(call ECO_SPEFS,hmb_top),\
+	  $(TOP_ORFS) $(ROUTE_ARGS) $(call ECO_ARGS,hmb_top) ECO_MODES_TCL=$(CURDIR)/flow/hmb_top/flow_modes.tcl ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  $(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(call ECO_ARGS,hmb_top) do-6_final.sdc do-6_report do-gds)
 

@@ -100,6 +100,16 @@ if {$split_index > 0} {
   ::eco_report "after the clock split"
 }
 
+# Port registers over the port skew goal, where ECO_PORT_SKEW names one
+if {[info exists ::env(ECO_PORT_SKEW)]} {
+  source $::env(FLOW_DIR)/port_skew.tcl
+  if {$port_skew_moves > 0} {
+    estimate_parasitics -placement
+    ::eco_read_spef $source
+    ::eco_report "after the port register moves"
+  }
+}
+
 # Repair
 set_dont_use $::env(DONT_USE_CELLS)
 
