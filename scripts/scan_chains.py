@@ -14,6 +14,9 @@ CLOCK_GATES = ("sg13g2_slgcp", "sg13g2_lgcp")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 LOCKUP = re.compile(r"sg13g2_dlhq_\d+$")
+# Antenna diodes have one input and no function; sign-off's netlist has them
+# on the top's scan inputs, and the flow's netlist leaves them out.
+DIODE = re.compile(r"sg13g2_antennanp$")
 
 
 LOCKUPS_ON_CHAINS = set()
@@ -271,6 +274,8 @@ def loads(modules, module, net, prefix, library):
             elif master in modules:
                 if modules[master].ports[pin.split("[")[0]][0] == "input":
                     found += loads(modules, modules[master], pin, f"{prefix}{name}/", library)
+            elif DIODE.match(master):
+                continue
             elif library[master][pin.split("[")[0]][0] == "input":
                 if BUFFER.match(master) or INVERTER.match(master):
                     output = next(key for key in pins if library[master][key.split("[")[0]][0] == "output")
