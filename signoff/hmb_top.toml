@@ -122,3 +122,18 @@ reason = "the sector is azimuth bits 11:5, so bits 4:0 select nothing, and bits 
 # over 10,000 cells does; the partition's own runs include the extra rules.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# The SDC leaves scan_in untimed for setup outside shift mode, so the search
+# takes it as asynchronous in func mode. Inside each partition a scan input
+# reaches only its chain's lock-up latch, whose output reaches only the first
+# flop's scan-data pin, and func mode holds scan_en low.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+modes  = ["func"]
+reason = "scan data into the partitions' lock-up latches; in func mode scan_en is low and the latches' outputs reach only scan-data pins (SDC: setup timed in shift mode alone)"
