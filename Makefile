@@ -303,17 +303,29 @@ flow-clean:
 # The top's own abstract and timing views, one session per corner as for
 # the partition. They go beside the partition's views, because the top's
 # sessions read the partition's Liberty views from VIEW_DIR.
+# They come from the top's layout of TOP_VARIANT, with sign-off's extraction
+# where the folder in which scripts/eco_rounds.sh judged that layout matches
+# its content, as for the partition.
 TOP_VIEW_DIR = $(VIEW_DIR)
+TOP_VIEW_JUDGE      = build/signoff/hmb_top_$(notdir $(realpath $(TOP_LAYOUT)))
+TOP_VIEW_JUDGE_SHA  = $(shell cat $(TOP_VIEW_JUDGE)/layout.sha1 2> /dev/null)
+TOP_VIEW_LAYOUT_SHA = $(shell (sha1sum < $(TOP_LAYOUT)/6_final.odb && sha1sum < $(TOP_LAYOUT)/6_final.gds) 2> /dev/null | sha1sum | cut -c1-40)
+TOP_VIEW_SPEF_DIR  ?= $(if $(and $(TOP_VIEW_JUDGE_SHA),$(filter $(TOP_VIEW_JUDGE_SHA),$(TOP_VIEW_LAYOUT_SHA)),\
+                        $(wildcard $(TOP_VIEW_JUDGE)/parasitics/slow_1p08V_125C.spef)),$(CURDIR)/$(TOP_VIEW_JUDGE)/parasitics)
 
 top-views: top-final
-	@$(call stage,hmb_top,views,$(TOP_STAMP)/final flow/views.tcl,\
+	@$(call stage,hmb_top,views,$(TOP_STAMP)/final $(TOP_LAYOUT)/6_final.odb flow/views.tcl \
+	  $(wildcard $(TOP_VIEW_SPEF_DIR)/*.spef),\
 	  for corner in slow fast typ; do \
-	    $(TOP_ORFS) CORNERS=$$corner VIEW_SOURCE=6_final \
+	    $(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT) CORNERS=$$corner VIEW_SOURCE=6_final VIEW_SPEF_DIR=$(TOP_VIEW_SPEF_DIR) \
 	      RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	  done)
 
 # GDS, netlist, SDC, LEF and Liberty of each level, and the SPEF of each
-# corner as sign-off extracted it, so make signoff comes first.
+# corner as sign-off extracted it, so make signoff comes first. The netlist
+# is sign-off's, which holds the antenna diodes that its SPEF annotates; the
+# flow's 6_final.v leaves them out, and 346 drivers read unannotated with it
+# (run route12).
 HANDOFF = build/handoff
 
 handoff: part-views top-views
@@ -322,7 +334,8 @@ handoff: part-views top-views
 	for level in hmb_part:$(PART_VARIANT) hmb_top:$(TOP_VARIANT); do \
 	  results=$(FLOW_BUILD)/results/ihp-sg13g2/$${level%:*}/$${level#*:}; \
 	  level=$${level%:*}; \
-	  cp $$results/6_final.gds $$results/6_final.v $(HANDOFF)/$$level/ || exit 1; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/ || exit 1; \
+	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
 	  cp constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  cp build/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/ || exit 1; \
 	done
