@@ -443,8 +443,11 @@ the specification and became a bench test.
        the packer and ring table each get a gate at their branch's root.
        On synthesized netlists: 11.61% and 34.37% (run power04); on the
        routed layouts of run route12, 16.07% and 45.01%, with a partition
-       at idle taking 0.031 mW. Still missed: the top's own cells take 97%
-       of the idle power (row 42).
+       at idle taking 0.031 mW. With the top's tree padding removed (row
+       42), 14.94% (met) and 44.46% (run route13). The quarter ratio is
+       still missed: the root gate's six-cycle hold keeps each partition's
+       gate open through the quarter run, and the top's trees above its
+       gates take about 5 mW in every window.
      - ``make power-ratios``; ``make bench-gating``
    * - 41
      - A mutant in the window's slot decode that loads one more sum slot on
@@ -465,7 +468,36 @@ the specification and became a bench test.
        registers spread over 3.25 to 4.60 ns, and sign-off's port skew
        reads 0.907 ns against 0.5 ns at the slow corner (run route12).
      - high
-     - Open. The top's tree step is to remove padding above the mean of
-       the port registers, as the partition's does (``flow/clock_trim.tcl``),
-       and the top is to be rebuilt from the clock tree.
+     - Fixed in run route13. The top's tree step runs
+       ``flow/clock_trim.tcl`` first, as the partition's does: 44 of 190
+       delay buffers came out and the top's registers arrive at 3.240 to
+       4.035 ns flat. The one register then left over the limit, the
+       reset synchroniser's first stage behind a leaf-split buffer of its
+       own, is moved to an earlier buffer of its tree by the top's ECO
+       (``flow/port_skew.tcl``). Port skew 0.320 ns at slow; the top's
+       idle power fell by 0.44 mW.
      - sign-off ``clocks``; ``make insertion-delay``
+   * - 43
+     - The scan inputs of the partition are untimed for setup outside
+       shift mode, so sign-off's crossing search took them into the
+       lock-up latches as an asynchronous crossing in func mode, and the
+       partition's first whole run of route13 failed ``crossings``.
+     - low
+     - Listed as a func-mode crossing of scheme ``other`` with its reason
+       (the latches' outputs reach only scan-data pins, and func mode
+       holds ``scan_en`` low). Sign-off prints it as not verified; the
+       structure it relies on is what the chain trace checks.
+     - sign-off ``crossings``; ``make scan-shift``
+   * - 44
+     - The partition views read partition-output setup 43 ps better than
+       flat timing at slow (``bist_fail[0]`` into the root gate's
+       register) and 23 ps at fast, against 20 ps allowed (run route13).
+       The slack on those paths is over 4.4 ns.
+     - low
+     - Open. ``bist_fail[0]`` leaves the partition through an
+       ``sg13g2_buf_2`` into 0.345 pF of the top's wire. The view's arc at
+       that lumped load and its short wire delay read 34 ps earlier than
+       flat timing's RC wire, and the far end's slower slew costs 9 ps of
+       setup time. A stronger partition output buffer, or a buffer at the
+       top on such nets, needs a rebuild.
+     - ``make interface-compare``

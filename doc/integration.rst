@@ -13,15 +13,14 @@ takes two clocks from one source, ``clk_core`` at 120 MHz and ``clk_ctrl``
 at 60 MHz. The chip sees only ``hmb_top``'s ports, which are given in the
 interface document (Izumo-HMB Interface Specification, section 1).
 
-The block is not signed off (section 9). The layouts described here are
-those of run route10: the partition as the flow built it, and the top built
-on that partition's views and repaired in ECO round 1 of run route11, which
-also ran its sign-off. Every figure below names the run that produced it. The
-committed RTL and constraints are newer than these layouts (run power04 and
-run route11, section 5), and a rebuild of both levels on them is running.
-No figure here comes from that rebuild. The ports and the floorplan, pin,
-grid and tap scripts have not changed since run route10, so sections 3 and
-4 are expected to carry over to it.
+Both levels are signed off: their whole sign-off runs ended SIGNOFF PASS
+in run route13. The layouts described here are those of route13: the
+partition's ECO round 2 of run route12, and the top rebuilt in route13 from
+its clock tree on that partition's views and repaired in its ECO round 1.
+Both layouts hold the committed RTL and constraints. Two of the project's
+own checks still miss (section 9). Every figure below names the run that produced it, and a figure
+that route13 did not measure again names the older run and layout that it
+comes from.
 
 1. Hand-off Views
 =================
@@ -34,41 +33,68 @@ off both levels.
 View           ``hmb_top``                                  ``hmb_part``
 =============  ===========================================  ==================
 GDS            final layout with fill                       final layout
-Netlist        final Verilog netlist with scan              final netlist
+Netlist        sign-off's netlist with scan and antenna     the same
+               diodes
 SPEF           slow, typical and fast corners               the same
 SDC            ``func`` and ``shift`` modes                 both modes
 LEF            block abstract                               block abstract
 Liberty        one file per corner                          one per corner
 =============  ===========================================  ==================
 
-The SPEF files are sign-off's own extraction of each corner (slow 1.08 V
-125 C, typical 1.2 V 25 C, fast 1.32 V -40 C). The SDC of each level holds
-both modes, chosen by the Tcl variable ``SIGNOFF_MODE`` (or the environment
+The netlist of each level is the one that sign-off writes from the final
+layout. It holds the antenna diodes that the SPEF annotates, which the
+flow's own netlist leaves out, so the two files must be used together.
+``make handoff`` gathered these views from the layouts of run route13, and
+its read-back of the partition's views passed all 31 checks. The
+SPEF files are sign-off's own extraction of each corner (slow 1.08 V 125 C,
+typical 1.2 V 25 C, fast 1.32 V -40 C). The SDC of each level holds both
+modes, chosen by the Tcl variable ``SIGNOFF_MODE`` (or the environment
 variable of the same name) set to ``func`` or ``shift`` before the file is
 read. Left unset, it times the functional periods with ``scan_en`` and
 ``test_mode`` free, as the flow uses it.
 
-The partition's views are read back against its routed layout by ``make
-view-check`` (``scripts/view_check.py``, 31 checks). The LEF must carry
-every pin of the layout with the same name, direction, layer and shape, the
-die's size, and obstructions over the whole die on Metal1 to Metal5 but not
-on TopMetal1, whose only shapes are the supply pins. Each Liberty view must
-carry the LEF's pins and buses, ``clk_core`` as its one clock, setup and
-hold arcs on every input and a clock-to-output arc on every output, with the
-fast view below the typical and the typical below the slow. The three
-outputs ``drn_data[31:29]`` are driven by tie cells (the result word's zero
-field), so they carry no arc.
+The partition's views of run route13 were written from its ECO round 2 with
+sign-off's extraction of that layout, and the top of route13 was finished on
+them. ``make view-check`` (``scripts/view_check.py``, 31 checks) reads the
+partition's views back against its routed layout, and the views of route13
+pass all 31 against the layout of the partition's whole sign-off run. The
+LEF must carry every pin of the layout with the same name, direction, layer
+and shape, the die's size, and obstructions over the whole die on Metal1 to
+Metal5 but not on TopMetal1, whose only shapes are the supply pins. Each
+Liberty view must carry the LEF's pins and buses, ``clk_core`` as its one
+clock, setup and hold arcs on every input and a clock-to-output arc on every
+output, with the fast view below the typical and the typical below the slow.
+The three outputs ``drn_data[31:29]`` are driven by tie cells (the result
+word's zero field), so they carry no arc.
 
-The views written by the committed flow time every setup and hold margin
-again with the sign-off derates over five input transitions (0 to 1.0 ns),
-and a scan input's setup against the falling edge on which its lock-up latch
-closes. With them no interface class reads more than 17 ps better than flat
-timing of both levels (run views03). The top of run route11 was built and
-signed off on the older views of run route10, which predate that change.
-Those views read the setup at partition inputs up to 0.653 ns better than
-flat timing (run route11). The committed view check fails them in 3 of its
-31 checks, once in each Liberty view, because their scan inputs carry a
-setup arc on the rising edge.
+The partition's views time every setup and hold margin again with the
+sign-off derates over five input transitions (0 to 1.0 ns), and a scan
+input's setup against the falling edge on which its lock-up latch closes.
+The following table compares them with flat timing of both levels on
+sign-off's netlists and SPEF of route13 (``make interface-compare``), by
+class of path across the partition boundary. Each figure is the slack in
+the views less the flat slack, so a positive figure means that the views
+are optimistic. The check allows 20 ps.
+
+=================================  ==========  ==========  ==========  ==========
+Class (run route13)                Setup,      Setup,      Hold,       Hold,
+                                   slow (ps)   fast (ps)   slow (ps)   fast (ps)
+=================================  ==========  ==========  ==========  ==========
+partition output to top register   +43         +23         -3          -7
+every other class, worst           +16         +9          +13         +9
+=================================  ==========  ==========  ==========  ==========
+
+The setup of partition outputs exceeds the 20 ps allowed at both corners,
+at the slow corner on ``u_part0``'s ``bist_fail[0]`` into its root gate's
+register (+4.475 ns in the views against +4.432 ns flat). Its cause in the
+views has not been traced. These paths keep more than 4.4 ns of slack flat,
+so no path of the block is below zero, but the top's sign-off, which times
+the partitions by their views, reads them slightly optimistic.
+
+The top's own LEF and Liberty views (``make top-views``) were written in
+run route13 from its ECO round 1 with sign-off's extraction. They keep
+``write_timing_model``'s margins, without the derates that the partition's
+views carry, and no check reads them back against the layout.
 
 2. Clocks
 =========
@@ -79,22 +105,24 @@ setup arc on the rising edge.
 Both clocks must come from one source with coincident rising edges, because
 every path between them is timed as synchronous and the block contains no
 synchronizer between them. The following table gives the clock ports of
-run route11.
+run route13.
 
 =============  ======  ==========  =============  ==============================
 Port           Edge    Period      Shift period   Pin position
 =============  ======  ==========  =============  ==============================
-``clk_core``   west    8.333 ns    50 ns          y = 1,918.14 um, Metal3
-``clk_ctrl``   south   16.666 ns   50 ns          x = 1,901.28 um, Metal4
+``clk_core``   west    8.333 ns    50 ns          y = 1,932.42 um, Metal3
+``clk_ctrl``   south   16.666 ns   50 ns          x = 1,886.88 um, Metal4
 =============  ======  ==========  =============  ==============================
 
 ``clk_core`` feeds the top's own tree and, through a trunk of nine
 ``sg13g2_buf_16``, the four partition root gates, each of which drives its
-partition's clock pin through a buffer. ``clk_ctrl`` passes a chain of 20
+partition's clock pin through a buffer. ``clk_ctrl`` passes a chain of 21
 ``sg13g2_buf_16`` after its pin, which brings its 70 registers close to the
-mean latency of the top's ``clk_core`` registers (run route10). The SDC
-applies 250 ps of setup and 50 ps of hold uncertainty to both clocks and 5%
-on-chip variation to cells and nets.
+mean latency of the top's ``clk_core`` registers (run route13). The pin
+placer sets the order of the ports along each edge, so the clock pins can
+move within their edge's span when the top is built again (section 3.1). The
+SDC applies 250 ps of setup and 50 ps of hold uncertainty to both clocks and
+5% on-chip variation to cells and nets.
 
 2.2 Latency budget
 ------------------
@@ -104,36 +132,43 @@ pin at the slow corner, with the partition timed inside the top (Izumo-HMB
 Height-Map Binner, section 4.4). The partition's SDC takes its boundary skew
 from it, and the top's port budgets count from the registers whose latency
 it sets. The following table gives each segment against the routed block,
-measured flat on sign-off's netlists and SPEF of route10's partition and the
-top's ECO round 1 by ``make insertion-delay`` (run route11), unless a row
-names another source.
+measured flat on sign-off's netlists and SPEF of the partition's ECO round 2
+and the top's ECO round 1 by ``make insertion-delay`` (run route13), unless
+a row says otherwise.
 
 ============================================  ==========  ===============  ==========
 Segment                                       Budget      Measured         Run
                                               (ns)        (ns)
 ============================================  ==========  ===============  ==========
-Top pin to a partition clock pin              2.2         1.994 to 2.045   route11
-Partition pin to its flops, latest            2.6         2.496            route11
-Top pin to any partition flop                 4.8         3.805 to 4.541   route11
-Top pin to the top's ``clk_core`` registers   2.8 to 3.6  2.996 to 3.745   route11
-Same, in the top's own sign-off               2.8 to 3.6  2.853 to 3.567   route11
-Top pin to partition SRAM clock pins          none        3.756 to 4.263   route11
+Top pin to a partition clock pin              2.2         2.187 to 2.244   route13
+Partition pin to its flops, latest            2.6         2.564            route13
+Top pin to any partition flop                 4.8         3.980 to 4.808   route13
+Top pin to the top's ``clk_core`` registers   2.8 to 3.6  3.240 to 4.035   route13
+Same, in the top's own sign-off               2.8 to 3.6  3.086 to 3.843   route13
+Top pin to partition SRAM clock pins          none        4.007 to 4.391   route13
 Boundary skew, slow corner                    1.5         1.065            analyses01
 Boundary skew, fast corner                    0.8         not measured
-``clk_ctrl`` less ``clk_core`` mean latency   0.3         -0.206 (slow),   route11
-                                                          -0.102 (typ),
-                                                          -0.023 (fast)
+``clk_ctrl`` less ``clk_core`` mean latency   0.3         -0.207 (slow),   route13
+                                                          -0.085 (typ),
+                                                          +0.016 (fast)
 ============================================  ==========  ===============  ==========
 
 The specification's limit of 5.1 ns from the clock pin to any partition flop
-is met with 0.559 ns to spare. The top's registers exceed their segment by
-0.145 ns in the flat session (3.613 ns before the ECO), because the ECO's
-clock split delayed a few of them, while the top's own sign-off, which times
-the partition by its views, places them within it. That segment and the
-boundary skew are budget figures, not sign-off checks, and neither sets a
-path below zero. The boundary skew was
-taken on route10's top before the ECO (run analyses01), as the mean latency
-of the partition flops less that of the top registers that face them.
+is met with 0.292 ns to spare. Three segments exceed their budget. The
+partition clock pins are reached up to 0.044 ns late, which takes the latest
+partition flop 0.008 ns past its 4.8 ns. The top's registers reach 4.035 ns
+in the flat session and 3.843 ns in the top's own sign-off, which times the
+partitions by their views, against 3.6 ns. The latest of them is
+``u_ring_table.table_busy`` in both. These segments are budget figures, not
+sign-off checks, no path is below zero in either session, and every port
+register lies within sign-off's port skew (section 2.3). The flat session
+reads the top's registers 0.15 to 0.19 ns later than the top's own sign-off,
+and that difference has not been traced. The row of the top's own sign-off
+and the ``clk_ctrl`` row come from the top's whole sign-off run, over all
+8,101 ``clk_core`` and 70 ``clk_ctrl`` registers. The boundary skew was not
+measured on route13. Its figure was taken on route10's top before its ECO
+(run analyses01), as the mean latency of the partition flops less that of
+the top registers that face them.
 
 2.3 Port timing and its reference
 ---------------------------------
@@ -166,37 +201,56 @@ core reset and test  clk_core  3.3 ns   3.3 ns   ``rst_core_n``, ``scan_en``,
 ===================  ========  =======  =======  ======================================
 
 Outside shift mode a scan input reaches only a lock-up latch or a scan data
-pin that ``scan_en`` deselects, so the committed SDC times its setup in
-shift mode alone and its hold in every mode. The layouts of run route11
-were signed off on the earlier SDC, which also timed that setup in ``func``
-mode. Inputs are driven in the SDC by ``sg13g2_buf_4``, and every port
-carries a load of 20 fF.
+pin that ``scan_en`` deselects, so the SDC times its setup in shift mode
+alone and its hold in every mode. The layouts of run route13 were built and
+signed off with this SDC. Inputs are driven in the SDC by ``sg13g2_buf_4``,
+and every port carries a load of 20 fF.
+
+The following table gives the worst slack of the port paths of each
+interface in ``func`` mode, setup at the slow corner and hold at the fast
+corner, from the top's whole sign-off run on its ECO round 1 (run
+route13).
+
+===================  ===========  ==========  ===========  ===========
+Interface            Input        Input       Output       Output
+                     setup (ns)   hold (ns)   setup (ns)   hold (ns)
+===================  ===========  ==========  ===========  ===========
+return stream        +0.326       +0.071      +2.486       +0.513
+grid stream          +0.530       +0.377      +2.794       +0.177
+control port         +4.905       +0.200      +4.581       +0.369
+scan ports           none         +0.255      +0.950       +0.346
+===================  ===========  ==========  ===========  ===========
+
+The return stream's input setup is set by ``s_axis_ret_tlast`` into the
+``tready`` register, and its input hold by ``s_axis_ret_tdata[26]`` into
+the input skid buffer, which is also the block's worst hold.
 
 The reference arrival depends on the corner. The following table gives the
-mean latency of each clock's registers in the top of run route11 (ECO round
+mean latency of each clock's registers in the top of run route13 (ECO round
 1), from sign-off's session of each corner, together with the spread of the
 registers on port paths about the mean at the slow corner. The register that
-the SDC takes as reference lies within 5 ps of the mean at every corner.
+the SDC takes as reference lies within 1 ps of the mean at every corner.
 
 ==============  ==========  ============  ==========  =====================
 Clock           Slow (ns)   Typical (ns)  Fast (ns)   Port registers, slow
 ==============  ==========  ============  ==========  =====================
-``clk_core``    3.178       2.005         1.349       202, within 0.288 ns
-``clk_ctrl``    2.972       1.904         1.327       70, within 0.027 ns
+``clk_core``    3.350       2.113         1.406       198, within 0.320 ns
+``clk_ctrl``    3.143       2.028         1.422       70, within 0.040 ns
 ==============  ==========  ============  ==========  =====================
 
 A register of the chip that faces the block must therefore be clocked about
-3.18 ns (slow), 2.01 ns (typical) and 1.35 ns (fast) after the edge at the
-block's ``clk_core`` pin, and about 2.97, 1.90 and 1.33 ns after the edge at
+3.35 ns (slow), 2.11 ns (typical) and 1.41 ns (fast) after the edge at the
+block's ``clk_core`` pin, and about 3.14, 2.03 and 1.42 ns after the edge at
 its ``clk_ctrl`` pin. Any difference counts against the budgets above, and
 the chip's side of each port path needs its own uncertainty and derates.
 Sign-off's clock check holds the port registers within 0.5 ns of the mean.
 
 No tolerance has been derived for skew between the two clock pins, and the
 block's own timing assumes none. Hold from ``clk_ctrl`` registers to
-``clk_core`` registers has at most 0.124 ns to spare at the fast corner in
-the top's sign-off (run route11), so the chip should treat the two pins as
-one balanced pair of sinks.
+``clk_core`` registers has 0.096 ns to spare at the fast corner in the top's
+whole sign-off run (run route13, ``u_axil.s_axil_rdata[14]`` to
+``u_regfile.read_data[18]``), so the chip should treat the two pins as one
+balanced pair of sinks.
 
 3. Pin Map
 ==========
@@ -206,7 +260,8 @@ one balanced pair of sinks.
 
 The signal ports lie on three edges, near the middle of each, as the
 following table shows. Every port is 0.2 x 0.72 um, on Metal3 on the west
-and east edges and on Metal4 on the south edge (run route11).
+and east edges and on Metal4 on the south edge (run route13, read from the
+top's ECO round 1).
 
 ======  =====  ========================  ====================================
 Edge    Ports  Span (um)                 Ports
@@ -222,37 +277,34 @@ north   0      --                        supply taps only
 
 The following pictures show the top's edges and the order of its ports
 along each edge. They were drawn by ``scripts/pin_map.py`` (``make
-pin-map``) from the top's routed DEF and the partition's LEF of run route09.
-Drawn again from route10's partition LEF and the routed DEF of the top's ECO
-round 1 (run route11), they differ only in the footer that names the run.
+pin-map``) from the top's routed DEF of its ECO round 1 and the
+partition's LEF of run route13.
 
 .. figure:: images/pin_map_top.png
    :width: 100%
 
-   Ports, supply taps and partitions of ``hmb_top`` (run route09, unchanged
-   in run route11)
+   Ports, supply taps and partitions of ``hmb_top`` (run route13)
 
 .. figure:: images/pin_map_top_edges.png
    :width: 100%
 
-   Port order on the west, east and south edges (run route09, unchanged in
-   run route11)
+   Port order on the west, east and south edges (run route13)
 
 3.2 Partition
 -------------
 
 Every signal pin of ``hmb_part`` lies on its north long edge in its own
-frame, on Metal4, with centres from x = 1,621.9 to 1,856.2 um. The top
-places the four partitions in mirrored orientations (``u_part0`` N,
-``u_part1`` FN, ``u_part2`` FS, ``u_part3`` S), so that all their pins face
-the spine near the die centre. The following picture shows the partition's
-pins and its TopMetal1 supply pins, drawn by the same script.
+frame, on Metal4, with centres from x = 1,621.9 to 1,856.2 um in the
+partition LEF of run route13. The top places the four partitions in mirrored
+orientations (``u_part0`` N, ``u_part1`` FN, ``u_part2`` FS, ``u_part3`` S),
+so that all their pins face the spine near the die centre. The following
+picture shows the partition's pins and its TopMetal1 supply pins, drawn by
+the same script from the partition LEF of run route13.
 
 .. figure:: images/pin_map_part.png
    :width: 100%
 
-   Pins of ``hmb_part`` in its own frame (run route09, unchanged in run
-   route10)
+   Pins of ``hmb_part`` in its own frame (run route13)
 
 4. Supply
 =========
@@ -264,7 +316,8 @@ The block takes its supply at six taps per rail on TopMetal2, three on the
 north edge and three on the south edge, and uses TopMetal2 for power only.
 Each tap is 30 um wide and runs from the die edge to the ring segment of its
 own net. VDD is west of VSS on the north edge and east of it on the south
-edge. The following table gives the taps of run route11.
+edge. The following table gives the taps of run route13, which are those
+of run route11.
 
 ======  =====  ================================  ======================
 Edge    Net    Centres, x (um)                   Extent, y (um)
@@ -311,30 +364,31 @@ results.
 ==========  =============  ==================  =====================  ========
 Level       Share at 1.25  Limit at the drain  Result, worst rail     Run
 ==========  =============  ==================  =====================  ========
-hmb_top     1.2%           0.96%               0.43% (5.21 mV, VSS)   route11
-hmb_part    0.8%           0.64%               0.10% (1.25 mV, VSS)   route10
+hmb_top     1.2%           0.96%               0.393% (4.71 mV, VSS)  route13
+hmb_part    0.8%           0.64%               0.114% (1.36 mV, VSS)  route13
 ==========  =============  ==================  =====================  ========
 
-Scaled to 1.25 times the drain power, the two levels' worst drops add to at
-most 0.653% on VDD and 0.672% on VSS (run analyses01). The drop of the
-chip's own grid up to the taps comes on top of these figures, and the
-specification's shares leave none of the 2% to it. The top's solve takes
-each partition as one current source at its centre, so its drop around the
-partitions is an estimate. The following pictures show the worst drop per
-point over the drain window.
+Scaled to 1.25 times the drain power, the worst drops of the two levels in
+route13 (0.389% and 0.105% on VDD, 0.393% and 0.114% on VSS) add to at most
+0.618% on VDD and 0.633% on VSS. The two worst nodes lie at different
+places, so the sum is an upper bound. The drop of the chip's own grid up to
+the taps comes on top of these figures, and the specification's shares leave
+none of the 2% to it. The top's solve takes each partition as one current
+source at its centre, so its drop around the partitions is an estimate. The
+following pictures show the worst drop per point over the drain window
+(run analyses02, from route13's whole sign-off runs).
 
 .. figure:: images/ir_hmb_top.png
    :width: 100%
 
-   Static drop of ``hmb_top`` over the drain window, VDD left and VSS right
-   (run analyses01, route10's top before the ECO, whose worst drops the ECO
-   left unchanged)
+   Static drop of ``hmb_top`` over the drain window (run analyses02, from
+   run route13)
 
 .. figure:: images/ir_hmb_part.png
    :width: 100%
 
-   Static drop of ``hmb_part`` over the drain window (run analyses01, from
-   run route10)
+   Static drop of ``hmb_part`` over the drain window (run analyses02, from
+   run route13)
 
 5. Resets
 =========
@@ -426,25 +480,27 @@ loses its returns, and a BIST run sets every fail bit.
 ---------------
 
 The block has 20 chains from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge, with 39,662 scan flops and no inversion
+``scan_out[i]`` on the east edge, with 39,527 scan flops and no inversion
 along any chain. Chain ``4 q + k`` runs through chain ``k`` of ``u_part<q>``,
 entering it through a lock-up latch that is open while ``clk_core`` is
 high (four in each partition). Chains 16 to 19 hold the top's own flops
-on both clocks. The following table gives the chains of run route11, as
-traced by ``make scan-shift`` on route10's netlists.
+on both clocks. The following table gives the chains of run route13, as
+traced by ``make scan-shift`` on sign-off's netlists of the partition's ECO
+round 2 and the top's ECO round 1.
 
 =========  ==============  ==================  ===============================
 Chains     Flops a chain   Partition ports     Contents
 =========  ==============  ==================  ===============================
-0 to 15    1,968 or 1,969  ``scan_in[3:0]``,   four chains in each partition
+0 to 15    1,959 or 1,960  ``scan_in[3:0]``,   four chains in each partition
                            ``scan_out[3:0]``
-16 to 19   2,041 or 2,042  none                the top's own flops
+16 to 19   2,042 or 2,043  none                the top's own flops
 =========  ==============  ==================  ===============================
 
 Both clocks must carry the same 50 ns waveform while the chains shift. A
-full load takes 2,042 shift cycles, 102.1 us at 20 MHz. The shift
-simulation through every chain of route10's routed netlists passed in run
-route11 (4,148 cycles at 50 ns).
+full load takes 2,043 shift cycles, 102.15 us at 20 MHz. The shift
+simulation through every chain of those netlists passed in run route13
+(4,150 cycles at 50 ns), as did the partition's four chains alone (3,984
+cycles).
 
 6.3 Memory BIST
 ---------------
@@ -479,12 +535,15 @@ A BIST run proceeds as follows, with ``test_mode`` and ``scan_en`` low:
    accepted start clears them.
 
 The run leaves every bank cleared. The root gates open for a pending start
-by themselves, so the POWER register need not be set. In sign-off's
-gate-level simulation of the top's ECO round 1 with route10's partition (run
-route11), the testbench read done 5,304 and 5,240 cycles after its two
-writes, with every fail bit clear. The fault test, which plants a stuck bit
+by themselves, so the POWER register need not be set. In the gate-level
+simulation of the partition's whole sign-off run (run route13), which runs
+the partition's final netlist in the top-level testbench from four start
+states, the testbench read done 5,304 and 5,240 cycles after its two writes,
+with every fail bit clear. The top's whole run read the same counts on the
+top's final netlist (run route13). The fault test, which plants a stuck bit
 and a coupling fault in each bank in turn and expects that bank's fail bit
-alone, last passed on route09's netlists (run bist01).
+alone, passed on sign-off's netlists of route13 at both levels (``make
+bist-faults``, 16 banks in 64 BIST runs).
 
 6.4 Quiescent-current test
 --------------------------
@@ -519,26 +578,26 @@ outputs                         driven by the block only (it has no
 
 The routed netlists hold only static CMOS cells: logic gates, buffers and
 delay cells, scan flops, latch-based clock gates, the four lock-up latches
-of each partition, tie cells and the SRAMs. No tri-state driver, pull-up,
-bus keeper, oscillator or dynamic logic is used (route10's partition netlist
-and the top's netlist of ECO round 1). Sign-off's structure check finds no
+of each partition, tie cells, antenna diodes and the SRAMs. No tri-state
+driver, pull-up, bus keeper, oscillator or dynamic logic is used (sign-off's
+netlists of run route13 at both levels). Sign-off's structure check finds no
 undriven net or pin, no net whose drivers can fight and no combinational
-loop at either level (runs route10 and route11). In functional idle the
-SRAM enables are low as well (Izumo-HMB Height-Map Binner, section 3).
+loop at either level (run route13). In functional idle the SRAM enables are
+low as well (Izumo-HMB Height-Map Binner, section 3).
 
 The following table gives the leakage from sign-off's power reports at the
-typical corner (1.2 V, 25 C).
+typical corner (1.2 V, 25 C), summed over the instances of each part.
 
 ==================================  ==============  ==========  ========
 Part                                One level (uW)  Block (uW)  Run
 ==================================  ==============  ==========  ========
-top's own cells                     13.66           13.66       route11
-cells of one partition              17.05           68.21       route10
-four SRAMs of one partition         1.58            6.34        route10
-whole block                                         88.20
+top's own cells                     14.03           14.03       route13
+cells of one partition              17.73           70.93       route13
+four SRAMs of one partition         1.58            6.34        route13
+whole block                                         91.30
 ==================================  ==============  ==========  ========
 
-The block therefore draws about 73.5 uA of leakage at 1.2 V and 25 C. That
+The block therefore draws about 76.1 uA of leakage at 1.2 V and 25 C. That
 is already within the range of practical IDDQ thresholds, 10 to 100 uA
 after An Effective Design-for-Iddq-Testing Approach for Embedded Cores Based
 System-on-Chip (section 2), so a defect in the block will be hard to
@@ -551,44 +610,49 @@ and no quiescent-current pattern has been simulated or measured.
 
 The following table gives the power of the routed netlists of both levels
 with sign-off's SPEF at the typical corner, over the windows that the
-testbench prints, as measured by ``make power-ratios`` on route10's layouts
-in run route11 (table in run analyses01). Partition figures are those of
-``u_part0``, and the block's cells are the top's and four partitions'. SRAM
-power comes from the counted reads and writes at the kit's Liberty energies.
+testbench prints, as measured by ``make power-ratios`` on sign-off's
+netlists and SPEF of the partition's ECO round 2 and the top's ECO round 1
+(run route13). Partition figures are those of ``u_part0``, and the block's
+cells are the top's and four partitions'. SRAM power comes from the counted
+reads and writes at the kit's Liberty energies.
 
 =============  ==========  ===========  ==========  ==========  ==========
 Workload       Top cells   Partition    Block       Block SRAM  Total
                            cells, each  cells
 =============  ==========  ===========  ==========  ==========  ==========
-idle           8.163 mW    0.032 mW     8.292 mW    0.020 mW    8.312 mW
-quarter load   9.223 mW    4.220 mW     26.102 mW   4.824 mW    30.925 mW
-full load      13.048 mW   7.726 mW     43.951 mW   16.653 mW   60.604 mW
+idle           5.052 mW    0.032 mW     5.178 mW    0.020 mW    5.198 mW
+quarter load   6.230 mW    2.940 mW     17.991 mW   4.824 mW    22.815 mW
+full load      10.158 mW   6.127 mW     34.667 mW   16.653 mW   51.320 mW
 =============  ==========  ===========  ==========  ==========  ==========
 
 The following table gives the two ratios against the specification's
 limits (Izumo-HMB Height-Map Binner, section 5).
 
 =========================================  =======  ======  ======
-Ratio                                      Result   Limit   Status
+Ratio (run route13)                        Result   Limit   Status
 =========================================  =======  ======  ======
-idle cells over full-load cells            18.87%   15%     missed
-quarter cells and SRAMs over full load     51.03%   40%     missed
+idle cells over full-load cells            14.94%   15%     met
+quarter cells and SRAMs over full load     44.46%   40%     missed
 =========================================  =======  ======  ======
 
-At idle the top's own cells take 8.16 of the block's 8.29 mW. The RTL of
-run power04 gates the packer and ring table at their roots and adds register
-enables in both levels, and on synthesized netlists without clock tree or
-SPEF it gives 11.61% and 34.37%. Those are estimates, and no routed layout
-holds that RTL yet.
+At idle the top's own cells take 5.05 of the block's 5.18 mW. Taking the
+clock tree's padding out of the top in run route13 lowered them from
+5.496 mW (run route12), which brings the idle ratio under its limit with
+0.06 points to spare. At quarter load each partition takes 2.94 of its
+6.13 mW of full load for a quarter of the returns. At one return every four
+cycles the root gate's hold of six cycles after the last transfer keeps the
+gate open through the whole window, so the partition's tree below it and
+its ungated registers switch on every edge, and the top's trees above its
+own gates take about the same 5 mW in every window. A shorter hold is a
+change of the RTL and needs both levels built again.
 
 The frame-end drain, which lights all 16 banks and the four fit pipelines at
 once, is the peak. Sign-off's power check over the drain window gives
-288.8 mW for the block (run route11), of which 17.48 mW is the top's own
-and 67.83 mW each partition's, 59.95 mW in cells and 7.88 mW in SRAMs (run
-route10). This is about 241 mA per rail at 1.2 V, and about 301 mA at 1.25
-times the drain power, where the static drop is limited. These
-figures leave out glitch power, because the activity comes from simulations
-without cell delays.
+267.7 mW for the block, of which 16.26 mW is the top's own and 62.85 mW each
+partition's, 54.97 mW in cells and 7.88 mW in SRAMs (run route13). This is
+about 223 mA per rail at 1.2 V, and about 279 mA at 1.25 times the drain
+power, where the static drop is limited. These figures leave out glitch
+power, because the activity comes from simulations without cell delays.
 
 8. Integration Checklist
 ========================
@@ -599,7 +663,7 @@ derive:
 * ``clk_core`` and ``clk_ctrl`` come from one source with their rising edges
   aligned at the pins (section 2.1).
 * The chip's registers that face the block are clocked in step with the
-  block's reference registers, about 3.18 ns after the block's pin edge at
+  block's reference registers, about 3.35 ns after the block's pin edge at
   the slow corner, and the port budgets are met from that reference
   (section 2.3).
 * All twelve TopMetal2 taps are joined to the chip's grid, and the chip
@@ -617,54 +681,66 @@ derive:
 9. Status and Known Limitations
 ===============================
 
-The block is not signed off. The top's whole sign-off on its ECO round 1
-ends SIGNOFF OPEN, with 29 checks passed and only ``levels`` open, because
-the partition that it reads has not passed its own (run route11). The
-partition's whole run ends SIGNOFF FAIL (run route10). Its ECO round 3
-passes sign-off's timing, clock, electrical, routing, antenna and LVS checks
-but has had no whole run, no views and no top built on it (run route11).
+Both levels are signed off. The partition's whole sign-off run on its ECO
+round 2 ended SIGNOFF PASS with 29 checks passed, DRC with the kit's extra
+rules and LVS among them (run route13). The top's whole run on its ECO round
+1 ended SIGNOFF PASS with 30 checks passed, ``levels`` among them (run
+route13). Its DRC ran the kit's main rules (590 rules, no marker), and its
+DRC and LVS took the partitions as black boxes, which pass in their own run.
+Two of the project's own checks miss. The following table gives the project's own checks on
+sign-off's netlists and SPEF of both levels (run route13).
+
+==========================  ========  ============================================
+Check                       Result    Figure
+==========================  ========  ============================================
+``make insertion-delay``    pass      partition flops 3.980 to 4.808 ns against
+                                      5.1 ns
+``make flat-timing``        pass      setup +0.032 ns (``func``, slow), hold
+                                      +0.071 ns (``func``, fast)
+``make interface-compare``  fail      partition-output setup 43 ps optimistic
+                                      in the views (section 1)
+``make power-ratios``       fail      idle 14.94% met, quarter load 44.46%
+                                      missed (section 7)
+``make scan-shift``         pass      20 chains, 4,150 cycles (section 6.2)
+``make xcheck``             pass      no control output unknown after reset,
+                                      both levels
+``make bist-faults``        pass      16 banks, each fault flagged on its own
+                                      bank alone
+==========================  ========  ============================================
+
 The following table lists the open items of the pending list, each with its
 figure.
 
 ========================  ====================================================
 Item                      Figure and cause
 ========================  ====================================================
-partition slack           hold -0.052 ns at the fast corner on 10 of 16,479
-                          endpoints (``cfg_step[8]`` to ``step_q[8]``) and
-                          removal -0.043 ns in shift on 5 (route10). ECO
-                          round 3 reads hold +0.078 ns (route11).
-partition clocks          clock slew 181.8 ps at typical against 150 ps on
-                          11 of 7,878 pins (route10). ECO round 3 reads
-                          126.6 ps (route11).
-partition electrical      slew 0.660 ns against 0.595 ns at one SRAM's
-                          ``A_WEN``, slow corner (route10). ECO round 3 reads
-                          0.431 ns at worst on every SRAM input (route11).
-top levels                open until the partition passes its own sign-off
-                          (route11)
-top extra DRC rules       not run, because they exhaust the machine's memory
+top extra DRC rules       not run, because they exhausted the machine's 47 GB
                           when run flat over the top (route05). The kit's
-                          main rules pass (route11), and the partition's
-                          runs include the extra rules (route10).
-flat timing               setup -0.854 ns in ``func`` from ``scan_in[12]`` to
-                          ``u_part3/scan_lockup_0``, which the committed SDCs
-                          time in shift mode alone, and hold -0.020 ns at the
-                          fast corner at SRAM ``A_DIN[42]`` and
-                          ``A_DIN[59]`` inside the partitions, where the
-                          partition alone meets hold (route11)
-power ratios              idle 18.87% and quarter load 51.03% against 15%
-                          and 40% (route11)
+                          main rules pass, 590 rules with no marker, and the
+                          partition's whole run includes the extra rules,
+                          862 rules with no marker (route13).
+interface comparison      partition-output setup reads 43 ps better in the
+                          partition's views than flat at the slow corner
+                          (``u_part0``'s ``bist_fail[0]``) and 23 ps at the
+                          fast corner, against 20 ps allowed. The output
+                          leaves through an ``sg13g2_buf_2`` into 0.345 pF
+                          of the top's wire, whose RC delay the view's
+                          lumped load reads 34 ps short (route13).
+power ratios              quarter load 44.46% against 40%, after three
+                          attempts (runs power02, power04 and route13). The
+                          root gate's six-cycle hold keeps each partition's
+                          clock running at a quarter of the return rate
+                          (section 7). Idle meets its limit at 14.94%
+                          (route13).
 ========================  ====================================================
 
 The hand-off itself has the following limitations:
 
-* The layouts hold neither the committed RTL nor the committed SDCs. The
-  rebuild on them is running, and its netlists, timing, power and views will
-  replace most figures of sections 2, 4.3, 6 and 7.
-* ``make handoff`` has not been run on these layouts. The top's own LEF and
-  Liberty views (``make top-views``) have never been built or checked, so
-  the chip can time the block only flat, from its netlists and SPEF, until
-  they exist. Those Liberty views will keep ``write_timing_model``'s margins,
-  without the derates that the partition's views now carry.
+* The top's own LEF and Liberty views of route13 have not been read back
+  against the layout, and they keep ``write_timing_model``'s margins, without the
+  derates that the partition's views carry.
+* The layouts were built in steps over runs route12 and route13, and
+  ``make signoff`` has not yet rebuilt both levels from a clean checkout.
 * The SDC of both levels reads Tcl procedures from the sign-off command's
   installation for the port references of section 2.3, so a chip team needs
   those procedures or the port delays rewritten against the fixed latencies
@@ -672,8 +748,7 @@ The hand-off itself has the following limitations:
 * Capture mode is not timed as a mode of its own (section 6.1).
 * The Liberty views give VDD and VSS as plain input pins, not as ``pg_pin``
   groups.
-* The top's registers exceed their latency segment by 0.145 ns in flat
-  timing, the boundary skew has not been measured at the fast corner or on
-  the ECO round, and no skew tolerance has been derived between the two
-  clock pins (section 2).
-* The BIST fault test has not been run on route10's netlists (section 6.3).
+* Three segments of the latency budget are exceeded, the top's registers by
+  0.435 ns in flat timing. The boundary skew has not been measured on
+  route13 or at the fast corner, and no skew tolerance has been derived
+  between the two clock pins (section 2).

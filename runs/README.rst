@@ -56,6 +56,11 @@ route12    hmb_part  eco1        -0.223      -0.826      +0.052     0         0 
 route12    hmb_top   5_1_grt     +0.001      0           +0.100     0         --     --
 route12    hmb_top   6_final     -0.394      -0.624      -0.012     0         0      --
 route12    flat      6_final     -0.394      -0.624      -0.022     --        --     --
+route12    hmb_part  eco2        +0.032      0           +0.063     0         0      --
+route13    hmb_top   5_1_grt     -0.026      -0.1        +0.091     0         --     --
+route13    hmb_top   6_final     +0.252      0           +0.027     0         0      --
+route13    hmb_top   eco1        +0.252      0           +0.071     0         0      --
+route13    flat      6_final     +0.032      0           +0.071     --        --     --
 =========  ========  ==========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
@@ -67,8 +72,8 @@ row at 6_final gives sign-off's figures on the extracted layout.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that the sign-off check ``record`` compares a later run with. Its
-partition's rows come from run route10, the top's from run route11 (ECO
-round 1 of route10's top).
+partition's rows come from run route13 (ECO round 2 of route12's partition),
+the top's from run route13 (its ECO round 1).
 
 Rows named ``eco1`` and ``eco2`` are ECO rounds on the routed layout, with
 sign-off's figures for the round (``scripts/eco_rounds.sh``). Run route11's
@@ -78,4 +83,7 @@ the derates), mutants02 (bench checks for surviving mutants) and
 analyses01 (hand-off analyses of route10's layouts) change no layout.
 Run route12's rows at 6_final and eco1 are sign-off's timing checks
 (``--only``), not whole runs; its flat row reads the partition's and the
-top's layouts before their ECO rounds.
+top's layouts before their ECO rounds. Run route13 rebuilt the top from its
+clock tree and ran sign-off whole on both levels: the partition's row is
+route12's ECO round 2, and route13's flat row reads it with the top's ECO
+round 1.

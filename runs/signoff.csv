@@ -9,18 +9,18 @@ hmb_part,bench_idle_start_ns,5088.96
 hmb_part,bench_quadrant_rate_pct,100
 hmb_part,bench_quarter_end_ns,38686
 hmb_part,bench_quarter_start_ns,4587.32
-hmb_part,cell_area_um2,1.15623e+06
+hmb_part,cell_area_um2,1.17254e+06
 hmb_part,core_area_um2,2.45565e+06
 hmb_part,die_area_um2,2.52887e+06
-hmb_part,excepted_endpoints,0
-hmb_part,exceptions,2
-hmb_part,hold_slack_ns,-0.052474
+hmb_part,excepted_endpoints,4
+hmb_part,exceptions,3
+hmb_part,hold_slack_ns,0.063112
 hmb_part,period_ns,8.333
-hmb_part,power_mw,67.8273
+hmb_part,power_mw,62.8519
 hmb_part,setup_slack_ns,0
-hmb_part,synth_cells,97039
-hmb_part,timed_endpoints,33204
-hmb_part,wire_length_um,5.10347e+06
+hmb_part,synth_cells,95714
+hmb_part,timed_endpoints,33076
+hmb_part,wire_length_um,4.80515e+06
 hmb_top,bench_drain_cycles,2077
 hmb_top,bench_drain_end_ns,89792.2
 hmb_top,bench_drain_start_ns,72484.6
@@ -31,15 +31,15 @@ hmb_top,bench_idle_start_ns,5088.96
 hmb_top,bench_quadrant_rate_pct,100
 hmb_top,bench_quarter_end_ns,38686
 hmb_top,bench_quarter_start_ns,4587.32
-hmb_top,cell_area_um2,971931
+hmb_top,cell_area_um2,983298
 hmb_top,core_area_um2,1.2691e+07
 hmb_top,die_area_um2,1.29923e+07
-hmb_top,excepted_endpoints,0
-hmb_top,exceptions,2
-hmb_top,hold_slack_ns,0.071567
+hmb_top,excepted_endpoints,20
+hmb_top,exceptions,3
+hmb_top,hold_slack_ns,0.07124
 hmb_top,period_ns,8.333
-hmb_top,power_mw,288.79
-hmb_top,setup_slack_ns,0.035249
-hmb_top,synth_cells,37567
-hmb_top,timed_endpoints,39638
-hmb_top,wire_length_um,4.63566e+06
+hmb_top,power_mw,267.667
+hmb_top,setup_slack_ns,0.252065
+hmb_top,synth_cells,37399
+hmb_top,timed_endpoints,39660
+hmb_top,wire_length_um,4.71965e+06

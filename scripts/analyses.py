@@ -649,8 +649,10 @@ def build(args):
     # ------------------------------------------------------------------------
 
     commits = {name: matching_commits(repo, level.report["inputs"]) for name, level in levels.items()}
-    part_gds = "build/flow/results/ihp-sg13g2/hmb_part/base/6_final.gds"
-    need(part_gds in part.report["inputs"], f"{part.shown}/report.json names no partition GDS")
+    # The partition's GDS of whichever variant its run signed off
+    part_gds = next((name for name in part.report["inputs"]
+                     if re.fullmatch(r"build/flow/results/ihp-sg13g2/hmb_part/[^/]+/6_final\.gds", name)), None)
+    need(part_gds is not None, f"{part.shown}/report.json names no partition GDS")
     need(part_gds in top.report["inputs"], f"{top.shown}/report.json names no partition GDS")
     same_gds = part.report["inputs"][part_gds] == top.report["inputs"][part_gds]
     if not same_gds:

@@ -7,8 +7,8 @@ top level (`hmb_top`: front end, packer, AXI4-Lite control port) and one
 hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
-<img src="runs/images/route12_hmb_top.png" width="420" alt="hmb_top routed (run route12): four partitions around the spine, whose routing shows between them">
-<img src="runs/images/route12_hmb_part.png" width="300" alt="hmb_part routed (run route12): SRAM rows along the north and south edges">
+<img src="runs/images/route13_hmb_top.png" width="420" alt="hmb_top routed (run route13, ECO round 1): four partitions around the spine, whose routing shows between them">
+<img src="runs/images/route13_hmb_part.png" width="300" alt="hmb_part routed (run route12, ECO round 2, signed off in route13): SRAM rows along the north and south edges">
 
 ## Targets and results
 
@@ -28,21 +28,22 @@ corner. Figures from runs before route02 are at placement.
 | Channel between partitions | at most 60 um | 60 um | route02 |
 | Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
 | Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
-| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.100 ns / -0.065 ns (12 configuration-copy endpoints, fast corner); ECO round 1: -0.223 ns / +0.052 ns; ECO round 2: +0.032 ns / +0.063 ns | route12, sign-off's timing checks |
-| hmb_part IR drop at frame-end drain | 0.64% | 0.10% (1.25 mV, VSS) | route10, sign-off |
-| hmb_part DRC / LVS | clean | clean, extra rules included / clean (the kit's SRAM as a black box) | route10, sign-off |
-| hmb_top setup / hold, routed, every mode and corner | 0 ns | -0.394 ns / -0.012 ns before any ECO round (route11's top after its ECO: +0.035 / +0.072 ns) | route12, sign-off's timing checks |
-| hmb_top IR drop at frame-end drain | 0.96% | 0.43% (5.2 mV) | route11, sign-off |
-| hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean (partitions as black boxes) | route11, sign-off |
-| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short | route11, sign-off |
-| Insertion delay, top clock pin to partition flops | 5.1 ns | 4.769 ns (partition flops 3.951 to 4.769 ns, routed, flat, slow corner) | route12, `make insertion-delay` (route09: 5.475 ns) |
-| Idle power ratio | at most 15% | 16.07% (missed; route11 on route10's layouts: 18.87%) | route12, `make power-ratios` on sign-off's netlists and SPEF |
-| Quarter-load power ratio | at most 40% | 45.01% (missed; route11: 51.03%) | route12, `make power-ratios` |
+| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.032 ns / +0.063 ns (ECO round 2 of route12) | route13, sign-off's whole run (SIGNOFF PASS) |
+| hmb_part IR drop at frame-end drain | 0.64% | 0.114% (1.36 mV, VSS) | route13, sign-off |
+| hmb_part DRC / LVS | clean | clean, extra rules included / clean (the kit's SRAM as a black box) | route13, sign-off |
+| hmb_top setup / hold, routed, every mode and corner | 0 ns | +0.252 ns / +0.071 ns (ECO round 1) | route13, sign-off's whole run (SIGNOFF PASS) |
+| hmb_top IR drop at frame-end drain | 0.96% | 0.393% (4.71 mV, VSS) | route13, sign-off |
+| hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean (partitions as black boxes) | route13, sign-off |
+| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short, no open | route13, sign-off |
+| Insertion delay, top clock pin to partition flops | 5.1 ns | 4.808 ns (partition flops 3.980 to 4.808 ns, top registers 3.240 to 4.035 ns, routed, flat, slow corner) | route13, `make insertion-delay` (route09: 5.475 ns) |
+| Idle power ratio | at most 15% | 14.94% (route12: 16.07%, route11: 18.87%) | route13, `make power-ratios` on sign-off's netlists and SPEF |
+| Quarter-load power ratio | at most 40% | 44.46% (missed; route12: 45.01%, route11: 51.03%) | route13, `make power-ratios` |
 | Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 27 / 18; partition 29 / 18 | mutants02 and power04 together, `make test` at commit a3c38f8 (before the power changes, mutants02: partition 29 / 19) |
-| Scan shift, every chain | pass | hmb_part pass (4 chains through their lock-up latches); hmb_top pass (20 chains, 39,527 flops) | route12, `make scan-shift` on the flow's netlists |
-| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route12, `make xcheck` |
-| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on the RTL of the power changes (16 banks, stuck read bit and coupling fault each); the netlist run of route12's layouts did not finish (route09's netlists passed, run bist01) | route12, `make bist-faults-rtl` and `make bist-faults` |
+| Scan shift, every chain | pass | hmb_part pass (4 chains through their lock-up latches); hmb_top pass (20 chains, 39,527 flops, 16 lock-up latches) | route13, `make scan-shift` on sign-off's netlists |
+| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route13, `make xcheck` on sign-off's netlists |
+| Memory BIST passes on the final netlist | pass | pass at both levels (`final/test=bist`, from three random starts and from all ones) | route13, sign-off's gate-level simulation in the whole runs |
+| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on sign-off's netlists of both levels (16 banks, stuck read bit and coupling fault each, 64 BIST runs) and on the RTL | route13, `make bist-faults` (the project's own bench on the netlists, not sign-off's gate-level simulation); RTL: route12, `make bist-faults-rtl` |
 
 ## RTL freeze
 
@@ -56,45 +57,36 @@ of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
 
 ## Status
 
-The design is not signed off. Run route12 (`runs/route12.rst`) rebuilt both
-levels from synthesis on the committed RTL (the power changes of run
-power04) and judged each with sign-off's timing and electrical checks;
-neither layout has had a whole sign-off run yet (DRC with the extra rules
-takes about 2.3 h on the partition). The top is now built beside the
-partition, on views written from the partition's clock tree stage.
+Both levels are signed off. Sign-off's whole runs of run route13
+(`runs/route13.rst`) ended **SIGNOFF PASS** on `hmb_part` (ECO round 2 of
+route12's partition) and on `hmb_top` (rebuilt in route13 from its clock
+tree with the tree builder's padding removed, then one ECO round), with
+`--record`. Release 1.0 (`RELEASE.md`): `signoff run --release` passed on
+`hmb_part`; on `hmb_top` it was still running when this status was written.
 
-- hmb_part (route12): clock slew, electrical, routing and antenna pass on
-  the flow's layout, which closes the clock slew and `A_WEN` slew misses
-  of route10 without an ECO. Setup +0.100 ns; hold -0.065 ns at the fast
-  corner on 12 configuration-copy endpoints. ECO round 1 met hold
-  (+0.052 ns) and lost setup in rerouting (-0.223 ns on 8 endpoints);
-  round 2 meets both (setup +0.032 ns, hold +0.063 ns), and sign-off's
-  slack, clocks, electrical, routing, antenna and parasitics checks all
-  pass on it. It has had no whole run.
-- hmb_top (route12, before any ECO round, on the partition's base views):
-  setup -0.394 ns on 3 endpoints and hold -0.012 ns on 2, and **port skew
-  0.907 ns against 0.5 ns**. The new root gates of the packer and the ring
-  table led the tree builder to pad the other gated branches (18 delay
-  buffers ahead of the input slice's gate), so the top's registers spread
-  over 3.25 to 4.60 ns. The fix is a trim of that padding in the top's tree
-  step, as the partition has, and a rebuild of the top from the clock tree.
-  Electrical, routing and antenna pass.
-- The last whole sign-off runs are route11's top (SIGNOFF OPEN, only
-  `levels` open) and route10's partition (SIGNOFF FAIL); both layouts are
-  superseded by route12.
-- Own checks on route12's layouts: insertion delay passes (partition flops
-  3.951 to 4.769 ns against 5.1 ns); scan shift passes at both levels;
-  the four-state check passes at both levels; flat timing
-  reads the top's -0.394 ns setup path and -0.022 ns of hold at the fast
-  corner; the views agree with flat timing within 19 ps in every class but
-  partition-output setup (25 ps, against 20 ps allowed).
-  Power ratios 16.07% idle and 45.01% quarter against 15% and 40%
-  (route11: 18.87% and 51.03%); at idle the top's cells take 5.50 of
-  5.64 mW, and a partition 0.031 mW.
-- The top's DRC runs the kit's main rules only, as sign-off allows above
-  10,000 cells.
+- hmb_part: setup +0.032 ns and hold +0.063 ns at every mode and corner;
+  DRC with the extra rules, LVS, IR drop 0.114%, equivalence and the RTL
+  proof, gate-level simulation, coverage 100% and mutants pass.
+- hmb_top: setup +0.252 ns and hold +0.071 ns; port skew 0.320 ns against
+  0.5 ns (route12: 0.907 ns); IR drop 0.393%; DRC with the kit's main rules,
+  LVS, `levels` and the rest pass. The top's DRC leaves out the extra rules,
+  as sign-off does above 10,000 cells (pending row
+  `drc_extra_rules_hmb_top`); the partition's runs include them.
+- Own checks on route13's layouts, on sign-off's netlists and SPEF: flat
+  timing passes (setup +0.032 ns, hold +0.071 ns), insertion delay passes
+  (4.808 ns against 5.1 ns), scan shift, the four-state check and the BIST
+  fault test pass at both levels, and the idle power ratio is met
+  (14.94%).
+- Open: the quarter-load power ratio, 44.46% against 40%, after three
+  attempts (the root gate's six-cycle hold keeps each partition's gate open
+  at one return in four cycles; an RTL change and a rebuild of both
+  levels); and the interface comparison, where the partition views read one
+  partition output's setup 43 ps better than flat timing against 20 ps
+  allowed (a weak output buffer into a long top net; slack +4.43 ns).
+- `make signoff` has not been run end to end from a clean checkout on this
+  release's commit; the stages were run one by one as the record gives.
 
-Each miss stands in `signoff/pending` with its figure and cause.
+Each open item stands in `signoff/pending` with its figure and cause.
 
 ## Use
 
@@ -117,6 +109,8 @@ Each miss stands in `signoff/pending` with its figure and cause.
 | `make bist-faults`, `make bist-faults-rtl` | the memory BIST fault test (a stuck bit and a coupling fault in each bank in turn) on the final netlists of both levels or on the RTL |
 | `make interface-compare` | the top timed with the partition views as sign-off times it, against flat timing, per interface class (after `make flat-timing`) |
 | `make analyses` | the hand-off analyses record (timing, power, IR drop maps, area) from both sign-off folders and the flat checks' outputs |
+| `make top-views` | the top's LEF and one Liberty view a corner, from its layout of `TOP_VARIANT` with sign-off's extraction of it |
+| `make handoff` | each level's GDS, sign-off's netlist and SPEF per corner, SDC, LEF and Liberty views into `build/handoff/`, with the view read-back check; after `make signoff` |
 | `make view-check`, `make pin-map` | the partition's LEF and Liberty views read back against its layout; pictures of each edge's pin order |
 | `make flat-timing`, `make insertion-delay`, `make power-ratios` | both levels linked flat (`scripts/flat.mk`); inputs from the sign-off folders, or `FLAT_SOURCE=flow` or `placed`, or folders named by `FLAT_PART_DIR` and `FLAT_TOP_DIR` (`FLAT_PART_PARASITICS=none` or `FLAT_TOP_PARASITICS=none` for a netlist without SPEF) |
 

@@ -1,0 +1,99 @@
+# Izumo-HMB Release 1.0
+
+Release 1.0 is the first release of `hmb_top`, the lidar polar-grid height-map
+binner in IHP SG13G2 at 120 MHz, with its four `hmb_part` partitions and 16
+SRAMs. Its layouts are those of run route13: the partition as ECO round 2 of
+run route12, and the top as rebuilt in route13 from its clock tree and
+repaired in one ECO round. The record of each run is in `runs/`, and every
+figure below names its run.
+
+## Contents
+
+The following table lists what the release contains.
+
+| Item | Where | Source |
+|---|---|---|
+| RTL, testbench and reference model | `rtl/`, `tb/`, `model/` | commit 0d23aa2 (RTL unchanged since) |
+| Constraints | `constraints/hmb_part.sdc`, `constraints/hmb_top.sdc` | `func` and `shift` modes in one file each |
+| Flow | `flow/`, `Makefile` | ORFS with the project's hooks |
+| Specification, interface, integration notes, review | `doc/` | |
+| Hand-off views | `build/handoff/` after `make handoff` | GDS, sign-off's netlist and SPEF per corner, SDC, LEF, Liberty per corner |
+
+## How It Was Built
+
+The partition was synthesized, placed, clock-tree built and routed by the
+committed flow at commit 7060d89 (run route12, 8 threads), then repaired in
+two ECO rounds on sign-off's extraction (`scripts/eco_rounds.sh`). The
+flow's later commits change the top's tree step and ECO and the hand-off
+targets; the partition's stages and results are unchanged by them (its ECO
+stages were stamped again without a run, since the new ECO step is off for
+the partition). The top was synthesized and placed in route12
+on the partition's early views and rebuilt in route13 from its clock tree
+(7 threads), with the partition's views written from its ECO round 2 and
+sign-off's extraction of it, then repaired in one ECO round.
+
+`make signoff` from a clean checkout runs the same steps in one command. It
+has not been run end to end for this release. The stages of routes 12 and
+13 took about 3 h for the partition to detailed routing, 1.5 h for its two
+ECO rounds, 1.5 h for the top from its clock tree to GDS beside it, 0.75 h
+for the top's ECO round, and 1.75 h and 1 h for the two whole sign-off
+runs, with the flow at 8 and 7 threads.
+
+## How It Was Checked
+
+The machine's `signoff` command is the project's sign-off. The following
+table gives its verdicts on the release layouts (run route13).
+
+| Run | hmb_part | hmb_top |
+|---|---|---|
+| Whole run, `--record` | SIGNOFF PASS, 29 checks (DRC with the kit's extra rules, 862 rules) | SIGNOFF PASS, 30 checks (DRC with the kit's main rules, 590 rules; `levels` included) |
+| `--release` | SIGNOFF PASS, 30 checks, `record` among them (main DRC rules, 590, as a release of over 10,000 cells runs; 34 min 34 s) | running when this note was written |
+
+Timing closes at every mode and corner: the partition at setup +0.032 ns
+and hold +0.063 ns, the top at +0.252 ns and +0.071 ns. Static drop over the
+frame-end drain is 0.114% in the partition and 0.393% in the top.
+
+The project's own checks ran on sign-off's netlists and SPEF of both
+levels (run route13):
+
+| Check | Result |
+|---|---|
+| Flat timing, both levels linked | pass: setup +0.032 ns, hold +0.071 ns |
+| Insertion delay, top clock pin to partition flops | pass: 4.808 ns against 5.1 ns |
+| Scan shift through every chain | pass: 4 chains in the partition, 20 at the top |
+| Four-state reset check | pass at both levels |
+| Memory BIST fault test (stuck bit and coupling fault in each of 16 banks) | pass on the netlists |
+| Idle power ratio | 14.94% against 15%, met |
+| Quarter-load power ratio | 44.46% against 40%, missed |
+| Views against flat timing, per interface class | partition-output setup 43 ps optimistic against 20 ps, missed |
+
+Function is covered by sign-off's bench, coverage (partition 100%, top
+99.85% of lines) and mutant checks, and by its gate-level simulation of
+every bench run, BIST among them, on the final netlists.
+
+## Open Items
+
+The following items are open, each with a row in `signoff/pending`.
+
+- **Quarter-load power ratio**, 44.46% against 40%. At one return every
+  four cycles the root gate's six-cycle hold keeps each partition's clock
+  running, so a partition takes 2.94 of its 6.13 mW full-load power, and the
+  top's trees above their gates take about 5 mW in every window. Three
+  attempts (clock gates by enable, entry and bank enables with root gates
+  for the packer and ring table, and the top tree's padding removed) moved
+  it from 51.03% (route11) to 44.46%. A shorter hold is an RTL change and a rebuild of
+  both levels.
+- **Views against flat timing.** One partition output, `bist_fail[0]`,
+  leaves through an `sg13g2_buf_2` into 0.345 pF of the top's wire; the
+  partition view reads its setup 43 ps better than flat timing (20 ps
+  allowed). The path has +4.43 ns of slack. A stronger output buffer needs a
+  rebuild.
+- **The kit's extra DRC rules at the top** are not run, as sign-off leaves
+  them out above 10,000 cells; run flat over the top they exhausted the
+  machine's memory (run route05). The partition's runs include them.
+- **`make signoff` from a clean checkout** has not been run end to end on
+  this commit; the layouts were built stage by stage over runs route12 and
+  route13, and their stamps hold the content of the committed inputs.
+- The limitations of the integration notes, section 9, apply as well
+  (latency segments over budget, boundary skew not measured at the fast
+  corner, no `pg_pin` groups in the Liberty views).
