@@ -311,4 +311,6 @@ flow's netlist, which leaves them out. The trace now passes over the diodes
 ``signoff run --release`` on the partition (``build/signoff/release/hmb_part``,
 ``-j 6``) ended **SIGNOFF PASS** in 34 min 34 s: 30 checks, ``record`` among
 them (24 of 24 figures within 2% of ``runs/signoff.csv``), with the kit's
-main DRC rules, as a release of over 10,000 cells runs. The top's release run was still running when this record was written.
+main DRC rules, as a release of over 10,000 cells runs. ``signoff run --release`` on the top (``build/signoff/release/hmb_top``,
+``-j 6``) ended **SIGNOFF PASS** in 46 min 49 s: 31 checks, ``levels`` and
+``record`` (24 of 24) among them.

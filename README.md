@@ -61,8 +61,12 @@ Both levels are signed off. Sign-off's whole runs of run route13
 (`runs/route13.rst`) ended **SIGNOFF PASS** on `hmb_part` (ECO round 2 of
 route12's partition) and on `hmb_top` (rebuilt in route13 from its clock
 tree with the tree builder's padding removed, then one ECO round), with
-`--record`. Release 1.0 (`RELEASE.md`): `signoff run --release` passed on
-`hmb_part`; on `hmb_top` it was still running when this status was written.
+`--record`. This is **release 1.0** (`RELEASE.md`): `signoff run --release` ended
+SIGNOFF PASS on both levels (route13). Every figure of the tables above
+names its run. The release layouts come from the flow and RTL as committed
+at 298b99f (the partition's stages unchanged since route12), signed off with
+the configuration of 4f7f08c; the later commits add the hand-off targets,
+checks and records, and change no layout stage.
 
 - hmb_part: setup +0.032 ns and hold +0.063 ns at every mode and corner;
   DRC with the extra rules, LVS, IR drop 0.114%, equivalence and the RTL

@@ -47,7 +47,7 @@ table gives its verdicts on the release layouts (run route13).
 | Run | hmb_part | hmb_top |
 |---|---|---|
 | Whole run, `--record` | SIGNOFF PASS, 29 checks (DRC with the kit's extra rules, 862 rules) | SIGNOFF PASS, 30 checks (DRC with the kit's main rules, 590 rules; `levels` included) |
-| `--release` | SIGNOFF PASS, 30 checks, `record` among them (main DRC rules, 590, as a release of over 10,000 cells runs; 34 min 34 s) | running when this note was written |
+| `--release` | SIGNOFF PASS, 30 checks, `record` among them (main DRC rules, 590, as a release of over 10,000 cells runs; 34 min 34 s) | SIGNOFF PASS, 31 checks, `levels` and `record` among them (main DRC rules, 590; 46 min 49 s) |
 
 Timing closes at every mode and corner: the partition at setup +0.032 ns
 and hold +0.063 ns, the top at +0.252 ns and +0.071 ns. Static drop over the
