@@ -210,7 +210,7 @@ top-cts: top-place
 
 top-grt: top-cts
 	@$(call stage,hmb_top,grt,$(TOP_STAMP)/cts flow/hmb_top/pre_global_route.tcl flow/hmb_top/fastroute.tcl \
-	  flow/hmb_top/antenna_diodes.tcl flow/hmb_top/post_global_route.tcl flow/hmb_top/scan_out_buffers.tcl \
+	  flow/hmb_top/antenna_diodes.tcl flow/hmb_top/post_global_route.tcl flow/hmb_top/part_out_buffers.tcl \
 	  flow/hmb_top/bound_buffers.tcl,$(TOP_BUILD) $(ROUTE_ARGS) do-5_1_grt)
 
 top-route: top-grt

@@ -5,6 +5,6 @@
 # The floorplan stored the partition's layer reductions in the database, and
 # the top's own take their place here.
 source $::env(FLOW_DIR)/hmb_top/fastroute.tcl
+source $::env(FLOW_DIR)/hmb_top/part_out_buffers.tcl
 source $::env(FLOW_DIR)/hmb_top/antenna_diodes.tcl
-source $::env(FLOW_DIR)/hmb_top/scan_out_buffers.tcl
 source $::env(FLOW_DIR)/hmb_top/bound_buffers.tcl
