@@ -341,18 +341,23 @@ handoff: part-views top-views
 	done
 	cp $(VIEW_DIR)/hmb_part.lef $(VIEW_DIR)/hmb_part_*.lib $(HANDOFF)/hmb_part/
 	cp $(TOP_VIEW_DIR)/hmb_top.lef $(TOP_VIEW_DIR)/hmb_top_*.lib $(HANDOFF)/hmb_top/
-	set -o pipefail; $(MAKE) --no-print-directory view-check VIEW_CHECK_DIR=$(HANDOFF)/hmb_part \
-	  | tee $(HANDOFF)/hmb_part/view_check.log
+	set -o pipefail; failed=0; for level in hmb_part hmb_top; do \
+	  $(MAKE) --no-print-directory view-check LEVEL=$$level VIEW_CHECK_DIR=$(HANDOFF)/$$level \
+	    | tee $(HANDOFF)/$$level/view_check.log || failed=1; \
+	done; exit $$failed
 	ls -l $(HANDOFF)/*
 
-# Partition views read back against the routed partition
-VIEW_CHECK_DIR ?= $(VIEW_DIR)
+# Views of one level read back against its routed layout, and the top's
+# against its RTL ports and SDC clocks as well
+VIEW_CHECK_DIR ?= $(if $(filter hmb_top,$(LEVEL)),$(TOP_VIEW_DIR),$(VIEW_DIR))
 TECH_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+VIEW_CHECK_DEF  = $(if $(filter hmb_top,$(LEVEL)),$(TOP_LAYOUT),$(PART_LAYOUT))/6_final.def
+VIEW_CHECK_TOP  = $(if $(filter hmb_top,$(LEVEL)),--rtl rtl/hmb_top.sv --sdc constraints/hmb_top.sdc)
 
 view-check:
-	python3 scripts/view_check.py --layout $(PART_LAYOUT)/6_final.def --tech-lef $(TECH_LEF) \
-	  --lef $(VIEW_CHECK_DIR)/hmb_part.lef --slow $(VIEW_CHECK_DIR)/hmb_part_slow.lib \
-	  --typ $(VIEW_CHECK_DIR)/hmb_part_typ.lib --fast $(VIEW_CHECK_DIR)/hmb_part_fast.lib
+	python3 scripts/view_check.py --level $(LEVEL) --layout $(VIEW_CHECK_DEF) --tech-lef $(TECH_LEF) \
+	  --lef $(VIEW_CHECK_DIR)/$(LEVEL).lef --slow $(VIEW_CHECK_DIR)/$(LEVEL)_slow.lib \
+	  --typ $(VIEW_CHECK_DIR)/$(LEVEL)_typ.lib --fast $(VIEW_CHECK_DIR)/$(LEVEL)_fast.lib $(VIEW_CHECK_TOP)
 
 # Pin order of the partition's edge and the top's edges, for the integration notes
 PIN_MAP_LEF    ?= $(VIEW_DIR)/hmb_part.lef

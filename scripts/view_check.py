@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# view_check.py: partition LEF and Liberty views against the layout
+# view_check.py: a level's LEF and Liberty views against its layout
 # ============================================================================
 
 import argparse
@@ -8,10 +8,21 @@ import re
 import sys
 from pathlib import Path
 
+# Partition
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 TOP_ONLY_LAYERS = {"TopVia2", "TopMetal2"}
 CLOCK = "clk_core"
+
+# Top level
+TOP_SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+TOP_SUPPLY_LAYER = "TopMetal2"
+TOP_SUPPLY_ONLY_LAYERS = {"TopVia2", "TopMetal2"}
+TAPS_PER_EDGE = 3
+TAP_EDGES = ("north", "south")
+INTERFACE_EDGES = {"s_axis_ret_": "west", "m_axis_grid_": "east", "s_axil_": "south"}
+SCAN_ENABLE = "scan_en"
+ANTENNA_CELL = re.compile(r"antenna", re.I)
 
 # Operating points of the kit's standard-cell corners
 CORNERS = {
@@ -203,8 +214,9 @@ def parse_lef(path):
 
 
 def parse_tech(path):
-    """Layer names and the layers of each fixed via of a technology LEF."""
+    """Layer names, routing layers and the layers of each fixed via of a technology LEF."""
     layers = []
+    routing = []
     vias = {}
     via = None
     for line in Path(path).read_text().splitlines():
@@ -215,6 +227,8 @@ def parse_tech(path):
         if via is None:
             if keyword == "LAYER" and len(words) == 2 and line[0] not in " \t":
                 layers.append(words[1])
+            elif keyword == "TYPE" and words[1:2] == ["ROUTING"] and layers:
+                routing.append(layers[-1])
             elif keyword == "VIA" and len(words) >= 2:
                 via = words[1]
                 vias[via] = set()
@@ -224,9 +238,9 @@ def parse_tech(path):
             via = None
     if via is not None:
         raise ViewError(f"{path}: via {via} not closed")
-    if not layers or not vias:
-        raise ViewError(f"{path}: no layers or no vias found")
-    return layers, vias
+    if not layers or not vias or not routing:
+        raise ViewError(f"{path}: no layers, routing layers or vias found")
+    return layers, routing, vias
 
 
 # ----------------------------------------------------------------------------
@@ -249,6 +263,10 @@ class Layout:
         """True when a pin's net is driven by a tie cell alone."""
         cells = self.drivers.get(name, [])
         return len(cells) == 1 and re.search(r"tie", cells[0], re.I) is not None
+
+    def unconnected(self, name):
+        """True when no cell but antenna diodes sits on a pin's net."""
+        return not [cell for cell in self.drivers.get(name, []) if not ANTENNA_CELL.search(cell)]
 
 
 def def_points(tokens, start):
@@ -774,6 +792,175 @@ def sample(table, points):
 
 
 # ----------------------------------------------------------------------------
+# RTL and constraints
+# ----------------------------------------------------------------------------
+
+class Design:
+    """Ports of the RTL's top module and the connections that the checks need."""
+
+    def __init__(self, path, module):
+        text = Path(path).read_text()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        header = re.search(rf"\bmodule\s+{module}\b\s*(?:import[^;]*;\s*)*\((.*?)\);", text, re.S)
+        if header is None:
+            raise ViewError(f"{path}: no port list of module {module}")
+        self.ports = {}
+        self.buses = {}
+        direction = width = None
+        for declaration in header.group(1).split(","):
+            words = declaration.split()
+            if not words:
+                raise ViewError(f"{path}: empty port declaration")
+            if words[0] in ("input", "output", "inout"):
+                direction = words[0].upper()
+                body = " ".join(words[1:])
+                match = re.fullmatch(r"(?:logic|wire)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)", body)
+                if match is None:
+                    raise ViewError(f"{path}: cannot read port '{declaration.strip()}'")
+                width = (int(match.group(1)), int(match.group(2))) if match.group(1) else None
+                name = match.group(3)
+            elif direction is not None and len(words) == 1 and re.fullmatch(r"\w+", words[0]):
+                name = words[0]
+            else:
+                raise ViewError(f"{path}: cannot read port '{declaration.strip()}'")
+            if width is None:
+                self.ports[name] = direction
+            else:
+                self.buses[name] = width
+                for bit in range(min(width), max(width) + 1):
+                    self.ports[f"{name}[{bit}]"] = direction
+
+        # Reset synchronizer inputs and their clocks
+        self.reset_clocks = {}
+        for body in re.findall(r"\bhmb_reset_sync\s+\w+\s*\((.*?)\);", text, re.S):
+            connections = dict(re.findall(r"\.(\w+)\s*\(\s*([\w\[\]:]+)\s*\)", body))
+            clock = connections.get("clk")
+            for pin in ("rst_in_n", "test_mode"):
+                if connections.get(pin) in self.ports and clock in self.ports:
+                    self.reset_clocks.setdefault(connections[pin], set()).add(clock)
+        if not self.reset_clocks:
+            raise ViewError(f"{path}: no reset synchronizer on a port")
+
+        # Scan inputs into the partitions
+        self.partition_scan = set()
+        instances = re.findall(r"\bhmb_part\s+\w+\s*\((.*?)\);", text, re.S)
+        if not instances:
+            raise ViewError(f"{path}: no hmb_part instance")
+        for body in instances:
+            for base, high, low in re.findall(r"\(\s*(\w+)\[(\d+)(?::(\d+))?\]\s*\)", body):
+                if base in self.buses:
+                    low = low or high
+                    for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                        if self.ports.get(f"{base}[{bit}]") == "INPUT":
+                            self.partition_scan.add(f"{base}[{bit}]")
+
+
+def port_pattern(pattern, ports):
+    """Ports that an SDC get_ports pattern matches, by bit or by bus name."""
+    expression = re.compile(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."))
+    return {name for name in ports if expression.fullmatch(name) or expression.fullmatch(bus_name(name)[0])}
+
+
+class Constraints:
+    """Clocks, the clock of each port delay and the setup false paths of an SDC."""
+
+    # Commands are read whatever mode condition surrounds them. The views are
+    # written outside shift mode, where the setup false path of the scan
+    # inputs applies and the port delays are those of every mode.
+    def __init__(self, path, design):
+        self.clocks = {}
+        self.input_clock = {}
+        self.output_clock = {}
+        self.setup_false = set()
+        groups = {}
+        references = {}
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            where = f"{path}:{number}"
+            if text.endswith("\\"):
+                raise ViewError(f"{where}: continued lines are not read")
+            words = text.split()
+            if words[0] == "create_clock":
+                name = re.search(r"-name\s+(\S+)", text)
+                ports = self.ports(text, design, where)
+                if name is None or len(ports) != 1:
+                    raise ViewError(f"{where}: clock without a name or without one port")
+                self.clocks[name.group(1)] = ports.pop()
+            elif words[0] == "set" and len(words) > 2 and words[2] == "[get_ports":
+                groups[words[1]] = self.ports(text, design, where)
+            elif words[0] == "set" and len(words) > 2 and words[2] == "[at_mean_arrival":
+                references[words[1]] = words[3].rstrip("]")
+            elif words[0] in ("set_input_delay", "set_output_delay"):
+                clock = re.search(r"-clock\s+(\S+)", text)
+                if clock:
+                    clock = clock.group(1)
+                elif words[1].startswith("{*}$") and words[1][4:] in references:
+                    clock = references[words[1][4:]]
+                else:
+                    raise ViewError(f"{where}: no clock for the port delay")
+                if words[-1].startswith("$") and words[-1][1:] in groups:
+                    ports = groups[words[-1][1:]]
+                elif "[get_ports" in text:
+                    ports = self.ports(text, design, where)
+                else:
+                    raise ViewError(f"{where}: cannot read the ports of the delay")
+                table = self.input_clock if words[0] == "set_input_delay" else self.output_clock
+                for port in ports:
+                    if table.setdefault(port, clock) != clock:
+                        raise ViewError(f"{where}: {port} delayed against {table[port]} and {clock}")
+            elif words[0] == "set_false_path" and "-setup" in words and "-from" in words:
+                self.setup_false |= self.ports(text, design, where)
+            elif words[0] == "set_false_path":
+                raise ViewError(f"{where}: false path not read: {text}")
+        if not self.clocks:
+            raise ViewError(f"{path}: no clocks")
+        for clock in set(self.input_clock.values()) | set(self.output_clock.values()):
+            if clock not in self.clocks:
+                raise ViewError(f"{path}: port delay against unknown clock {clock}")
+
+    @staticmethod
+    def ports(text, design, where):
+        match = re.search(r"\[get_ports\s+(-filter\s+\"direction\s*==\s*(\w+)\"\s+)?(\{[^}]*\}|[^\]\s]+)\]", text)
+        if match is None:
+            raise ViewError(f"{where}: cannot read get_ports")
+        candidates = design.ports
+        if match.group(2):
+            candidates = {name: d for name, d in design.ports.items() if d == match.group(2).upper()}
+        found = set()
+        for pattern in match.group(3).strip("{}").split():
+            matched = port_pattern(pattern, candidates)
+            if not matched:
+                raise ViewError(f"{where}: {pattern} matches no port")
+            found |= matched
+        return found
+
+
+def compact(names):
+    """Bus bits written as ranges, for example s_axil_awaddr[1:0]."""
+    bits = {}
+    words = []
+    for name in sorted(names):
+        base, bit = bus_name(name)
+        if bit is None:
+            words.append(name)
+        else:
+            bits.setdefault(base, []).append(bit)
+    for base, values in bits.items():
+        values.sort(reverse=True)
+        runs = []
+        for value in values:
+            if runs and runs[-1][1] == value + 1:
+                runs[-1][1] = value
+            else:
+                runs.append([value, value])
+        words.append(base + "".join(f"[{high}:{low}]" if high != low else f"[{high}]" for high, low in runs))
+    return " ".join(sorted(words))
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -782,7 +969,7 @@ class Report:
         self.count = 0
         self.failed = 0
 
-    def check(self, name, misses, passed_text):
+    def check(self, name, misses, passed_text, notes=()):
         self.count += 1
         if misses:
             self.failed += 1
@@ -793,10 +980,19 @@ class Report:
                 print(f"      {'':<28} and {len(misses) - 6} more")
         else:
             print(f"PASS  {name:<28} {passed_text}")
+            for note in notes:
+                print(f"      {'':<28} {note}")
         sys.stdout.flush()
 
 
-def check_lef(report, macro, units, layout, tech_layers):
+def macro_box(box, macro, layout):
+    """A layout box in the macro's frame, in database units."""
+    x1, y1, x2, y2 = box
+    ox, oy = (round(macro.origin[0] * layout.units), round(macro.origin[1] * layout.units))
+    return (x1 - layout.die[0] + ox, y1 - layout.die[1] + oy, x2 - layout.die[0] + ox, y2 - layout.die[1] + oy)
+
+
+def check_lef(report, macro, units, layout):
     scale = layout.units
     report.check("lef units", [] if units == scale else [f"LEF {units} per micron, layout {scale}"],
                  f"{scale} database units per micron in both")
@@ -806,9 +1002,7 @@ def check_lef(report, macro, units, layout, tech_layers):
         return tuple(round(value * scale) for value in box)
 
     def layout_box(box):
-        x1, y1, x2, y2 = box
-        ox, oy = (round(macro.origin[0] * scale), round(macro.origin[1] * scale))
-        return (x1 - die_x1 + ox, y1 - die_y1 + oy, x2 - die_x1 + ox, y2 - die_y1 + oy)
+        return macro_box(box, macro, layout)
 
     misses = []
     if macro.name != layout.design:
@@ -853,6 +1047,21 @@ def check_lef(report, macro, units, layout, tech_layers):
             misses.append(f"{name}: layout {layer} {tuple(v / scale for v in box)} not in the LEF")
     shape_count = sum(len(macro.pins[name].shapes) for name in lef_names & layout_names)
     report.check("lef pin shapes", misses, f"{shape_count} shapes equal to the layout's in layer and position")
+
+    # The Liberty views are held to the LEF's pins
+    signals = sorted(name for name, pin in macro.pins.items() if pin.use not in ("POWER", "GROUND"))
+    supplies = sorted(name for name, pin in macro.pins.items() if pin.use in ("POWER", "GROUND"))
+    return signals, supplies
+
+
+def check_part_lef(report, macro, layout, tech_layers):
+    scale = layout.units
+    lef_names = set(macro.pins)
+    layout_names = set(layout.pins)
+    supplies = sorted(name for name in layout_names if layout.pins[name].use in ("POWER", "GROUND"))
+
+    def layout_box(box):
+        return macro_box(box, macro, layout)
 
     misses = []
     north = 0
@@ -915,13 +1124,142 @@ def check_lef(report, macro, units, layout, tech_layers):
     report.check("layout TopMetal1 use", misses,
                  f"{special_count} supply shapes on {SUPPLY_LAYER}, all inside the supply pins; signal routing "
                  f"on {routed[0] if routed else '-'} to {routed[-1] if routed else '-'} only")
-    # The Liberty views are held to the LEF's pins
-    signals = sorted(name for name, pin in macro.pins.items() if pin.use not in ("POWER", "GROUND"))
-    supplies = sorted(name for name, pin in macro.pins.items() if pin.use in ("POWER", "GROUND"))
-    return signals, supplies
 
 
-def check_liberty(report, corner, view, macro, signals, supplies, layout):
+def edges(box, width, height):
+    """Die edges that a box in the macro's frame touches."""
+    x1, y1, x2, y2 = box
+    touched = set()
+    if x1 <= 0:
+        touched.add("west")
+    if x2 >= width:
+        touched.add("east")
+    if y1 <= 0:
+        touched.add("south")
+    if y2 >= height:
+        touched.add("north")
+    return touched
+
+
+def check_top_lef(report, macro, layout, tech_layers, routing_layers, design):
+    scale = layout.units
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    names = sorted(set(macro.pins) & set(layout.pins))
+    signals = [name for name in names if layout.pins[name].use not in ("POWER", "GROUND")]
+    supplies = [name for name in names if layout.pins[name].use in ("POWER", "GROUND")]
+
+    def lef_box(box):
+        return tuple(round(value * scale) for value in box)
+
+    # Ports of the RTL
+    misses = []
+    pins = {name for name in set(macro.pins) | set(layout.pins)
+            if (macro.pins.get(name) or layout.pins.get(name)).use not in ("POWER", "GROUND")}
+    misses += [f"{name} not a port of the RTL" for name in sorted(pins - set(design.ports))]
+    misses += [f"RTL port {name} has no pin" for name in sorted(set(design.ports) - pins)]
+    for name in sorted(pins & set(design.ports)):
+        for view, pin in (("LEF", macro.pins.get(name)), ("layout", layout.pins.get(name))):
+            if pin is not None and pin.direction != design.ports[name]:
+                misses.append(f"{name}: {view} {pin.direction}, RTL {design.ports[name]}")
+    report.check("rtl ports", misses,
+                 f"{len(pins)} signal pins, {len(design.buses)} buses with their widths, as the RTL's ports "
+                 f"in name and direction")
+
+    misses = []
+    used = set()
+    for name in names:
+        allowed = [TOP_SUPPLY_LAYER] if name in supplies else TOP_SIGNAL_LAYERS
+        for layer, box in macro.pins[name].shapes:
+            if layer not in allowed:
+                misses.append(f"{name} on {layer}")
+            if name in signals:
+                used.add(layer)
+    signal_layers = " and ".join(layer for layer in tech_layers if layer in used)
+    report.check("lef pin layers", misses,
+                 f"signal pins on {signal_layers} (within {TOP_SIGNAL_LAYERS[0]} to {TOP_SIGNAL_LAYERS[-1]}), "
+                 f"supply pins on {TOP_SUPPLY_LAYER}")
+
+    # Pin edges, from the layout
+    misses = []
+    per_edge = {"west": 0, "east": 0, "south": 0, "north": 0}
+    for name in signals:
+        placed = set()
+        for layer, box in layout.pins[name].shapes:
+            placed |= edges(macro_box(box, macro, layout), width, height)
+        drawn = set()
+        for layer, box in macro.pins[name].shapes:
+            drawn |= edges(lef_box(box), width, height)
+        if len(placed) != 1:
+            misses.append(f"{name}: on edges {sorted(placed) or 'none'} in the layout")
+            continue
+        if drawn != placed:
+            misses.append(f"{name}: on {sorted(drawn) or 'no edge'} in the LEF, {placed.pop()} in the layout")
+            continue
+        edge = placed.pop()
+        per_edge[edge] += 1
+        for prefix, side in INTERFACE_EDGES.items():
+            if name.startswith(prefix) and edge != side:
+                misses.append(f"{name}: on the {edge} edge, its interface on the {side}")
+    counts = ", ".join(f"{edge} {count}" for edge, count in per_edge.items())
+    report.check("lef pin edges", misses,
+                 f"{sum(per_edge.values())} signal pins on the die edge as in the layout ({counts}); return "
+                 f"stream west, grid stream east, control port south")
+
+    misses = []
+    if sorted(layout.pins[name].use for name in supplies) != ["GROUND", "POWER"]:
+        misses.append(f"supply pins {' '.join(supplies)}, expected one POWER and one GROUND")
+    for name in supplies:
+        taps = {edge: 0 for edge in TAP_EDGES}
+        for layer, box in macro.pins[name].shapes:
+            touched = edges(lef_box(box), width, height)
+            if len(touched) != 1 or not touched <= set(TAP_EDGES):
+                misses.append(f"{name}: {layer} shape on edges {sorted(touched) or 'none'}")
+                continue
+            taps[touched.pop()] += 1
+        for edge, count in taps.items():
+            if count != TAPS_PER_EDGE:
+                misses.append(f"{name}: {count} taps on the {edge} edge, expected {TAPS_PER_EDGE}")
+    report.check("lef supply taps", misses,
+                 f"{' and '.join(supplies)} each with {TAPS_PER_EDGE} taps on the {' and '.join(TAP_EDGES)} edges "
+                 f"on {TOP_SUPPLY_LAYER}")
+
+    # Obstructions over every wired metal layer
+    misses = []
+    wired = set(layout.net_layers) | {layer for _, layer, _ in layout.special}
+    blocked = [layer for layer in routing_layers if layer in wired]
+    area = (0.0, 0.0) + macro.size
+    by_layer = {}
+    for layer, box in macro.obstructions:
+        by_layer.setdefault(layer, []).append(box)
+    for layer in blocked:
+        if not covers(by_layer.get(layer, []), area):
+            misses.append(f"{layer} obstruction leaves part of the die open")
+    for layer in sorted(set(by_layer) - set(blocked)):
+        misses.append(f"obstruction on {layer}, not a metal layer that the layout wires")
+    report.check("lef obstructions", misses,
+                 f"{' '.join(blocked)} blocked over the whole die, every metal layer that the layout wires")
+
+    misses = []
+    supply_shapes = 0
+    for net, layer, box in layout.special:
+        if layer in TOP_SUPPLY_ONLY_LAYERS:
+            supply_shapes += 1
+            if net not in supplies:
+                misses.append(f"special net {net} on {layer}")
+    for layer in sorted(TOP_SUPPLY_ONLY_LAYERS):
+        for net in sorted(layout.net_layers.get(layer, set()))[:3]:
+            misses.append(f"signal net {net} routed on {layer}")
+    for layer in layout.net_layers:
+        if layer not in tech_layers:
+            misses.append(f"routing on unknown layer {layer}")
+    routed = [layer for layer in routing_layers if layer in layout.net_layers]
+    report.check("layout TopMetal2 use", misses,
+                 f"{supply_shapes} shapes on TopVia2 and {TOP_SUPPLY_LAYER}, all of {' '.join(supplies)}; signal "
+                 f"routing on {routed[0] if routed else '-'} to {routed[-1] if routed else '-'} only")
+
+
+def check_liberty(report, corner, view, macro, signals, supplies):
     tag = f"lib {corner}"
     misses = []
     expected_name = f"{macro.name}_{corner}"
@@ -976,6 +1314,9 @@ def check_liberty(report, corner, view, macro, signals, supplies, layout):
     form = "pg_pin" if all(name in view.supplies for name in supplies) else "pins without arcs"
     report.check(f"{tag} supply pins", misses, f"{' '.join(supplies)} present as {form}")
 
+
+def check_part_arcs(report, corner, view, macro, signals, layout):
+    tag = f"lib {corner}"
     misses = []
     clock_pins = [name for name, group in view.pins.items() if group.attributes.get("clock") == "true"]
     if clock_pins != [CLOCK]:
@@ -1023,14 +1364,160 @@ def check_liberty(report, corner, view, macro, signals, supplies, layout):
                  f"clock-to-output from {CLOCK} on {outputs - len(constants)} of {outputs} outputs{tied}")
 
 
-def check_corner_order(report, views, signals, macro, layout):
+def check_top_arcs(report, corner, view, macro, signals, layout, design, constraints):
+    tag = f"lib {corner}"
+    clocks = constraints.clocks
+    clock_ports = sorted(clocks.values())
+
+    misses = []
+    clock_pins = sorted(name for name, group in view.pins.items() if group.attributes.get("clock") == "true")
+    if clock_pins != clock_ports:
+        misses.append(f"clock pins {clock_pins}, the SDC's {clock_ports}")
+    for port in clock_ports:
+        if port not in view.pins:
+            misses.append(f"{port} missing")
+            continue
+        if view.pins[port].attributes.get("direction") != "input":
+            misses.append(f"{port} is not an input")
+        kinds = {kind for kind, _, _ in view.arcs(port)}
+        if kinds != {"min_clock_tree_path", "max_clock_tree_path"}:
+            misses.append(f"{port}: arcs {sorted(kinds)}, expected its tree latency alone")
+    report.check(f"{tag} clocks", misses, f"{' and '.join(clock_ports)}, the SDC's clocks, each with its tree latency")
+
+    # Inputs
+    misses = []
+    per_clock = {}
+    unread = []
+    second_clock = []
+    hold_alone = {"falling": [], "rising": []}
+    inputs = 0
+    for name in sorted(set(signals) & set(view.pins)):
+        if macro.pins[name].direction != "INPUT" or name in clock_ports:
+            continue
+        inputs += 1
+        arcs = view.arcs(name)
+        if layout.unconnected(name):
+            if arcs:
+                misses.append(f"{name}: {len(arcs)} arcs, but no cell on its net in the layout")
+            else:
+                unread.append(name)
+            continue
+        if name not in constraints.input_clock:
+            misses.append(f"{name}: no input delay in the SDC")
+            continue
+        own = clocks[constraints.input_clock[name]]
+
+        # A reset or test input is also timed against the clock of every
+        # synchronizer that the RTL gives it, and scan_en against every clock,
+        # since it reaches the scan flops of both domains
+        allowed = {own} | design.reset_clocks.get(name, set())
+        if name == SCAN_ENABLE:
+            allowed |= set(clock_ports)
+        kinds = {}
+        for kind, related, _ in arcs:
+            if related not in allowed:
+                misses.append(f"{name}: {kind} arc related to {related}, expected {' or '.join(sorted(allowed))}")
+            else:
+                kinds.setdefault(related, set()).add(kind)
+        # A scan input handed to a partition enters its lock-up latch, which
+        # closes on the falling edge
+        if name in constraints.setup_false:
+            edge = "falling" if name in design.partition_scan else "rising"
+            if kinds != {own: {f"hold_{edge}"}}:
+                misses.append(f"{name}: arcs {sorted(kinds.get(own, [])) or 'none'}, expected hold_{edge} alone")
+            else:
+                hold_alone[edge].append(name)
+            continue
+        for related, found in sorted(kinds.items()):
+            if found not in ({"setup_rising", "hold_rising"}, {"recovery_rising", "removal_rising"}):
+                misses.append(f"{name}: arcs {sorted(found)} to {related}")
+        if own not in kinds:
+            misses.append(f"{name}: no arc to {own}")
+            continue
+        per_clock[own] = per_clock.get(own, 0) + 1
+        if len(kinds) > 1:
+            second_clock.append(name)
+    timed = ", ".join(f"{clock} {count}" for clock, count in sorted(per_clock.items()))
+    notes = []
+    if second_clock:
+        notes.append(f"also to the other clock, whose registers they reach: {compact(second_clock)}")
+    for edge, names in hold_alone.items():
+        if names:
+            notes.append(f"hold alone, {edge} edge, setup false outside shift mode: {compact(names)}")
+    if unread:
+        notes.append(f"no arc, no cell on the net in the layout: {compact(unread)}")
+    report.check(f"{tag} input arcs", misses,
+                 f"setup and hold to the SDC's clock on {sum(per_clock.values())} of {inputs} inputs ({timed}), "
+                 f"hold alone on {sum(len(names) for names in hold_alone.values())}, none on {len(unread)}",
+                 notes)
+
+    # Outputs
+    misses = []
+    per_clock = {}
+    constants = []
+    reset_arcs = {}
+    outputs = 0
+    for name in sorted(set(signals) & set(view.pins)):
+        if macro.pins[name].direction != "OUTPUT":
+            continue
+        outputs += 1
+        arcs = view.arcs(name)
+        if layout.constant(name):
+            if arcs:
+                misses.append(f"{name}: {len(arcs)} arcs on a tie-cell output")
+            else:
+                constants.append(name)
+            continue
+        if name not in constraints.output_clock:
+            misses.append(f"{name}: no output delay in the SDC")
+            continue
+        own = clocks[constraints.output_clock[name]]
+        edge = [tables for kind, related, tables in arcs if kind == "rising_edge" and related == own]
+        if not edge or not all({"cell_rise", "cell_fall"} <= set(tables) for tables in edge):
+            misses.append(f"{name}: no rising-edge arc from {own} with rise and fall delays")
+            continue
+        per_clock[own] = per_clock.get(own, 0) + 1
+
+        # A reset input in test mode reaches a register's asynchronous clear
+        # without a synchronizer, so the clear-to-output path is an arc
+        for kind, related, tables in arcs:
+            if kind == "rising_edge" and related == own:
+                continue
+            if kind == "combinational" and related in design.reset_clocks:
+                reset_arcs.setdefault(related, []).append(name)
+            else:
+                misses.append(f"{name}: {kind} arc related to {related}")
+    timed = ", ".join(f"{clock} {count}" for clock, count in sorted(per_clock.items()))
+    notes = [f"also from {related}: {compact(names)}" for related, names in sorted(reset_arcs.items())]
+    if constants:
+        notes.append(f"no arc, tie cell alone on the net: {compact(constants)}")
+    report.check(f"{tag} output arcs", misses,
+                 f"clock-to-output from the SDC's clock on {sum(per_clock.values())} of {outputs} outputs ({timed}), "
+                 f"none on {len(constants)}",
+                 notes)
+
+
+def top_order_targets(views, signals, macro, layout, constraints):
+    """Clock-to-output, reset-to-output and latency arcs that the corners must order."""
+    targets = []
+    for name in sorted(signals):
+        if macro.pins[name].direction != "OUTPUT" or layout.constant(name):
+            continue
+        if name in constraints.output_clock:
+            targets.append((name, "rising_edge", constraints.clocks[constraints.output_clock[name]]))
+        combinational = {related for view in views.values() if name in view.pins
+                         for kind, related, _ in view.arcs(name) if kind == "combinational"}
+        targets += [(name, "combinational", related) for related in sorted(combinational)]
+    for port in sorted(constraints.clocks.values()):
+        targets += [(port, "max_clock_tree_path", None), (port, "min_clock_tree_path", None)]
+    return targets
+
+
+def check_corner_order(report, views, targets, kinds):
     """Every delay of the fast view below the typical one, below the slow one."""
     misses = []
     compared = 0
     order = ("fast", "typ", "slow")
-    targets = [(name, "rising_edge", CLOCK) for name in sorted(signals)
-               if macro.pins[name].direction == "OUTPUT" and not layout.constant(name)]
-    targets += [(CLOCK, "max_clock_tree_path", None), (CLOCK, "min_clock_tree_path", None)]
     for name, kind, related in targets:
         per_corner = []
         for corner in order:
@@ -1038,7 +1525,7 @@ def check_corner_order(report, views, signals, macro, layout):
                      if arc_kind == kind and arc_related == related]
             per_corner.append(found[0] if found else None)
         if None in per_corner:
-            misses.append(f"{name}: {kind} arc missing in a view")
+            misses.append(f"{name}: {kind} arc{f' from {related}' if related else ''} missing in a view")
             continue
         for table in ("cell_rise", "cell_fall"):
             if any(table not in tables for tables in per_corner):
@@ -1052,34 +1539,60 @@ def check_corner_order(report, views, signals, macro, layout):
                     misses.append(f"{name} {table} at {point:g} pF: fast {a:.5f}, typ {b:.5f}, slow {c:.5f} ns")
                     break
     report.check("lib corner order", misses,
-                 f"fast < typ < slow at all {compared} points of {len(targets)} arcs (clock-to-output and "
-                 f"{CLOCK} latency)")
+                 f"fast < typ < slow at all {compared} points of {len(targets)} arcs ({kinds})")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the partition's LEF and Liberty views against its layout.")
-    parser.add_argument("--layout", required=True, help="the routed partition's DEF")
+    parser = argparse.ArgumentParser(description="Check a level's LEF and Liberty views against its layout.")
+    parser.add_argument("--level", choices=("hmb_part", "hmb_top"), default="hmb_part")
+    parser.add_argument("--layout", required=True, help="the level's routed DEF")
     parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF")
     parser.add_argument("--lef", required=True)
     for corner in CORNERS:
         parser.add_argument(f"--{corner}", required=True, help=f"Liberty view of the {corner} corner")
+    parser.add_argument("--rtl", help="the top's RTL, for its ports (hmb_top only)")
+    parser.add_argument("--sdc", help="the top's SDC, for its clocks and port delays (hmb_top only)")
     args = parser.parse_args()
+    if args.level == "hmb_top" and not (args.rtl and args.sdc):
+        parser.error("hmb_top needs --rtl and --sdc")
+    if args.level == "hmb_part" and (args.rtl or args.sdc):
+        parser.error("--rtl and --sdc are read for hmb_top only")
     report = Report()
     try:
-        tech_layers, tech_vias = parse_tech(args.tech_lef)
+        tech_layers, routing_layers, tech_vias = parse_tech(args.tech_lef)
         units, macros = parse_lef(args.lef)
         if len(macros) != 1:
             raise ViewError(f"{args.lef}: {len(macros)} macros, expected one")
         macro = next(iter(macros.values()))
+        if macro.name != args.level:
+            raise ViewError(f"{args.lef}: macro {macro.name}, but the level is {args.level}")
+        if args.level == "hmb_top":
+            design = Design(args.rtl, args.level)
+            constraints = Constraints(args.sdc, design)
         layout = parse_def(args.layout, tech_vias)
         print(f"view_check: {args.lef} against {args.layout}")
-        signals, supplies = check_lef(report, macro, units, layout, tech_layers)
+        signals, supplies = check_lef(report, macro, units, layout)
+        if args.level == "hmb_part":
+            check_part_lef(report, macro, layout, tech_layers)
+        else:
+            check_top_lef(report, macro, layout, tech_layers, routing_layers, design)
         views = {}
         for corner in CORNERS:
             path = getattr(args, corner)
             views[corner] = LibertyView(path)
-            check_liberty(report, corner, views[corner], macro, signals, supplies, layout)
-        check_corner_order(report, views, signals, macro, layout)
+            check_liberty(report, corner, views[corner], macro, signals, supplies)
+            if args.level == "hmb_part":
+                check_part_arcs(report, corner, views[corner], macro, signals, layout)
+            else:
+                check_top_arcs(report, corner, views[corner], macro, signals, layout, design, constraints)
+        if args.level == "hmb_part":
+            targets = [(name, "rising_edge", CLOCK) for name in sorted(signals)
+                       if macro.pins[name].direction == "OUTPUT" and not layout.constant(name)]
+            targets += [(CLOCK, "max_clock_tree_path", None), (CLOCK, "min_clock_tree_path", None)]
+            check_corner_order(report, views, targets, f"clock-to-output and {CLOCK} latency")
+        else:
+            targets = top_order_targets(views, signals, macro, layout, constraints)
+            check_corner_order(report, views, targets, "clock-to-output, reset-to-output and clock latency")
     except (ViewError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  {'parse':<28} {type(error).__name__}: {error}")
         print("view_check: FAIL (a view or the layout could not be read)")

@@ -114,8 +114,8 @@ Each open item stands in `signoff/pending` with its figure and cause.
 | `make interface-compare` | the top timed with the partition views as sign-off times it, against flat timing, per interface class (after `make flat-timing`) |
 | `make analyses` | the hand-off analyses record (timing, power, IR drop maps, area) from both sign-off folders and the flat checks' outputs |
 | `make top-views` | the top's LEF and one Liberty view a corner, from its layout of `TOP_VARIANT` with sign-off's extraction of it |
-| `make handoff` | each level's GDS, sign-off's netlist and SPEF per corner, SDC, LEF and Liberty views into `build/handoff/`, with the view read-back check; after `make signoff` |
-| `make view-check`, `make pin-map` | the partition's LEF and Liberty views read back against its layout; pictures of each edge's pin order |
+| `make handoff` | each level's GDS, sign-off's netlist and SPEF per corner, SDC, LEF and Liberty views into `build/handoff/`, with the view read-back check of both levels; after `make signoff` |
+| `make view-check`, `make pin-map` | one level's LEF and Liberty views read back against its layout (`LEVEL=hmb_part`, the default, or `hmb_top`, whose views are also read against its RTL ports and SDC clocks); pictures of each edge's pin order |
 | `make flat-timing`, `make insertion-delay`, `make power-ratios` | both levels linked flat (`scripts/flat.mk`); inputs from the sign-off folders, or `FLAT_SOURCE=flow` or `placed`, or folders named by `FLAT_PART_DIR` and `FLAT_TOP_DIR` (`FLAT_PART_PARASITICS=none` or `FLAT_TOP_PARASITICS=none` for a netlist without SPEF) |
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD
