@@ -429,8 +429,9 @@ include scripts/flat.mk
 # checks' outputs where they were made from the same folders
 ANALYSES_RUN    ?= route10
 ANALYSES_RECORD ?= analyses01
+ANALYSES_PART_RUN ?= $(ANALYSES_RUN)
 
 analyses:
 	$(PYTHON_EXE) scripts/analyses.py --part build/signoff/hmb_part --top build/signoff/hmb_top \
-	  --flat $(FLAT_BUILD) --run $(ANALYSES_RUN) --record $(ANALYSES_RECORD) \
+	  --flat $(FLAT_BUILD) --run $(ANALYSES_RUN) --part-run $(ANALYSES_PART_RUN) --record $(ANALYSES_RECORD) \
 	  --out runs/$(ANALYSES_RECORD).rst --images doc/images

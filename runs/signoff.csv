@@ -31,15 +31,15 @@ hmb_top,bench_idle_start_ns,5088.96
 hmb_top,bench_quadrant_rate_pct,100
 hmb_top,bench_quarter_end_ns,38686
 hmb_top,bench_quarter_start_ns,4587.32
-hmb_top,cell_area_um2,983298
+hmb_top,cell_area_um2,986957
 hmb_top,core_area_um2,1.2691e+07
 hmb_top,die_area_um2,1.29923e+07
 hmb_top,excepted_endpoints,20
 hmb_top,exceptions,3
-hmb_top,hold_slack_ns,0.07124
+hmb_top,hold_slack_ns,0.059925
 hmb_top,period_ns,8.333
-hmb_top,power_mw,267.667
-hmb_top,setup_slack_ns,0.252065
+hmb_top,power_mw,267.98
+hmb_top,setup_slack_ns,0.136849
 hmb_top,synth_cells,37399
 hmb_top,timed_endpoints,39660
-hmb_top,wire_length_um,4.71965e+06
+hmb_top,wire_length_um,4.73389e+06
