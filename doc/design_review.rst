@@ -494,10 +494,12 @@ the specification and became a bench test.
        register) and 23 ps at fast, against 20 ps allowed (run route13).
        The slack on those paths is over 4.4 ns.
      - low
-     - Open. ``bist_fail[0]`` leaves the partition through an
-       ``sg13g2_buf_2`` into 0.345 pF of the top's wire. The view's arc at
-       that lumped load and its short wire delay read 34 ps earlier than
-       flat timing's RC wire, and the far end's slower slew costs 9 ps of
-       setup time. A stronger partition output buffer, or a buffer at the
-       top on such nets, needs a rebuild.
+     - Fixed in run route14. ``bist_fail[0]`` left the partition through
+       an ``sg13g2_buf_2`` into 0.345 pF of the top's wire, and the view's
+       arc at that lumped load read 34 ps earlier than flat timing's RC
+       wire, with 9 ps more lost to the far end's slower slew. The top now
+       places an ``sg13g2_buf_4`` beside every partition output pin that it
+       reads (188), so each output drives about 10 um of wire. Every class
+       is within 20 ps (partition-output setup -3 ps at slow, +3 ps at
+       fast).
      - ``make interface-compare``

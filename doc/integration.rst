@@ -13,14 +13,15 @@ takes two clocks from one source, ``clk_core`` at 120 MHz and ``clk_ctrl``
 at 60 MHz. The chip sees only ``hmb_top``'s ports, which are given in the
 interface document (Izumo-HMB Interface Specification, section 1).
 
-Both levels are signed off: their whole sign-off runs ended SIGNOFF PASS
-in run route13. The layouts described here are those of route13: the
-partition's ECO round 2 of run route12, and the top rebuilt in route13 from
-its clock tree on that partition's views and repaired in its ECO round 1.
-Both layouts hold the committed RTL and constraints. Two of the project's
-own checks still miss (section 9). Every figure below names the run that produced it, and a figure
-that route13 did not measure again names the older run and layout that it
-comes from.
+Both levels are signed off. The partition's whole sign-off run ended
+SIGNOFF PASS in run route13, and the top's in run route14. The layouts
+described here are the partition's ECO round 2 of run route12, and the top
+rebuilt in route14 from global routing on that partition's views, with a
+buffer beside every partition output pin, and repaired in its ECO round 1.
+Both layouts hold the committed RTL and constraints. One of the project's
+own checks still misses (section 9). Every figure below names the run that
+produced it, and a figure that route14 did not measure again names the
+older run and layout that it comes from.
 
 1. Hand-off Views
 =================
@@ -44,9 +45,9 @@ Liberty        one file per corner                          one per corner
 The netlist of each level is the one that sign-off writes from the final
 layout. It holds the antenna diodes that the SPEF annotates, which the
 flow's own netlist leaves out, so the two files must be used together.
-``make handoff`` gathered these views from the layouts of run route13, and
-its read-back of the partition's views passed all 31 checks. The
-SPEF files are sign-off's own extraction of each corner (slow 1.08 V 125 C,
+``make handoff`` gathered these views from the top of run route14 and the
+partition of route13, and its read-back passed all 31 checks of the
+partition's views and all 34 of the top's. The SPEF files are sign-off's own extraction of each corner (slow 1.08 V 125 C,
 typical 1.2 V 25 C, fast 1.32 V -40 C). The SDC of each level holds both
 modes, chosen by the Tcl variable ``SIGNOFF_MODE`` (or the environment
 variable of the same name) set to ``func`` or ``shift`` before the file is
@@ -54,8 +55,9 @@ read. Left unset, it times the functional periods with ``scan_en`` and
 ``test_mode`` free, as the flow uses it.
 
 The partition's views of run route13 were written from its ECO round 2 with
-sign-off's extraction of that layout, and the top of route13 was finished on
-them. ``make view-check`` (``scripts/view_check.py``, 31 checks) reads the
+sign-off's extraction of that layout, and the tops of route13 and route14
+were finished on them. ``make view-check`` (``scripts/view_check.py``, 31
+checks) reads the
 partition's views back against its routed layout, and the views of route13
 pass all 31 against the layout of the partition's whole sign-off run. The
 LEF must carry every pin of the layout with the same name, direction, layer
@@ -71,30 +73,54 @@ The partition's views time every setup and hold margin again with the
 sign-off derates over five input transitions (0 to 1.0 ns), and a scan
 input's setup against the falling edge on which its lock-up latch closes.
 The following table compares them with flat timing of both levels on
-sign-off's netlists and SPEF of route13 (``make interface-compare``), by
+sign-off's netlists and SPEF of route14 (``make interface-compare``), by
 class of path across the partition boundary. Each figure is the slack in
 the views less the flat slack, so a positive figure means that the views
 are optimistic. The check allows 20 ps.
 
 =================================  ==========  ==========  ==========  ==========
-Class (run route13)                Setup,      Setup,      Hold,       Hold,
+Class (run route14)                Setup,      Setup,      Hold,       Hold,
                                    slow (ps)   fast (ps)   slow (ps)   fast (ps)
 =================================  ==========  ==========  ==========  ==========
-partition output to top register   +43         +23         -3          -7
-every other class, worst           +16         +9          +13         +9
+partition output to top register   -3          +3          -2          +2
+every other class, worst           +17         +11         +13         +5
 =================================  ==========  ==========  ==========  ==========
 
-The setup of partition outputs exceeds the 20 ps allowed at both corners,
-at the slow corner on ``u_part0``'s ``bist_fail[0]`` into its root gate's
-register (+4.475 ns in the views against +4.432 ns flat). Its cause in the
-views has not been traced. These paths keep more than 4.4 ns of slack flat,
-so no path of the block is below zero, but the top's sign-off, which times
-the partitions by their views, reads them slightly optimistic.
+Every class is within the 20 ps allowed. In route13 the setup of partition
+outputs read 43 ps optimistic at the slow corner and 23 ps at the fast one,
+because the partition's output buffer drove up to 0.348 pF of the top's
+wire, whose RC delay the view's lumped load does not model. The top of
+route14 places a buffer 10 um off the partition's edge in front of every
+output pin that it reads, so each output drives a short wire and one buffer
+input, inside the range of loads over which the views were written. The
+largest optimism left is 17 ps, on the setup of scan outputs at the slow
+corner (``u_part0``'s ``scan_out[2]``).
 
-The top's own LEF and Liberty views (``make top-views``) were written in
-run route13 from its ECO round 1 with sign-off's extraction. They keep
+The top's own LEF and Liberty views (``make top-views``) are written from
+its final layout with sign-off's extraction. They keep
 ``write_timing_model``'s margins, without the derates that the partition's
-views carry, and no check reads them back against the layout.
+views carry. ``make view-check LEVEL=hmb_top`` (34 checks) reads them back
+against the routed top, the ports of ``rtl/hmb_top.sv`` and the clocks of
+its SDC. Every pin must match the layout in name, direction, layer, shape
+and die edge (the return stream on the west edge, the grid stream on the
+east and the control port on the south), with VDD and VSS as three taps
+each on the north and south edges on TopMetal2, and every metal layer that
+the layout wires blocked over the whole die. Each Liberty view must carry
+``clk_core`` and ``clk_ctrl`` with their tree latency, setup and hold on
+every input to the clock that the SDC gives it, and a clock-to-output arc on
+every output, with the fast view below the typical and the typical below the
+slow. Inputs without a cell on their net (address bits 1 and 0, write-data
+bits above 13, the upper write strobes, and the return stream's tag bits and
+azimuth bits below sector resolution) and tie-driven outputs carry no arc,
+and the scan inputs carry hold alone, because the SDC leaves their setup
+false outside shift mode.
+
+The top's views are written in the flow's mode, with ``scan_en`` and
+``test_mode`` free. So shift mode cannot be timed from them, and the three
+AXI4-Lite ready outputs carry combinational arcs from ``rst_ctrl_n`` and
+``test_mode`` (about 3.5 ns at the slow corner) that exist only with
+``test_mode`` high. ``write_timing_model`` models the reset inputs with setup
+and hold arcs rather than recovery and removal, in both levels' views.
 
 2. Clocks
 =========
@@ -117,8 +143,9 @@ Port           Edge    Period      Shift period   Pin position
 ``clk_core`` feeds the top's own tree and, through a trunk of nine
 ``sg13g2_buf_16``, the four partition root gates, each of which drives its
 partition's clock pin through a buffer. ``clk_ctrl`` passes a chain of 21
-``sg13g2_buf_16`` after its pin, which brings its 70 registers close to the
-mean latency of the top's ``clk_core`` registers (run route13). The pin
+``sg13g2_buf_16`` after its pin, which brings the mean latency of its 70
+registers to within 0.306 ns of that of the top's ``clk_core`` registers at
+the slow corner (run route14; section 2.2). The pin
 placer sets the order of the ports along each edge, so the clock pins can
 move within their edge's span when the top is built again (section 3.1). The
 SDC applies 250 ps of setup and 50 ps of hold uncertainty to both clocks and
@@ -133,42 +160,44 @@ Height-Map Binner, section 4.4). The partition's SDC takes its boundary skew
 from it, and the top's port budgets count from the registers whose latency
 it sets. The following table gives each segment against the routed block,
 measured flat on sign-off's netlists and SPEF of the partition's ECO round 2
-and the top's ECO round 1 by ``make insertion-delay`` (run route13), unless
+and the top's ECO round 1 by ``make insertion-delay`` (run route14), unless
 a row says otherwise.
 
 ============================================  ==========  ===============  ==========
 Segment                                       Budget      Measured         Run
                                               (ns)        (ns)
 ============================================  ==========  ===============  ==========
-Top pin to a partition clock pin              2.2         2.187 to 2.244   route13
-Partition pin to its flops, latest            2.6         2.564            route13
-Top pin to any partition flop                 4.8         3.980 to 4.808   route13
-Top pin to the top's ``clk_core`` registers   2.8 to 3.6  3.240 to 4.035   route13
-Same, in the top's own sign-off               2.8 to 3.6  3.086 to 3.843   route13
-Top pin to partition SRAM clock pins          none        4.007 to 4.391   route13
+Top pin to a partition clock pin              2.2         2.143 to 2.210   route14
+Partition pin to its flops, latest            2.6         2.568            route14
+Top pin to any partition flop                 4.8         3.939 to 4.778   route14
+Top pin to the top's ``clk_core`` registers   2.8 to 3.6  3.292 to 4.120   route14
+Same, in the top's own sign-off               2.8 to 3.6  3.135 to 3.924   route14
+Top pin to partition SRAM clock pins          none        3.966 to 4.362   route14
 Boundary skew, slow corner                    1.5         1.065            analyses01
 Boundary skew, fast corner                    0.8         not measured
-``clk_ctrl`` less ``clk_core`` mean latency   0.3         -0.207 (slow),   route13
-                                                          -0.085 (typ),
-                                                          +0.016 (fast)
+``clk_ctrl`` less ``clk_core`` mean latency   0.3         -0.306 (slow),   route14
+                                                          -0.166 (typ),
+                                                          -0.052 (fast)
 ============================================  ==========  ===============  ==========
 
 The specification's limit of 5.1 ns from the clock pin to any partition flop
-is met with 0.292 ns to spare. Three segments exceed their budget. The
-partition clock pins are reached up to 0.044 ns late, which takes the latest
-partition flop 0.008 ns past its 4.8 ns. The top's registers reach 4.035 ns
-in the flat session and 3.843 ns in the top's own sign-off, which times the
-partitions by their views, against 3.6 ns. The latest of them is
-``u_ring_table.table_busy`` in both. These segments are budget figures, not
-sign-off checks, no path is below zero in either session, and every port
-register lies within sign-off's port skew (section 2.3). The flat session
-reads the top's registers 0.15 to 0.19 ns later than the top's own sign-off,
-and that difference has not been traced. The row of the top's own sign-off
-and the ``clk_ctrl`` row come from the top's whole sign-off run, over all
-8,101 ``clk_core`` and 70 ``clk_ctrl`` registers. The boundary skew was not
-measured on route13. Its figure was taken on route10's top before its ECO
-(run analyses01), as the mean latency of the partition flops less that of
-the top registers that face them.
+is met with 0.322 ns to spare. Three segments exceed their budget. The
+partition clock pins are reached up to 0.010 ns late, although the latest
+partition flop stays 0.022 ns inside its 4.8 ns. The top's registers reach
+4.120 ns in the flat session and 3.924 ns in the top's own sign-off, which
+times the partitions by their views, against 3.6 ns. The latest of them is
+``u_ring_map.encode_sector[6]`` in both. The mean latency of the
+``clk_ctrl`` registers is 0.306 ns below that of the ``clk_core`` registers
+at the slow corner, 0.006 ns past its budget. These segments are budget
+figures, not sign-off checks, no path is below zero in either session, and
+every port register lies within sign-off's port skew (section 2.3). The
+flat session reads the top's registers 0.16 to 0.20 ns later than the top's
+own sign-off, and that difference has not been traced. The row of the top's
+own sign-off and the ``clk_ctrl`` row come from the top's whole sign-off run
+(route14), over all 8,101 ``clk_core`` and 70 ``clk_ctrl`` registers. The
+boundary skew was not measured on route13 or route14. Its figure was taken
+on route10's top before its ECO (run analyses01), as the mean latency of the
+partition flops less that of the top registers that face them.
 
 2.3 Port timing and its reference
 ---------------------------------
@@ -202,31 +231,32 @@ core reset and test  clk_core  3.3 ns   3.3 ns   ``rst_core_n``, ``scan_en``,
 
 Outside shift mode a scan input reaches only a lock-up latch or a scan data
 pin that ``scan_en`` deselects, so the SDC times its setup in shift mode
-alone and its hold in every mode. The layouts of run route13 were built and
-signed off with this SDC. Inputs are driven in the SDC by ``sg13g2_buf_4``,
-and every port carries a load of 20 fF.
+alone and its hold in every mode. The layouts of runs route13 and route14
+were built and signed off with this SDC. Inputs are driven in the SDC by
+``sg13g2_buf_4``, and every port carries a load of 20 fF.
 
 The following table gives the worst slack of the port paths of each
 interface in ``func`` mode, setup at the slow corner and hold at the fast
 corner, from the top's whole sign-off run on its ECO round 1 (run
-route13).
+route14).
 
 ===================  ===========  ==========  ===========  ===========
 Interface            Input        Input       Output       Output
                      setup (ns)   hold (ns)   setup (ns)   hold (ns)
 ===================  ===========  ==========  ===========  ===========
-return stream        +0.326       +0.071      +2.486       +0.513
-grid stream          +0.530       +0.377      +2.794       +0.177
-control port         +4.905       +0.200      +4.581       +0.369
-scan ports           none         +0.255      +0.950       +0.346
+return stream        +0.554       +0.062      +2.175       +0.584
+grid stream          +0.721       +0.386      +2.830       +0.205
+control port         +4.526       +0.210      +4.518       +0.361
+scan ports           none         +0.224      +1.125       +0.333
 ===================  ===========  ==========  ===========  ===========
 
 The return stream's input setup is set by ``s_axis_ret_tlast`` into the
-``tready`` register, and its input hold by ``s_axis_ret_tdata[26]`` into
-the input skid buffer, which is also the block's worst hold.
+``tready`` register, and its input hold by ``s_axis_ret_tdata[32]`` into
+the input skid buffer, 2 ps above the block's worst hold (+0.060 ns, a scan
+path inside the ring table).
 
 The reference arrival depends on the corner. The following table gives the
-mean latency of each clock's registers in the top of run route13 (ECO round
+mean latency of each clock's registers in the top of run route14 (ECO round
 1), from sign-off's session of each corner, together with the spread of the
 registers on port paths about the mean at the slow corner. The register that
 the SDC takes as reference lies within 1 ps of the mean at every corner.
@@ -234,22 +264,22 @@ the SDC takes as reference lies within 1 ps of the mean at every corner.
 ==============  ==========  ============  ==========  =====================
 Clock           Slow (ns)   Typical (ns)  Fast (ns)   Port registers, slow
 ==============  ==========  ============  ==========  =====================
-``clk_core``    3.350       2.113         1.406       198, within 0.320 ns
-``clk_ctrl``    3.143       2.028         1.422       70, within 0.040 ns
+``clk_core``    3.408       2.160         1.447       198, within 0.355 ns
+``clk_ctrl``    3.102       1.994         1.395       70, within 0.045 ns
 ==============  ==========  ============  ==========  =====================
 
 A register of the chip that faces the block must therefore be clocked about
-3.35 ns (slow), 2.11 ns (typical) and 1.41 ns (fast) after the edge at the
-block's ``clk_core`` pin, and about 3.14, 2.03 and 1.42 ns after the edge at
+3.41 ns (slow), 2.16 ns (typical) and 1.45 ns (fast) after the edge at the
+block's ``clk_core`` pin, and about 3.10, 1.99 and 1.40 ns after the edge at
 its ``clk_ctrl`` pin. Any difference counts against the budgets above, and
 the chip's side of each port path needs its own uncertainty and derates.
 Sign-off's clock check holds the port registers within 0.5 ns of the mean.
 
 No tolerance has been derived for skew between the two clock pins, and the
 block's own timing assumes none. Hold from ``clk_ctrl`` registers to
-``clk_core`` registers has 0.096 ns to spare at the fast corner in the top's
-whole sign-off run (run route13, ``u_axil.s_axil_rdata[14]`` to
-``u_regfile.read_data[18]``), so the chip should treat the two pins as one
+``clk_core`` registers has 0.129 ns to spare at the fast corner in the top's
+whole sign-off run (run route14, ``u_axil.write_data[9]`` to
+``u_regfile.cfg_ground[9]``), so the chip should treat the two pins as one
 balanced pair of sinks.
 
 3. Pin Map
@@ -364,14 +394,15 @@ results.
 ==========  =============  ==================  =====================  ========
 Level       Share at 1.25  Limit at the drain  Result, worst rail     Run
 ==========  =============  ==================  =====================  ========
-hmb_top     1.2%           0.96%               0.393% (4.71 mV, VSS)  route13
+hmb_top     1.2%           0.96%               0.393% (4.72 mV, VSS)  route14
 hmb_part    0.8%           0.64%               0.114% (1.36 mV, VSS)  route13
 ==========  =============  ==================  =====================  ========
 
-Scaled to 1.25 times the drain power, the worst drops of the two levels in
-route13 (0.389% and 0.105% on VDD, 0.393% and 0.114% on VSS) add to at most
-0.618% on VDD and 0.633% on VSS. The two worst nodes lie at different
-places, so the sum is an upper bound. The drop of the chip's own grid up to
+Scaled to 1.25 times the drain power, the worst drops of the top in route14
+and the partition in route13 (0.390% and 0.105% on VDD, 0.393% and 0.114%
+on VSS) add to at most 0.618% on VDD and 0.633% on VSS. The two worst nodes
+lie at different places, so the sum is an upper bound. The drop of the
+chip's own grid up to
 the taps comes on top of these figures, and the specification's shares leave
 none of the 2% to it. The top's solve takes each partition as one current
 source at its centre, so its drop around the partitions is an estimate. The
@@ -484,9 +515,9 @@ The block has 20 chains from ``scan_in[i]`` on the west edge to
 along any chain. Chain ``4 q + k`` runs through chain ``k`` of ``u_part<q>``,
 entering it through a lock-up latch that is open while ``clk_core`` is
 high (four in each partition). Chains 16 to 19 hold the top's own flops
-on both clocks. The following table gives the chains of run route13, as
-traced by ``make scan-shift`` on sign-off's netlists of the partition's ECO
-round 2 and the top's ECO round 1.
+on both clocks. The following table gives the chains of run route14, the
+same as those of route13, as traced by ``make scan-shift`` on sign-off's
+netlists of the partition's ECO round 2 and the top's ECO round 1.
 
 =========  ==============  ==================  ===============================
 Chains     Flops a chain   Partition ports     Contents
@@ -498,9 +529,9 @@ Chains     Flops a chain   Partition ports     Contents
 
 Both clocks must carry the same 50 ns waveform while the chains shift. A
 full load takes 2,043 shift cycles, 102.15 us at 20 MHz. The shift
-simulation through every chain of those netlists passed in run route13
-(4,150 cycles at 50 ns), as did the partition's four chains alone (3,984
-cycles).
+simulation through every chain of those netlists passed in run route14
+(4,150 cycles at 50 ns), and the partition's four chains alone passed in
+run route13 (3,984 cycles).
 
 6.3 Memory BIST
 ---------------
@@ -540,9 +571,9 @@ simulation of the partition's whole sign-off run (run route13), which runs
 the partition's final netlist in the top-level testbench from four start
 states, the testbench read done 5,304 and 5,240 cycles after its two writes,
 with every fail bit clear. The top's whole run read the same counts on the
-top's final netlist (run route13). The fault test, which plants a stuck bit
+top's final netlist (run route14). The fault test, which plants a stuck bit
 and a coupling fault in each bank in turn and expects that bank's fail bit
-alone, passed on sign-off's netlists of route13 at both levels (``make
+alone, passed on sign-off's netlists of route14 at both levels (``make
 bist-faults``, 16 banks in 64 BIST runs).
 
 6.4 Quiescent-current test
@@ -580,10 +611,11 @@ The routed netlists hold only static CMOS cells: logic gates, buffers and
 delay cells, scan flops, latch-based clock gates, the four lock-up latches
 of each partition, tie cells, antenna diodes and the SRAMs. No tri-state
 driver, pull-up, bus keeper, oscillator or dynamic logic is used (sign-off's
-netlists of run route13 at both levels). Sign-off's structure check finds no
-undriven net or pin, no net whose drivers can fight and no combinational
-loop at either level (run route13). In functional idle the SRAM enables are
-low as well (Izumo-HMB Height-Map Binner, section 3).
+netlists of the partition of run route13 and the top of run route14).
+Sign-off's structure check finds no undriven net or pin, no net whose
+drivers can fight and no combinational loop at either level (runs route13
+and route14). In functional idle the SRAM enables are low as well
+(Izumo-HMB Height-Map Binner, section 3).
 
 The following table gives the leakage from sign-off's power reports at the
 typical corner (1.2 V, 25 C), summed over the instances of each part.
@@ -591,13 +623,13 @@ typical corner (1.2 V, 25 C), summed over the instances of each part.
 ==================================  ==============  ==========  ========
 Part                                One level (uW)  Block (uW)  Run
 ==================================  ==============  ==========  ========
-top's own cells                     14.03           14.03       route13
+top's own cells                     14.12           14.12       route14
 cells of one partition              17.73           70.93       route13
 four SRAMs of one partition         1.58            6.34        route13
-whole block                                         91.30
+whole block                                         91.39
 ==================================  ==============  ==========  ========
 
-The block therefore draws about 76.1 uA of leakage at 1.2 V and 25 C. That
+The block therefore draws about 76.2 uA of leakage at 1.2 V and 25 C. That
 is already within the range of practical IDDQ thresholds, 10 to 100 uA
 after An Effective Design-for-Iddq-Testing Approach for Embedded Cores Based
 System-on-Chip (section 2), so a defect in the block will be hard to
@@ -612,7 +644,7 @@ The following table gives the power of the routed netlists of both levels
 with sign-off's SPEF at the typical corner, over the windows that the
 testbench prints, as measured by ``make power-ratios`` on sign-off's
 netlists and SPEF of the partition's ECO round 2 and the top's ECO round 1
-(run route13). Partition figures are those of ``u_part0``, and the block's
+(run route14). Partition figures are those of ``u_part0``, and the block's
 cells are the top's and four partitions'. SRAM power comes from the counted
 reads and writes at the kit's Liberty energies.
 
@@ -620,39 +652,41 @@ reads and writes at the kit's Liberty energies.
 Workload       Top cells   Partition    Block       Block SRAM  Total
                            cells, each  cells
 =============  ==========  ===========  ==========  ==========  ==========
-idle           5.052 mW    0.032 mW     5.178 mW    0.020 mW    5.198 mW
-quarter load   6.230 mW    2.940 mW     17.991 mW   4.824 mW    22.815 mW
-full load      10.158 mW   6.127 mW     34.667 mW   16.653 mW   51.320 mW
+idle           5.068 mW    0.032 mW     5.194 mW    0.020 mW    5.214 mW
+quarter load   6.254 mW    2.940 mW     18.015 mW   4.824 mW    22.838 mW
+full load      10.172 mW   6.127 mW     34.681 mW   16.653 mW   51.334 mW
 =============  ==========  ===========  ==========  ==========  ==========
 
 The following table gives the two ratios against the specification's
 limits (Izumo-HMB Height-Map Binner, section 5).
 
 =========================================  =======  ======  ======
-Ratio (run route13)                        Result   Limit   Status
+Ratio (run route14)                        Result   Limit   Status
 =========================================  =======  ======  ======
-idle cells over full-load cells            14.94%   15%     met
-quarter cells and SRAMs over full load     44.46%   40%     missed
+idle cells over full-load cells            14.98%   15%     met
+quarter cells and SRAMs over full load     44.49%   40%     missed
 =========================================  =======  ======  ======
 
-At idle the top's own cells take 5.05 of the block's 5.18 mW. Taking the
+At idle the top's own cells take 5.07 of the block's 5.19 mW. Taking the
 clock tree's padding out of the top in run route13 lowered them from
-5.496 mW (run route12), which brings the idle ratio under its limit with
-0.06 points to spare. At quarter load each partition takes 2.94 of its
-6.13 mW of full load for a quarter of the returns. At one return every four
-cycles the root gate's hold of six cycles after the last transfer keeps the
-gate open through the whole window, so the partition's tree below it and
-its ungated registers switch on every edge, and the top's trees above its
-own gates take about the same 5 mW in every window. A shorter hold is a
+5.496 mW (run route12) to 5.052 mW, which brought the idle ratio under its
+limit. The top of route14 takes 5.068 mW, so the ratio has 0.02 points to
+spare. At quarter load each partition takes 2.94 of its 6.13 mW of full
+load for a quarter of the returns. At one return every four cycles the root
+gate's hold of six cycles after the last transfer keeps the gate open
+through the whole window, so the partition's tree below it and its ungated
+registers switch on every edge, and the top's trees above its own gates take
+about the same 5 mW in every window. A shorter hold is a
 change of the RTL and needs both levels built again.
 
 The frame-end drain, which lights all 16 banks and the four fit pipelines at
 once, is the peak. Sign-off's power check over the drain window gives
-267.7 mW for the block, of which 16.26 mW is the top's own and 62.85 mW each
-partition's, 54.97 mW in cells and 7.88 mW in SRAMs (run route13). This is
-about 223 mA per rail at 1.2 V, and about 279 mA at 1.25 times the drain
-power, where the static drop is limited. These figures leave out glitch
-power, because the activity comes from simulations without cell delays.
+268.0 mW for the block, of which 16.57 mW is the top's own (run route14)
+and 62.85 mW each partition's, 54.97 mW in cells and 7.88 mW in SRAMs (run
+route13). This is about 223 mA per rail at 1.2 V, and about 279 mA at 1.25
+times the drain power, where the static drop is limited. These figures
+leave out glitch power, because the activity comes from simulations
+without cell delays.
 
 8. Integration Checklist
 ========================
@@ -663,7 +697,7 @@ derive:
 * ``clk_core`` and ``clk_ctrl`` come from one source with their rising edges
   aligned at the pins (section 2.1).
 * The chip's registers that face the block are clocked in step with the
-  block's reference registers, about 3.35 ns after the block's pin edge at
+  block's reference registers, about 3.41 ns after the block's pin edge at
   the slow corner, and the port budgets are met from that reference
   (section 2.3).
 * All twelve TopMetal2 taps are joined to the chip's grid, and the chip
@@ -685,25 +719,27 @@ Both levels are signed off. The partition's whole sign-off run on its ECO
 round 2 ended SIGNOFF PASS with 29 checks passed, DRC with the kit's extra
 rules and LVS among them (run route13). The top's whole run on its ECO round
 1 ended SIGNOFF PASS with 30 checks passed, ``levels`` among them (run
-route13). Its DRC ran the kit's main rules (590 rules, no marker), and its
+route14). Its DRC ran the kit's main rules (590 rules, no marker), and its
 DRC and LVS took the partitions as black boxes, which pass in their own run.
-Two of the project's own checks miss. The following table gives the project's own checks on
-sign-off's netlists and SPEF of both levels (run route13).
+One of the project's own checks misses. The following table gives the
+project's own checks on sign-off's netlists and SPEF of the partition's ECO
+round 2 and the top's ECO round 1 (run route14).
 
 ==========================  ========  ============================================
 Check                       Result    Figure
 ==========================  ========  ============================================
-``make insertion-delay``    pass      partition flops 3.980 to 4.808 ns against
+``make insertion-delay``    pass      partition flops 3.939 to 4.778 ns against
                                       5.1 ns
 ``make flat-timing``        pass      setup +0.032 ns (``func``, slow), hold
-                                      +0.071 ns (``func``, fast)
-``make interface-compare``  fail      partition-output setup 43 ps optimistic
-                                      in the views (section 1)
-``make power-ratios``       fail      idle 14.94% met, quarter load 44.46%
+                                      +0.060 ns (``func``, fast)
+``make interface-compare``  pass      every class within 20 ps, at most 17 ps
+                                      optimistic in the views (section 1)
+``make power-ratios``       fail      idle 14.98% met, quarter load 44.49%
                                       missed (section 7)
 ``make scan-shift``         pass      20 chains, 4,150 cycles (section 6.2)
 ``make xcheck``             pass      no control output unknown after reset,
-                                      both levels
+                                      the top (route14) and the partition
+                                      (route13)
 ``make bist-faults``        pass      16 banks, each fault flagged on its own
                                       bank alone
 ==========================  ========  ============================================
@@ -716,31 +752,28 @@ Item                      Figure and cause
 ========================  ====================================================
 top extra DRC rules       not run, because they exhausted the machine's 47 GB
                           when run flat over the top (route05). The kit's
-                          main rules pass, 590 rules with no marker, and the
-                          partition's whole run includes the extra rules,
-                          862 rules with no marker (route13).
-interface comparison      partition-output setup reads 43 ps better in the
-                          partition's views than flat at the slow corner
-                          (``u_part0``'s ``bist_fail[0]``) and 23 ps at the
-                          fast corner, against 20 ps allowed. The output
-                          leaves through an ``sg13g2_buf_2`` into 0.345 pF
-                          of the top's wire, whose RC delay the view's
-                          lumped load reads 34 ps short (route13).
-power ratios              quarter load 44.46% against 40%, after three
-                          attempts (runs power02, power04 and route13). The
-                          root gate's six-cycle hold keeps each partition's
-                          clock running at a quarter of the return rate
-                          (section 7). Idle meets its limit at 14.94%
+                          main rules pass, 590 rules with no marker
+                          (route14), and the partition's whole run includes
+                          the extra rules, 862 rules with no marker
                           (route13).
+power ratios              quarter load 44.49% against 40% (route14), after
+                          three attempts (runs power02, power04 and
+                          route13). The root gate's six-cycle hold keeps
+                          each partition's clock running at a quarter of the
+                          return rate (section 7). Idle meets its limit at
+                          14.98% (route14).
 ========================  ====================================================
 
 The hand-off itself has the following limitations:
 
-* The top's own LEF and Liberty views of route13 have not been read back
-  against the layout, and they keep ``write_timing_model``'s margins, without the
-  derates that the partition's views carry.
-* The layouts were built in steps over runs route12 and route13, and
-  ``make signoff`` has not yet rebuilt both levels from a clean checkout.
+* The top's own Liberty views keep ``write_timing_model``'s margins,
+  without the derates that the partition's views carry, and hold the flow's
+  mode alone (section 1). The read-back checks their pins and arcs, not
+  their values.
+* The layouts were built in steps over runs route12, route13 and route14.
+  ``make signoff`` from a clean checkout rebuilt both levels to detailed
+  routing with bit-identical databases (run route14), but has not yet run
+  to its end.
 * The SDC of both levels reads Tcl procedures from the sign-off command's
   installation for the port references of section 2.3, so a chip team needs
   those procedures or the port delays rewritten against the fixed latencies
@@ -749,6 +782,6 @@ The hand-off itself has the following limitations:
 * The Liberty views give VDD and VSS as plain input pins, not as ``pg_pin``
   groups.
 * Three segments of the latency budget are exceeded, the top's registers by
-  0.435 ns in flat timing. The boundary skew has not been measured on
-  route13 or at the fast corner, and no skew tolerance has been derived
-  between the two clock pins (section 2).
+  0.520 ns in flat timing. The boundary skew has not been measured on
+  route13 or route14 or at the fast corner, and no skew tolerance has been
+  derived between the two clock pins (section 2).

@@ -61,6 +61,10 @@ route13    hmb_top   5_1_grt     -0.026      -0.1        +0.091     0         --
 route13    hmb_top   6_final     +0.252      0           +0.027     0         0      --
 route13    hmb_top   eco1        +0.252      0           +0.071     0         0      --
 route13    flat      6_final     +0.032      0           +0.071     --        --     --
+route14    hmb_top   5_1_grt     -0.089      -0.3        +0.096     0         --     --
+route14    hmb_top   6_final     -0.034      -0.034      -0.011     0         0      --
+route14    hmb_top   eco1        +0.137      0           +0.060     0         0      --
+route14    flat      6_final     +0.032      0           +0.060     --        --     --
 =========  ========  ==========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
@@ -73,7 +77,7 @@ row at 6_final gives sign-off's figures on the extracted layout.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that the sign-off check ``record`` compares a later run with. Its
 partition's rows come from run route13 (ECO round 2 of route12's partition),
-the top's from run route13 (its ECO round 1).
+the top's from run route14 (its ECO round 1).
 
 Rows named ``eco1`` and ``eco2`` are ECO rounds on the routed layout, with
 sign-off's figures for the round (``scripts/eco_rounds.sh``). Run route11's
@@ -86,4 +90,6 @@ Run route12's rows at 6_final and eco1 are sign-off's timing checks
 top's layouts before their ECO rounds. Run route13 rebuilt the top from its
 clock tree and ran sign-off whole on both levels: the partition's row is
 route12's ECO round 2, and route13's flat row reads it with the top's ECO
-round 1.
+round 1. Run route14 rebuilt the top from global routing with a buffer at
+every partition output and ran sign-off whole on its ECO round 1; its flat
+row reads that top with the partition's ECO round 2 of route12.

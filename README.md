@@ -7,7 +7,7 @@ top level (`hmb_top`: front end, packer, AXI4-Lite control port) and one
 hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
-<img src="runs/images/route13_hmb_top.png" width="420" alt="hmb_top routed (run route13, ECO round 1): four partitions around the spine, whose routing shows between them">
+<img src="runs/images/route14_hmb_top.png" width="420" alt="hmb_top routed (run route14, ECO round 1): four partitions around the spine, whose routing shows between them">
 <img src="runs/images/route13_hmb_part.png" width="300" alt="hmb_part routed (run route12, ECO round 2, signed off in route13): SRAM rows along the north and south edges">
 
 ## Targets and results
@@ -31,19 +31,20 @@ corner. Figures from runs before route02 are at placement.
 | hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.032 ns / +0.063 ns (ECO round 2 of route12) | route13, sign-off's whole run (SIGNOFF PASS) |
 | hmb_part IR drop at frame-end drain | 0.64% | 0.114% (1.36 mV, VSS) | route13, sign-off |
 | hmb_part DRC / LVS | clean | clean, extra rules included / clean (the kit's SRAM as a black box) | route13, sign-off |
-| hmb_top setup / hold, routed, every mode and corner | 0 ns | +0.252 ns / +0.071 ns (ECO round 1) | route13, sign-off's whole run (SIGNOFF PASS) |
-| hmb_top IR drop at frame-end drain | 0.96% | 0.393% (4.71 mV, VSS) | route13, sign-off |
-| hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean (partitions as black boxes) | route13, sign-off |
-| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short, no open | route13, sign-off |
-| Insertion delay, top clock pin to partition flops | 5.1 ns | 4.808 ns (partition flops 3.980 to 4.808 ns, top registers 3.240 to 4.035 ns, routed, flat, slow corner) | route13, `make insertion-delay` (route09: 5.475 ns) |
-| Idle power ratio | at most 15% | 14.94% (route12: 16.07%, route11: 18.87%) | route13, `make power-ratios` on sign-off's netlists and SPEF |
-| Quarter-load power ratio | at most 40% | 44.46% (missed; route12: 45.01%, route11: 51.03%) | route13, `make power-ratios` |
+| hmb_top setup / hold, routed, every mode and corner | 0 ns | +0.137 ns / +0.060 ns (ECO round 1) | route14, sign-off's whole run (SIGNOFF PASS) |
+| hmb_top IR drop at frame-end drain | 0.96% | 0.393% (4.72 mV, VSS) | route14, sign-off |
+| hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean (partitions as black boxes) | route14, sign-off |
+| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short, no open | route14, sign-off |
+| Insertion delay, top clock pin to partition flops | 5.1 ns | 4.778 ns (partition flops 3.939 to 4.778 ns, top registers 3.292 to 4.120 ns, routed, flat, slow corner) | route14, `make insertion-delay` (route13: 4.808 ns, route09: 5.475 ns) |
+| Idle power ratio | at most 15% | 14.98% (route13: 14.94%, route12: 16.07%, route11: 18.87%) | route14, `make power-ratios` on sign-off's netlists and SPEF |
+| Quarter-load power ratio | at most 40% | 44.49% (missed; route13: 44.46%, route12: 45.01%, route11: 51.03%) | route14, `make power-ratios` |
+| Partition views against flat timing, per interface class | at most 20 ps optimistic | 17 ps at most (partition-output setup -3 ps; route13: 43 ps, missed) | route14, `make interface-compare` |
 | Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 27 / 18; partition 29 / 18 | mutants02 and power04 together, `make test` at commit a3c38f8 (before the power changes, mutants02: partition 29 / 19) |
-| Scan shift, every chain | pass | hmb_part pass (4 chains through their lock-up latches); hmb_top pass (20 chains, 39,527 flops, 16 lock-up latches) | route13, `make scan-shift` on sign-off's netlists |
-| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route13, `make xcheck` on sign-off's netlists |
-| Memory BIST passes on the final netlist | pass | pass at both levels (`final/test=bist`, from three random starts and from all ones) | route13, sign-off's gate-level simulation in the whole runs |
-| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on sign-off's netlists of both levels (16 banks, stuck read bit and coupling fault each, 64 BIST runs) and on the RTL | route13, `make bist-faults` (the project's own bench on the netlists, not sign-off's gate-level simulation); RTL: route12, `make bist-faults-rtl` |
+| Scan shift, every chain | pass | hmb_part pass (4 chains through their lock-up latches); hmb_top pass (20 chains, 39,527 flops, 16 lock-up latches) | hmb_part route13, hmb_top route14, `make scan-shift` on sign-off's netlists |
+| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | hmb_part route13, hmb_top route14, `make xcheck` on sign-off's netlists |
+| Memory BIST passes on the final netlist | pass | pass at both levels (`final/test=bist`, from three random starts and from all ones) | hmb_part route13, hmb_top route14, sign-off's gate-level simulation in the whole runs |
+| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on sign-off's netlists of both levels (16 banks, stuck read bit and coupling fault each, 64 BIST runs) and on the RTL | route14 (the top's netlist with the partition's of route13), `make bist-faults` (the project's own bench on the netlists, not sign-off's gate-level simulation); RTL: route12, `make bist-faults-rtl` |
 
 ## RTL freeze
 
@@ -57,38 +58,52 @@ of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
 
 ## Status
 
-Both levels are signed off. Sign-off's whole runs of run route13
-(`runs/route13.rst`) ended **SIGNOFF PASS** on `hmb_part` (ECO round 2 of
-route12's partition) and on `hmb_top` (rebuilt in route13 from its clock
-tree with the tree builder's padding removed, then one ECO round), with
-`--record`. This is **release 1.0** (`RELEASE.md`): `signoff run --release` ended
-SIGNOFF PASS on both levels (route13). Every figure of the tables above
-names its run. The release layouts come from the flow and RTL as committed
-at 298b99f (the partition's stages unchanged since route12), signed off with
-the configuration of 4f7f08c; the later commits add the hand-off targets,
-checks and records, and change no layout stage.
+Both levels are signed off. The top was rebuilt in run route14
+(`runs/route14.rst`) from global routing with a buffer beside every
+partition output pin, and its whole sign-off run ended **SIGNOFF PASS** with
+`--record`; the partition is route12's ECO round 2, whose whole run of
+route13 (`runs/route13.rst`) ended SIGNOFF PASS. This is **release 1.1**
+(`RELEASE.md`): `signoff run --release` ended SIGNOFF PASS on the top
+(route14) and on the partition (route13). Every figure of the tables above
+names its run. The top's layout comes from the flow as committed at 7d7ee75,
+the partition's from 7060d89 (its stages unchanged since); the later commits
+add checks and records and change no layout stage.
 
 - hmb_part: setup +0.032 ns and hold +0.063 ns at every mode and corner;
   DRC with the extra rules, LVS, IR drop 0.114%, equivalence and the RTL
-  proof, gate-level simulation, coverage 100% and mutants pass.
-- hmb_top: setup +0.252 ns and hold +0.071 ns; port skew 0.320 ns against
-  0.5 ns (route12: 0.907 ns); IR drop 0.393%; DRC with the kit's main rules,
-  LVS, `levels` and the rest pass. The top's DRC leaves out the extra rules,
-  as sign-off does above 10,000 cells (pending row
-  `drc_extra_rules_hmb_top`); the partition's runs include them.
-- Own checks on route13's layouts, on sign-off's netlists and SPEF: flat
-  timing passes (setup +0.032 ns, hold +0.071 ns), insertion delay passes
-  (4.808 ns against 5.1 ns), scan shift, the four-state check and the BIST
-  fault test pass at both levels, and the idle power ratio is met
-  (14.94%).
-- Open: the quarter-load power ratio, 44.46% against 40%, after three
+  proof, gate-level simulation, coverage 100% and mutants pass (route13).
+- hmb_top: setup +0.137 ns and hold +0.060 ns; port skew 0.355 ns against
+  0.5 ns; IR drop 0.393%; DRC with the kit's main rules, LVS, `levels` and
+  the rest pass (route14). The top's DRC leaves out the extra rules, as
+  sign-off does above 10,000 cells (pending row `drc_extra_rules_hmb_top`);
+  the partition's runs include them.
+- Own checks on route14's top with route13's partition, on sign-off's
+  netlists and SPEF: flat timing passes (setup +0.032 ns, hold +0.060 ns),
+  insertion delay passes (4.778 ns against 5.1 ns), the partition views
+  agree with flat timing within 17 ps in every interface class (20 ps
+  allowed; route13 missed by 23 ps), scan shift, the four-state check and
+  the BIST fault test pass, the read-back of both levels' views passes
+  (31 and 34 checks), and the idle power ratio is met (14.98%).
+- Open: the quarter-load power ratio, 44.49% against 40%, after three
   attempts (the root gate's six-cycle hold keeps each partition's gate open
   at one return in four cycles; an RTL change and a rebuild of both
-  levels); and the interface comparison, where the partition views read one
-  partition output's setup 43 ps better than flat timing against 20 ps
-  allowed (a weak output buffer into a long top net; slack +4.43 ns).
-- `make signoff` has not been run end to end from a clean checkout on this
-  release's commit; the stages were run one by one as the record gives.
+  levels).
+- Latency budget figures of the specification, section 4.4, that the
+  layouts miss (budgets, not sign-off limits), all at the slow corner: the
+  top's `clk_core` registers reach 3.924 ns in sign-off's timing and
+  4.120 ns flat against 2.8 to 3.6 ns (route13: 3.843 and 4.035 ns), the
+  partition clock pins are reached at up to 2.210 ns against 2.2 ns, and
+  the mean of the `clk_ctrl` registers lies 0.306 ns before that of
+  `clk_core` against 0.3 ns (route13: 0.207 ns). See `runs/analyses03.rst`
+  and the integration notes, section 2.2.
+- `make signoff` from a clean checkout (commit 7d7ee75, threads pinned at
+  8 and 7) was started beside route14 in a clone with a build folder of its
+  own, at low priority. In 3 h 27 min it rebuilt both levels to detailed
+  routing, and both routed databases are bit-identical to those signed off
+  (the flow's sha1 of `5_2_route.odb`: partition 5863b778, top 61d25588,
+  the same in both builds). Its ECO rounds, whole runs and own checks had
+  not ended at landing, so no end-to-end time or figure of it is given
+  (`runs/route14.rst`, section 7).
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
@@ -96,7 +111,7 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (below); 15 min 8 s on 15 cores from a clean checkout at commit 74e791d |
+| `make ci` | the test command: everything that CI runs (below); 30 min 33 s on 15 cores from a clean checkout at commit 559d323, beside other runs |
 | `make test` | model self-checks; `signoff` lock, design, bench, coverage and mutants on both levels |
 | `make flow-ci` | hmb_part through global placement, with the constraint, macro, supply and floorplan checks |
 | `make early` | `signoff run --early` on both levels |
