@@ -21,8 +21,9 @@ partition-output setup 43 ps better than flat timing at the slow corner
 (``u_part0``'s ``bist_fail[0]``) and 23 ps better at the fast one
 (``u_part1``'s ``drn_ring[3]``), against 20 ps allowed. Both outputs leave
 the partition through its ``sg13g2_buf_2`` port buffer into long top wires.
-Sign-off's extraction of route13's top gives the load of every net that a
-partition output drives:
+The total capacitance of each net that a partition output drives, as the
+``*D_NET`` lines of sign-off's slow-corner extraction of route13's top give
+it, was counted with a one-off script that is not committed:
 
 .. code-block:: text
 
@@ -30,6 +31,11 @@ partition output drives:
    over 0.30 pF              4 (u_part1/drn_ring[0,2,3,4], up to 0.348 pF)
    over 0.20 pF              10
    over 0.10 pF              73
+
+``bist_fail[0]`` of ``u_part0`` is not among the four, although route13's
+trace gave its driver 0.345 pF. That trace read the load in the timer, and
+the count above the SPEF's totals; the difference was not resolved before
+route13's extraction was replaced by route14's.
 
 A view gives each output arc against a lumped load, while flat timing sees
 the port buffer drive the RC wire. On the 0.345 pF of ``bist_fail[0]`` the
