@@ -240,9 +240,11 @@ digests of the routed databases equal those of the layouts signed off:
 
 Every earlier partition stage from floorplan to clock tree gives equal
 digests too; those of synthesis and global routing differ, while the
-databases after them agree. At landing the clean build was in the
-partition's ECO round 1, after sign-off's judgement of the flow's layout
-had failed ``slack`` as route12's did. Its ECO rounds, the top's final
+databases after them agree. Sign-off's judgement of the flow's partition
+failed ``slack`` as route12's did, and the clean build's ECO round 1 wrote
+a database equal to route12's (``6_1_fill.odb`` sha1 ee7f6112 in both; the
+GDS files differ in their digests, which was not examined further). At
+landing the clean build was in the partition's ECO round 2. Its ECO rounds, the top's final
 stage and ECO, the whole runs and the own checks had not ended, so no
 end-to-end time or figure of it is given.
 
