@@ -379,15 +379,20 @@ pin-map:
 SIGNOFF_ARGS ?=
 PART_SIGNOFF  = signoff run signoff/hmb_part.toml -D variant=$(PART_VARIANT)
 TOP_SIGNOFF   = signoff run signoff/hmb_top.toml -D variant=$(TOP_VARIANT) -D part_variant=$(PART_VARIANT)
-SIGNOFF_STEPS = \
-  "$(TOP_SIGNOFF) --out build/signoff/hmb_top $(SIGNOFF_ARGS)" \
+# The top's whole run reads the partition's views, not its whole run, so it
+# starts once the top's ECO rounds end, beside the partition's. The
+# simulations read the flow's final netlists and run beside both; the flat
+# checks read both whole runs' netlists and SPEF, so they come last, with
+# power-ratios beside flat-timing (its log is printed when it ends).
+SIGNOFF_SIMS = \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_part" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_top" \
   "$(MAKE) --no-print-directory xcheck LEVEL=hmb_part" \
-  "$(MAKE) --no-print-directory xcheck LEVEL=hmb_top" \
+  "$(MAKE) --no-print-directory xcheck LEVEL=hmb_top"
+SIGNOFF_FLAT = \
   "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory insertion-delay" \
-  "$(MAKE) --no-print-directory power-ratios"
+  "$(MAKE) --no-print-directory insertion-delay"
+SIGNOFF_POWER_LOG = build/signoff/power_ratios.log
 
 # The top is built to detailed routing on the partition's early views while
 # the partition is routed. A level whose variant is eco then takes its ECO
@@ -397,6 +402,7 @@ SIGNOFF_STEPS = \
 # The partition's whole sign-off runs beside the top's ECO rounds.
 ECO_ROUNDS ?= 3
 PART_SIGNOFF_CORES ?= 8
+TOP_SIGNOFF_CORES ?= 7
 TOP_THREADS ?= 7
 
 signoff:
@@ -410,11 +416,21 @@ signoff:
 	$(MAKE) --no-print-directory top-final || exit 1; \
 	$(PART_SIGNOFF) --out build/signoff/hmb_part -j $(PART_SIGNOFF_CORES) $(SIGNOFF_ARGS) & part=$$!; \
 	$(if $(filter eco,$(TOP_VARIANT)),ECO_SIGNOFF_CORES=6 scripts/eco_rounds.sh hmb_top $(ECO_ROUNDS) -D part_variant=$(PART_VARIANT) || status=1;) \
-	wait $$part || status=1; \
-	for step in $(SIGNOFF_STEPS); do \
+	$(TOP_SIGNOFF) --out build/signoff/hmb_top -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS) & top=$$!; \
+	for step in $(SIGNOFF_SIMS); do \
 	  echo "== $$step"; \
 	  $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
+	wait $$top || { echo "FAILED: hmb_top sign-off"; status=1; }; \
+	wait $$part || { echo "FAILED: hmb_part sign-off"; status=1; }; \
+	echo "== power-ratios (log: $(SIGNOFF_POWER_LOG))"; \
+	$(MAKE) --no-print-directory power-ratios >$(SIGNOFF_POWER_LOG) 2>&1 & power=$$!; \
+	for step in $(SIGNOFF_FLAT); do \
+	  echo "== $$step"; \
+	  $$step || { echo "FAILED: $$step"; status=1; }; \
+	done; \
+	wait $$power || { echo "FAILED: power-ratios"; status=1; }; \
+	cat $(SIGNOFF_POWER_LOG); \
 	exit $$status
 
 include checks.mk
