@@ -1364,6 +1364,29 @@ def check_part_arcs(report, corner, view, macro, signals, layout):
                  f"clock-to-output from {CLOCK} on {outputs - len(constants)} of {outputs} outputs{tied}")
 
 
+def timed_ports(view, macro, signals, constraints, direction, skip, idle, idle_reason, idle_names,
+                port_clock, delay_kind, misses, counted):
+    """Yield (name, arcs, clock port) for each port of the top's view in one
+    direction that the SDC times. A port that `idle` names (no cell on the
+    net, or a tie cell alone) goes to idle_names, or to misses if it has arcs;
+    one without an SDC delay is a miss. counted[0] counts the ports looked at."""
+    for name in sorted(set(signals) & set(view.pins)):
+        if macro.pins[name].direction != direction or name in skip:
+            continue
+        counted[0] += 1
+        arcs = view.arcs(name)
+        if idle(name):
+            if arcs:
+                misses.append(f"{name}: {len(arcs)} arcs{idle_reason}")
+            else:
+                idle_names.append(name)
+            continue
+        if name not in port_clock:
+            misses.append(f"{name}: no {delay_kind} delay in the SDC")
+            continue
+        yield name, arcs, constraints.clocks[port_clock[name]]
+
+
 def check_top_arcs(report, corner, view, macro, signals, layout, design, constraints):
     tag = f"lib {corner}"
     clocks = constraints.clocks
@@ -1390,22 +1413,10 @@ def check_top_arcs(report, corner, view, macro, signals, layout, design, constra
     unread = []
     second_clock = []
     hold_alone = {"falling": [], "rising": []}
-    inputs = 0
-    for name in sorted(set(signals) & set(view.pins)):
-        if macro.pins[name].direction != "INPUT" or name in clock_ports:
-            continue
-        inputs += 1
-        arcs = view.arcs(name)
-        if layout.unconnected(name):
-            if arcs:
-                misses.append(f"{name}: {len(arcs)} arcs, but no cell on its net in the layout")
-            else:
-                unread.append(name)
-            continue
-        if name not in constraints.input_clock:
-            misses.append(f"{name}: no input delay in the SDC")
-            continue
-        own = clocks[constraints.input_clock[name]]
+    inputs = [0]
+    for name, arcs, own in timed_ports(view, macro, signals, constraints, "INPUT", clock_ports,
+                                       layout.unconnected, ", but no cell on its net in the layout", unread,
+                                       constraints.input_clock, "input", misses, inputs):
 
         # A reset or test input is also timed against the clock of every
         # synchronizer that the RTL gives it, and scan_en against every clock,
@@ -1447,7 +1458,7 @@ def check_top_arcs(report, corner, view, macro, signals, layout, design, constra
     if unread:
         notes.append(f"no arc, no cell on the net in the layout: {compact(unread)}")
     report.check(f"{tag} input arcs", misses,
-                 f"setup and hold to the SDC's clock on {sum(per_clock.values())} of {inputs} inputs ({timed}), "
+                 f"setup and hold to the SDC's clock on {sum(per_clock.values())} of {inputs[0]} inputs ({timed}), "
                  f"hold alone on {sum(len(names) for names in hold_alone.values())}, none on {len(unread)}",
                  notes)
 
@@ -1456,22 +1467,10 @@ def check_top_arcs(report, corner, view, macro, signals, layout, design, constra
     per_clock = {}
     constants = []
     reset_arcs = {}
-    outputs = 0
-    for name in sorted(set(signals) & set(view.pins)):
-        if macro.pins[name].direction != "OUTPUT":
-            continue
-        outputs += 1
-        arcs = view.arcs(name)
-        if layout.constant(name):
-            if arcs:
-                misses.append(f"{name}: {len(arcs)} arcs on a tie-cell output")
-            else:
-                constants.append(name)
-            continue
-        if name not in constraints.output_clock:
-            misses.append(f"{name}: no output delay in the SDC")
-            continue
-        own = clocks[constraints.output_clock[name]]
+    outputs = [0]
+    for name, arcs, own in timed_ports(view, macro, signals, constraints, "OUTPUT", (),
+                                       layout.constant, " on a tie-cell output", constants,
+                                       constraints.output_clock, "output", misses, outputs):
         edge = [tables for kind, related, tables in arcs if kind == "rising_edge" and related == own]
         if not edge or not all({"cell_rise", "cell_fall"} <= set(tables) for tables in edge):
             misses.append(f"{name}: no rising-edge arc from {own} with rise and fall delays")
@@ -1492,7 +1491,7 @@ def check_top_arcs(report, corner, view, macro, signals, layout, design, constra
     if constants:
         notes.append(f"no arc, tie cell alone on the net: {compact(constants)}")
     report.check(f"{tag} output arcs", misses,
-                 f"clock-to-output from the SDC's clock on {sum(per_clock.values())} of {outputs} outputs ({timed}), "
+                 f"clock-to-output from the SDC's clock on {sum(per_clock.values())} of {outputs[0]} outputs ({timed}), "
                  f"none on {len(constants)}",
                  notes)
 
