@@ -391,7 +391,8 @@ SIGNOFF_SIMS = \
   "$(MAKE) --no-print-directory xcheck LEVEL=hmb_top"
 SIGNOFF_FLAT = \
   "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory insertion-delay"
+  "$(MAKE) --no-print-directory insertion-delay" \
+  "$(MAKE) --no-print-directory insertion-delay INSERTION_CORNER=fast"
 SIGNOFF_POWER_LOG = build/signoff/power_ratios.log
 
 # The top is built to detailed routing on the partition's early views while

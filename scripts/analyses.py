@@ -39,6 +39,7 @@ BUDGET_PART_TREE_NS = 2.6
 BUDGET_PART_FLOP_NS = 4.8
 BUDGET_TOP_REGS_NS = (2.8, 3.6)
 BUDGET_BOUNDARY_SLOW_NS = 1.5
+BUDGET_BOUNDARY_FAST_NS = 0.8
 BUDGET_CTRL_NS = 0.3
 
 
@@ -800,7 +801,10 @@ def build(args):
         elif start.split("/")[0] in QUADRANTS and "/" in end and end.split("/")[0] not in QUADRANTS:
             facing.add(end.rsplit("/", 1)[0])
     by_instance = {pin.rsplit("/", 1)[0]: value for pin, value in top_sinks["clk_core"].items()}
-    facing_latency = [by_instance[name] for name in facing if name in by_instance]
+    # Clock gates whose enables come from a partition end such paths too,
+    # but are no clock sinks, so they are left out
+    facing = sorted(name for name in facing if name in by_instance)
+    facing_latency = [by_instance[name] for name in facing]
     need(facing_latency, f"{top.shown}: no top register faces a partition in the setup slacks of func/slow")
     facing_mean = sum(facing_latency) / len(facing_latency)
 
@@ -859,6 +863,33 @@ def build(args):
              f"{boundary:+.3f}", f"{BUDGET_BOUNDARY_SLOW_NS}", "pass" if abs(boundary) <= BUDGET_BOUNDARY_SLOW_NS else "miss",
              "``flat/clock/``, ``part/`` and ``top/`` ``sta.tsv``"],
         ]
+        # The same quantity at the fast corner, from the fast flat session and
+        # each level's own sign-off session of that corner
+        fast_state = flat_state(
+            [flat / "clock" / "insertion_fast.summary", flat / "clock" / "insertion_fast.txt"],
+            [(flat / "clock" / "insertion_fast.txt", "Partition:", part), (flat / "clock" / "insertion_fast.txt", "Top:", top)],
+            repo, (part, top))
+        if fast_state is None:
+            fast_insertion = summary(flat / "clock" / "insertion_fast.summary", [f"{name}_entry_ns" for name in QUADRANTS])
+            need("corner fast" in read_text(flat / "clock" / "insertion_fast.txt").splitlines()[0],
+                 f"{flat}/clock/insertion_fast.txt is not of the fast corner")
+            fast_entries = [fast_insertion[f"{name}_entry_ns"] for name in QUADRANTS]
+            part_fast, _ = clock_sinks(part, "func", "fast_1p32V_m40C")
+            top_fast, _ = clock_sinks(top, "func", "fast_1p32V_m40C")
+            need("clk_core" in part_fast and "clk_core" in top_fast, "no clk_core sinks at the fast corner")
+            _, part_fast_mean, _ = spread(part_fast["clk_core"].values())
+            top_fast_by_instance = {pin.rsplit("/", 1)[0]: value for pin, value in top_fast["clk_core"].items()}
+            need(all(name in top_fast_by_instance for name in facing),
+                 f"{top.shown}: a facing register has no clk_core sink row at the fast corner")
+            facing_fast_mean = sum(top_fast_by_instance[name] for name in facing) / len(facing)
+            boundary_fast = sum(fast_entries) / len(fast_entries) + part_fast_mean - facing_fast_mean
+            clock_lines.insert(7, [
+                "as above, fast corner", f"{boundary_fast:+.3f}", f"{BUDGET_BOUNDARY_FAST_NS}",
+                "pass" if abs(boundary_fast) <= BUDGET_BOUNDARY_FAST_NS else "miss",
+                "``flat/clock/insertion_fast.summary``, ``part/`` and ``top/`` ``sta.tsv``"])
+        else:
+            unchecked.append(f"Boundary skew at the fast corner (budget {BUDGET_BOUNDARY_FAST_NS} ns) is not measured: "
+                             f"the flat insertion delay check's fast output was {fast_state}.")
     else:
         missing_notes.append(f"The flat insertion delay check was not run on these layouts (its output was {insertion_state}), "
                              f"so the insertion delay to the partition flops, the latency to the partition pins and "
@@ -879,11 +910,10 @@ def build(args):
             "that face them. The partition's mean is the mean latency to the four partition pins plus the "
             "partition's own mean from its pin, and the facing top registers are those whose worst setup path "
             "in ``top/timing/func/slow_1p08V_125C/sta.tsv`` starts or ends at a partition pin. It is taken at "
-            "the slow corner only, because the flat insertion delay check times that corner alone. "
+            "each corner from that corner's flat session and the two levels' sign-off sessions of it. "
             f"The flat session puts the top's registers {insertion['top_min_ns'] - core_min:+.3f} ns (earliest) and "
             f"{insertion['top_max_ns'] - core_max:+.3f} ns (latest) from the top's own sign-off, and the boundary "
             f"skew mixes the two sessions, so it is uncertain by about that much."))
-        unchecked.append("Boundary skew at the fast corner (budget 0.8 ns) is not measured.")
 
     # ------------------------------------------------------------------------
     # Power

@@ -73,9 +73,12 @@ flat-inputs: $(SRAM_LIBS) $(FLAT_INPUTS)
 flat-timing: flat-inputs
 	$(FLAT_ENV) FLAT_OUT_DIR=$(FLAT_BUILD)/timing scripts/flat_timing.sh
 
+# At the slow corner unless INSERTION_CORNER=fast (or typical)
+INSERTION_CORNER ?= slow
 insertion-delay: flat-inputs
 	mkdir -p $(FLAT_BUILD)/clock
-	$(FLAT_ENV) FLAT_OUT=$(FLAT_BUILD)/clock/insertion_slow $(FLAT_STA) scripts/insertion_delay.tcl
+	$(FLAT_ENV) FLAT_CORNER=$(INSERTION_CORNER) FLAT_OUT=$(FLAT_BUILD)/clock/insertion_$(INSERTION_CORNER) \
+	  $(FLAT_STA) scripts/insertion_delay.tcl
 
 # The top timed with the partition views, as its sign-off times it, against
 # the flat sessions that make flat-timing left in FLAT_BUILD. The top's

@@ -3,7 +3,11 @@
 # ============================================================================
 
 set mode       func
-set corner     slow
+# The corner is the slow one unless FLAT_CORNER names another; the limit
+# of 5.1 ns is the specification's at the slow corner, so it is judged there
+# alone, and another corner gives its figures (the fast one for the
+# boundary skew of the latency budget)
+set corner     [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "slow"}]
 set part_dir   $::env(FLAT_PART_DIR)
 set top_dir    $::env(FLAT_TOP_DIR)
 set kit_copy   $::env(FLAT_KIT)
@@ -262,7 +266,9 @@ foreach group {top partition} {
     set status 1
   }
 }
-if {[dict get $figures partition_max_ns] > $limit_ns} {
+if {$corner ne "slow"} {
+  puts "insertion delay limit of $limit_ns ns not judged at the $corner corner: it holds at the slow corner"
+} elseif {[dict get $figures partition_max_ns] > $limit_ns} {
   puts [format "FAIL: insertion delay to partition flops %.3f ns, limit %.1f ns" \
     [dict get $figures partition_max_ns] $limit_ns]
   set status 1
