@@ -382,8 +382,9 @@ TOP_SIGNOFF   = signoff run signoff/hmb_top.toml -D variant=$(TOP_VARIANT) -D pa
 # The top's whole run reads the partition's views, not its whole run, so it
 # starts once the top's ECO rounds end, beside the partition's. The
 # simulations read the flow's final netlists and run beside both; the flat
-# checks read both whole runs' netlists and SPEF, so they come last, with
-# power-ratios beside flat-timing (its log is printed when it ends).
+# checks and the BIST fault run read both whole runs' netlists, so they come
+# last, with power-ratios and bist-faults beside flat-timing (their logs are
+# printed when they end).
 SIGNOFF_SIMS = \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_part" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_top" \
@@ -391,9 +392,11 @@ SIGNOFF_SIMS = \
   "$(MAKE) --no-print-directory xcheck LEVEL=hmb_top"
 SIGNOFF_FLAT = \
   "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory interface-compare" \
   "$(MAKE) --no-print-directory insertion-delay" \
   "$(MAKE) --no-print-directory insertion-delay INSERTION_CORNER=fast"
 SIGNOFF_POWER_LOG = build/signoff/power_ratios.log
+SIGNOFF_BIST_LOG  = build/signoff/bist_faults.log
 
 # The top is built to detailed routing on the partition's early views while
 # the partition is routed. A level whose variant is eco then takes its ECO
@@ -426,12 +429,16 @@ signoff:
 	wait $$part || { echo "FAILED: hmb_part sign-off"; status=1; }; \
 	echo "== power-ratios (log: $(SIGNOFF_POWER_LOG))"; \
 	$(MAKE) --no-print-directory power-ratios >$(SIGNOFF_POWER_LOG) 2>&1 & power=$$!; \
+	echo "== bist-faults (log: $(SIGNOFF_BIST_LOG))"; \
+	$(MAKE) --no-print-directory bist-faults >$(SIGNOFF_BIST_LOG) 2>&1 & bist=$$!; \
 	for step in $(SIGNOFF_FLAT); do \
 	  echo "== $$step"; \
 	  $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
 	wait $$power || { echo "FAILED: power-ratios"; status=1; }; \
 	cat $(SIGNOFF_POWER_LOG); \
+	wait $$bist || { echo "FAILED: bist-faults"; status=1; }; \
+	tail -n 30 $(SIGNOFF_BIST_LOG); \
 	exit $$status
 
 include checks.mk
