@@ -379,12 +379,12 @@ pin-map:
 SIGNOFF_ARGS ?=
 PART_SIGNOFF  = signoff run signoff/hmb_part.toml -D variant=$(PART_VARIANT)
 TOP_SIGNOFF   = signoff run signoff/hmb_top.toml -D variant=$(TOP_VARIANT) -D part_variant=$(PART_VARIANT)
-# The top's whole run reads the partition's views, not its whole run, so it
-# starts once the top's ECO rounds end, beside the partition's. The
-# simulations read the flow's final netlists and run beside both; the flat
-# checks and the BIST fault run read both whole runs' netlists, so they come
-# last, with power-ratios and bist-faults beside flat-timing (their logs are
-# printed when they end).
+# The two whole runs never overlap: with both in their DRC decks and the
+# top's scan simulation beside them, the machine's 47 GB ran out and the top's
+# run was killed. The simulations read the flow's final netlists and run
+# beside the top's whole run. The flat checks and the BIST fault run read
+# both whole runs' netlists, so they come last, with power-ratios and
+# bist-faults beside flat-timing (their logs are printed when they end).
 SIGNOFF_SIMS = \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_part" \
   "$(MAKE) --no-print-directory scan-shift LEVEL=hmb_top" \
@@ -420,13 +420,13 @@ signoff:
 	$(MAKE) --no-print-directory top-final || exit 1; \
 	$(PART_SIGNOFF) --out build/signoff/hmb_part -j $(PART_SIGNOFF_CORES) $(SIGNOFF_ARGS) & part=$$!; \
 	$(if $(filter eco,$(TOP_VARIANT)),ECO_SIGNOFF_CORES=6 scripts/eco_rounds.sh hmb_top $(ECO_ROUNDS) -D part_variant=$(PART_VARIANT) || status=1;) \
+	wait $$part || { echo "FAILED: hmb_part sign-off"; status=1; }; \
 	$(TOP_SIGNOFF) --out build/signoff/hmb_top -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS) & top=$$!; \
 	for step in $(SIGNOFF_SIMS); do \
 	  echo "== $$step"; \
 	  $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
 	wait $$top || { echo "FAILED: hmb_top sign-off"; status=1; }; \
-	wait $$part || { echo "FAILED: hmb_part sign-off"; status=1; }; \
 	echo "== power-ratios (log: $(SIGNOFF_POWER_LOG))"; \
 	$(MAKE) --no-print-directory power-ratios >$(SIGNOFF_POWER_LOG) 2>&1 & power=$$!; \
 	echo "== bist-faults (log: $(SIGNOFF_BIST_LOG))"; \
