@@ -427,7 +427,9 @@ The top gates each partition's clock at the root with ``u_cg_part<q>``. The
 enable is a register placed beside its gate. It is high while:
 
 * the front end holds a return or token for that partition,
-* fewer than six cycles have passed since the last link transfer to it,
+* a link transfer to it took place in one of the last seven cycles (the
+  register goes high on the edge after the transfer and stays high for seven
+  edges in all, as its hold counter counts down from six),
 * the partition's ``part_busy``, registered at the top, is high,
 * a BIST start for it is pending,
 * the POWER register forces it.

@@ -83,7 +83,7 @@ Rows named ``eco1`` and ``eco2`` are ECO rounds on the routed layout, with
 sign-off's figures for the round (``scripts/eco_rounds.sh``). Run route11's
 top row at 6_final is route10's top as it was built. Runs power04 (RTL
 changes for power, synthesized and placed), views03 (partition views with
-the derates), mutants02 (bench checks for surviving mutants) and
+the derates), mutants02 and mutants03 (bench checks for surviving mutants) and
 analyses01 (hand-off analyses of route10's layouts) change no layout.
 Run route12's rows at 6_final and eco1 are sign-off's timing checks
 (``--only``), not whole runs; its flat row reads the partition's and the

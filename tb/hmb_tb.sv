@@ -17,6 +17,7 @@ module hmb_tb;
   localparam int DRAIN_LIMIT        = 2100;
   localparam int CTRL_ACCEPT_EDGE   = 3;
   localparam int AXIL_TIMEOUT       = 4000;
+  localparam int BIST_TRACE_START   = 5000;
   localparam int MISMATCH_PRINTS    = 16;
   localparam int ERROR_LIMIT        = 40;
 
@@ -1159,6 +1160,10 @@ module hmb_tb;
       rate_expect_full($sformatf("burst into quadrant %0d after single returns", quadrant));
       core_cycles(40);
     end
+
+    // Root gate hold after the last link transfer, in every quadrant
+    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+      root_hold_check(quadrant);
     close_frame();
     wait_frame_done();
   endtask
@@ -1174,6 +1179,7 @@ module hmb_tb;
 `ifdef HMB_GATING_CHECK
     int     packer_start;
     int     table_start;
+    int     part_start [4];
 `endif
 
     core_cycles(64);
@@ -1182,6 +1188,7 @@ module hmb_tb;
 `ifdef HMB_GATING_CHECK
     packer_start = packer_edges;
     table_start  = table_edges;
+    part_start   = part_edges;
 `endif
     while (core_cycle - start_cycle < 3000) begin
       status_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0001);
@@ -1194,6 +1201,11 @@ module hmb_tb;
       fail($sformatf("idle: packer clock took %0d edges and ring table clock %0d",
                      packer_edges - packer_start, table_edges - table_start));
     $display("idle: packer and ring table clocks stopped");
+    for (int q = 0; q < 4; q++)
+      if (part_edges[q] != part_start[q])
+        fail($sformatf("idle: partition %0d clock took %0d edges with its root gate closed", q,
+                       part_edges[q] - part_start[q]));
+    $display("idle: partition clocks stopped");
 `endif
     $display("FIGURE idle_start_ns %0.3f", start_ns);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
@@ -1967,13 +1979,18 @@ module hmb_tb;
     start_cycle = core_cycle;
     do begin
       reg_read(ADDR_BIST_STATUS, status);
-      if (status[0] && core_cycle - start_cycle < 4800)
+      if (status[0])
         status_expect(ADDR_STATUS, 32'h0000_00F0, 32'h0000_00F0);
+      core_cycles(100);
+    end while (!status[1] && core_cycle - start_cycle < 4800);
+    if (status[1])
+      fail($sformatf("second BIST done after %0d cycles, a full run takes about 5130", core_cycle - start_cycle));
+    bist_end_trace(start_cycle + BIST_TRACE_START, "second BIST");
+    do begin
+      reg_read(ADDR_BIST_STATUS, status);
       core_cycles(100);
     end while (!status[1] && core_cycle - start_cycle < 8000);
     $display("second BIST done after about %0d cycles, status %08h", core_cycle - start_cycle, status);
-    if (core_cycle - start_cycle < 5000)
-      fail($sformatf("second BIST done after %0d cycles, a full run takes about 5130", core_cycle - start_cycle));
     if (status[19:0] !== 20'h2)
       fail($sformatf("BIST_STATUS %08h after the second run, expected 00000002", status));
     close_frame();
@@ -2131,8 +2148,9 @@ module hmb_tb;
 
   // Each window sum slot and batch address of every partition must hold
   // between the cycles that load it (an allocation for slot 0, a merge at
-  // the slot's count for the others), and the packer and ring table clocks
-  // must stay stopped at idle. The monitor reads RTL names, so it is
+  // the slot's count for the others), the packer, ring table and partition
+  // clocks must stay stopped at idle, and no drain branch clock may tick
+  // while returns are binned. The monitor reads RTL names, so it is
   // compiled only with HMB_GATING_CHECK defined and never on a netlist.
 `ifdef HMB_GATING_CHECK
   localparam int WINDOW_ENTRIES = hmb_pkg::WINDOW_DEPTH;
@@ -2142,6 +2160,34 @@ module hmb_tb;
 
   always @(posedge dut.u_packer.packer_clk) packer_edges++;
   always @(posedge dut.u_ring_table.table_clk) table_edges++;
+
+  // Root gates of the partitions
+  int part_edges [4] = '{default: 0};
+
+  always @(posedge dut.part_clk[0]) part_edges[0]++;
+  always @(posedge dut.part_clk[1]) part_edges[1]++;
+  always @(posedge dut.part_clk[2]) part_edges[2]++;
+  always @(posedge dut.part_clk[3]) part_edges[3]++;
+
+  // Drain and fit branch gates stay closed while returns are binned. Their
+  // hold after a drain is 22 cycles, so edges count only from cycle 64 of
+  // an open frame. A core reset opens every gate at once, so no edge counts
+  // while it is asserted.
+  longint frame_open_cycles = 0;
+
+  always @(negedge clk_core)
+    frame_open_cycles = (frame_open && rst_core_n && !test_mode) ? frame_open_cycles + 1 : 0;
+
+  `define HMB_BRANCH_CHECK(PART) \
+  always @(posedge dut.PART.u_drain.branch_clk) \
+    if (rst_core_n && frame_open && frame_open_cycles > 64) \
+      fail($sformatf("%s: drain branch clock ticked %0d cycles into an open frame", `"PART`", frame_open_cycles));
+
+  `HMB_BRANCH_CHECK(u_part0)
+  `HMB_BRANCH_CHECK(u_part1)
+  `HMB_BRANCH_CHECK(u_part2)
+  `HMB_BRANCH_CHECK(u_part3)
+  `undef HMB_BRANCH_CHECK
 
   // Values are compared at each falling edge with those of the one before,
   // against the load conditions seen there.
@@ -2662,10 +2708,104 @@ module hmb_tb;
     do begin
       core_cycles(100);
       reg_read(ADDR_BIST_STATUS, status);
-    end while (!status[1] && core_cycle - start_cycle < 8000);
+    end while (!status[1] && core_cycle - start_cycle < 4800);
+    bist_end_trace(start_cycle + BIST_TRACE_START + 4, "BIST with test mode");
+    while (!status[1] && core_cycle - start_cycle < 8000) begin
+      core_cycles(100);
+      reg_read(ADDR_BIST_STATUS, status);
+    end
     $display("BIST with test mode done after about %0d cycles, status %08h", core_cycle - start_cycle, status);
     if (status !== 32'h000F_FFF2)
       fail($sformatf("BIST_STATUS %08h after a run with lost writes, expected 000FFFF2", status));
+  endtask
+
+  // ==========================================================================
+  // Root gate hold after a link transfer
+  // ==========================================================================
+
+  // Two returns to one cell, accepted at edges a - 3 and a. The second
+  // merges at the last edge that rule 1 of the merge window allows, so the
+  // pair is written at edge a + 8 and the partition holds nothing after it.
+  // Its link transfer is at edge a + 4, so with part_busy registered on both
+  // sides of the boundary and the enable a register, the root gate must be
+  // closed at edge a + 12. STATUS samples the state of the core edge after
+  // the control edge that accepts the read, so the read is accepted at edge
+  // a + 11, which the bench places on a control edge.
+  task automatic root_hold_check(int quadrant);
+    logic [31:0] status;
+    logic [31:0] expected;
+    bit          done;
+    int          accept_edge;
+    int          sector  = $urandom_range(31);
+    int          ring    = $urandom_range(63);
+    int          count   = returns_accepted;
+    longint      second;
+
+    core_cycles(40);
+    status_expect(ADDR_STATUS, 32'h0000_0FF0, {20'h0, shadow_power, 4'h0, 4'h0});
+
+    // The first return is presented after a control edge, so it is accepted
+    // on the next one and the second three edges later
+    @(posedge clk_ctrl);
+    @(negedge clk_core);
+    push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
+    push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()), 2);
+    wait (returns_accepted >= count + 2);
+    @(negedge clk_core);
+    second = core_cycle;
+    if (clk_ctrl !== 1'b0) begin
+      fail($sformatf("root hold check in quadrant %0d: second return accepted on a control edge", quadrant));
+      return;
+    end
+
+    // Five control edges take the bench to edge a + 9
+    repeat (5)
+      ctrl_edge();
+    if (core_cycle != second + 9) begin
+      fail($sformatf("root hold check in quadrant %0d: read presented at edge a + %0d", quadrant,
+                     core_cycle - second));
+      return;
+    end
+    axil_read(ADDR_STATUS, status, done, 0, accept_edge);
+    expected = {20'h0, shadow_power, 4'h0, 4'h0};
+    if (!done || accept_edge != 1 || (status & 32'h0000_0FF0) !== expected)
+      fail($sformatf("root hold check in quadrant %0d: STATUS %08h at edge 12 after the last return, expected %08h under mask 00000FF0",
+                     quadrant, status, expected));
+  endtask
+
+  // ==========================================================================
+  // Partitions leaving BIST in step
+  // ==========================================================================
+
+  // The four partitions start BIST on one edge and run the same March C-
+  // sequence, so their part_busy bits must fall together, and so must their
+  // root enables. STATUS is read back to back, one sample every four
+  // control cycles, from "from_cycle" until every partition is idle with its
+  // gate closed. A read samples the core edge after its control edge, and
+  // the two runs that call this start their traces two control cycles
+  // apart, so between them they sample one core cycle in four.
+  task automatic bist_end_trace(longint from_cycle, string what);
+    logic [31:0] status;
+    bit          done;
+    int          accept_edge;
+    int          samples   = 0;
+    bit          busy_seen = 0;
+
+    while (core_cycle < from_cycle)
+      ctrl_edge();
+    do begin
+      axil_read(ADDR_STATUS, status, done, 0, accept_edge);
+      samples++;
+      if (status[7:4] == 4'hF)
+        busy_seen = 1;
+      if (!(status[7:4] inside {4'h0, 4'hF}) || !(status[11:8] inside {4'h0, 4'hF}))
+        fail($sformatf("%s: STATUS %08h, the partitions leave BIST out of step", what, status));
+    end while (status[11:4] != 8'h0 && samples < 100);
+    $display("%s: partitions idle after %0d STATUS samples", what, samples);
+    if (!busy_seen)
+      fail($sformatf("%s: STATUS trace began after the partitions left BIST", what));
+    if (status[11:4] != 8'h0)
+      fail($sformatf("%s: STATUS %08h after %0d samples, partitions not idle", what, status, samples));
   endtask
 
   // ==========================================================================
