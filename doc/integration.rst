@@ -174,7 +174,8 @@ Top pin to the top's ``clk_core`` registers   2.8 to 3.6  3.292 to 4.120   route
 Same, in the top's own sign-off               2.8 to 3.6  3.135 to 3.924   route14
 Top pin to partition SRAM clock pins          none        3.966 to 4.362   route14
 Boundary skew, slow corner                    1.5         1.065            analyses01
-Boundary skew, fast corner                    0.8         not measured
+Same, on route14                              1.5         0.951            route14 *
+Boundary skew, fast corner                    0.8         0.440            route14 *
 ``clk_ctrl`` less ``clk_core`` mean latency   0.3         -0.306 (slow),   route14
                                                           -0.166 (typ),
                                                           -0.052 (fast)
@@ -195,9 +196,13 @@ flat session reads the top's registers 0.16 to 0.20 ns later than the top's
 own sign-off, and that difference has not been traced. The row of the top's
 own sign-off and the ``clk_ctrl`` row come from the top's whole sign-off run
 (route14), over all 8,101 ``clk_core`` and 70 ``clk_ctrl`` registers. The
-boundary skew was not measured on route13 or route14. Its figure was taken
-on route10's top before its ECO (run analyses01), as the mean latency of the
-partition flops less that of the top registers that face them.
+boundary skew is the mean latency of the partition flops less that of the
+top registers that face them. Its recorded figure was taken on route10's top
+before its ECO (run analyses01). The rows marked * were measured on
+route14's sign-off folders by ``make insertion-delay`` at both corners and
+``make analyses`` (commit 05faa67); their outputs were lost with the build
+folder before a run record was written, and run clean02 measures them
+again.
 
 2.3 Port timing and its reference
 ---------------------------------
@@ -771,9 +776,10 @@ The hand-off itself has the following limitations:
   mode alone (section 1). The read-back checks their pins and arcs, not
   their values.
 * The layouts were built in steps over runs route12, route13 and route14.
-  ``make signoff`` from a clean checkout rebuilt both levels to detailed
-  routing with bit-identical databases (run route14), but has not yet run
-  to its end.
+  ``make signoff`` from a clean checkout (run clean01) rebuilt both levels'
+  final layouts and netlists bit-identical to these and passed the
+  partition's whole sign-off run, but was lost with its machine before the
+  top's whole run and the project's own checks ended.
 * The SDC of both levels reads Tcl procedures from the sign-off command's
   installation for the port references of section 2.3, so a chip team needs
   those procedures or the port delays rewritten against the fixed latencies
@@ -782,6 +788,6 @@ The hand-off itself has the following limitations:
 * The Liberty views give VDD and VSS as plain input pins, not as ``pg_pin``
   groups.
 * Three segments of the latency budget are exceeded, the top's registers by
-  0.520 ns in flat timing. The boundary skew has not been measured on
-  route13 or route14 or at the fast corner, and no skew tolerance has been
-  derived between the two clock pins (section 2).
+  0.520 ns in flat timing (cause in run latency01). The boundary skew of
+  route14 at both corners has no run record yet (section 2.2), and no skew
+  tolerance has been derived between the two clock pins (section 2).

@@ -93,3 +93,10 @@ route12's ECO round 2, and route13's flat row reads it with the top's ECO
 round 1. Run route14 rebuilt the top from global routing with a buffer at
 every partition output and ran sign-off whole on its ECO round 1; its flat
 row reads that top with the partition's ECO round 2 of route12.
+
+Run clean01 ran ``make signoff`` from a clean checkout. It rebuilt the
+layouts of route12's partition ECO round 2 and route14's top ECO round 1
+bit for bit, with the same judged figures, and its partition whole run ended
+SIGNOFF PASS, but the machine was replaced before the top's whole run ended
+and its build folder was lost, so it adds no row. Run latency01 traced the
+top's clock tree of route14 and changes no layout.

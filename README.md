@@ -95,15 +95,22 @@ add checks and records and change no layout stage.
   partition clock pins are reached at up to 2.210 ns against 2.2 ns, and
   the mean of the `clk_ctrl` registers lies 0.306 ns before that of
   `clk_core` against 0.3 ns (route13: 0.207 ns). See `runs/analyses03.rst`
-  and the integration notes, section 2.2.
-- `make signoff` from a clean checkout (commit 7d7ee75, threads pinned at
-  8 and 7) was started beside route14 in a clone with a build folder of its
-  own, at low priority. In 3 h 27 min it rebuilt both levels to detailed
-  routing, and both routed databases are bit-identical to those signed off
-  (the flow's sha1 of `5_2_route.odb`: partition 5863b778, top 61d25588,
-  the same in both builds). Its ECO rounds, whole runs and own checks had
-  not ended at landing, so no end-to-end time or figure of it is given
-  (`runs/route14.rst`, section 7).
+  and the integration notes, section 2.2. The cause of the top's figure is
+  traced in `runs/latency01.rst`: the deepest ring-table branch without
+  padding alone reaches 3.653 ns (15 stages), and the tree's trim target,
+  set from the placement estimate at the clock-tree stage, ran 0.44 ns low,
+  so the padded branches land up to 3.924 ns.
+- `make signoff` from a clean checkout has not yet run to its end. Run
+  clean01 (`runs/clean01.rst`; commit 7d7ee75 and later flow-neutral
+  commits, threads pinned at 8 and 7, in two segments resumed from the
+  stage stamps) rebuilt both levels' final layouts, netlists and the
+  partition's views bit-identical to those signed off, and the partition's
+  whole run ended SIGNOFF PASS with `--record` and `runs/signoff.csv`
+  unchanged. The top's whole run was killed once for lack of memory (the
+  two whole runs no longer overlap, 09195fc); its second start had passed
+  every check through `ir` when the machine was replaced and the build
+  folder was lost, so no end-to-end time is given. Run clean02 started
+  again from a clean clone.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 

@@ -48,10 +48,13 @@ partition's views written from its ECO round 2 and sign-off's extraction of
 it, then repaired in one ECO round.
 
 `make signoff` from a clean checkout runs the same steps in one command. It
-has not been run end to end for this release. Started from commit 7d7ee75
-in a clone of its own, it rebuilt both levels to detailed routing with
-routed databases bit-identical to those of this release (run route14,
-section 7); its later stages had not ended when this note was written. The stages of routes 12 and
+has not been run end to end for this release. Run clean01, from commit
+7d7ee75 in a clone of its own and resumed once from its stage stamps,
+rebuilt both levels' final layouts, netlists and partition views
+bit-identical to those of this release and ended the partition's whole run
+with SIGNOFF PASS; the top's whole run had passed every check up to the IR
+drop when the machine was replaced and the build folder lost
+(`runs/clean01.rst`). Run clean02 started again from a clean clone. The stages of routes 12 and
 13 took about 3 h for the partition to detailed routing, 1.5 h for its two
 ECO rounds, 1.5 h for the top from its clock tree to GDS beside it, 0.75 h
 for the top's ECO round, and 1.75 h and 1 h for the two whole sign-off
@@ -114,7 +117,9 @@ The following items are open, each with a row in `signoff/pending`.
 - **`make signoff` from a clean checkout** has not been run end to end;
   the layouts were built stage by stage over runs route12 to route14, and
   their stamps hold the content of the committed inputs. A clean rebuild
-  reproduced both routed databases bit for bit (route14, section 7).
+  (run clean01) reproduced both final layouts bit for bit, except the GDS
+  date fields, and the partition's SIGNOFF PASS; its top whole run and own
+  checks were lost with the machine before they ended.
 - The limitations of the integration notes, section 9, apply as well
-  (latency segments over budget, boundary skew not measured at the fast
-  corner, no `pg_pin` groups in the Liberty views).
+  (latency segments over budget, boundary skew of route14 without a run
+  record, no `pg_pin` groups in the Liberty views).
