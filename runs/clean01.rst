@@ -93,22 +93,22 @@ The following table compares the clean build with the build that was
 signed off (route12's partition ECO round 2, route14's top ECO round 1).
 Digests are sha1, the first eight digits.
 
-=============================  ==============================  ==========
-Item                           Clean build                     Same
-=============================  ==============================  ==========
-hmb_part eco2 ``6_1_fill.odb`` b0d7be16                        yes
-hmb_part eco2 ``6_final.v``    bfadfd1a                        yes
-hmb_part views                 LEF and three Liberty files     yes
-hmb_top eco1 ``6_1_fill.odb``  612593f1                        yes
-hmb_top eco1 ``6_final.v``     c4d4a0a9                        yes
-GDS of both levels             equal after the date fields     yes
-                               of BGNLIB and BGNSTR were set
-                               to zero (partition eda62111,
-                               top 9bc3dfb4)
-hmb_part judged figures        setup +0.032 ns (func, slow),   yes
-                               hold +0.063 ns
-hmb_top judged figures         setup +0.137 ns, hold +0.060 ns yes
-=============================  ==============================  ==========
+================================  ================================  ====
+Item                              Clean build                       Same
+================================  ================================  ====
+hmb_part eco2 ``6_1_fill.odb``    b0d7be16                          yes
+hmb_part eco2 ``6_final.v``       bfadfd1a                          yes
+hmb_part views                    LEF and three Liberty files       yes
+hmb_top eco1 ``6_1_fill.odb``     612593f1                          yes
+hmb_top eco1 ``6_final.v``        c4d4a0a9                          yes
+GDS of both levels                equal after the date fields of    yes
+                                  BGNLIB and BGNSTR were set to
+                                  zero (partition eda62111, top
+                                  9bc3dfb4)
+hmb_part judged figures           setup +0.032 ns (func, slow),     yes
+                                  hold +0.063 ns
+hmb_top judged figures            setup +0.137 ns, hold +0.060 ns   yes
+================================  ================================  ====
 
 The partition's whole run ended SIGNOFF PASS with 28 checks. Its lock check
 reported N/A, because the clone holds no copy of the locked limits beside

@@ -77,4 +77,64 @@ rebuilt from its clock-tree stage and signed off again:
 - a trim target taken from the budget (3.6 ns less a margin) rather than
   from the latest unpadded register.
 
-None of them was tried in this run.
+Sections 5 and 6 try the second and third at the clock-tree stage.
+
+5. Trials at the Clock-Tree Stage
+=================================
+
+Two changes were tried on the top's placed database of run clean02, built
+from the same committed inputs as route14's top (in run clean01 the same
+inputs gave a routed database bit-identical to route14's). Each reran the
+top's clock-tree stage alone (``make top-cts FLOW_THREADS=7``) in a scratch
+clone, and every register's
+clock arrival was read at the slow corner with parasitics estimated from
+placement, the estimate that the trim itself reads. At this stage the
+estimate runs above sign-off's routed figures (a mean of 3.650 ns for the
+tree as built, where sign-off read 3.408 ns on route14's routed top), so
+only the differences between rows count. Neither change was committed.
+
+=============================  ===========  ======================  ============
+Tree                           Trim target  ``clk_core`` mean /     Trim removed
+                               (ns)         max (ns)                (buffers)
+=============================  ===========  ======================  ============
+as built (clean02)             3.217        3.650 / 3.978           44 of 190
+A: trim after the splits       3.388        3.689 / 4.076           26 of 190
+B: trim target 0.27 ns lower   2.947        3.519 / 3.938           96 of 190
+=============================  ===========  ======================  ============
+
+Trial A lets the trim see the buffers that the fanout step adds
+(``flow/clock_fanout.tcl``), but the deepest unpadded branch carries such
+buffers too, so the target rose by 0.17 ns and fewer delay buffers came out:
+every figure got worse, and the trial was stopped in global routing. Trial
+B (``CLOCK_TRIM_MARGIN=-0.25``) brought the mean down by 0.13 ns, but the
+maximum by only 0.04 ns, because the latest registers were then those of
+the ring table's unpadded branches.
+
+6. The Latest Paths at the Clock-Tree Stage
+===========================================
+
+The clock paths of the latest registers were listed from the port, stage
+by stage, with the same scratch script. Three causes stand out:
+
+- **Splits after the trim.** The fanout step adds one ``sg13g2_buf_8`` level
+  wherever a net drives more than eight loads, a clock gate drives three or
+  more, or a leaf net spans more than 500 um, and it runs after the trim.
+  A split buffer costs 0.15 to 0.31 ns. The latest register of trial B,
+  ``u_ring_table.apply_centre[2]``, passes three of them (0.15, 0.18 and
+  0.20 ns) on its way from the root gate through the inferred gate
+  ``_58245_``: 16 stages, 3.938 ns.
+- **Shared padding.** ``u_ring_map.encode_sector[6]`` (3.978 ns as built)
+  sits below ten delay buffers (1.28 ns) that also feed a branch of plain
+  registers, and then below a clock gate, its own four-level tree and a
+  split. The trim keeps a delay buffer while any register below it would
+  end before the target, so the gated branch keeps the padding that the
+  plain branch needs.
+- **Wide leaves.** ``u_ring_table.table_busy`` (3.907 ns as built) is the
+  only load of a split buffer that adds 0.31 ns at the end of the ungated
+  register tree, because its leaf net spread over more than 500 um.
+
+A fix therefore has to shorten the gated branches themselves: clock gates
+cloned by location so that each drives a local group (no tree and no split
+below it), splits placed by the tree builder within its own levels, or
+delay buffers moved below the point where a gated and a plain branch part.
+Each is a change to the top's clock-tree stage and a rebuild of the top.
