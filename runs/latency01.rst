@@ -77,12 +77,13 @@ rebuilt from its clock-tree stage and signed off again:
 - a trim target taken from the budget (3.6 ns less a margin) rather than
   from the latest unpadded register.
 
-Sections 5 and 6 try the second and third at the clock-tree stage.
+Section 5 tries the second and third at the clock-tree stage, and a
+fourth change that shortens the gated branches.
 
 5. Trials at the Clock-Tree Stage
 =================================
 
-Two changes were tried on the top's placed database of run clean02, built
+Three changes were tried on the top's placed database of run clean02, built
 from the same committed inputs as route14's top (in run clean01 the same
 inputs gave a routed database bit-identical to route14's). Each reran the
 top's clock-tree stage alone (``make top-cts FLOW_THREADS=7``) in a scratch
@@ -91,7 +92,7 @@ clock arrival was read at the slow corner with parasitics estimated from
 placement, the estimate that the trim itself reads. At this stage the
 estimate runs above sign-off's routed figures (a mean of 3.650 ns for the
 tree as built, where sign-off read 3.408 ns on route14's routed top), so
-only the differences between rows count. Neither change was committed.
+only the differences between rows count. No change was committed.
 
 =============================  ===========  ======================  ============
 Tree                           Trim target  ``clk_core`` mean /     Trim removed
@@ -100,6 +101,7 @@ Tree                           Trim target  ``clk_core`` mean /     Trim removed
 as built (clean02)             3.217        3.650 / 3.978           44 of 190
 A: trim after the splits       3.388        3.689 / 4.076           26 of 190
 B: trim target 0.27 ns lower   2.947        3.519 / 3.938           96 of 190
+C: nested gates lifted         3.104        3.481 / 3.871           22 of 154
 =============================  ===========  ======================  ============
 
 Trial A lets the trim see the buffers that the fanout step adds
@@ -109,6 +111,18 @@ every figure got worse, and the trial was stopped in global routing. Trial
 B (``CLOCK_TRIM_MARGIN=-0.25``) brought the mean down by 0.13 ns, but the
 maximum by only 0.04 ns, because the latest registers were then those of
 the ring table's unpadded branches.
+
+Trial C ran the partition's ``flow/gate_flatten.tcl`` ahead of the top's
+pre-tree step: each of the 276 gates that synthesis inferred below the
+packer's and the ring table's root gates takes ``clk_core`` with its enable
+joined to the root gate's by an AND, as the partition's gates do since run
+route09. The mean fell by 0.17 ns and the maximum by 0.11 ns. The latest
+register, ``u_ring_table.centre[8]``, then passes nine levels of the larger
+core tree, a split, a delay buffer, its gate, three levels of that gate's
+own tree and a second split (3.871 ns). The lifted gates' clock pins and the
+larger core tree toggle while the root gates are closed, so the trial
+raises idle power, whose ratio stood at 14.98% against 15% (route14); that
+was not measured.
 
 6. The Latest Paths at the Clock-Tree Stage
 ===========================================

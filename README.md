@@ -99,12 +99,13 @@ add checks and records and change no layout stage.
   traced in `runs/latency01.rst`: the deepest ring-table branch without
   padding alone reaches 3.653 ns (15 stages), and the tree's trim target,
   set from the placement estimate at the clock-tree stage, ran 0.44 ns low,
-  so the padded branches land up to 3.924 ns. Two changes of the trim,
-  tried at the clock-tree stage after route13's trim itself, lowered the
-  latest register by 0.04 ns at best: split buffers after the trim (up to
-  three, 0.15 to 0.31 ns each), delay chains shared by gated and plain
-  branches, and wide leaves set the latest registers, so a fix must shorten
-  the gated branches and rebuild the top (latency01, sections 5 and 6).
+  so the padded branches land up to 3.924 ns. Three changes tried at the
+  clock-tree stage after route13's trim lowered the latest register by
+  0.11 ns at best (nested gates lifted to `clk_core`, which also raises idle
+  power): split buffers after the trim (up to three, 0.15 to 0.31 ns each),
+  delay chains shared by gated and plain branches, and wide leaves set the
+  latest registers, so a fix must shorten the gated branches and rebuild
+  the top (latency01, sections 5 and 6).
 - `make signoff` from a clean checkout has not yet run to its end. Run
   clean01 (`runs/clean01.rst`; commit 7d7ee75 and later flow-neutral
   commits, threads pinned at 8 and 7, in two segments resumed from the
