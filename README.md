@@ -124,7 +124,7 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (below); 30 min 33 s on 15 cores from a clean checkout at commit 559d323, beside other runs |
+| `make ci` | the test command: everything that CI runs (below); 28 min 52 s on 15 cores from a clean checkout at commit 5ab337e, at low priority beside a `make signoff` |
 | `make test` | model self-checks; `signoff` lock, design, bench, coverage and mutants on both levels |
 | `make flow-ci` | hmb_part through global placement, with the constraint, macro, supply and floorplan checks |
 | `make early` | `signoff run --early` on both levels |
