@@ -771,8 +771,8 @@ latency budget            the top's ``clk_core`` registers up to 3.924 ns
                           against 3.6 ns, the partition clock pins up to
                           2.210 ns against 2.2 ns, and ``clk_ctrl`` 0.306 ns
                           before ``clk_core`` against 0.3 ns (route14;
-                          section 2.2). Four attempts (route13's trim and
-                          three tree changes in run latency01); split buffers
+                          section 2.2). Six attempts (route13's trim and
+                          five tree changes in run latency01); split buffers
                           after the trim, shared delay chains and wide
                           leaves set the latest registers.
 ========================  ====================================================

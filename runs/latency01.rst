@@ -77,19 +77,19 @@ rebuilt from its clock-tree stage and signed off again:
 - a trim target taken from the budget (3.6 ns less a margin) rather than
   from the latest unpadded register.
 
-Section 5 tries the second and third at the clock-tree stage, and a
-fourth change that shortens the gated branches.
+Section 5 tries the second and third at the clock-tree stage, and three
+changes to the gated branches: nested gates lifted, and gates cloned by
+location at two sizes.
 
 5. Trials at the Clock-Tree Stage
 =================================
 
-Three changes were tried on the top's placed database of run clean02, built
+Five changes were tried on the top's placed database of run clean02, built
 from the same committed inputs as route14's top (in run clean01 the same
 inputs gave a routed database bit-identical to route14's). Each reran the
 top's clock-tree stage alone (``make top-cts FLOW_THREADS=7``) in a scratch
-clone, and every register's
-clock arrival was read at the slow corner with parasitics estimated from
-placement, the estimate that the trim itself reads. At this stage the
+clone, and every register's clock arrival was read at the slow corner with
+parasitics estimated from placement, the estimate that the trim itself reads. At this stage the
 estimate runs above sign-off's routed figures (a mean of 3.650 ns for the
 tree as built, where sign-off read 3.408 ns on route14's routed top), so
 only the differences between rows count. No change was committed.
@@ -102,6 +102,8 @@ as built (clean02)             3.217        3.650 / 3.978           44 of 190
 A: trim after the splits       3.388        3.689 / 4.076           26 of 190
 B: trim target 0.27 ns lower   2.947        3.519 / 3.938           96 of 190
 C: nested gates lifted         3.104        3.481 / 3.871           22 of 154
+D: gates cloned, 100 um / 16   3.460        3.838 / 4.089           365 of 2,313
+E: inferred, 250 um / 64       3.926        4.249 / 4.668           151 of 743
 =============================  ===========  ======================  ============
 
 Trial A lets the trim see the buffers that the fanout step adds
@@ -123,6 +125,17 @@ own tree and a second split (3.871 ns). The lifted gates' clock pins and the
 larger core tree toggle while the root gates are closed, so the trial
 raises idle power, whose ratio stood at 14.98% against 15% (route14); that
 was not measured.
+
+Trials D and E gave each clock gate whose registers spread over more than
+one tile, or outnumber a group, a copy per group within a tile, placed at
+the group's centre, with the same clock, enable and scan-enable nets (a
+scratch script ahead of the pre-tree step). D cloned all 296 leaf gates in
+tiles of 100 um and groups of 16 (3,774 copies), E only the gates that
+synthesis inferred, in tiles of 250 um and groups of 64 (1,288 copies).
+Both made every figure worse: the tree above the gates must now reach
+every copy, the tree builder balanced them with many more delay buffers
+(2,313 and 743 against 190), and the trim target rose with the deeper
+unpadded branches.
 
 6. The Latest Paths at the Clock-Tree Stage
 ===========================================
@@ -147,8 +160,9 @@ by stage, with the same scratch script. Three causes stand out:
   only load of a split buffer that adds 0.31 ns at the end of the ungated
   register tree, because its leaf net spread over more than 500 um.
 
-A fix therefore has to shorten the gated branches themselves: clock gates
-cloned by location so that each drives a local group (no tree and no split
-below it), splits placed by the tree builder within its own levels, or
-delay buffers moved below the point where a gated and a plain branch part.
-Each is a change to the top's clock-tree stage and a rebuild of the top.
+Cloning the gates by location (trials D and E) only moved the depth
+above them. What remains is to keep the splits inside the tree builder's
+own levels, to move delay buffers below the point where a gated and a plain
+branch part, or to lift the nested gates (trial C) with a saving of idle
+power elsewhere. Each is a change to the top's clock-tree stage and a
+rebuild of the top.

@@ -99,10 +99,10 @@ add checks and records and change no layout stage.
   traced in `runs/latency01.rst`: the deepest ring-table branch without
   padding alone reaches 3.653 ns (15 stages), and the tree's trim target,
   set from the placement estimate at the clock-tree stage, ran 0.44 ns low,
-  so the padded branches land up to 3.924 ns. Three changes tried at the
+  so the padded branches land up to 3.924 ns. Five changes tried at the
   clock-tree stage after route13's trim lowered the latest register by
   0.11 ns at best (nested gates lifted to `clk_core`, which also raises idle
-  power): split buffers after the trim (up to three, 0.15 to 0.31 ns each),
+  power; gates cloned by location made it worse): split buffers after the trim (up to three, 0.15 to 0.31 ns each),
   delay chains shared by gated and plain branches, and wide leaves set the
   latest registers, so a fix must shorten the gated branches and rebuild
   the top (latency01, sections 5 and 6).
