@@ -116,7 +116,14 @@ add checks and records and change no layout stage.
   two whole runs no longer overlap, 09195fc); its second start had passed
   every check through `ir` when the machine was replaced and the build
   folder was lost, so no end-to-end time is given. Run clean02 started
-  again from a clean clone.
+  again from a clean clone on a new machine (08:13 UTC, commit 09195fc,
+  each later commit pulled before any stage read a changed file; same
+  threads). By 13:25 it had routed both levels with the flow's digests of
+  route14 (`5_2_route.odb`: partition 5863b778, top 61d25588; partition
+  `6_1_fill.odb` 9384bb96), repeated the partition's ECO round 1 to the
+  same database as route12's (`6_1_fill.odb` ee7f6112, judged setup
+  -0.223 ns as then) and was in ECO round 2. Its whole runs and own checks
+  had not run when this was written.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
