@@ -9,8 +9,8 @@ Run clean01: ``make signoff`` from a Clean Checkout, Not Ended
 Run clean01 ran ``make signoff`` in a fresh clone of the repository, with a
 build folder of its own, to show that the committed files rebuild the
 signed-off layouts and their figures. It ran in two segments, because the
-first was stopped with the work session, and the make resumed from its
-stage stamps. It reproduced the partition's whole sign-off run (SIGNOFF
+first was stopped when its time on the machine ran out, and the make
+resumed from its stage stamps. It reproduced the partition's whole sign-off run (SIGNOFF
 PASS) and the layouts and judged figures of both levels. It did not end:
 the top's whole run was killed once for lack of memory, its second start
 had passed every check up to the IR drop when the machine was replaced,
@@ -52,7 +52,7 @@ Dec 26 02:31           both levels built to detailed routing; routed
                        databases equal to those signed off (run route14,
                        section 7)
 03:21                  the partition's ECO round 1 ended
-03:51                  segment 1 stopped with the work session, inside the
+03:51                  segment 1 stopped (its time on the machine ended), inside the
                        partition's ECO round 2
 04:25                  segment 2 started; ECO round 2 redone from its start
 05:06                  ECO round 2 written, then judged by sign-off: pass
@@ -62,9 +62,9 @@ Dec 26 02:31           both levels built to detailed routing; routed
 about 06:25            the top's ECO round 1 judged by sign-off: pass
 06:49                  the top's whole run killed by the kernel for lack of
                        memory (below)
-07:22                  make stopped by hand in flat-timing, whose inputs
+07:22                  make stopped in flat-timing, whose inputs
                        the top's whole run had not yet written
-07:23                  the top's whole run started again alone, by hand
+07:23                  the top's whole run started again alone, as its own command
 07:50                  every check of it up to and including ``ir`` passed;
                        mutants, rtl, lvs, drc, levels, goals and record
                        were still to come

@@ -9,7 +9,7 @@ Run mutants03: Checks for the Surviving Mutants
 Sign-off's mutants check passed its bars at both levels on the committed
 sources of run route14, but left eight mutants alive: three in the
 partition's run and five in the top's. Each survivor was simulated on
-sign-off's mutated netlist, or applied by hand to a scratch copy of
+sign-off's mutated netlist, or applied to a scratch copy of
 ``rtl/``, and traced to the behaviour that it changes. The testbench
 (``tb/hmb_tb.sv``) gained two checks at the ports, which sign-off's runs
 see, and two in its RTL monitor (``HMB_GATING_CHECK``), which sign-off's
