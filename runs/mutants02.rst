@@ -111,7 +111,7 @@ table does not name.
 3. Proof on the Mutants
 =======================
 
-Each mutant was applied by hand to a scratch copy of ``rtl/`` in the build
+Each mutant was applied to a scratch copy of ``rtl/`` in the build
 folder, behind a plusarg, so that one build served the unchanged RTL and
 every mutant. Survivor 1 was limited to ``u_part3`` and survivor 19 to
 ``g_bank[2]`` by instance path, and survivors 11 and 109 act in every

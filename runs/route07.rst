@@ -11,7 +11,7 @@ folder at commit d20fb8b (the files of run route06, with ``SIGNOFF_ARGS``
 added to the target). It synthesized, placed, routed and finished the
 partition, wrote its three timing views one corner a session, built the top
 to GDS, and started the partition's ``signoff run``. The rest of the
-target's list was then run by hand beside it, so that the top's sign-off
+target's list was then run as separate commands beside it, so that the top's sign-off
 and the own checks did not wait for the partition's DRC: the target's shell
 loop was ended after it had started the partition's run, which went on to
 its end, and the top's run (``--record``) and the own checks were started

@@ -255,7 +255,7 @@ Each new check was seen to fail on a bad input:
   two-cell netlist with one latch the session stopped with ``INTERFACE
   ERROR: no time borrowing figures in the report of latch check d to
   lat/D``. The corrected procedure gave 2.592 ns on that netlist for a
-  latch borrowing 1.323 ns of 3.916 ns, as computed by hand.
+  latch borrowing 1.323 ns of 3.916 ns, as computed from those figures.
 
 7. Open and Unchecked
 =====================
