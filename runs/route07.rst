@@ -98,22 +98,22 @@ and the ``record`` check will fail on the top until a whole run records it.
 From commit d20fb8b on this run's layouts; the flat checks on sign-off's
 netlists and SPEF:
 
-==============================  ======================================  ======
-Check                           Result                                  Limit
-==============================  ======================================  ======
-``make scan-shift`` hmb_part    pass (4 chains)                         pass
-``make xcheck`` hmb_part        pass                                    pass
-``make scan-shift`` hmb_top     pass (20 chains)                        pass
-``make xcheck`` hmb_top         pass                                    pass
-``make flat-timing``            setup -0.673 ns func slow (top, at      0 ns
+==============================  ========================================  =========
+Check                           Result                                    Limit
+==============================  ========================================  =========
+``make scan-shift`` hmb_part    pass (4 chains)                           pass
+``make xcheck`` hmb_part        pass                                      pass
+``make scan-shift`` hmb_top     pass (20 chains)                          pass
+``make xcheck`` hmb_top         pass                                      pass
+``make flat-timing``            setup -0.673 ns func slow (top, at        0 ns
                                 u_input_slice.s_axis_tready); crossing
                                 hold -0.159 ns fast; port and reset
                                 hold -0.982 ns slow
-``make insertion-delay``        5.470 ns (partition flops 4.821 to      5.1 ns
+``make insertion-delay``        5.470 ns (partition flops 4.821 to        5.1 ns
                                 5.470 ns; top registers 3.086 to 3.745)
-``make power-ratios``           not finished when this record was       15% / 40%
+``make power-ratios``           not finished when this record was         15% / 40%
                                 written (route05: 17.97% / 58.34%)
-==============================  ======================================  ======
+==============================  ========================================  =========
 
 The flat setup miss lies in the top's own paths (nine endpoints, three of
 them clock-gate enables) that the top's run reads at -0.005 ns at worst; the
