@@ -52,10 +52,16 @@ Port                        Dir  Width  Description
 
 ``s_axis_ret_tready`` is low during a core reset and the bank sweep that
 follows, while BIST runs, and from the accepted ``tlast`` until the last grid
-beat has been accepted. It also falls when the front end has no link credit, and while a RING_BOUND
-write is applied (the write waits until the front end is empty, then updates
-the boundary and the centre and shift of both rings that it bounds, in about
-six cycles, so that no return sees a new boundary with an old centre).
+beat has been accepted. It rises at the first edge after the edge that
+accepts the last grid beat. It also falls when the front end has no link
+credit, and while a RING_BOUND write is applied.
+
+A RING_BOUND write first waits until the front end is empty, which lasts as
+long as its returns wait for link credits. It then updates the boundary at
+the first edge and the centre and shift of both rings that it bounds in the
+four edges after it (three for B[0], which bounds one ring), so that no
+return sees a new boundary with an old centre. The write's response follows
+the update, and every return accepted after the update uses the new table.
 A return is accepted in a cycle with ``tvalid`` and ``tready`` both high.
 
 1.3 Grid stream (``clk_core``)
@@ -105,16 +111,27 @@ Port                     Dir  Width  Description
 ``s_axil_rready``        in   1
 =======================  ===  =====  ========================================
 
-The slave takes one write and one read at a time. It is clocked by
-``clk_ctrl``, so after a core reset asserts its readies fall at the next
-``clk_ctrl`` edge, and no transfer is accepted from that edge until the bank
-sweep ends. A write address and its
+The slave takes one write and one read at a time. A write address and its
 data may arrive in either order or together. Address bits ``[1:0]`` are
 ignored. A write to an unmapped address, or to a read-only register, has no
-effect and gets OKAY. A read of an unmapped address returns zero. Read data take two core-clock
-register stages, so ``s_axil_rvalid`` rises at the third ``clk_ctrl`` edge
-after the read address is accepted. A RING_BOUND write holds the write readies low
-until the front end is empty and the update is applied.
+effect and gets OKAY. A read of an unmapped address returns zero.
+
+The slave passes each transfer to the register file and answers it when the
+register file has acted on it, so a response always follows the access's
+effect. ``s_axil_bvalid`` rises at the first ``clk_ctrl`` edge after the
+edge that takes the last of the write's address and data, and for a
+RING_BOUND write at the first ``clk_ctrl`` edge after the ``clk_core`` edge
+that follows the table update (section 1.2). ``s_axil_rvalid`` rises at the second ``clk_ctrl`` edge after
+the edge that accepts the read address, so the master can take the data at
+the third. The write readies stay low from the edge that takes a write until
+its response is accepted, and ``s_axil_arready`` from the edge that accepts
+a read until its data are accepted.
+
+The slave is clocked by ``clk_ctrl`` and is not reset by a core reset. Its
+readies fall at the first ``clk_ctrl`` edge after the core reset takes
+effect (design specification, section 4.3), and a transfer can still be
+taken at that edge. They rise at the first ``clk_ctrl`` edge after the bank
+sweep ends. Section 4 gives the outcome of a transfer that a reset meets.
 
 2. Partition Ports
 ==================
@@ -239,7 +256,10 @@ Read and write of one register accepted together       the read returns the old 
 RING_BOUND written while returns are in flight         the write waits until the front end
                                                        is empty and holds ``tready`` low
                                                        while it is applied, so each return
-                                                       uses one whole table
+                                                       uses one whole table; its response
+                                                       follows the update, so every read
+                                                       accepted after the response returns
+                                                       the new boundary
 OBSTACLE, STEP or GROUND written during a drain        cells drained at that time use the
                                                        old or the new value; the order is
                                                        free
@@ -260,8 +280,27 @@ Window read and write of one bank in one cycle         the write goes first, and
 Core reset during a frame                              the frame is lost, the banks are
                                                        swept, and the grid output stops at
                                                        once, without ``tlast``
-Control reset during a write                           dropped whole if the strobe was not
-                                                       yet issued; otherwise the write
-                                                       takes effect without a response
+Core reset while a write is accepted or waits for      if the register file acted on it
+its response                                           before the reset took effect, the
+                                                       response is given and the reset
+                                                       then restores the register's
+                                                       default; otherwise the slave holds
+                                                       the write, the register file acts
+                                                       on it after the sweep, and the
+                                                       response follows; either way
+                                                       exactly one response
+Core reset while a read is accepted or waits for its   if the register file answered it
+data                                                   before the reset took effect, the
+                                                       data are the value before the
+                                                       reset; otherwise the slave holds
+                                                       the read and returns the value
+                                                       after the sweep; either way exactly
+                                                       one response
+Transfer taken at the ``clk_ctrl`` edge at which the   held and answered after the sweep,
+readies fall after a core reset                        as above
+Control reset during a write                           dropped whole if the register file
+                                                       had not yet acted on it; otherwise
+                                                       the write takes effect whole,
+                                                       without a response
 Control reset during a read                            dropped, no response
 =====================================================  =====================================

@@ -339,43 +339,59 @@ capture  1              0            the logic runs as in func, resets come
 4.3 Resets
 ----------
 
-``rst_core_n`` and ``rst_ctrl_n`` assert asynchronously and are released
-through two-flop synchronizers at the top. The synchronized core reset is
-re-timed for each partition by two flops at the top, placed beside that
-partition's ports, and by two more inside the partition, so all four
-partitions leave reset in the same cycle. While ``test_mode`` is high (shift
-and capture modes) the raw reset pins are selected.
+``rst_core_n`` and ``rst_ctrl_n`` are sampled by two-flop synchronizers at
+the top, so each reset takes effect at the second edge of its own clock at
+which the pin is low and ends at the second edge at which it is high. No
+register changes between clock edges because of a reset, so a register that
+the other domain samples changes only at its own clock's edges. The synchronized core reset is re-timed for each
+partition by two flops at the top, placed beside that partition's ports, and
+by two more inside the partition, so all four partitions leave reset in the
+same cycle. While ``test_mode`` is high (shift and capture modes) the raw
+reset pins are selected. Both clocks must run while a reset is asserted.
+
+``m_axis_grid_tvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` also fall as
+soon as the pin of their domain falls, as AXI asks of a valid during reset.
+Every other output changes only at its clock's edges.
 
 A core reset alone returns every core register to its default, clears the
 pipelines and then sweeps zeros through all 16 banks (512 cycles).
-``s_axis_ret_tready`` and ``m_axis_grid_tvalid`` stay low until that sweep
-ends. The AXI4-Lite slave holds ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` low over the same time, because the registers behind it
-are in reset.
+``s_axis_ret_tready`` falls at the edge at which the reset takes effect and,
+like ``m_axis_grid_tvalid``, stays low until the sweep ends. The AXI4-Lite
+slave is not reset. It lowers ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` at the first ``clk_ctrl`` edge after the core reset takes
+effect, and raises them at the first ``clk_ctrl`` edge after the sweep ends.
+A transfer taken before the readies fall is held by the slave and answered
+as the interface specification, section 4, gives.
 
-A control reset alone resets only the AXI4-Lite slave. The slave holds every
-ready and valid low while ``rst_ctrl_n`` or its synchronizer is active. The
-core and its configuration run on. The slave's registers that the core
-samples, and the core registers that the slave samples, take their reset
-synchronously, so no asynchronous clear of one domain reaches a flop of the
-other.
+A control reset alone resets only the AXI4-Lite slave. Its readies fall at
+the edge at which the reset takes effect. The core and its configuration run
+on. The slave's requests to the register file and the register file's
+acknowledges and read data take their reset synchronously, so a write reaches
+the core whole or not at all.
 
 The following table gives each reset's minimum length.
 
 ==============  ==========================  ===================================
 Reset           Minimum low time            Reason
 ==============  ==========================  ===================================
-``rst_core_n``  2 ``clk_core`` cycles       assertion is asynchronous, and the
-                                            root gates reset open, so every
-                                            core flop clears at once
-``rst_ctrl_n``  2 ``clk_ctrl`` cycles       covers one whole slave cycle
+``rst_core_n``  2 ``clk_core`` cycles       at least one edge samples the pin
+                                            low, and one cycle of the
+                                            synchronized reset clears every
+                                            core flop and the register file's
+                                            acknowledges
+``rst_ctrl_n``  2 ``clk_ctrl`` cycles       at least one edge samples the pin
+                                            low, and the slave's requests stay
+                                            low for two ``clk_core`` edges, so
+                                            the register file drops its
+                                            acknowledges
 ==============  ==========================  ===================================
 
 The first accepted transfer after a core reset comes after the bank sweep.
 ``s_axis_ret_tready`` rises 523 ``clk_core`` cycles after release in func
 mode: six synchronizer flops, the 512-cycle sweep, one bank register, two
-boundary registers, the ready flag and the ``tready`` register. After a control reset alone the
-slave accepts a transfer three ``clk_ctrl`` cycles after release.
+boundary registers, the ready flag and the ``tready`` register. After a
+control reset alone the slave's readies rise at the second ``clk_ctrl`` edge
+after ``rst_ctrl_n`` rises, so a transfer can be taken at the third.
 
 4.4 Clock Latency Budget
 ------------------------

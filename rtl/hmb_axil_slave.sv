@@ -5,11 +5,11 @@
 module hmb_axil_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
+  input  logic        rst_pin_n,
 
   // Core state
+  input  logic        core_rst_n,
   input  logic        core_ready,
-  input  logic        table_busy,
 
   // AXI4-Lite, byte address bits [1:0] ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -32,13 +32,15 @@ module hmb_axil_slave (
   output logic        s_axil_rvalid,
   input  logic        s_axil_rready,
 
-  // Register file access
-  output logic        write_strobe,
+  // Register file requests
+  output logic        write_request,
   output logic [9:0]  write_word,
   output logic [13:0] write_data,
   output logic [1:0]  write_byte_enable,
+  input  logic        write_ack,
+  output logic        read_request,
   output logic [9:0]  read_word,
-  output logic        read_busy,
+  input  logic        read_ack,
   input  logic [31:0] read_data
 );
 
@@ -49,24 +51,13 @@ module hmb_axil_slave (
   // Port enable
   // ---------------------------------------------------------------------------
 
-  // The core reset reaches this flop through a synchronizer on this clock, so
-  // the readies fall as soon as the core reset is asserted.
+  // The core reset and the end of the sweep are sampled here, so the readies
+  // change only at clk_ctrl edges. A transfer taken before they fall is held
+  // until the core answers it after the sweep.
   logic port_open;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      port_open <= 1'b0;
-    end else begin
-      port_open <= core_ready;
-    end
-  end
-
-  // The ring table busy flag is launched by the core clock and reaches the
-  // readies only through this register, so no core path ends at an output.
-  logic table_busy_seen;
-
   always_ff @(posedge clk) begin
-    table_busy_seen <= table_busy;
+    port_open <= core_rst_n & core_ready;
   end
 
   // ---------------------------------------------------------------------------
@@ -81,8 +72,9 @@ module hmb_axil_slave (
   logic data_held;
   logic issue;
   logic write_open;
+  logic response_valid;
 
-  assign write_open     = rst_n & port_open & ~table_busy_seen & ~s_axil_bvalid;
+  assign write_open     = rst_n & port_open & ~write_request & ~response_valid;
   assign s_axil_awready = write_open & ~address_full;
   assign s_axil_wready  = write_open & ~data_full;
 
@@ -94,29 +86,34 @@ module hmb_axil_slave (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address_full  <= 1'b0;
-      data_full     <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      address_full   <= 1'b0;
+      data_full      <= 1'b0;
+      response_valid <= 1'b0;
     end else begin
       address_full <= address_held & ~issue;
       data_full    <= data_held & ~issue;
-      if (issue) begin
-        s_axil_bvalid <= 1'b1;
+      if (write_request && write_ack) begin
+        response_valid <= 1'b1;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        response_valid <= 1'b0;
       end
     end
   end
 
-  // The core samples these, so they take the reset synchronously
+  // The request stays up until the core has applied the write, so the
+  // response follows the write's effect
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_strobe      <= 1'b0;
+      write_request     <= 1'b0;
       write_word        <= '0;
       write_data        <= '0;
       write_byte_enable <= '0;
     end else begin
-      write_strobe <= issue;
+      if (issue) begin
+        write_request <= 1'b1;
+      end else if (write_ack) begin
+        write_request <= 1'b0;
+      end
       if (address_accept) begin
         write_word <= s_axil_awaddr[11:2];
       end
@@ -127,50 +124,47 @@ module hmb_axil_slave (
     end
   end
 
+  // The valids also fall with the pin, as AXI asks during reset
+  assign s_axil_bvalid = response_valid & rst_pin_n;
+
   // ---------------------------------------------------------------------------
   // Read channel
   // ---------------------------------------------------------------------------
 
-  logic [1:0] read_wait;
-  logic       read_accept;
+  logic read_accept;
+  logic read_valid;
 
-  assign s_axil_arready = rst_n & port_open & ~(|read_wait) & ~s_axil_rvalid;
+  assign s_axil_arready = rst_n & port_open & ~read_request & ~read_valid;
   assign read_accept    = s_axil_arvalid & s_axil_arready;
 
-  // The register file takes two core edges to register the addressed word,
-  // so the data are sampled two cycles of this clock after the address.
-  // The core's read stages are enabled by read_busy, so read_wait takes the
-  // reset synchronously.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_wait <= '0;
+      read_request <= 1'b0;
+      read_word    <= '0;
     end else begin
-      read_wait <= {read_wait[0], read_accept};
-    end
-  end
-
-  assign read_busy = |read_wait;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_axil_rvalid <= 1'b0;
-      s_axil_rdata  <= '0;
-    end else begin
-      if (read_wait[1]) begin
-        s_axil_rvalid <= 1'b1;
-        s_axil_rdata  <= read_data;
-      end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+      if (read_accept) begin
+        read_request <= 1'b1;
+        read_word    <= s_axil_araddr[11:2];
+      end else if (read_ack) begin
+        read_request <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_word <= '0;
-    end else if (read_accept) begin
-      read_word <= s_axil_araddr[11:2];
+      read_valid   <= 1'b0;
+      s_axil_rdata <= '0;
+    end else begin
+      if (read_request && read_ack) begin
+        read_valid   <= 1'b1;
+        s_axil_rdata <= read_data;
+      end else if (s_axil_rready) begin
+        read_valid <= 1'b0;
+      end
     end
   end
+
+  assign s_axil_rvalid = read_valid & rst_pin_n;
 
 endmodule

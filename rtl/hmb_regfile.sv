@@ -7,12 +7,14 @@ module hmb_regfile (
   input  logic              rst_n,
 
   // From the control slave
-  input  logic              write_strobe,
+  input  logic              write_request,
   input  logic [9:0]        write_word,
   input  logic [13:0]       write_data,
   input  logic [1:0]        write_byte_enable,
+  output logic              write_ack,
+  input  logic              read_request,
   input  logic [9:0]        read_word,
-  input  logic              read_busy,
+  output logic              read_ack,
   output logic [31:0]       read_data,
   output logic              core_ready,
 
@@ -23,6 +25,7 @@ module hmb_regfile (
   output logic [1:0]        ring_write_strobe,
   input  logic [63:0][13:0] bound,
   input  logic              table_hold,
+  input  logic              table_done,
 
   // Partition status
   input  logic [3:0]        part_busy,
@@ -65,23 +68,50 @@ module hmb_regfile (
   localparam logic [31:0] ID_VALUE = 32'h484D_4201;
 
   // ---------------------------------------------------------------------------
-  // Write pulse
+  // Write handshake
   // ---------------------------------------------------------------------------
 
-  // The strobe lasts one control cycle, which is two core cycles. Every write
-  // acts on its first core edge only.
-  logic strobe_seen;
+  // The slave holds a request until the acknowledge rises. A write is taken
+  // once the sweep has ended and acts on that edge, except a ring boundary,
+  // which is acknowledged when the table has applied it. A core reset clears
+  // the acknowledge, so a request that it meets is taken again after the
+  // sweep. A request withdrawn by a control reset gets no acknowledge.
   logic write_pulse;
+  logic write_ring;
+  logic ring_busy;
+  logic ring_owned;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign write_pulse = write_request & ~write_ack & ~ring_busy & core_ready;
+  assign write_ring  = write_word[9:6] == PAGE_RING;
+
+  // The slave samples the acknowledge, so it takes the reset synchronously
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strobe_seen <= 1'b0;
+      write_ack  <= 1'b0;
+      ring_busy  <= 1'b0;
+      ring_owned <= 1'b0;
     end else begin
-      strobe_seen <= write_strobe;
+      if (write_pulse) begin
+        write_ack <= ~write_ring;
+      end else if (ring_busy && table_done) begin
+        write_ack <= ring_owned & write_request;
+      end else if (!write_request) begin
+        write_ack <= 1'b0;
+      end
+
+      if (write_pulse) begin
+        ring_busy <= write_ring;
+      end else if (table_done) begin
+        ring_busy <= 1'b0;
+      end
+
+      if (write_pulse) begin
+        ring_owned <= 1'b1;
+      end else if (!write_request) begin
+        ring_owned <= 1'b0;
+      end
     end
   end
-
-  assign write_pulse = write_strobe & ~strobe_seen;
 
   function automatic logic [9:0] merge_ten(
     input logic [9:0] current,
@@ -120,7 +150,7 @@ module hmb_regfile (
     end
   end
 
-  assign ring_write_request = write_pulse & (write_word[9:6] == PAGE_RING);
+  assign ring_write_request = write_pulse & write_ring;
   assign ring_write_index   = write_word[5:0];
   assign ring_write_data    = write_data[13:0];
   assign ring_write_strobe  = write_byte_enable;
@@ -225,12 +255,10 @@ module hmb_regfile (
   // ---------------------------------------------------------------------------
 
   // The read takes two core edges. The first registers eight ring groups
-  // and the other registers, the second picks one of them. The first stage
-  // loads only while the slave waits for the data (read_busy, a clk_ctrl
-  // term), and the slave's sampling edge sees the value of a stage loaded on
-  // every edge.
-  // The second stage keeps its synchronous reset and no enable, so that the
-  // reset tree does not reach a clock gate.
+  // and the other registers when a request is taken, the second picks one
+  // of them and raises the acknowledge. The second stage keeps its
+  // synchronous reset and no enable, so that the reset tree does not reach a
+  // clock gate.
   logic [31:0]      read_value;
   logic             bist_complete;
   logic [7:0][13:0] ring_group;
@@ -277,8 +305,28 @@ module hmb_regfile (
     endcase
   end
 
+  logic read_take;
+  logic read_step;
+
+  assign read_take = read_request & ~read_ack & ~read_step & core_ready;
+
+  // The slave samples the acknowledge, so it takes the reset synchronously
   always_ff @(posedge clk) begin
-    if (read_busy) begin
+    if (!rst_n) begin
+      read_step <= 1'b0;
+      read_ack  <= 1'b0;
+    end else begin
+      read_step <= read_take;
+      if (read_step) begin
+        read_ack <= read_request;
+      end else if (!read_request) begin
+        read_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_take) begin
       for (int g = 0; g < 8; g++) begin
         ring_group[g] <= bound[{3'(g), read_word[2:0]}];
       end

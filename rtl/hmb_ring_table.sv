@@ -15,7 +15,7 @@ module hmb_ring_table (
   input  logic [1:0]        write_strobe,
   input  logic              front_end_empty,
   output logic              table_hold,
-  output logic              table_busy,
+  output logic              table_done,
 
   // Tables
   output logic [63:0][13:0] bound,
@@ -76,8 +76,8 @@ module hmb_ring_table (
 
   // Every register of the table changes only during an update, so one gate
   // ahead of the inferred gates stops the whole branch between updates.
-  // The busy flag and the reset synchronizer stay on the core clock, because
-  // both must see the reset.
+  // The reset synchronizer stays on the core clock, because it must see the
+  // reset.
   logic table_active;
   logic table_clk;
   logic table_released;
@@ -134,16 +134,10 @@ module hmb_ring_table (
     end
   end
 
-  // The control slave samples this flag, so it takes the reset synchronously
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      table_busy <= 1'b0;
-    end else begin
-      table_busy <= (state_next != IDLE);
-    end
-  end
-
   assign table_hold = write_request | (state != IDLE);
+
+  // The last derived pair is written at this edge
+  assign table_done = (state == SETTLE) & ~derive_valid & ~apply_valid;
 
   always_ff @(posedge table_clk) begin
     if (state == IDLE && write_request) begin

@@ -54,51 +54,49 @@ module hmb_top
   // Resets
   // ---------------------------------------------------------------------------
 
-  // Registers sampled across the two clock domains take these resets
+  // Both pins are sampled, so each reset asserts and releases at an edge of
+  // its own clock, and no register that the other domain samples changes
+  // between edges. Registers sampled across the domains take these resets
   // synchronously, the rest asynchronously.
   /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
   logic ctrl_rst_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic core_rst_ctrl_n;
 
-  hmb_reset_sync u_sync_core (
+  hmb_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_sync_core (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
 
-  hmb_reset_sync u_sync_ctrl (
+  hmb_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_sync_ctrl (
     .clk       (clk_ctrl),
     .rst_in_n  (rst_ctrl_n),
     .test_mode (test_mode),
     .rst_out_n (ctrl_rst_n)
   );
 
-  // The control slave closes its readies on the core reset through its own
-  // synchronizer, so no asynchronous clear crosses between the domains.
-  hmb_reset_sync u_sync_core_ctrl (
-    .clk       (clk_ctrl),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_ctrl_n)
-  );
-
   // ---------------------------------------------------------------------------
   // Control port and registers
   // ---------------------------------------------------------------------------
 
-  logic              write_strobe;
+  logic              write_request;
   logic [9:0]        write_word;
   logic [13:0]       write_data;
   logic [1:0]        write_byte_enable;
+  logic              write_ack;
+  logic              read_request;
   logic [9:0]        read_word;
-  logic              read_busy;
+  logic              read_ack;
   logic [31:0]       read_data;
   logic              core_ready;
-  logic              table_busy;
   logic              table_hold;
+  logic              table_done;
   logic              ring_write_request;
   logic [5:0]        ring_write_index;
   logic [13:0]       ring_write_data;
@@ -121,9 +119,9 @@ module hmb_top
   hmb_axil_slave u_axil (
     .clk               (clk_ctrl),
     .rst_n             (ctrl_rst_n),
-    .core_rst_n        (core_rst_ctrl_n),
+    .rst_pin_n         (rst_ctrl_n),
+    .core_rst_n        (core_rst_n),
     .core_ready        (core_ready),
-    .table_busy        (table_busy),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
@@ -141,12 +139,14 @@ module hmb_top
     .s_axil_rresp      (s_axil_rresp),
     .s_axil_rvalid     (s_axil_rvalid),
     .s_axil_rready     (s_axil_rready),
-    .write_strobe      (write_strobe),
+    .write_request     (write_request),
     .write_word        (write_word),
     .write_data        (write_data),
     .write_byte_enable (write_byte_enable),
+    .write_ack         (write_ack),
+    .read_request      (read_request),
     .read_word         (read_word),
-    .read_busy         (read_busy),
+    .read_ack          (read_ack),
     .read_data         (read_data)
   );
 
@@ -158,12 +158,14 @@ module hmb_top
   hmb_regfile u_regfile (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
-    .write_strobe       (write_strobe),
+    .write_request      (write_request),
     .write_word         (write_word),
     .write_data         (write_data),
     .write_byte_enable  (write_byte_enable),
+    .write_ack          (write_ack),
+    .read_request       (read_request),
     .read_word          (read_word),
-    .read_busy          (read_busy),
+    .read_ack           (read_ack),
     .read_data          (read_data),
     .core_ready         (core_ready),
     .ring_write_request (ring_write_request),
@@ -172,6 +174,7 @@ module hmb_top
     .ring_write_strobe  (ring_write_strobe),
     .bound              (bound),
     .table_hold         (table_hold),
+    .table_done         (table_done),
     .part_busy          (part_busy_seen),
     .root_enable        (root_enable),
     .bist_done          (bist_done_seen),
@@ -202,7 +205,7 @@ module hmb_top
     .write_strobe    (ring_write_strobe),
     .front_end_empty (front_end_empty),
     .table_hold      (table_hold),
-    .table_busy      (table_busy),
+    .table_done      (table_done),
     .bound           (bound),
     .centre          (centre),
     .shift           (shift)
@@ -326,6 +329,7 @@ module hmb_top
   logic             beat_valid;
   logic [127:0]     beat_data;
   logic             beat_last;
+  logic             grid_valid;
 
   hmb_packer u_packer (
     .clk        (clk_core),
@@ -348,12 +352,17 @@ module hmb_top
     .push_last     (beat_last),
     .ready         (beat_ready),
     .m_axis_tdata  (m_axis_grid_tdata),
-    .m_axis_tvalid (m_axis_grid_tvalid),
+    .m_axis_tvalid (grid_valid),
     .m_axis_tlast  (m_axis_grid_tlast),
     .m_axis_tready (m_axis_grid_tready)
   );
 
-  assign grid_last_accept = m_axis_grid_tvalid & m_axis_grid_tready & m_axis_grid_tlast;
+  assign grid_last_accept = grid_valid & m_axis_grid_tready & m_axis_grid_tlast;
+
+  // The valid also falls with the pin, as AXI asks during reset. The core
+  // reset takes effect two edges later and holds grid_valid low until two
+  // edges after the pin rises, so only the falling pin reaches the port.
+  assign m_axis_grid_tvalid = grid_valid & rst_core_n;
 
   // ---------------------------------------------------------------------------
   // Partitions and root clock gates
