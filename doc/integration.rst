@@ -432,8 +432,11 @@ following pictures show the worst drop per point over the drain window
 5.1 Sequence
 ------------
 
-``rst_core_n`` and ``rst_ctrl_n`` are low active, assert asynchronously and
-are released through two-flop synchronizers at the top. The core reset is
+``rst_core_n`` and ``rst_ctrl_n`` are low active and are sampled by
+two-flop synchronizers at the top, so each reset takes effect at the second
+edge of its clock at which the pin is low and ends at the second edge at
+which it is high. ``m_axis_grid_tvalid``, ``s_axil_bvalid`` and
+``s_axil_rvalid`` also fall as soon as their pin falls. The core reset is
 re-timed for each partition by two flops at the top and two inside the
 partition, so all four partitions leave reset in the same cycle. The chip
 brings the block up as follows:
@@ -449,11 +452,15 @@ brings the block up as follows:
    ``s_axil_arready`` low, until the sweep ends. ``s_axis_ret_tready``
    rises 523 ``clk_core`` cycles after the release, and STATUS bit 0 then
    reads 1.
-5. After a control reset alone, the slave accepts a transfer three
-   ``clk_ctrl`` cycles after the release, and the core runs on.
+5. After a control reset alone, the slave's readies rise at the second
+   ``clk_ctrl`` edge after the release, and the core runs on.
 
 A core reset during a frame loses the frame, and the grid output stops at
-once without ``tlast``. The design specification gives the behaviour of each
+once without ``tlast``. A core reset alone does not reset the AXI4-Lite
+slave. Its readies fall at the first ``clk_ctrl`` edge after the reset takes
+effect, and a transfer taken before then is held and answered after the
+sweep (Izumo-HMB Interface Specification, section 4), so software polling
+STATUS through a core reset sees its read completed, not lost. The design specification gives the behaviour of each
 reset alone (Izumo-HMB Height-Map Binner, section 4.3). The release at 523
 cycles was seen on the RTL and on route10's netlists of both levels (run
 mutants02).
@@ -466,11 +473,14 @@ The following table gives the minimum low time of each reset.
 ==============  ========================  ===================================
 Reset           Minimum low time          Reason
 ==============  ========================  ===================================
-``rst_core_n``  2 ``clk_core`` cycles     assertion is asynchronous, and the
-                (16.7 ns)                 root gates reset open, so every
-                                          core flop clears at once
-``rst_ctrl_n``  2 ``clk_ctrl`` cycles     covers one whole slave cycle
-                (33.3 ns)
+``rst_core_n``  2 ``clk_core`` cycles     at least one edge samples the pin
+                (16.7 ns)                 low, and one cycle of the
+                                          synchronized reset clears every
+                                          core flop
+``rst_ctrl_n``  2 ``clk_ctrl`` cycles     at least one edge samples the pin
+                (33.3 ns)                 low, and the slave's requests to
+                                          the core stay low long enough for
+                                          the core to drop its acknowledges
 ==============  ========================  ===================================
 
 5.3 Resets in test mode
