@@ -6,7 +6,7 @@ SIGNOFF      = signoff run
 SIGNOFF_OUT  = build/signoff
 CHECK_CORES ?= 6
 
-.PHONY: test bench bench-gating mutants coverage model model-test window-depth early ci
+.PHONY: test bench bench-gating mutants coverage model model-test window-depth reset-crossings early ci
 
 # ----------------------------------------------------------------------------
 # Function
@@ -41,6 +41,20 @@ model:
 
 window-depth:
 	scripts/window_depth.sh
+
+# ----------------------------------------------------------------------------
+# Reset crossings
+# ----------------------------------------------------------------------------
+
+# The RTL in functional mode, with the kit's clock gate and SRAM read from
+# Liberty as black boxes
+KIT_LIBS             = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RESET_CROSSING_LIBS  = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+
+reset-crossings:
+	python3 scripts/reset_crossings.py --design design.json --out build/reset_crossings \
+	  $(foreach lib,$(RESET_CROSSING_LIBS),--liberty $(lib))
 
 # ----------------------------------------------------------------------------
 # Constraints before routing
