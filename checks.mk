@@ -69,13 +69,16 @@ early:
 # ----------------------------------------------------------------------------
 
 # The flow and the function checks share the machine: the flow takes eight
-# threads and the checks six.
+# threads, the checks six and the reset crossing check one.
 ci:
 	mkdir -p build/ci
 	( $(MAKE) --no-print-directory test > build/ci/test.log 2>&1; echo $$? > build/ci/test.status ) & \
 	( $(MAKE) --no-print-directory flow-ci early-netlists early > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.status ) & \
+	( $(MAKE) --no-print-directory reset-crossings > build/ci/reset_crossings.log 2>&1; echo $$? > build/ci/reset_crossings.status ) & \
 	wait
 	tail -n 40 build/ci/test.log
 	tail -n 40 build/ci/flow.log
+	tail -n 40 build/ci/reset_crossings.log
 	test "$$(cat build/ci/test.status)" = 0
 	test "$$(cat build/ci/flow.status)" = 0
+	test "$$(cat build/ci/reset_crossings.status)" = 0
