@@ -135,6 +135,7 @@ Each open item stands in `signoff/pending` with its figure and cause.
 | `make test` | model self-checks; `signoff` lock, design, bench, coverage and mutants on both levels |
 | `make flow-ci` | hmb_part through global placement, with the constraint, macro, supply and floorplan checks |
 | `make early` | `signoff run --early` on both levels |
+| `make reset-crossings` | paths from an asynchronously asserted reset to the D side or asynchronous pin of any register that launches or captures a transfer between `clk_core` and `clk_ctrl`, found on the RTL in functional mode by Yosys and `scripts/reset_crossings.py` (in CI, about 30 s, listings in `build/reset_crossings/`). It is the project's own structural check, because sign-off's crossing check does not judge reset crossings |
 | `make model` | the Murphi models under rumur (not in CI) |
 | `make window-depth` | the `quadrant` run rebuilt at WINDOW_DEPTH 8, 12 and 16 |
 | `make part-place`, `make top-place` | the flow of each level through placement |
