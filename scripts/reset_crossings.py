@@ -163,6 +163,32 @@ def comb_arcs(name, cell):
         raise CheckError(f"cell {name} of type {kind} has no model in this check")
 
 
+# Vector pins of the sequential cells, one bit for each register bit
+BIT_PINS = ("D", "Q", "AD", "SET", "CLR")
+
+
+def register_bits(cell):
+    """A multi-bit register as one cell a bit, so that each bit has its own role."""
+    width = len(cell["connections"].get("Q", []))
+    if width <= 1:
+        return [cell]
+    parts = []
+    for index in range(width):
+        part = dict(cell)
+        part["connections"] = {
+            pin: ([bits[index]] if pin in BIT_PINS and len(bits) == width else bits)
+            for pin, bits in cell["connections"].items()
+        }
+        parameters = dict(cell.get("parameters", {}))
+        for key in ("ARST_VALUE", "SRST_VALUE"):
+            value = parameters.get(key)
+            if isinstance(value, str) and len(value) == width:
+                parameters[key] = value[width - 1 - index]
+        part["parameters"] = parameters
+        parts.append(part)
+    return parts
+
+
 class Element:
     """A register, latch, SRAM macro or clock gate."""
 
@@ -217,7 +243,11 @@ class Netlist:
         kind = cell["type"]
         if kind in NO_OUTPUT:
             return
-        if not kind.startswith("$") or kind in SEQUENTIAL:
+        if kind in SEQUENTIAL:
+            for index, part in enumerate(register_bits(cell)):
+                self.add_element(name if index == 0 else f"{name}#{index}", part)
+            return
+        if not kind.startswith("$"):
             self.add_element(name, cell)
             return
         for out, inputs in comb_arcs(name, cell):
@@ -298,7 +328,7 @@ class Netlist:
                     self.names[bit] = own
 
     def element_name(self, element, nets):
-        cell = element.cell
+        cell = element.cell.split("#")[0]
         if cell.startswith("$driver$"):
             base = cell[len("$driver$"):]
         elif cell.startswith("$memory\\"):
@@ -604,8 +634,8 @@ def summary(netlist, findings):
     for (array, pin), group in groups.items():
         shortest = min(group, key=lambda item: len(item.route))
         element = shortest.element
-        words = len({finding.element for finding in group})
-        name = f"{array} ({words} words)" if words > 1 else element.name
+        count = len({finding.element for finding in group})
+        name = f"{array} ({count} bits)" if count > 1 else element.name
         rows.append((name, element.domain, shortest.role, pin_label(element, pin), str(len(group)),
                      route_text(netlist, element, pin, shortest.route)))
     header = ("Register", "Clock", "Role", "Pin", "Paths", "Shortest path")
