@@ -96,7 +96,9 @@ Port                     Dir  Width  Description
 ``s_axil_awvalid``       in   1
 ``s_axil_awready``       out  1
 ``s_axil_wdata``         in   32
-``s_axil_wstrb``         in   4      byte strobes
+``s_axil_wstrb``         in   4      byte strobes. A write changes only
+                                     the bytes whose ``s_axil_wstrb`` bit
+                                     is set.
 ``s_axil_wvalid``        in   1
 ``s_axil_wready``        out  1
 ``s_axil_bresp``         out  2      always OKAY
