@@ -207,8 +207,8 @@ read and pairs the answer with that cell.
 --------------------------
 
 ``cfg_obstacle``, ``cfg_step`` and ``cfg_ground`` come from the registers
-OBSTACLE, STEP and GROUND. They are static while a drain runs. ``bist_start``
-is a one-cycle pulse, sent only while the partition's root gate is open.
+OBSTACLE, STEP and GROUND. ``bist_start`` is a one-cycle pulse, sent only
+while the partition's root gate is open.
 
 3. Registers
 ============
@@ -262,9 +262,10 @@ RING_BOUND written while returns are in flight         the write waits until the
                                                        follows the update, so every read
                                                        accepted after the response returns
                                                        the new boundary
-OBSTACLE, STEP or GROUND written during a drain        cells drained at that time use the
-                                                       old or the new value; the order is
-                                                       free
+OBSTACLE, STEP or GROUND written during a drain        each partition's cells classified
+                                                       before the new value reaches it use
+                                                       the old value, and the later cells
+                                                       the new one
 BIST start while a frame is open, a drain runs or      ignored, BIST_STATUS[2] set
 BIST runs
 BIST start written during a core reset or sweep        not possible: the slave is not ready
