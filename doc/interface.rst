@@ -262,6 +262,10 @@ RING_BOUND written while returns are in flight         the write waits until the
                                                        follows the update, so every read
                                                        accepted after the response returns
                                                        the new boundary
+RING_BOUND written during a drain                      each partition's cells classified
+                                                       before the new centre and shift of
+                                                       their ring reach it use the old pair,
+                                                       and the later cells the new pair
 OBSTACLE, STEP or GROUND written during a drain        each partition's cells classified
                                                        before the new value reaches it use
                                                        the old value, and the later cells
