@@ -270,8 +270,14 @@ OBSTACLE, STEP or GROUND written during a drain        each partition's cells cl
                                                        before the new value reaches it use
                                                        the old value, and the later cells
                                                        the new one
-BIST start while a frame is open, a drain runs or      ignored, BIST_STATUS[2] set
-BIST runs
+BIST start in an open frame, a drain or a BIST run     ignored, BIST_STATUS[2] set
+BIST start and a return in the same cycle              the start is ignored and
+                                                       BIST_STATUS[2] set, and the return is
+                                                       binned. The register file takes the
+                                                       start at the first ``clk_core`` edge
+                                                       after the ``clk_ctrl`` edge that
+                                                       takes the last of the write's address
+                                                       and data
 BIST start written during a core reset or sweep        not possible: the slave is not ready
 Two returns to one cell, any spacing                   both counted in arrival order, with
                                                        saturation of the first 127
