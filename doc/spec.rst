@@ -35,7 +35,8 @@ result ``k`` of quadrants 3, 2, 1 and 0 into beat ``k`` of ``m_axis_grid``.
 
 Returns are refused (``s_axis_ret_tready`` low) from the accepted ``tlast``
 until the last grid beat has been accepted, because the 16 banks of 512 words
-hold exactly one grid.
+hold exactly one grid. ``s_axis_ret_tready`` rises at the first edge after
+the edge that accepts the last grid beat.
 
 1.2 Mapping
 -----------
