@@ -563,8 +563,10 @@ A BIST run proceeds as follows, with ``test_mode`` and ``scan_en`` low:
    (drain) are 0. A start is accepted only between frames (no return
    accepted since the last grid ``tlast``) and while no BIST runs.
 2. Write 1 to BIST_CTRL.
-3. Poll BIST_STATUS until bit 1 (done) is set. A run takes about 5,130
-   ``clk_core`` cycles (42.8 us), and returns are refused meanwhile.
+3. Poll BIST_STATUS until bit 1 (done) is set. It is set at most 5,130
+   ``clk_core`` cycles (42.75 us) after the register file takes the write
+   (Izumo-HMB Height-Map Binner, section 6), and returns are refused
+   meanwhile.
 4. If bit 2 is set, the start was ignored, and the run must be started again
    between frames. The bit stays set until the next accepted start.
 5. Bits 19 to 4 give one sticky fail bit per bank. All zero is a pass. An

@@ -545,13 +545,31 @@ through the ``A_BIST_*`` pins. The algorithm is up(w0); up(r0, w1);
 up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-zero and all-one
 words, one operation a cycle. A read's data are compared in the next cycle,
 and a mismatch sets that bank's sticky fail bit. ``A_BIST_EN`` changes only
-with both memory enables low in the cycle before and after. The run takes
-about 5,130 cycles and leaves the banks cleared.
+with both memory enables low in the cycle before and after. The run leaves
+the banks cleared.
 
 BIST is started by the BIST_CTRL register and runs in all four partitions at
 once. A start is accepted only between frames (no return accepted since the
 last grid ``tlast``, and no BIST running), and is otherwise ignored and
 flagged. While BIST runs, returns are refused.
+
+BIST_STATUS bit 1 (done) is set 5,130 ``clk_core`` cycles after the edge at
+which the register file takes the BIST_CTRL write (Izumo-HMB Interface
+Specification, section 4), or 5,129 when every root gate enable is already
+high after that edge. The following table gives the count.
+
+======  =========================================================
+Edges   Step
+======  =========================================================
+2       the start waits for every root gate to open and is
+        launched (1 when all four are already open)
+2       partition input register and controller start
+5,120   March C- operations, one a cycle
+6       tail and flush states, done flag, partition output
+        register, top input register and the register file's
+        running flag
+5,130   total
+======  =========================================================
 
 7. Floorplan
 ============
