@@ -96,7 +96,9 @@ Port                     Dir  Width  Description
 ``s_axil_awvalid``       in   1
 ``s_axil_awready``       out  1
 ``s_axil_wdata``         in   32
-``s_axil_wstrb``         in   4      byte strobes
+``s_axil_wstrb``         in   4      byte strobes. A write changes only
+                                     the bytes whose ``s_axil_wstrb`` bit
+                                     is set.
 ``s_axil_wvalid``        in   1
 ``s_axil_wready``        out  1
 ``s_axil_bresp``         out  2      always OKAY
@@ -205,8 +207,8 @@ read and pairs the answer with that cell.
 --------------------------
 
 ``cfg_obstacle``, ``cfg_step`` and ``cfg_ground`` come from the registers
-OBSTACLE, STEP and GROUND. They are static while a drain runs. ``bist_start``
-is a one-cycle pulse, sent only while the partition's root gate is open.
+OBSTACLE, STEP and GROUND. ``bist_start`` is a one-cycle pulse, sent only
+while the partition's root gate is open.
 
 3. Registers
 ============
@@ -260,11 +262,22 @@ RING_BOUND written while returns are in flight         the write waits until the
                                                        follows the update, so every read
                                                        accepted after the response returns
                                                        the new boundary
-OBSTACLE, STEP or GROUND written during a drain        cells drained at that time use the
-                                                       old or the new value; the order is
-                                                       free
-BIST start while a frame is open, a drain runs or      ignored, BIST_STATUS[2] set
-BIST runs
+RING_BOUND written during a drain                      each partition's cells classified
+                                                       before the new centre and shift of
+                                                       their ring reach it use the old pair,
+                                                       and the later cells the new pair
+OBSTACLE, STEP or GROUND written during a drain        each partition's cells classified
+                                                       before the new value reaches it use
+                                                       the old value, and the later cells
+                                                       the new one
+BIST start in an open frame, a drain or a BIST run     ignored, BIST_STATUS[2] set
+BIST start and a return in the same cycle              the start is ignored and
+                                                       BIST_STATUS[2] set, and the return is
+                                                       binned. The register file takes the
+                                                       start at the first ``clk_core`` edge
+                                                       after the ``clk_ctrl`` edge that
+                                                       takes the last of the write's address
+                                                       and data
 BIST start written during a core reset or sweep        not possible: the slave is not ready
 Two returns to one cell, any spacing                   both counted in arrival order, with
                                                        saturation of the first 127
