@@ -293,8 +293,8 @@ Window read and write of one bank in one cycle         the write goes first, and
 Core reset during a frame                              the frame is lost, the banks are
                                                        swept, and the grid output stops at
                                                        once, without ``tlast``
-Core reset while a write is accepted or waits for      if the register file acted on it
-its response                                           before the reset took effect, the
+Core reset meeting an accepted write                   if the register file acted on it
+                                                       before the reset took effect, the
                                                        response is given and the reset
                                                        then restores the register's
                                                        default; otherwise the slave holds
@@ -302,15 +302,15 @@ its response                                           before the reset took eff
                                                        on it after the sweep, and the
                                                        response follows; either way
                                                        exactly one response
-Core reset while a read is accepted or waits for its   if the register file answered it
-data                                                   before the reset took effect, the
+Core reset meeting an accepted read                    if the register file answered it
+                                                       before the reset took effect, the
                                                        data are the value before the
                                                        reset; otherwise the slave holds
                                                        the read and returns the value
                                                        after the sweep; either way exactly
                                                        one response
-Transfer taken at the ``clk_ctrl`` edge at which the   held and answered after the sweep,
-readies fall after a core reset                        as above
+Transfer taken as the readies fall on a core reset     held and answered after the sweep,
+                                                       as above
 Control reset during a write                           dropped whole if the register file
                                                        had not yet acted on it; otherwise
                                                        the write takes effect whole,

@@ -309,9 +309,9 @@ with coincident rising edges, so paths between them are timed as synchronous
 and no crossing needs a synchronizer. Both run at 50 ns in shift mode. The
 AXI4-Lite slave is clocked by ``clk_ctrl``. The register file is clocked by
 ``clk_core`` and reset by the core reset, because the core reads it every
-cycle. A write strobe from the slave lasts one ``clk_ctrl`` cycle, so the core
-sees it on two edges. Plain registers take the same value twice, and the BIST
-start bit is edge-detected.
+cycle. The slave holds each write or read as a request until the register
+file raises its acknowledge, so the register file takes every access at one
+``clk_core`` edge, and the response follows the access's effect.
 
 The four partition root gates take ``clk_core`` from a buffered trunk of
 their own, which leaves the top's tree, and each gate drives its partition's
@@ -543,7 +543,7 @@ the workload run.
 Each partition has one March C- controller driving its four banks in parallel
 through the ``A_BIST_*`` pins. The algorithm is up(w0); up(r0, w1);
 up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-zero and all-one
-words, one operation a cycle. A read's data are compared in the next cycle,
+words, one operation a cycle. A read's data are compared two cycles after the read is driven,
 and a mismatch sets that bank's sticky fail bit. ``A_BIST_EN`` changes only
 with both memory enables low in the cycle before and after. The run leaves
 the banks cleared.

@@ -27,7 +27,7 @@ module hmb_part
   input  logic [13:0] drn_ring_ref,
   input  logic [3:0]  drn_ring_shift,
 
-  // Static configuration
+  // Configuration
   input  logic [9:0]  cfg_obstacle,
   input  logic [9:0]  cfg_step,
   input  logic [9:0]  cfg_ground,

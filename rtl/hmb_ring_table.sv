@@ -136,7 +136,7 @@ module hmb_ring_table (
 
   assign table_hold = write_request | (state != IDLE);
 
-  // The last derived pair is written at this edge
+  // High in the cycle after the last derived pair is written
   assign table_done = (state == SETTLE) & ~derive_valid & ~apply_valid;
 
   always_ff @(posedge table_clk) begin
