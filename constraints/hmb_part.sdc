@@ -39,10 +39,12 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
-# Shift mode holds both test controls high, so every clock gate is
-# transparent, the scan muxes select scan data and resets come from the pin.
+# Shift mode holds test_mode high, so the reset comes from the pin and the
+# SRAMs stay deselected. scan_en is left free and timed as an input, because
+# it changes between the last shift and the capture cycle and back, and must
+# settle at every scan flop and clock gate within one shift period.
 if {$shift} {
-  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------
@@ -116,19 +118,32 @@ set_output_delay {*}$outside -max $output_max  $control_out
 set_output_delay {*}$outside -min 0.0          $control_out
 
 # Scan
-set scan_in      [get_ports {scan_en test_mode scan_in[*]}]
+set scan_in      [get_ports {test_mode scan_in[*]}]
 set scan_in_data [get_ports scan_in[*]]
-set scan_out [get_ports {scan_out[*]}]
+set scan_out     [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$outside -max $port_budget $scan_in
 set_input_delay  {*}$outside -min 0.0          $scan_in
 set_output_delay {*}$outside -max $output_max  $scan_out
 set_output_delay {*}$outside -min 0.0          $scan_out
 
+# Scan enable, which reaches the partition from the top's west edge through
+# the top's own tree. In shift mode it arrives after the tester's 10 ns and
+# up to 8 ns of that tree, which took about 6 ns to the root gates beside
+# the partition pins in run route02. The flow keeps the port budget of the
+# core period, which holds the partition's own tree short. The top's shift
+# mode and flat timing time the whole path, hold included.
+set scan_enable      [get_ports scan_en]
+set scan_enable_time [expr {$shift ? 18.0 : $port_budget}]
+
+set_input_delay  {*}$outside -max $scan_enable_time $scan_enable
+set_input_delay  {*}$outside -min 0.0               $scan_enable
+
 # Outside shift mode the scan inputs reach only the lock-up latches, and a
 # latch's output drives nothing but the scan data pin of the chain's first
-# flop, which scan_en holds deselected. Their setup is therefore timed in
-# shift mode alone, and hold everywhere. The chain trace of
+# flop, which scan_en holds deselected. In the flow's mode scan_en is free,
+# but scan data moves only at the shift period. Their setup is therefore
+# timed in shift mode alone, and hold everywhere. The chain trace of
 # scripts/scan_chains.py fails when a lock-up latch drives any other pin.
 # The timing views keep the setup arcs, for the top's shift mode.
 if {!$shift && ![info exists ::env(HMB_VIEW)]} {

@@ -43,10 +43,12 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
-# Shift mode holds both test controls high, so every clock gate is
-# transparent, the scan muxes select scan data and resets come from the pins.
+# Shift mode holds test_mode high, so resets come from the pins and the SRAMs
+# stay deselected. scan_en is left free and timed as a tester input, because
+# it changes between the last shift and the capture cycle and back, and must
+# settle at every scan flop and clock gate within one shift period.
 if {$shift} {
-  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------
@@ -117,6 +119,9 @@ set test_in   [get_ports {rst_core_n scan_en test_mode scan_in[*]}]
 set test_out  [get_ports {scan_out[*]}]
 set test_time [expr {$shift ? 10.0 : 3.3}]
 
+# In shift mode scan_en gets the tester's 10 ns, as scan_in does. Its
+# minimum of 0 ns keeps a change from reaching a late-clocked flop ahead of
+# the edge that it follows, and the flow repairs that hold with scan_en free.
 set_input_delay  {*}$core_outside -max $test_time $test_in
 set_input_delay  {*}$core_outside -min 0.0        $test_in
 set_output_delay {*}$core_outside -max $test_time $test_out
@@ -125,9 +130,11 @@ set_output_delay {*}$core_outside -min 0.0        $test_out
 # Outside shift mode a scan input that enters a partition reaches only the
 # partition's lock-up latch, whose output drives nothing but the scan data
 # pin of the chain's first flop, and one that stays in the top reaches only
-# a scan data pin. scan_en holds both deselected, so their setup is timed
-# in shift mode alone, and hold everywhere. The chain trace of
-# scripts/scan_chains.py fails when a lock-up latch drives any other pin.
+# a scan data pin. scan_en holds both deselected, and in the flow's mode,
+# where scan_en is free, scan data moves only at the shift period. Their
+# setup is therefore timed in shift mode alone, and hold everywhere. The
+# chain trace of scripts/scan_chains.py fails when a lock-up latch drives
+# any other pin.
 if {!$shift} {
   set_false_path -setup -from [get_ports scan_in[*]]
 }
