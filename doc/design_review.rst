@@ -503,3 +503,19 @@ the specification and became a bench test.
        is within 20 ps (partition-output setup -3 ps at slow, +3 ps at
        fast).
      - ``make interface-compare``
+   * - 45
+     - ``scan_en`` was held by case analysis in both of sign-off's modes
+       (0 in func, 1 in shift), and the top's flow cut its setup, so no
+       path from it was timed in any mode. It reaches the scan enables of
+       39,527 flops and the test enable of every clock gate, and it changes
+       twice in each pattern at the 20 MHz shift clock. In the flow its
+       paths to the root gates missed the core period by 5.9 ns (run
+       route02).
+     - medium
+     - Shift mode holds ``test_mode`` alone and times ``scan_en`` as a
+       tester input, 0 to 10 ns after the ``clk_core`` reference at both
+       levels (the partition allows 8 ns more for the top's tree). The
+       top's flow checks its setup over six core periods, the shift period,
+       in place of the cut. Settle time estimated at about 7 ns against
+       38.6 ns left. Not yet measured on a routed layout (pending list).
+     - sign-off ``slack`` in shift mode; ``make flat-timing``

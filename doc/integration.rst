@@ -18,8 +18,9 @@ SIGNOFF PASS in run route13, and the top's in run route14. The layouts
 described here are the partition's ECO round 2 of run route12, and the top
 rebuilt in route14 from global routing on that partition's views, with a
 buffer beside every partition output pin, and repaired in its ECO round 1.
-Both layouts hold the committed RTL and constraints. One of the project's
-own checks still misses (section 9). Every figure below names the run that
+Both layouts hold the committed RTL and constraints, except that shift mode
+now times ``scan_en``, which these layouts have not yet been judged with
+(section 6.2). One of the project's own checks still misses (section 9). Every figure below names the run that
 produced it, and a figure that route14 did not measure again names the
 older run and layout that it comes from.
 
@@ -504,15 +505,65 @@ capture    1              0            the logic runs as in ``func``, the clock
                                        banks keep their contents
 =========  =============  ===========  ==========================================
 
-The SDC times ``func`` and ``shift`` only. A capture cycle runs the
-functional paths, which ``func`` mode times at 8.333 ns, but with
-``test_mode`` high, which no timed mode combines with ``scan_en`` low.
-Capture at the shift period relies on ``func`` mode's timing of the same
-paths, and capture at speed has not been analysed. Because the banks cannot
-be read or written with ``test_mode`` high, a frame binned in capture mode
-loses its returns, and a BIST run sets every fail bit.
+The SDC times ``func`` and ``shift`` only. Shift mode holds ``test_mode``
+high and leaves ``scan_en`` free, so it times the shift cycles, the capture
+cycles at the shift period and the change of ``scan_en`` between them
+(section 6.2). Capture at speed has not been analysed. Because the banks
+cannot be read or written with ``test_mode`` high, a frame binned in capture
+mode loses its returns, and a BIST run sets every fail bit.
 
-6.2 Scan chains
+6.2 Scan enable timing
+----------------------
+
+``scan_en`` changes twice in each pattern, after the last shift edge and
+after the capture edge. It drives the scan enables of all 39,527 scan flops
+and the test enables of every clock gate, the four partition root gates
+among them, and must settle at all of them before the next rising edge of
+``clk_core``. Shift mode times it as an input on ``clk_core`` with the
+budget of every test port, 0 to 10 ns after the reference register's clock
+arrival (section 2.3). The following table gives the timing at the block's
+pins, with the reference arrivals of run route14.
+
+=========================================  ===========  ==================================
+Parameter                                  Value        Basis
+=========================================  ===========  ==================================
+earliest change after a rising edge of     3.4 ns       0 ns after the reference arrival,
+``clk_core`` at its pin                                 3.41 ns at the slow corner
+latest change after that edge              11.4 ns      10 ns after the reference arrival,
+                                                        1.45 ns at the fast corner
+settle time needed before the next         about 7 ns   estimate at the slow corner
+rising edge                                             (below)
+settle time left at 20 MHz                 38.6 ns      50 ns less the latest change
+=========================================  ===========  ==================================
+
+A change earlier than 3.4 ns can reach a late-clocked flop ahead of the edge
+that it follows, so that the flop takes the wrong input at the last shift or
+at capture. Within the window no dead cycle is needed between the last shift
+and the capture pulse.
+
+The settle time is an estimate until a routed layout is signed off with
+these constraints, because the layouts of runs route13 and route14 were
+signed off with ``scan_en`` held constant in both modes. It rests on the
+following figures at the slow corner:
+
+* The top's tree reached the root gates, beside the partition pins, about
+  6 ns after the pin in the flow's timing of run route02, where it missed
+  the core period by 5.9 ns.
+* On the partition's globally placed database of ``make flow-ci``, timed in
+  shift mode with placement parasitics and ideal clocks, the tree reaches
+  the latest scan enable 3.3 ns after the partition pin, and that flop's
+  setup takes 0.55 ns.
+* The routed partition's flow met the same paths at the core period with
+  an input budget of 3.333 ns to within 0.146 ns (run route12), so a
+  partition needs at most about 5.1 ns from its pin to the next edge at its
+  mean clock arrival, 4.36 ns after the edge at the top's pin (run route14).
+
+A change at the top's pin thus settles about 10 ns later at the latest
+partition flop, about 6 ns after the earliest partition flop's clock edge
+(3.94 ns after the pin edge), and the route12 bound gives about 7 ns. The
+table gives the larger figure.
+
+6.3 Scan chains
 ---------------
 
 The block has 20 chains from ``scan_in[i]`` on the west edge to
@@ -538,7 +589,7 @@ simulation through every chain of those netlists passed in run route14
 (4,150 cycles at 50 ns), and the partition's four chains alone passed in
 run route13 (3,984 cycles).
 
-6.3 Memory BIST
+6.4 Memory BIST
 ---------------
 
 Each partition runs March C- on its four banks in parallel through the
@@ -581,7 +632,7 @@ and a coupling fault in each bank in turn and expects that bank's fail bit
 alone, passed on sign-off's netlists of route14 at both levels (``make
 bist-faults``, 16 banks in 64 BIST runs).
 
-6.4 Quiescent-current test
+6.5 Quiescent-current test
 --------------------------
 
 A supply-current (IDDQ) measurement needs every node of the block at a
@@ -597,7 +648,7 @@ chip must hold while the current is measured.
 Item                            State
 ==============================  ==============================================
 flops                           a pattern loaded through the scan chains
-                                (section 6.2), so every flop is known
+                                (section 6.3), so every flop is known
 lock-up latches                 closed, holding the last bit shifted in
 ``clk_core``, ``clk_ctrl``      stopped low after the last shift edge, so
                                 every gated clock is low as well
@@ -714,8 +765,10 @@ derive:
   the resets are held high while a chain shifts (section 5.3).
 * Both clocks shift at 20 MHz with the same waveform, and capture runs at the
   shift period (section 6).
-* BIST is started between frames with ``test_mode`` low (section 6.3).
-* An IDDQ measurement holds the state of section 6.4.
+* ``scan_en`` changes between 3.4 and 11.4 ns after a rising edge of
+  ``clk_core`` at its pin (section 6.2).
+* BIST is started between frames with ``test_mode`` low (section 6.4).
+* An IDDQ measurement holds the state of section 6.5.
 
 9. Status and Known Limitations
 ===============================
@@ -741,7 +794,7 @@ Check                       Result    Figure
                                       optimistic in the views (section 1)
 ``make power-ratios``       fail      idle 14.98% met, quarter load 44.49%
                                       missed (section 7)
-``make scan-shift``         pass      20 chains, 4,150 cycles (section 6.2)
+``make scan-shift``         pass      20 chains, 4,150 cycles (section 6.3)
 ``make xcheck``             pass      no control output unknown after reset,
                                       the top (route14) and the partition
                                       (route13)
@@ -775,6 +828,12 @@ latency budget            the top's ``clk_core`` registers up to 3.924 ns
                           five tree changes in run latency01); split buffers
                           after the trim, shared delay chains and wide
                           leaves set the latest registers.
+``scan_en`` timing        not yet measured. Shift mode times ``scan_en``
+                          since the layouts of route13 and route14 were
+                          signed off, and no routed layout has been judged
+                          with it. The estimate is about 7 ns of settle time
+                          against the 38.6 ns that the budget leaves
+                          (section 6.2).
 ========================  ====================================================
 
 The hand-off itself has the following limitations:
@@ -792,7 +851,9 @@ The hand-off itself has the following limitations:
   installation for the port references of section 2.3, so a chip team needs
   those procedures or the port delays rewritten against the fixed latencies
   given there.
-* Capture mode is not timed as a mode of its own (section 6.1).
+* Capture at speed is not timed. Shift mode times capture at the shift
+  period and the change of ``scan_en``, but no layout has been judged with
+  it yet (sections 6.1 and 6.2).
 * The Liberty views give VDD and VSS as plain input pins, not as ``pg_pin``
   groups.
 * Three segments of the latency budget are exceeded, the top's registers by

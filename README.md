@@ -88,6 +88,14 @@ add checks and records and change no layout stage.
   attempts (the root gate's six-cycle hold keeps each partition's gate open
   at one return in four cycles; an RTL change and a rebuild of both
   levels).
+- Open: sign-off's shift mode now holds `test_mode` alone and times
+  `scan_en` as a tester input (0 to 10 ns after the `clk_core` reference,
+  at 50 ns), so its change between shift and capture is checked at every
+  scan flop and clock gate. The layouts of route13 and route14 were signed
+  off with `scan_en` held constant in both modes, and no layout has been
+  judged with the new check. The settle time it needs is estimated at about
+  7 ns against the 38.6 ns that the budget leaves (the integration notes,
+  section 6.2).
 - Latency budget figures of the specification, section 4.4, that the
   layouts miss (budgets, not sign-off limits), all at the slow corner: the
   top's `clk_core` registers reach 3.924 ns in sign-off's timing and
