@@ -20,9 +20,10 @@ rebuilt in route14 from global routing on that partition's views, with a
 buffer beside every partition output pin, and repaired in its ECO round 1.
 Both layouts hold the committed RTL and constraints, except that shift mode
 now times ``scan_en``, which these layouts have not yet been judged with
-(section 6.2). One of the project's own checks still misses (section 9). Every figure below names the run that
-produced it, and a figure that route14 did not measure again names the
-older run and layout that it comes from.
+(section 6.2). One of the project's own checks still misses (section 9).
+Every figure below names the run that produced it, and a figure that
+route14 did not measure again names the older run and layout that it comes
+from.
 
 1. Hand-off Views
 =================
@@ -538,8 +539,8 @@ settle time left at 20 MHz                 38.6 ns      50 ns less the latest ch
 
 A change earlier than 3.4 ns can reach a late-clocked flop ahead of the edge
 that it follows, so that the flop takes the wrong input at the last shift or
-at capture. Within the window no dead cycle is needed between the last shift
-and the capture pulse.
+at capture. By the estimate below, a change within the window needs no dead
+cycle between the last shift and the capture pulse.
 
 The settle time is an estimate until a routed layout is signed off with
 these constraints, because the layouts of runs route13 and route14 were
