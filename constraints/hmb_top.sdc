@@ -95,12 +95,6 @@ set_input_delay  {*}$core_outside -min 0.0        $grid_in
 set_output_delay {*}$core_outside -max $grid_time $grid_out
 set_output_delay {*}$core_outside -min 0.0        $grid_out
 
-# The valid is also gated by rst_core_n, so that it falls as soon as the pin
-# falls, which is the reset's asynchronous assertion. When the pin rises the
-# core reset holds the slice's valid low for two more edges, so the rising
-# pin never changes the port.
-set_false_path -from [get_ports rst_core_n] -to [get_ports m_axis_grid_tvalid]
-
 # ----------------------------------------------------------------------------
 # Control port and its reset on clk_ctrl
 # ----------------------------------------------------------------------------

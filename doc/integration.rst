@@ -462,10 +462,10 @@ once without ``tlast``. A core reset alone does not reset the AXI4-Lite
 slave. Its readies fall at the first ``clk_ctrl`` edge after the reset takes
 effect, and a transfer taken before then is held and answered after the
 sweep (Izumo-HMB Interface Specification, section 4), so software polling
-STATUS through a core reset sees its read completed, not lost. The design specification gives the behaviour of each
-reset alone (Izumo-HMB Height-Map Binner, section 4.3). The release at 523
-cycles was seen on the RTL and on route10's netlists of both levels (run
-mutants02).
+STATUS through a core reset sees its read completed, not lost. The design
+specification gives the behaviour of each reset alone (Izumo-HMB Height-Map
+Binner, section 4.3). The release at 523 cycles is checked by the testbench
+on the RTL (run ``resets``).
 
 5.2 Minimum lengths
 -------------------

@@ -22,11 +22,12 @@ The following table lists the clock, reset and test ports.
 Port                Dir  Width  Description
 ==================  ===  =====  ==========================================
 ``clk_core``        in   1      core clock, 120 MHz
-``rst_core_n``      in   1      core reset, low active, asynchronous assert
+``rst_core_n``      in   1      core reset, low active, sampled by
+                                ``clk_core``
 ``clk_ctrl``        in   1      control clock, 60 MHz, rising edges
                                 coincident with ``clk_core``
-``rst_ctrl_n``      in   1      control reset, low active, asynchronous
-                                assert
+``rst_ctrl_n``      in   1      control reset, low active, sampled by
+                                ``clk_ctrl``
 ``scan_en``         in   1      scan shift enable
 ``test_mode``       in   1      test mode, selects the raw reset pins
 ``scan_in``         in   20     scan chain inputs
@@ -56,12 +57,18 @@ beat has been accepted. It rises at the first edge after the edge that
 accepts the last grid beat. It also falls when the front end has no link
 credit, and while a RING_BOUND write is applied.
 
-A RING_BOUND write first waits until the front end is empty, which lasts as
-long as its returns wait for link credits. It then updates the boundary at
-the first edge and the centre and shift of both rings that it bounds in the
-four edges after it (three for B[0], which bounds one ring), so that no
-return sees a new boundary with an old centre. The write's response follows
-the update, and every return accepted after the update uses the new table.
+The register file takes a RING_BOUND write at an edge ``t``, the first
+``clk_core`` edge after the ``clk_ctrl`` edge that takes the last of its
+address and data, and ``s_axis_ret_tready`` falls at ``t``. The table
+fetches the neighbouring boundaries until ``t + 5`` and then waits until the
+front end is empty, which lasts as long as its returns wait for link
+credits. It writes the boundary at the first edge ``u`` (``t + 5`` at the
+earliest) at which the front end is empty, and the centre and shift of both
+rings that it bounds at ``u + 3`` and ``u + 4`` (``u + 3`` alone for B[0],
+which bounds one ring), so that no return sees a new boundary with an old
+centre. ``s_axis_ret_tready`` rises at the second edge after the last of
+them. The write's response follows the update, and every return accepted
+after the update uses the new table.
 A return is accepted in a cycle with ``tvalid`` and ``tready`` both high.
 
 1.3 Grid stream (``clk_core``)
@@ -121,9 +128,9 @@ effect and gets OKAY. A read of an unmapped address returns zero.
 The slave passes each transfer to the register file and answers it when the
 register file has acted on it, so a response always follows the access's
 effect. ``s_axil_bvalid`` rises at the first ``clk_ctrl`` edge after the
-edge that takes the last of the write's address and data, and for a
-RING_BOUND write at the first ``clk_ctrl`` edge after the ``clk_core`` edge
-that follows the table update (section 1.2). ``s_axil_rvalid`` rises at the second ``clk_ctrl`` edge after
+edge that takes the last of the write's address and data when the register
+file is idle and out of reset, and for a RING_BOUND write at the first
+``clk_ctrl`` edge after ``u + 5`` (``u + 4`` for B[0], section 1.2). ``s_axil_rvalid`` rises at the second ``clk_ctrl`` edge after
 the edge that accepts the read address, so the master can take the data at
 the third. The write readies stay low from the edge that takes a write until
 its response is accepted, and ``s_axil_arready`` from the edge that accepts
@@ -220,7 +227,8 @@ following table gives the address map.
 Address    Name          Access  Reset       Fields
 =========  ============  ======  ==========  =====================================
 0x000      ID            RO      0x484D4201  block identifier and version
-0x004      STATUS        RO      --          ``[0]`` ready (sweep done),
+0x004      STATUS        RO      --          ``[0]`` ready (sweep done, so it
+                                             reads as 1),
                                              ``[1]`` frame open, ``[2]`` drain,
                                              ``[7:4]`` ``part_busy``,
                                              ``[11:8]`` root gate enables
@@ -278,7 +286,8 @@ BIST start and a return in the same cycle              the start is ignored and
                                                        after the ``clk_ctrl`` edge that
                                                        takes the last of the write's address
                                                        and data
-BIST start written during a core reset or sweep        not possible: the slave is not ready
+BIST start taken as the readies fall on a core reset   held, and BIST runs after the sweep
+BIST start written later in a core reset or sweep      not possible: the slave is not ready
 Two returns to one cell, any spacing                   both counted in arrival order, with
                                                        saturation of the first 127
 A return and the drain on one cell                     not possible: returns are refused

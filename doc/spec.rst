@@ -352,7 +352,9 @@ reset pins are selected. Both clocks must run while a reset is asserted.
 
 ``m_axis_grid_tvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` also fall as
 soon as the pin of their domain falls, as AXI asks of a valid during reset.
-Every other output changes only at its clock's edges.
+Each port is gated by a synchronizer of its own that asserts at once and
+releases with the sampled reset, and that drives nothing else. Every other
+output changes only at its clock's edges.
 
 A core reset alone returns every core register to its default, clears the
 pipelines and then sweeps zeros through all 16 banks (512 cycles).
@@ -362,7 +364,9 @@ slave is not reset. It lowers ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` at the first ``clk_ctrl`` edge after the core reset takes
 effect, and raises them at the first ``clk_ctrl`` edge after the sweep ends.
 A transfer taken before the readies fall is held by the slave and answered
-as the interface specification, section 4, gives.
+as the interface specification, section 4, gives. The slave itself is not
+in reset then, and it passes no access to the register file until the sweep
+has ended, so no access reaches logic that is in reset.
 
 A control reset alone resets only the AXI4-Lite slave. Its readies fall at
 the edge at which the reset takes effect. The core and its configuration run

@@ -5,7 +5,7 @@
 module hmb_axil_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_pin_n,
+  input  logic        valid_rst_n,
 
   // Core state
   input  logic        core_rst_n,
@@ -125,7 +125,7 @@ module hmb_axil_slave (
   end
 
   // The valids also fall with the pin, as AXI asks during reset
-  assign s_axil_bvalid = response_valid & rst_pin_n;
+  assign s_axil_bvalid = response_valid & valid_rst_n;
 
   // ---------------------------------------------------------------------------
   // Read channel
@@ -165,6 +165,6 @@ module hmb_axil_slave (
     end
   end
 
-  assign s_axil_rvalid = read_valid & rst_pin_n;
+  assign s_axil_rvalid = read_valid & valid_rst_n;
 
 endmodule

@@ -81,6 +81,27 @@ module hmb_top
     .rst_out_n (ctrl_rst_n)
   );
 
+  // The output valids fall as soon as a pin falls, as AXI asks during reset.
+  // These synchronizers assert at once and release with the sampled resets,
+  // so a pulse that only one edge samples still clears the valids' registers
+  // before the port can show them again. They gate the ports alone.
+  logic core_valid_rst_n;
+  logic ctrl_valid_rst_n;
+
+  hmb_reset_sync u_sync_core_valid (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_valid_rst_n)
+  );
+
+  hmb_reset_sync u_sync_ctrl_valid (
+    .clk       (clk_ctrl),
+    .rst_in_n  (rst_ctrl_n),
+    .test_mode (test_mode),
+    .rst_out_n (ctrl_valid_rst_n)
+  );
+
   // ---------------------------------------------------------------------------
   // Control port and registers
   // ---------------------------------------------------------------------------
@@ -119,7 +140,7 @@ module hmb_top
   hmb_axil_slave u_axil (
     .clk               (clk_ctrl),
     .rst_n             (ctrl_rst_n),
-    .rst_pin_n         (rst_ctrl_n),
+    .valid_rst_n       (ctrl_valid_rst_n),
     .core_rst_n        (core_rst_n),
     .core_ready        (core_ready),
     .s_axil_awaddr     (s_axil_awaddr),
@@ -359,10 +380,7 @@ module hmb_top
 
   assign grid_last_accept = grid_valid & m_axis_grid_tready & m_axis_grid_tlast;
 
-  // The valid also falls with the pin, as AXI asks during reset. The core
-  // reset takes effect two edges later and holds grid_valid low until two
-  // edges after the pin rises, so only the falling pin reaches the port.
-  assign m_axis_grid_tvalid = grid_valid & rst_core_n;
+  assign m_axis_grid_tvalid = grid_valid & core_valid_rst_n;
 
   // ---------------------------------------------------------------------------
   // Partitions and root clock gates
