@@ -63,8 +63,12 @@ else \
 fi
 endef
 
-RTL_FILES   = $(sort $(wildcard rtl/*.sv))
-SYNTH_FILES = $(RTL_FILES) flow/common.mk flow/synth.tcl flow/set_rc.tcl $(SRAM_LIBS)
+# The partition reads only its own sources, so that a change to the top's
+# RTL leaves the partition's stages in place.
+RTL_FILES      = $(sort $(wildcard rtl/*.sv))
+PART_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/hmb_part.json'))['files']))")
+SYNTH_COMMON   = flow/common.mk flow/synth.tcl flow/set_rc.tcl $(SRAM_LIBS)
+SYNTH_FILES    = $(RTL_FILES) $(SYNTH_COMMON)
 PLACE_FILES = flow/scan_stitch.tcl flow/global_connect.tcl flow/fastroute.tcl
 VIEW_DIR    = $(FLOW_BUILD)/views
 VIEW_FILES  = $(VIEW_DIR)/hmb_part.lef $(foreach corner,slow fast typ,$(VIEW_DIR)/hmb_part_$(corner).lib)
@@ -109,7 +113,7 @@ PART_ORFS  = $(ORFS) $(PART_CONFIG) $(FLOW_ARGS)
 PART_STAMP = $(STAMPS)/hmb_part
 
 part-synth: $(SRAM_LIBS)
-	@$(call stage,hmb_part,synth,$(SYNTH_FILES) flow/hmb_part/config.mk constraints/hmb_part.sdc,\
+	@$(call stage,hmb_part,synth,$(PART_RTL_FILES) designs/hmb_part.json $(SYNTH_COMMON) flow/hmb_part/config.mk constraints/hmb_part.sdc,\
 	  $(PART_ORFS) $(SYNTH_STEPS))
 
 part-floorplan: part-synth

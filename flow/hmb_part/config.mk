@@ -7,6 +7,9 @@ export DESIGN_NICKNAME = hmb_part
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# The partition's own sources alone, in the order of its design file
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/hmb_part.json'))['files']))"))
+
 export SDC_FILE = $(PROJECT_ROOT)/constraints/hmb_part.sdc
 export HMB_SDC  = $(SDC_FILE)
 
