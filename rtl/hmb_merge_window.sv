@@ -209,6 +209,7 @@ module hmb_merge_window
   // reads wait one cycle.
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] issue;
+  logic [DEPTH-1:0] entry_urgent;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
     logic bank_writes;
@@ -219,15 +220,34 @@ module hmb_merge_window
                            & ~read_hold & ~bank_writes;
   end
 
-  // Oldest eligible entry of each bank
+  // A return held behind a full waiting entry marks that entry, so that it
+  // reads ahead of the older entries of its bank and the return, and the
+  // token behind it, do not wait for the whole bank. The mark is registered
+  // to keep the cell match off the read select. A cell has one waiting
+  // entry, so at most one entry is marked.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_urgent <= '0;
+    end else begin
+      entry_urgent <= {DEPTH{is_return}} & queued;
+    end
+  end
+
+  // Marked or oldest eligible entry of each bank
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_oldest
     logic [DEPTH-1:0] ahead;
 
     for (genvar other = 0; other < DEPTH; other++) begin : g_other
-      logic same_bank;
+      if (other == entry) begin : g_self
+        assign ahead[other] = 1'b0;
+      end else begin : g_peer
+        logic same_bank;
+        logic precedes;
 
-      assign same_bank     = |(entry_bank[entry] & entry_bank[other]);
-      assign ahead[other]  = eligible[other] & same_bank & is_older[other][entry];
+        assign same_bank    = |(entry_bank[entry] & entry_bank[other]);
+        assign precedes     = entry_urgent[other] | (is_older[other][entry] & ~entry_urgent[entry]);
+        assign ahead[other] = eligible[other] & same_bank & precedes;
+      end
     end
 
     assign issue[entry] = eligible[entry] & ~(|ahead);
