@@ -40,12 +40,14 @@ type
     seen : index_t;
   end;
 
+  -- urgent: a return was held behind this entry (rule 2) in the last cycle
   entry_t : record
-    cell  : cell_t;
-    first : index_t;
-    size  : size_t;
-    phase : phase_t;
-    data  : word_t;
+    cell   : cell_t;
+    first  : index_t;
+    size   : size_t;
+    phase  : phase_t;
+    urgent : boolean;
+    data   : word_t;
   end;
 
 -- ============================================================================
@@ -222,24 +224,27 @@ rule "clock edge"
       end;
     end;
 
-    -- window reads, oldest first per bank
+    -- window reads per bank, the urgent entry first, then oldest first
     if !token_seen then
       for b : bank_t do
         if !used[b] then
           found := false;
-          for i : 0 .. WINDOW_DEPTH - 1 do
-            if !found & i < old_fill then
-              if old[i].phase = WAITING & bank_of(old[i].cell) = b then
-                blocked := false;
-                for j : 0 .. WINDOW_DEPTH - 1 do
-                  if j < i & old[j].cell = old[i].cell & old[j].phase != LOADED then
-                    blocked := true;
+          for pass : 0 .. 1 do
+            for i : 0 .. WINDOW_DEPTH - 1 do
+              if !found & i < old_fill then
+                if old[i].phase = WAITING & bank_of(old[i].cell) = b
+                   & (pass = 1 | old[i].urgent) then
+                  blocked := false;
+                  for j : 0 .. WINDOW_DEPTH - 1 do
+                    if j < i & old[j].cell = old[i].cell & old[j].phase != LOADED then
+                      blocked := true;
+                    end;
                   end;
-                end;
-                if !blocked then
-                  window[i].phase := ADDRESS;
-                  used[b] := true;
-                  found := true;
+                  if !blocked then
+                    window[i].phase := ADDRESS;
+                    used[b] := true;
+                    found := true;
+                  end;
                 end;
               end;
             end;
@@ -291,7 +296,13 @@ rule "clock edge"
       next_cell := next_cell + 1;
     end;
 
-    -- window stage
+    -- window stage, with the urgent mark registered from the old state
+    for i : 0 .. WINDOW_DEPTH - 1 do
+      if i < old_fill then
+        window[i].urgent := head = RET & old[i].cell = head_cell
+                            & old[i].phase = WAITING & old[i].size = BATCH;
+      end;
+    end;
     accepted := false;
     if head = RET then
       found := false;
@@ -320,6 +331,7 @@ rule "clock edge"
           window[old_fill].first := received[head_cell] + 1;
           window[old_fill].size  := 1;
           window[old_fill].phase := WAITING;
+          window[old_fill].urgent := false;
           undefine window[old_fill].data;
           fill := fill + 1;
           accepted := true;
@@ -409,6 +421,13 @@ invariant "at most one entry per cell open for merging"
       (i < j & j < fill) -> !(window[i].cell = window[j].cell
                               & mergeable(window[i].phase) & window[i].size < BATCH
                               & mergeable(window[j].phase) & window[j].size < BATCH)
+    end
+  end;
+
+invariant "at most one urgent entry"
+  forall i : 0 .. WINDOW_DEPTH - 1 do
+    forall j : 0 .. WINDOW_DEPTH - 1 do
+      (i < j & j < fill) -> !(window[i].urgent & window[j].urgent)
     end
   end;
 
