@@ -130,10 +130,15 @@ A return at the window stage is handled as follows, in one cycle:
    no free entry, the return waits. An entry freed by a write can be
    allocated from the next edge.
 
-Each bank reads its oldest waiting entry that is allowed to read, so an
-entry held by the rule above never blocks another cell. The token needs no
-entry. It enters the window as soon as it heads the FIFO, and a read may
-still load at the token's own edge.
+Each bank loads its reads from the waiting entries that are allowed to read,
+oldest first, so an entry held by rule 3 never blocks another cell. The one
+exception is the entry that holds the return under rule 2. When the return
+is not taken at edge ``t`` because of rule 2, that entry goes ahead of every
+other entry of its bank for the reads loaded from edge ``t + 1``. A bank
+loads at most three writes in a row, so the entry loads its read by edge
+``t + 4`` and the return then allocates by rule 3, whatever ``WINDOW_DEPTH``
+is. The token needs no entry. It enters the window as soon as it heads the
+FIFO, and a read may still load at the token's own edge.
 
 So a cell has at most one entry that has not issued its read. The order of
 entries of one cell is their allocation order.
@@ -157,8 +162,9 @@ cycle. An entry whose read is loaded into the address register at edge ``e``
 has its read data captured at ``e + 2``, its write data loaded at ``e + 3``
 and its write sampled by the SRAM at ``e + 4``. The write loads the address
 register at ``e + 3`` and takes precedence over any read. Each bank serves its
-waiting entries oldest first. A hit costs no access, so four banks sustain one
-return per cycle while returns spread over the banks as a firing's do.
+waiting entries in the order of section 1.4. A hit costs no access, so four
+banks sustain one return per cycle while returns spread over the banks as a
+firing's do.
 
 1.6 Drain
 ---------
@@ -275,14 +281,43 @@ FIFO, so the credit loop does not depend on ``WINDOW_DEPTH``. A full window
 stalls the FIFO, and a full FIFO stops the front end.
 
 The drain is timed from the accepted input ``tlast`` (edge 0) to the accepted
-output ``tlast`` with ``m_axis_grid_tready`` high. The token follows the
-``tlast`` return by one cycle and enters the window at edge 7, and the drain
-loads its first read at edge 11. The last read is loaded at edge 2,058 and
-captured at edge 2,060. The fold, fit and classification pipeline takes at
-most 18 cycles to the partition's output register, and the top's input
-register, packer and output slice add three. The last beat is therefore
-presented at edge 2,081 without contention. The budget of 2,100 cycles leaves
-19 cycles for a token held in the FIFO behind a full window.
+output ``tlast`` with ``m_axis_grid_tready`` high. Without contention the
+token follows the ``tlast`` return by one cycle and enters the window at
+edge 7, and the drain loads its first read at edge 11 and its last at edge
+2,058. The following table gives the stages of that last cell.
+
+==============  ===============================================  =====
+Edge            Stage                                            Level
+==============  ===============================================  =====
+2,058           read in the bank address register                part
+2,059           SRAM samples the read, clear in the address      part
+                register
+2,060           read data captured, window lookup registered     part
+2,061           captured word and waiting batch registered       part
+2,062           merged word in the fit input register            part
+2,063 to 2,072  fit and classification, ten stages               part
+2,073           partition output register                        part
+2,074           top input register                               top
+2,075           packer head register                             top
+2,076           output slice, last beat presented                top
+==============  ===============================================  =====
+
+The sink takes the last beat at edge 2,077, 2,070 edges after the token
+entered the window. A token held behind other returns delays the drain by as
+many cycles as it is held, so the budget of 2,100 cycles leaves 23 cycles for
+that hold.
+
+Only the returns ahead of the token can hold it. When the ``tlast`` return is
+accepted, at most ten returns are ahead of it on the way to one partition,
+four in the front end and six on that partition's link credits. While the
+window is full of one bank's entries, returns that miss are taken at that
+bank's rate of three every six cycles (three reads, then their writes). A
+return refused under rule 2 of section 1.4 waits at most four edges for its
+entry's read and is then taken as a miss. Neither figure depends on
+``WINDOW_DEPTH``. The longest hold is 15 cycles, when misses in one bank are
+followed by five returns to one more cell of that bank, the fifth with
+``tlast``. The drain therefore takes at most 2,092 cycles at every depth from
+8 to 16.
 
 3. Memories
 ===========
@@ -635,11 +670,14 @@ The window model found that the merge cutoff needed to be stated by edge
 (section 1.4, rule 1), and both models took the readings that section 1.4
 now states: a same-cell read waits for the older entry's write, each bank
 reads its oldest entry that may read, a freed entry is allocated from the
-next edge, and the token takes no entry. The link model shows that a hold of
-three cycles after the last transfer is the least that keeps the root gate
-open for a credit pulse, against the six that section 5 gives.
+next edge, and the token takes no entry. The window model also gives an
+entry that refuses a return under rule 2 the first read of its bank. The
+link model shows that a hold of three cycles after the last transfer is the
+least that keeps the root gate open for a credit pulse, against the six that
+section 5 gives.
 
 The models leave out heights and moments (counted only), POWER, BIST, a reset
 in mid-frame, the ring lookup and the drain's real latency. At their size a
 return that waits behind a full unread batch (section 1.4, rule 2) is never
-reached, so that rule is checked only by the testbench.
+reached, so that rule and the read order that it sets are checked only by the
+testbench.
