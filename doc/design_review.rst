@@ -10,8 +10,10 @@ The plan was broken by working concrete cases through it. Each finding below
 held for the plan, and the design was changed before or while its RTL was
 written, except rows 19 to 25. Those came from a second review, made with
 only the requirements and the plan, of three later changes (the SRAM rows,
-the 148-row spine and the clk_ctrl buffer chain). Rows 26 onwards were found
-in layout runs and their analysis. The table gives the failing case, its
+the 148-row spine and the clk_ctrl buffer chain). Rows 26 to 45 were found
+in layout runs and their analysis, rows 46 to 49 in the RTL of release 1.1,
+and rows 50 to 53 by working cases through the repair of rows 46 to 48 in
+simulation. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Runs are those of the
 top-level testbench (``+test=NAME``) unless another tool is named.
@@ -519,3 +521,83 @@ the specification and became a bench test.
        in place of the cut. Settle time estimated at about 7 ns against
        38.6 ns left. Not yet measured on a routed layout (pending list).
      - sign-off ``slack`` in shift mode; ``make flat-timing``
+   * - 46
+     - A core reset alone, asserted between two ``clk_ctrl`` edges, cleared
+       the slave's ``port_open`` at once through a synchronizer that
+       asserted asynchronously, so the three AXI4-Lite readies fell between
+       edges. With ``s_axil_arvalid`` high, the master could count a read as
+       taken that the slave had not taken, and the control bus hung.
+     - high
+     - Both reset pins are sampled, so each reset asserts at an edge of its
+       own clock. The slave is not reset by the core reset: it samples the
+       core reset and the sweep flag, and its readies change only at
+       ``clk_ctrl`` edges. Each access is a request that the register file
+       acknowledges only after the sweep, so a transfer taken while the
+       readies fall is completed after the sweep, with one response.
+     - ``resets`` and ``resetboth`` (every request against each reset at
+       its minimum length, readies and response count)
+   * - 47
+     - A control reset asserted a few hundred ps before a ``clk_ctrl`` edge
+       changed the D inputs of the write strobe, word and data between
+       edges, so the core could take a write with some bits reset, new or
+       old.
+     - high
+     - The sampled resets of row 46: no register that the other domain
+       samples changes between edges.
+     - ``make reset-crossings`` (fails on release 1.1 with 49,163 paths,
+       passes now)
+   * - 48
+     - A RING_BOUND write was answered at the edge that issued it, while the
+       table held the update until the front end was empty. With returns
+       waiting for link credits, a read taken after the response returned
+       the old boundary.
+     - high
+     - The register file acknowledges a RING_BOUND write when the table has
+       applied it, and the response follows the acknowledge.
+     - ``ringtable`` (the read after the response returns the new value)
+   * - 49
+     - At ``WINDOW_DEPTH`` 16, misses to distinct cells of one bank, then
+       returns to one more cell of that bank, drained in 2,111 cycles. The
+       return refused under rule 2 of section 1.4 waited for the cell's
+       batch, the youngest entry of a full bank served oldest first, about
+       2 x (``WINDOW_DEPTH`` - 1) cycles. Depth 12 gave 2,104.
+     - medium
+     - The entry that refuses a return under rule 2 reads first in its
+       bank, so it reads within four edges at any depth. Worst drain found
+       2,092 cycles at depths 8, 12 and 16.
+     - ``make window-depth`` (the drain test at depths 8, 12 and 16)
+   * - 50
+     - The output valids were gated by the raw pins. A reset pulse that only
+       one edge samples let the pin rise before the sampled reset had
+       cleared the valid's register, so a stale ``bvalid``, ``rvalid`` or
+       ``tvalid`` showed again and a grid beat could be taken unseen.
+     - medium
+     - Each domain has a second synchronizer that asserts at once and
+       releases with the sampled reset, and that gates the valid ports
+       alone.
+     - none in the testbench: a pulse that one edge samples is shorter
+       than the minimum length or meets an edge inside its setup window
+   * - 51
+     - A BIST start taken as the readies fall on a core reset runs after
+       the sweep, while interface section 4 called it not possible.
+     - low
+     - Interface section 4 states the outcome.
+     - none
+   * - 52
+     - A transfer can be taken at the ``clk_ctrl`` edge at which the
+       readies fall, after the core reset has taken effect, against the
+       rule that no port accepts a transfer while the logic behind it is in
+       reset.
+     - low
+     - The slave itself is not in reset, and it passes no access to the
+       register file until the sweep has ended. The design specification,
+       section 4.3, states this.
+     - ``resets``
+   * - 53
+     - The false path from ``rst_core_n`` to ``m_axis_grid_tvalid`` gave as
+       its reason that the rising pin never changes the port, which a pulse
+       that one edge samples breaks.
+     - low
+     - Removed with row 50: the port is reached through the synchronizer's
+       flops, so the path is timed as a register path.
+     - sign-off ``slack``
