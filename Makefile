@@ -132,7 +132,8 @@ part-cts: part-place
 	  $(PART_ORFS) $(CTS_ARGS) PRE_CTS_TCL=$(CURDIR)/flow/gate_flatten.tcl do-cts)
 
 part-grt: part-cts
-	@$(call stage,hmb_part,grt,$(PART_STAMP)/cts $(GRT_FILES),$(PART_ORFS) $(ROUTE_ARGS) do-5_1_grt)
+	@$(call stage,hmb_part,grt,$(PART_STAMP)/cts $(GRT_FILES) flow/hmb_part/pre_global_route.tcl,\
+	  $(PART_ORFS) $(ROUTE_ARGS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hmb_part/pre_global_route.tcl do-5_1_grt)
 
 part-route: part-grt
 	@$(call stage,hmb_part,route,$(PART_STAMP)/grt,$(PART_ORFS) $(ROUTE_ARGS) $(ROUTE_STEPS))
