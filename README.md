@@ -15,7 +15,10 @@ ground fit and BIST) placed four times, one per azimuth quadrant.
 The following table gives each target of the specification against the
 measured result and the run that measured it. Timing is at the slow corner
 with 5% OCV and the specification's uncertainty; hold also at the fast
-corner. Figures from runs before route02 are at placement.
+corner. Figures from runs before route02 are at placement. The layout
+figures are those of release 1.1, whose RTL predates the repairs listed
+under Status; the rows that name a bench run or a commit after release 1.1
+are of the current RTL.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -54,11 +57,44 @@ check (the merged partition resets) and from the size check, and each names
 its report in its commit. From here on every RTL change needs a reason from a
 report, a review or a failing test, written in its commit message, and
 coverage runs in CI with the other function checks. The clock-gating changes
-of run power02 (commits ed86f5c to 84f4f96) are the first such changes.
+of run power02 (commits ed86f5c to 84f4f96) are the first such changes. The
+repairs after release 1.1 (commits b154a42 to 4715f06: sampled resets and
+the control port's request handshake, the output valids' own
+synchronizers, the window's read order) are the latest.
 
 ## Status
 
-Both levels are signed off. The top was rebuilt in run route14
+The current RTL and constraints are not yet laid out. After release 1.1 the
+RTL was repaired in four places, each with a bench test or check that fails
+on release 1.1 (`doc/design_review.rst`, rows 46 to 53):
+
+- Both reset pins are sampled, so each reset asserts and releases at an
+  edge of its own clock (design specification 4.3). Before, a core reset
+  dropped the AXI4-Lite readies between `clk_ctrl` edges, and a control
+  reset could change a write's address and data bits between edges.
+  `make reset-crossings`, the project's own structural check, lists every
+  path from an asynchronously asserted reset into a register that launches
+  or captures a `clk_core`/`clk_ctrl` transfer; it fails on release 1.1
+  and passes now.
+- The control slave passes each access to the register file as a request
+  and answers it when the register file acknowledges it, so a RING_BOUND
+  write is answered only after the table has applied it, and a transfer
+  taken while a core reset takes effect is completed after the sweep
+  (interface specification 1.4 and 4).
+- The output valids fall at once with their pin, through synchronizers of
+  their own that assert at once.
+- The window's entry that refuses a return under rule 2 reads first in its
+  bank, so the full-grid drain stays within 2,100 cycles at every
+  `WINDOW_DEPTH` from 8 to 16 (worst found 2,092; before, 2,104 at 12 and
+  2,111 at 16).
+
+Sign-off's shift mode now also times `scan_en` (see the open items below).
+Run route15 (`make signoff` from a clean clone of this RTL) is rebuilding
+both levels; its record is `runs/route15.rst`. Until it ends, the signed-off
+layouts and every layout figure in this README are those of release 1.1,
+described next.
+
+Release 1.1 is signed off at both levels. The top was rebuilt in run route14
 (`runs/route14.rst`) from global routing with a buffer beside every
 partition output pin, and its whole sign-off run ended **SIGNOFF PASS** with
 `--record`; the partition is route12's ECO round 2, whose whole run of
