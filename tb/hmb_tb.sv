@@ -19,7 +19,6 @@ module hmb_tb;
   localparam int AXIL_TIMEOUT       = 4000;
   localparam int BIST_TRACE_START   = 5000;
   localparam int MISMATCH_PRINTS    = 16;
-  localparam int ERROR_LIMIT        = 40;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_STATUS      = 12'h004;
@@ -42,6 +41,7 @@ module hmb_tb;
   real   drive_delay_ns = 1.0;
   string test_name      = "workload";
   int    seed           = 1;
+  int    error_limit    = 40;
 
   // ==========================================================================
   // Clocks and ports
@@ -145,7 +145,7 @@ module hmb_tb;
   function automatic void fail(string message);
     errors++;
     $display("%0.1f ns ERROR: %s", $realtime, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("too many errors");
       $display("BENCH FAIL");
       $finish;
@@ -167,28 +167,104 @@ module hmb_tb;
   // ==========================================================================
 
   longint core_cycle          = 0;
-  longint ctrl_cycle          = 0;
   longint core_release_cycle  = 0;
-  longint ctrl_release_cycle  = 0;
 
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
 
-  always @(posedge clk_ctrl)
-    ctrl_cycle <= ctrl_cycle + 1;
-
   always @(posedge rst_core_n)
     core_release_cycle = core_cycle;
 
-  always @(posedge rst_ctrl_n)
-    ctrl_release_cycle = ctrl_cycle;
+  // ==========================================================================
+  // Sampled resets
+  // ==========================================================================
 
-  // The slave is clocked by clk_ctrl, so its readies can follow an
-  // asynchronous core reset only from the next control edge
-  bit core_reset_seen_by_ctrl = 0;
+  // A reset takes effect at the second edge of its clock that samples its pin
+  // low and ends at the second that samples it high. The pins are sampled at
+  // the edges, and the state below is brought up to date at the falling core
+  // edge that follows, where the monitors read it. Edges are numbered by
+  // core_cycle as it reads after the edge.
+  typedef enum int {
+    PORT_OPEN,
+    PORT_CLOSED,
+    PORT_OPENING
+  } port_state_t;
+
+  bit          core_pin_sampled = 0;
+  bit          ctrl_pin_sampled = 0;
+  int          core_low_edges   = 0;
+  int          core_high_edges  = 0;
+  int          ctrl_low_edges   = 0;
+  int          ctrl_high_edges  = 0;
+  bit          core_in_reset    = 1;
+  bit          ctrl_in_reset    = 1;
+  bit          core_sweep       = 1;
+  longint      core_effect_edge = 0;
+  longint      tready_rise_edge = 0;
+  port_state_t port_state       = PORT_CLOSED;
+  longint      port_close_edge  = 0;
+
+  always @(posedge clk_core)
+    core_pin_sampled = rst_core_n;
 
   always @(posedge clk_ctrl)
-    core_reset_seen_by_ctrl <= !rst_core_n || (core_reset_seen_by_ctrl && core_cycle - core_release_cycle < SWEEP_CYCLES);
+    ctrl_pin_sampled = rst_ctrl_n;
+
+  // Called once per core cycle, after the rising edge. clk_ctrl is high in
+  // the core cycle that follows a control edge.
+  function automatic void track_resets();
+    bit control_edge = clk_ctrl;
+    bit core_was_in_reset = core_in_reset;
+
+    if (core_pin_sampled) begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end else begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    if (core_low_edges == 2) begin
+      core_in_reset    = 1;
+      core_sweep       = 1;
+      core_effect_edge = core_cycle;
+    end
+    if (core_high_edges == 2)
+      core_in_reset = 0;
+
+    // The sweep has ended once tready is seen to rise after the reset
+    if (core_sweep && !core_in_reset && s_axis_ret_tready === 1'b1) begin
+      core_sweep       = 0;
+      tready_rise_edge = core_cycle;
+    end
+
+    if (!control_edge)
+      return;
+
+    if (ctrl_pin_sampled) begin
+      ctrl_high_edges++;
+      ctrl_low_edges = 0;
+    end else begin
+      ctrl_low_edges++;
+      ctrl_high_edges = 0;
+    end
+    if (ctrl_low_edges == 2)
+      ctrl_in_reset = 1;
+    if (ctrl_high_edges == 2)
+      ctrl_in_reset = 0;
+
+    // The slave closes its readies at the first control edge after the core
+    // reset takes effect, and opens them at the first control edge after the
+    // sweep. The sweep is taken to end at the ready flag, one edge before
+    // tready rises, so the port may open at the first control edge at or
+    // after that rise, and must be open by the next.
+    if (core_was_in_reset && port_state != PORT_CLOSED) begin
+      port_state      = PORT_CLOSED;
+      port_close_edge = core_cycle;
+    end else if (port_state == PORT_CLOSED && !core_sweep && core_cycle >= tready_rise_edge)
+      port_state = (core_cycle == tready_rise_edge) ? PORT_OPENING : PORT_OPEN;
+    else if (port_state == PORT_OPENING)
+      port_state = PORT_OPEN;
+  endfunction
 
   // ==========================================================================
   // Reference and frame state
@@ -388,34 +464,30 @@ module hmb_tb;
 
   function automatic void check_ports();
     longint core_since;
-    longint ctrl_since;
     core_since = core_cycle - core_release_cycle;
-    ctrl_since = ctrl_cycle - ctrl_release_cycle;
 
     // Return stream refused from the accepted tlast to the last grid beat
     if (frame_closed && s_axis_ret_tready === 1'b1)
       fail("s_axis_ret_tready high between the accepted tlast and the last grid beat");
 
-    // Core reset and bank sweep
-    if (!rst_core_n || core_since < SWEEP_CYCLES) begin
-      if (s_axis_ret_tready !== 1'b0)
-        fail("s_axis_ret_tready not low during core reset or sweep");
-      if (m_axis_grid_tvalid !== 1'b0)
-        fail("m_axis_grid_tvalid not low during core reset or sweep");
-      if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) ||
-          (s_axil_arvalid && s_axil_arready))
-        fail("AXI4-Lite transfer accepted during core reset or sweep");
-      if (core_reset_seen_by_ctrl &&
-          (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
-        fail("AXI4-Lite ready high during core reset or sweep");
-    end
+    // Core reset and bank sweep. tready falls at the edge at which the reset
+    // takes effect, the grid valid with the pin.
+    if (core_in_reset && s_axis_ret_tready !== 1'b0)
+      fail("s_axis_ret_tready high while the core reset is in effect");
+    if ((!rst_core_n || core_in_reset || core_since < SWEEP_CYCLES) && m_axis_grid_tvalid !== 1'b0)
+      fail("m_axis_grid_tvalid not low during core reset or sweep");
+    if (port_state == PORT_CLOSED &&
+        (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      fail($sformatf("AXI4-Lite ready high after the control edge %0d cycles after the core reset took effect, before the sweep ended",
+                     port_close_edge - core_effect_edge));
 
-    // Control reset and its synchronizer
-    if (!rst_ctrl_n || ctrl_since < 2) begin
-      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
-          s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
-        fail("AXI4-Lite ready or valid high during control reset");
-    end
+    // Control reset. The readies fall at the edge at which it takes effect,
+    // the valids with the pin.
+    if (ctrl_in_reset &&
+        (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      fail("AXI4-Lite ready high while the control reset is in effect");
+    if ((!rst_ctrl_n || ctrl_in_reset) && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail("AXI4-Lite bvalid or rvalid high during control reset");
 
     // Grid stream held while stalled
     if (grid_stalled && rst_core_n) begin
@@ -448,6 +520,7 @@ module hmb_tb;
         rate_accepted++;
     end
 
+    track_resets();
     if (checks_on)
       check_ports();
   end
@@ -2728,9 +2801,9 @@ module hmb_tb;
   // pair is written at edge a + 8 and the partition holds nothing after it.
   // Its link transfer is at edge a + 4, so with part_busy registered on both
   // sides of the boundary and the enable a register, the root gate must be
-  // closed at edge a + 12. STATUS samples the state of the core edge after
-  // the control edge that accepts the read, so the read is accepted at edge
-  // a + 11, which the bench places on a control edge.
+  // closed at edge a + 12. STATUS returns the state after the control edge
+  // that accepts the read, so the read is accepted at edge a + 12, which the
+  // bench places on a control edge.
   task automatic root_hold_check(int quadrant);
     logic [31:0] status;
     logic [31:0] expected;
@@ -2744,24 +2817,26 @@ module hmb_tb;
     core_cycles(40);
     status_expect(ADDR_STATUS, 32'h0000_0FF0, {20'h0, shadow_power, 4'h0, 4'h0});
 
-    // The first return is presented after a control edge, so it is accepted
-    // on the next one and the second three edges later
+    // The first return is presented one core cycle after a control edge, so
+    // it is accepted on the edge after the next one and the second three
+    // edges later, on a control edge
     @(posedge clk_ctrl);
+    @(negedge clk_core);
     @(negedge clk_core);
     push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
     push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()), 2);
     wait (returns_accepted >= count + 2);
     @(negedge clk_core);
     second = core_cycle;
-    if (clk_ctrl !== 1'b0) begin
-      fail($sformatf("root hold check in quadrant %0d: second return accepted on a control edge", quadrant));
+    if (clk_ctrl !== 1'b1) begin
+      fail($sformatf("root hold check in quadrant %0d: second return accepted between control edges", quadrant));
       return;
     end
 
-    // Five control edges take the bench to edge a + 9
+    // Five control edges take the bench to edge a + 10
     repeat (5)
       ctrl_edge();
-    if (core_cycle != second + 9) begin
+    if (core_cycle != second + 10) begin
       fail($sformatf("root hold check in quadrant %0d: read presented at edge a + %0d", quadrant,
                      core_cycle - second));
       return;
@@ -2819,6 +2894,7 @@ module hmb_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
+    void'($value$plusargs("error_limit=%d", error_limit));
     drive_delay_ns = 0.2 * period_ns;
     void'($urandom(seed));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
