@@ -521,8 +521,285 @@ module hmb_tb;
     end
 
     track_resets();
-    if (checks_on)
+    if (checks_on) begin
       check_ports();
+      if (clk_ctrl)
+        control_edge_taken();
+      else
+        control_late_sample();
+    end
+  end
+
+  // ==========================================================================
+  // Control port monitor
+  // ==========================================================================
+
+  // Outputs are sampled late in each control cycle, where they already hold
+  // their value for the next control edge, and the bench's inputs at that
+  // edge. The transfers of the edge are worked out in the core cycle after it.
+  logic        late_awready = 1'b0;
+  logic        late_wready  = 1'b0;
+  logic        late_bvalid  = 1'b0;
+  logic        late_arready = 1'b0;
+  logic        late_rvalid  = 1'b0;
+  logic [31:0] late_rdata   = '0;
+  logic        edge_awvalid = 1'b0;
+  logic        edge_wvalid  = 1'b0;
+  logic        edge_bready  = 1'b0;
+  logic        edge_arvalid = 1'b0;
+  logic        edge_rready  = 1'b0;
+  logic        edge_ctrl_n  = 1'b0;
+  logic [11:0] edge_awaddr  = '0;
+
+  bit          address_held      = 0;
+  bit          data_held         = 0;
+  bit          write_open        = 0;
+  bit          read_open         = 0;
+  bit          write_timed       = 0;
+  bit          read_timed        = 0;
+  logic [11:0] write_address     = '0;
+  longint      write_taken_edge  = 0;
+  longint      read_taken_edge   = 0;
+  longint      write_last_return = 0;
+  longint      bvalid_rise_edge  = -1;
+  longint      rvalid_rise_edge  = -1;
+  int          write_responses   = 0;
+  int          read_responses    = 0;
+  logic [31:0] read_response     = '0;
+
+  always @(posedge clk_ctrl) begin
+    edge_awvalid = s_axil_awvalid;
+    edge_wvalid  = s_axil_wvalid;
+    edge_bready  = s_axil_bready;
+    edge_arvalid = s_axil_arvalid;
+    edge_rready  = s_axil_rready;
+    edge_ctrl_n  = rst_ctrl_n;
+    edge_awaddr  = s_axil_awaddr;
+  end
+
+  // A control reset drops every transfer without a response. The drop is
+  // applied once the transfers of the control edge before the pin's fall
+  // have been counted.
+  bit control_drop = 0;
+
+  function automatic void control_monitor_clear();
+    address_held = 0;
+    data_held    = 0;
+    write_open   = 0;
+    read_open    = 0;
+    control_drop = 0;
+  endfunction
+
+  always @(negedge rst_ctrl_n)
+    control_drop = 1;
+
+  // Response timing is checked only for transfers that no reset meets
+  always @(negedge rst_core_n) begin
+    write_timed = 0;
+    read_timed  = 0;
+  end
+
+  function automatic bit port_settled();
+    return rst_core_n && rst_ctrl_n && !core_in_reset && !ctrl_in_reset && port_state == PORT_OPEN;
+  endfunction
+
+  function automatic bit ring_address(logic [11:0] address);
+    return address >= ADDR_RING_BOUND && address < ADDR_RING_BOUND + 256;
+  endfunction
+
+  function automatic void control_late_sample();
+    late_awready = s_axil_awready;
+    late_wready  = s_axil_wready;
+    late_bvalid  = s_axil_bvalid;
+    late_arready = s_axil_arready;
+    late_rvalid  = s_axil_rvalid;
+    late_rdata   = s_axil_rdata;
+  endfunction
+
+  // A write is answered at the first control edge after the edge that takes
+  // the last of its address and data, a RING_BOUND write only after the
+  // table update, which waits for every return accepted by then to leave
+  // the front end (edge 4) and then takes five edges and one more before
+  // the acknowledge is sampled. A read is answered at the second control
+  // edge after the edge that takes its address.
+  function automatic void check_write_timing();
+    longint earliest;
+    if (!write_timed || !port_settled())
+      return;
+    if (ring_address(write_address)) begin
+      earliest = write_taken_edge + 8;
+      if (write_last_return + 11 > earliest)
+        earliest = write_last_return + 11;
+      if (bvalid_rise_edge < earliest)
+        fail($sformatf("RING_BOUND write answered %0d cycles after it was taken and %0d after the last return accepted before it, expected at least %0d and 11",
+                       bvalid_rise_edge - write_taken_edge, bvalid_rise_edge - write_last_return, 8));
+    end else if (bvalid_rise_edge != write_taken_edge + 2)
+      fail($sformatf("write to %03h answered %0d cycles after it was taken, expected 2", write_address,
+                     bvalid_rise_edge - write_taken_edge));
+  endfunction
+
+  function automatic void check_read_timing();
+    if (read_timed && port_settled() && rvalid_rise_edge != read_taken_edge + 4)
+      fail($sformatf("read answered %0d cycles after it was taken, expected 4", rvalid_rise_edge - read_taken_edge));
+  endfunction
+
+  function automatic void control_edge_taken();
+    bit address_fire = late_awready === 1'b1 && edge_awvalid;
+    bit data_fire    = late_wready === 1'b1 && edge_wvalid;
+    bit write_fire   = late_bvalid === 1'b1 && edge_bready && edge_ctrl_n;
+    bit read_fire    = late_arready === 1'b1 && edge_arvalid;
+    bit data_out     = late_rvalid === 1'b1 && edge_rready && edge_ctrl_n;
+
+    // Transfers at this edge
+    if (write_fire) begin
+      if (!write_open)
+        fail("write response accepted with no write outstanding");
+      write_open = 0;
+      write_responses++;
+    end
+    if (data_out) begin
+      if (!read_open)
+        fail("read data accepted with no read outstanding");
+      read_open     = 0;
+      read_response = late_rdata;
+      read_responses++;
+    end
+    if (address_fire) begin
+      if (address_held || write_open)
+        fail("write address taken while another write is held");
+      address_held  = 1;
+      write_address = {edge_awaddr[11:2], 2'b00};
+    end
+    if (data_fire) begin
+      if (data_held || write_open)
+        fail("write data taken while another write is held");
+      data_held = 1;
+    end
+    if (address_held && data_held) begin
+      address_held      = 0;
+      data_held         = 0;
+      write_open        = 1;
+      write_taken_edge  = core_cycle;
+      write_last_return = last_accept_cycle + 1;
+      write_timed       = port_settled();
+      bvalid_rise_edge  = -1;
+    end
+    if (read_fire) begin
+      if (read_open)
+        fail("read address taken while another read is outstanding");
+      read_open        = 1;
+      read_taken_edge  = core_cycle;
+      read_timed       = port_settled();
+      rvalid_rise_edge = -1;
+    end
+    if (control_drop)
+      control_monitor_clear();
+
+    // Outputs after this edge
+    if (s_axil_bvalid === 1'b1 && !write_open)
+      fail("s_axil_bvalid high with no write outstanding");
+    if (s_axil_rvalid === 1'b1 && !read_open)
+      fail("s_axil_rvalid high with no read outstanding");
+    if (write_open && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0))
+      fail("write ready high while a write waits for its response");
+    if (read_open && s_axil_arready !== 1'b0)
+      fail("s_axil_arready high while a read waits for its data");
+
+    if (write_open && bvalid_rise_edge < 0) begin
+      if (s_axil_bvalid === 1'b1) begin
+        bvalid_rise_edge = core_cycle;
+        check_write_timing();
+      end else if (write_timed && !ring_address(write_address) && core_cycle >= write_taken_edge + 2 &&
+                   port_settled()) begin
+        fail($sformatf("write to %03h not answered %0d cycles after it was taken", write_address,
+                       core_cycle - write_taken_edge));
+        write_timed = 0;
+      end
+    end
+    if (read_open && rvalid_rise_edge < 0) begin
+      if (s_axil_rvalid === 1'b1) begin
+        rvalid_rise_edge = core_cycle;
+        check_read_timing();
+      end else if (read_timed && core_cycle >= read_taken_edge + 4 && port_settled()) begin
+        fail($sformatf("read not answered %0d cycles after it was taken", core_cycle - read_taken_edge));
+        read_timed = 0;
+      end
+    end
+
+    // With the port open and nothing held, every ready is high. From the
+    // control pin's fall the slave may still be busy with a transfer that
+    // the reset then drops.
+    if (port_state == PORT_OPEN && rst_ctrl_n && !ctrl_in_reset && !test_mode) begin
+      if (!address_held && !write_open && s_axil_awready !== 1'b1)
+        fail("s_axil_awready low with the port open and no write held");
+      if (!data_held && !write_open && s_axil_wready !== 1'b1)
+        fail("s_axil_wready low with the port open and no write held");
+      if (!read_open && s_axil_arready !== 1'b1)
+        fail("s_axil_arready low with the port open and no read outstanding");
+    end
+  endfunction
+
+  // ==========================================================================
+  // Output edges
+  // ==========================================================================
+
+  // Every output changes only at a rising edge of its clock, except that
+  // m_axis_grid_tvalid, s_axil_bvalid and s_axil_rvalid also fall with their
+  // reset pin. The top's false path from rst_core_n to m_axis_grid_tvalid
+  // rests on the pin's rising edge never raising the port. Test mode
+  // selects the raw pins, so it is left out.
+  realtime core_edge_time = -1.0;
+  realtime ctrl_edge_time = -1.0;
+  realtime mode_time      = -1.0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  always @(posedge clk_ctrl)
+    ctrl_edge_time = $realtime;
+
+  always @(test_mode or scan_en)
+    mode_time = $realtime;
+
+  function automatic bit edges_judged();
+    return checks_on && !test_mode && !scan_en && $realtime != mode_time;
+  endfunction
+
+  always @(s_axis_ret_tready or m_axis_grid_tdata or m_axis_grid_tlast)
+    if (edges_judged() && $realtime != core_edge_time)
+      fail("grid or return stream output changed between clk_core edges");
+
+  always @(m_axis_grid_tvalid)
+    if (edges_judged() && $realtime != core_edge_time && (m_axis_grid_tvalid !== 1'b0 || rst_core_n !== 1'b0))
+      fail($sformatf("m_axis_grid_tvalid went to %b between clk_core edges", m_axis_grid_tvalid));
+
+  always @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bresp or s_axil_rdata or s_axil_rresp)
+    if (edges_judged() && $realtime != ctrl_edge_time)
+      fail("AXI4-Lite ready, response or read data changed between clk_ctrl edges");
+
+  always @(s_axil_bvalid)
+    if (edges_judged() && $realtime != ctrl_edge_time && (s_axil_bvalid !== 1'b0 || rst_ctrl_n !== 1'b0))
+      fail($sformatf("s_axil_bvalid went to %b between clk_ctrl edges", s_axil_bvalid));
+
+  always @(s_axil_rvalid)
+    if (edges_judged() && $realtime != ctrl_edge_time && (s_axil_rvalid !== 1'b0 || rst_ctrl_n !== 1'b0))
+      fail($sformatf("s_axil_rvalid went to %b between clk_ctrl edges", s_axil_rvalid));
+
+  always @(scan_out)
+    if (edges_judged() && $realtime != core_edge_time)
+      fail("scan_out changed between clk_core edges in functional mode");
+
+  // The valids fall as soon as their pin falls
+  always @(negedge rst_core_n) begin
+    #(0.01);
+    if (edges_judged() && m_axis_grid_tvalid !== 1'b0)
+      fail("m_axis_grid_tvalid still high after rst_core_n fell");
+  end
+
+  always @(negedge rst_ctrl_n) begin
+    #(0.01);
+    if (edges_judged() && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail("s_axil_bvalid or s_axil_rvalid still high after rst_ctrl_n fell");
   end
 
   // ==========================================================================
@@ -837,6 +1114,7 @@ module hmb_tb;
     rst_core_n = 1'b0;
     rst_ctrl_n = 1'b0;
     axil_idle();
+    control_monitor_clear();
     repeat (4)
       @(posedge clk_ctrl);
     checks_on = 1;
