@@ -2090,12 +2090,267 @@ module hmb_tb;
                      wait_cycles, SWEEP_CYCLES, FIRST_ACCEPT_LIMIT));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Resets against the control port
+  // --------------------------------------------------------------------------
+
+  typedef enum int {
+    REQUEST_NONE,
+    REQUEST_ADDRESS,
+    REQUEST_DATA,
+    REQUEST_WRITE,
+    REQUEST_READ,
+    REQUEST_STATUS
+  } request_t;
+
+  typedef enum int {
+    RESET_CORE,
+    RESET_CTRL,
+    RESET_BOTH
+  } reset_kind_t;
+
+  // Pins at their minimum lengths, falling just after the control edge at
+  // which this is called (half 0) or just after the core edge that follows
+  // it (half 1)
+  task automatic pulse_resets(reset_kind_t which, int half);
+    if (half) begin
+      @(posedge clk_core);
+      #(drive_delay_ns);
+    end
+    if (which != RESET_CTRL) begin
+      rst_core_n = 1'b0;
+      core_reset_state();
+    end
+    if (which != RESET_CORE) begin
+      rst_ctrl_n = 1'b0;
+      axil_idle();
+    end
+    core_cycles(2);
+    rst_core_n = 1'b1;
+    core_cycles(2);
+    rst_ctrl_n = 1'b1;
+  endtask
+
+  // tready falls at the edge at which the core reset takes effect, the
+  // second that samples the pin low. Called just after the pin falls.
+  task automatic tready_fall_check(string what);
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      if (edge_count == 1 && s_axis_ret_tready !== 1'b1)
+        fail($sformatf("%s: s_axis_ret_tready fell before the core reset took effect", what));
+      if (edge_count == 2 && s_axis_ret_tready !== 1'b0)
+        fail($sformatf("%s: s_axis_ret_tready still high after the core reset took effect", what));
+    end
+  endtask
+
+  // One reset meets one request on an idle port. Control edges are counted
+  // from the edge that the pins fall after (edge 0). The request is presented
+  // after edge "lead", and a write address or data presented alone is
+  // completed once the port has opened again. With the core pin falling
+  // after edge 0 or one core cycle later, the core reset takes effect at core
+  // edge 2 or 3, and the readies fall at control edge 2, which still takes
+  // transfers. The control reset takes effect at control edge 2 and ends at
+  // edge 4.
+  task automatic reset_port_case(reset_kind_t which, int half, request_t kind, int lead);
+    logic [11:0] address     = (kind == REQUEST_STATUS) ? ADDR_STATUS : ADDR_OBSTACLE;
+    logic [31:0] old_value   = 32'h100 + $urandom_range(255);
+    logic [31:0] new_value   = 32'h200 + $urandom_range(255);
+    bit          writes      = kind inside {REQUEST_ADDRESS, REQUEST_DATA, REQUEST_WRITE};
+    bit          reads       = kind inside {REQUEST_READ, REQUEST_STATUS};
+    bit          core_reset  = which != RESET_CTRL;
+    bit          second_sent = 0;
+    bit          finished    = 0;
+    bit          address_fire;
+    bit          data_fire;
+    bit          read_fire;
+    bit          idle_ready;
+    bit          done;
+    int          accept_edge;
+    int          write_count;
+    int          read_count;
+    int          reopen_count = -1;
+    longint      reopen_edge  = -1;
+    longint      close_edge   = -1;
+    longint      taken_edge;
+    longint      answer_edge;
+    logic [31:0] expected;
+    logic [31:0] data;
+    string       what;
+
+    what = $sformatf("%s reset in half %0d, %s after edge %0d", which.name(), half, kind.name(), lead);
+    reg_write(ADDR_OBSTACLE, old_value);
+    core_cycles(8);
+    if (s_axis_ret_tready !== 1'b1 || port_state != PORT_OPEN)
+      fail($sformatf("%s: port or return stream not idle at the start", what));
+    write_count    = write_responses;
+    read_count     = read_responses;
+    s_axil_awaddr  = ADDR_OBSTACLE;
+    s_axil_wdata   = new_value;
+    s_axil_wstrb   = 4'hF;
+    s_axil_araddr  = address;
+    s_axil_bready  = 1'b1;
+    s_axil_rready  = 1'b1;
+
+    ctrl_edge();
+    for (int n = -5; n < 800 && !finished; n++) begin
+      if (n == 0) begin
+        fork
+          pulse_resets(which, half);
+          begin
+            if (half) begin
+              @(posedge clk_core);
+              #(drive_delay_ns);
+            end
+            if (core_reset)
+              tready_fall_check(what);
+          end
+        join_none
+      end
+      if (n == lead) begin
+        s_axil_awvalid = kind inside {REQUEST_ADDRESS, REQUEST_WRITE};
+        s_axil_wvalid  = kind inside {REQUEST_DATA, REQUEST_WRITE};
+        s_axil_arvalid = reads;
+      end
+      if (reopen_count >= 0 && n > reopen_count && n > lead && !second_sent) begin
+        s_axil_wvalid  = s_axil_wvalid || kind == REQUEST_ADDRESS;
+        s_axil_awvalid = s_axil_awvalid || kind == REQUEST_DATA;
+        second_sent    = 1;
+      end
+
+      // Done once the pins have risen and, after a core reset, the port has
+      // opened again and every request has its answer
+      if (which == RESET_CTRL)
+        finished = n >= 4;
+      else
+        finished = reopen_count >= 0 && n >= reopen_count + 2 &&
+                   (which == RESET_BOTH || !writes || write_responses > write_count) &&
+                   (which == RESET_BOTH || !reads || read_responses > read_count);
+      if (finished)
+        break;
+
+      ctrl_sample();
+      address_fire = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_fire    = s_axil_wvalid && s_axil_wready === 1'b1;
+      read_fire    = s_axil_arvalid && s_axil_arready === 1'b1;
+
+      // Ready of a channel that the request does not use, as left by edge n
+      idle_ready = writes ? s_axil_arready === 1'b1 : s_axil_awready === 1'b1 && s_axil_wready === 1'b1;
+      if (n <= 1 && !idle_ready)
+        fail($sformatf("%s: readies low after control edge %0d, before the reset could close them", what, n));
+      if (n == 2) begin
+        close_edge = core_cycle - 1;
+        if (idle_ready)
+          fail($sformatf("%s: readies still high after control edge 2", what));
+      end
+      if (which == RESET_CTRL && n == 3 && idle_ready)
+        fail($sformatf("%s: readies high after control edge 3, while the control reset is in effect", what));
+      if (core_reset && n > 2 && idle_ready && reopen_count < 0) begin
+        reopen_count = n;
+        reopen_edge  = core_cycle - 1;
+      end
+
+      ctrl_edge();
+      if (address_fire)
+        s_axil_awvalid = 1'b0;
+      if (data_fire)
+        s_axil_wvalid = 1'b0;
+      if (read_fire)
+        s_axil_arvalid = 1'b0;
+    end
+    axil_idle();
+    if (!finished)
+      fail($sformatf("%s: no answer or the port never opened again", what));
+    write_count = write_responses - write_count;
+    read_count  = read_responses - read_count;
+    taken_edge  = writes ? write_taken_edge : read_taken_edge;
+    answer_edge = writes ? bvalid_rise_edge : rvalid_rise_edge;
+
+    // An access in the first cycle after the control reset ends is taken at
+    // the next control edge
+    if (which == RESET_CTRL) begin
+      axil_read(ADDR_OBSTACLE, data, done, 0, accept_edge);
+      if (!done || accept_edge != 1)
+        fail($sformatf("%s: read after the reset taken on control edge %0d, expected 1", what, accept_edge));
+    end
+
+    // No further answer
+    repeat (6)
+      ctrl_edge();
+
+    // A request that the register file met before the core reset took effect
+    // is answered before the port opens again, and the reset then restores
+    // the default. One held over the sweep is answered after it. A control
+    // reset drops a request without an answer.
+    if (which == RESET_CORE) begin
+      if (writes && write_count != 1)
+        fail($sformatf("%s: %0d write responses, expected exactly one", what, write_count));
+      if (reads && read_count != 1)
+        fail($sformatf("%s: %0d read responses, expected exactly one", what, read_count));
+      if ((writes || reads) && taken_edge == close_edge && answer_edge < reopen_edge)
+        fail($sformatf("%s: request taken at the closing edge answered before the sweep ended", what));
+    end else if (write_count > 1 || read_count > 1)
+      fail($sformatf("%s: %0d write and %0d read responses", what, write_count, read_count));
+
+    if (reads && read_count > 0) begin
+      if (which == RESET_CORE && answer_edge >= reopen_edge)
+        expected = (kind == REQUEST_STATUS) ? 32'h1 : 32'(OBSTACLE_RESET);
+      else
+        expected = (kind == REQUEST_STATUS) ? 32'h1 : old_value;
+      if (kind == REQUEST_STATUS && (read_response & 32'h7) !== expected)
+        fail($sformatf("%s: read returned %08h, expected %08h under mask 00000007", what, read_response, expected));
+      if (kind == REQUEST_READ && read_response !== expected)
+        fail($sformatf("%s: read returned %08h, expected %08h", what, read_response, expected));
+    end
+
+    reg_read(ADDR_OBSTACLE, data);
+    if (which == RESET_CORE && writes && answer_edge >= reopen_edge)
+      expected = new_value;
+    else if (core_reset)
+      expected = 32'(OBSTACLE_RESET);
+    else if (writes && (write_count > 0 || data === new_value))
+      expected = new_value;
+    else
+      expected = old_value;
+    if (data !== expected)
+      fail($sformatf("%s: OBSTACLE reads %08h, expected %08h", what, data, expected));
+    shadow_store(ADDR_OBSTACLE, data);
+
+    if (which != RESET_CORE)
+      $display("%s: %0d write and %0d read responses, OBSTACLE %03h", what, write_count, read_count, data);
+    else if (writes || reads)
+      $display("%s: taken %0d cycles after the closing edge, answered %0d cycles after the port opened %0d cycles after the pin rose",
+               what, taken_edge - close_edge, answer_edge - reopen_edge, reopen_edge - core_release_cycle);
+    else
+      $display("%s: port opened %0d cycles after the pin rose", what, reopen_edge - core_release_cycle);
+  endtask
+
+  task automatic reset_port_sweep(reset_kind_t which);
+    request_t kinds [6] = '{REQUEST_NONE, REQUEST_ADDRESS, REQUEST_DATA, REQUEST_WRITE, REQUEST_READ, REQUEST_STATUS};
+    int       last_lead = (which == RESET_CORE) ? 2 : -1;
+    for (int half = 0; half < 2; half++) begin
+      reset_port_case(which, half, REQUEST_NONE, 0);
+      foreach (kinds[k]) begin
+        if (kinds[k] == REQUEST_NONE)
+          continue;
+        if (which != RESET_CORE && !(kinds[k] inside {REQUEST_WRITE, REQUEST_READ}))
+          continue;
+        for (int lead = -4; lead <= last_lead; lead++)
+          reset_port_case(which, half, kinds[k], lead);
+      end
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     bit          done;
     int          accept_edge;
     logic [31:0] old_obstacle;
     logic [31:0] new_obstacle;
+
+    // Each reset alone against every request, in each cycle of a transfer
+    reset_port_sweep(RESET_CORE);
+    reset_port_sweep(RESET_CTRL);
 
     // Core reset alone in mid-frame
     reg_write(ADDR_OBSTACLE, 32'h050);
@@ -2135,6 +2390,27 @@ module hmb_tb;
     core_reset_pulse();
     core_cycles(4);
     wait_ready();
+    push_random(200);
+    close_frame();
+    wait_frame_done();
+
+    // Core reset at its minimum length while the grid streams, the pin
+    // falling and rising early, midway and late in the core cycle, so that
+    // neither edge of the pin may move m_axis_grid_tvalid between clock edges
+    for (int step = 0; step < 3; step++) begin
+      push_random(100);
+      close_frame();
+      wait (frame_closed && beat_index >= 200 + 300 * step);
+      @(posedge clk_core);
+      #((0.1 + 0.35 * step) * period_ns);
+      if (m_axis_grid_tvalid !== 1'b1)
+        fail("grid not streaming when the core reset pin fell");
+      rst_core_n = 1'b0;
+      core_reset_state();
+      #(2.0 * period_ns);
+      rst_core_n = 1'b1;
+      wait_ready();
+    end
     push_random(200);
     close_frame();
     wait_frame_done();
@@ -2185,6 +2461,10 @@ module hmb_tb;
 
   task automatic run_resetboth();
     bit done;
+
+    // Both resets together against writes and reads
+    reset_port_sweep(RESET_BOTH);
+
     for (int phase = 0; phase < 4; phase++) begin
       int state = (phase + seed) % 4;
 
