@@ -3071,6 +3071,11 @@ module hmb_tb;
     wait_frame_done();
     reg_check(ADDR_RING_BOUND + 12'(4 * 60));
 
+    // Boundary write answered only after its update, with the link stalled
+    // for a few cycles and for longer
+    ring_bound_order_frame(20);
+    ring_bound_order_frame(40);
+
     // Classes on the fit threshold, GROUND odd and even with each bit
     // both ways
     foreach (table_values[ring])
@@ -3079,6 +3084,65 @@ module hmb_tb;
     boundary_frame(5, 20, -199);
     boundary_frame(40, 60, 198);
     boundary_frame(341, 170, -300);
+  endtask
+
+  // RING_BOUND[5] goes from 0x500 to 0x507 while returns to distinct cells
+  // of one bank wait for link credits. Counted from the first return, they
+  // arrive one a cycle from cycle 0, and the write is presented at the even
+  // cycle "write_cycle". Every read taken after the response must return the
+  // new boundary, and returns accepted after it fall in rings 4 and 5 of the
+  // new table.
+  task automatic ring_bound_order_frame(int write_cycle);
+    logic [11:0] address  = ADDR_RING_BOUND + 12'h14;
+    int          quadrant = 2;
+    int          bank     = 1;
+    int          ring;
+    int          count;
+    int          refused  = 0;
+    bit          done;
+    int          accept_edge;
+    logic [31:0] data;
+
+    reg_write(address, 32'h500);
+    core_cycles(8);
+    count = returns_accepted;
+
+    // The first return is presented just after a control edge, so the
+    // write is too
+    ctrl_sample();
+    for (int i = 0; i < 64; i++) begin
+      ring = 10 + i / 8;
+      push_return(return_word(quadrant, bank_sector(ring, bank, i % 8), range_in_ring(ring), random_height()));
+    end
+    @(posedge clk_core);
+    for (int cycle = 0; cycle < write_cycle; cycle++) begin
+      @(negedge clk_core);
+      if (s_axis_ret_tready !== 1'b1)
+        refused++;
+    end
+    @(posedge clk_core);
+    #(drive_delay_ns);
+    $display("ring bound order: %0d returns accepted and %0d cycles refused by cycle %0d", returns_accepted - count,
+             refused, write_cycle);
+
+    axil_write(address, 32'h507, 4'hF, 0, done, 0);
+    if (!done)
+      fail("RING_BOUND[5] write not answered");
+    shadow_store(address, 32'h507);
+    $display("ring bound order: response %0d cycles after the write was taken, %0d after the last return accepted before it",
+             bvalid_rise_edge - write_taken_edge, bvalid_rise_edge - write_last_return);
+    for (int i = 0; i < 3; i++) begin
+      axil_read(address, data, done, 0, accept_edge);
+      if (!done || data !== 32'h507)
+        fail($sformatf("RING_BOUND[5] read %0d after the write's response returned %08h, expected 00000507", i, data));
+    end
+
+    // Ranges 1280 to 1286 are ring 4 of the new table
+    for (int i = 0; i < 16; i++)
+      push_return(return_word(i % 4, $urandom_range(31), 1280 + $urandom_range(13), random_height()));
+    close_frame();
+    wait_frame_done();
+    reg_write(address, 32'h500);
   endtask
 
   // ==========================================================================
