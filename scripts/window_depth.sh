@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# window_depth.sh: quadrant run at other merge-window depths
+# window_depth.sh: rate and drain limit at other merge-window depths
 # ============================================================================
 set -euo pipefail
 
@@ -9,6 +9,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 depths=${DEPTHS:-"8 12 16"}
+drain_limit=2100
 status=0
 
 for depth in $depths; do
@@ -35,6 +36,18 @@ for depth in $depths; do
   rate=$(sed -n 's/^FIGURE quadrant_rate_pct //p' "$out/quadrant.log" | tail -1)
   printf "WINDOW_DEPTH %-3s %-11s quadrant_rate_pct %s\n" "$depth" "${result:-NO RESULT}" "${rate:-none}"
   if [ "$result" != "BENCH PASS" ] || [ -z "$rate" ] || ! awk -v r="$rate" 'BEGIN { exit !(r >= 100) }'; then
+    status=1
+  fi
+
+  # Drain with the token held behind one bank, over the wide family for this
+  # depth, which runs for about 620,000 cycles
+  (cd "$root" && "$out/obj/hmb_tb" +test=drainfamily +wide +timeout_cycles=1000000 +period_ns=8.333) \
+    > "$out/drainfamily.log" 2>&1 || true
+  result=$(grep -E "^BENCH (PASS|FAIL)" "$out/drainfamily.log" | tail -1 || true)
+  drain=$(sed -n 's/^FIGURE drain_family_cycles //p' "$out/drainfamily.log" | tail -1)
+  printf "WINDOW_DEPTH %-3s %-11s drain_family_cycles %s (limit %s)\n" "$depth" "${result:-NO RESULT}" \
+    "${drain:-none}" "$drain_limit"
+  if [ "$result" != "BENCH PASS" ] || ! [[ "$drain" =~ ^[0-9]+$ ]] || [ "$drain" -gt "$drain_limit" ]; then
     status=1
   fi
 done

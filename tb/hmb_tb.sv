@@ -2042,6 +2042,85 @@ module hmb_tb;
 
     // Odd offset sums merged in every entry of every partition
     odd_moment_frame();
+
+    // Drain limit with the token held behind one bank
+    drain_budget_family(0);
+  endtask
+
+  // Returns to one bank of one quadrant, one a cycle: "distinct" fresh cells,
+  // then "repeats" returns to one more cell, then the tlast return to another
+  // fresh cell or as a further return to that cell. The window, the FIFO
+  // ahead of it and the front end fill, so the token waits longest behind
+  // the bank.
+  task automatic drain_budget_frame(int quadrant, int bank, int distinct, int repeats, bit last_same);
+    int serial = 0;
+    int ring;
+    int sector;
+    for (int i = 0; i < distinct; i++) begin
+      push_return(return_word(quadrant, serial_sector(serial, bank), range_in_ring(serial_ring(serial)),
+                              random_height()), i == 0 ? 32 : 0);
+      serial++;
+    end
+    ring   = serial_ring(serial);
+    sector = serial_sector(serial, bank);
+    serial++;
+    for (int i = 0; i < repeats; i++)
+      push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
+    if (!last_same) begin
+      ring   = serial_ring(serial);
+      sector = serial_sector(serial, bank);
+    end
+    push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()), 0, 1);
+    wait_frame_done();
+  endtask
+
+  // The drain is longest with four or more returns to the repeated cell and
+  // a few more distinct cells than twice the window depth, so the family is
+  // placed there for the depth that the bench is built with. The wide
+  // family, for depth studies, covers that neighbourhood return by return.
+  function automatic string last_name(int last_same);
+    if (last_same)
+      return "repeating";
+    return "on a fresh cell";
+  endfunction
+
+  task automatic drain_budget_family(bit wide);
+    int window  = hmb_pkg::WINDOW_DEPTH;
+    int longest = 0;
+    int worst [3];
+    int cases [$][3];
+    int frame = 0;
+
+    if (wide) begin
+      for (int distinct = 2 * window - 6; distinct <= 2 * window + 8; distinct++)
+        for (int repeats = 0; repeats <= 8; repeats++)
+          for (int last_same = 0; last_same < 2; last_same++)
+            cases.push_back('{distinct, repeats, last_same});
+    end else begin
+      cases.push_back('{2 * window, 5, 0});
+      cases.push_back('{2 * window + 1, 7, 0});
+      cases.push_back('{2 * window + 3, 4, 1});
+      cases.push_back('{2 * window + 4, 4, 1});
+      cases.push_back('{2 * window + 4, 5, 0});
+      cases.push_back('{2 * window + 5, 5, 0});
+      cases.push_back('{2 * window + 6, 4, 1});
+      cases.push_back('{2 * window + 7, 4, 1});
+    end
+
+    grid_ready_pct = 100;
+    foreach (cases[i]) begin
+      drain_budget_frame(frame % 4, (frame + frame / 4) % 4, cases[i][0], cases[i][1], cases[i][2]);
+      $display("drain family: depth %0d, %0d distinct, %0d repeats, tlast %0s: %0d cycles", window, cases[i][0],
+               cases[i][1], last_name(cases[i][2]), drain_cycles);
+      if (drain_cycles > longest) begin
+        longest = int'(drain_cycles);
+        worst   = cases[i];
+      end
+      frame++;
+    end
+    $display("drain family: longest %0d cycles at %0d distinct, %0d repeats, tlast %0s", longest, worst[0], worst[1],
+             last_name(worst[2]));
+    $display("FIGURE drain_family_cycles %0d", longest);
   endtask
 
   // ==========================================================================
@@ -3547,6 +3626,7 @@ module hmb_tb;
       "bistfault":    run_bistfault();
       "registers":    run_registers();
       "ringtable":    run_ringtable();
+      "drainfamily":  drain_budget_family($test$plusargs("wide"));
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
