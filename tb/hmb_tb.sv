@@ -19,7 +19,6 @@ module hmb_tb;
   localparam int AXIL_TIMEOUT       = 4000;
   localparam int BIST_TRACE_START   = 5000;
   localparam int MISMATCH_PRINTS    = 16;
-  localparam int ERROR_LIMIT        = 40;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_STATUS      = 12'h004;
@@ -42,6 +41,7 @@ module hmb_tb;
   real   drive_delay_ns = 1.0;
   string test_name      = "workload";
   int    seed           = 1;
+  int    error_limit    = 40;
 
   // ==========================================================================
   // Clocks and ports
@@ -145,7 +145,7 @@ module hmb_tb;
   function automatic void fail(string message);
     errors++;
     $display("%0.1f ns ERROR: %s", $realtime, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("too many errors");
       $display("BENCH FAIL");
       $finish;
@@ -167,28 +167,104 @@ module hmb_tb;
   // ==========================================================================
 
   longint core_cycle          = 0;
-  longint ctrl_cycle          = 0;
   longint core_release_cycle  = 0;
-  longint ctrl_release_cycle  = 0;
 
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
 
-  always @(posedge clk_ctrl)
-    ctrl_cycle <= ctrl_cycle + 1;
-
   always @(posedge rst_core_n)
     core_release_cycle = core_cycle;
 
-  always @(posedge rst_ctrl_n)
-    ctrl_release_cycle = ctrl_cycle;
+  // ==========================================================================
+  // Sampled resets
+  // ==========================================================================
 
-  // The slave is clocked by clk_ctrl, so its readies can follow an
-  // asynchronous core reset only from the next control edge
-  bit core_reset_seen_by_ctrl = 0;
+  // A reset takes effect at the second edge of its clock that samples its pin
+  // low and ends at the second that samples it high. The pins are sampled at
+  // the edges, and the state below is brought up to date at the falling core
+  // edge that follows, where the monitors read it. Edges are numbered by
+  // core_cycle as it reads after the edge.
+  typedef enum int {
+    PORT_OPEN,
+    PORT_CLOSED,
+    PORT_OPENING
+  } port_state_t;
+
+  bit          core_pin_sampled = 0;
+  bit          ctrl_pin_sampled = 0;
+  int          core_low_edges   = 0;
+  int          core_high_edges  = 0;
+  int          ctrl_low_edges   = 0;
+  int          ctrl_high_edges  = 0;
+  bit          core_in_reset    = 1;
+  bit          ctrl_in_reset    = 1;
+  bit          core_sweep       = 1;
+  longint      core_effect_edge = 0;
+  longint      tready_rise_edge = 0;
+  port_state_t port_state       = PORT_CLOSED;
+  longint      port_close_edge  = 0;
+
+  always @(posedge clk_core)
+    core_pin_sampled = rst_core_n;
 
   always @(posedge clk_ctrl)
-    core_reset_seen_by_ctrl <= !rst_core_n || (core_reset_seen_by_ctrl && core_cycle - core_release_cycle < SWEEP_CYCLES);
+    ctrl_pin_sampled = rst_ctrl_n;
+
+  // Called once per core cycle, after the rising edge. clk_ctrl is high in
+  // the core cycle that follows a control edge.
+  function automatic void track_resets();
+    bit control_edge = clk_ctrl;
+    bit core_was_in_reset = core_in_reset;
+
+    if (core_pin_sampled) begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end else begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    if (core_low_edges == 2) begin
+      core_in_reset    = 1;
+      core_sweep       = 1;
+      core_effect_edge = core_cycle;
+    end
+    if (core_high_edges == 2)
+      core_in_reset = 0;
+
+    // The sweep has ended once tready is seen to rise after the reset
+    if (core_sweep && !core_in_reset && s_axis_ret_tready === 1'b1) begin
+      core_sweep       = 0;
+      tready_rise_edge = core_cycle;
+    end
+
+    if (!control_edge)
+      return;
+
+    if (ctrl_pin_sampled) begin
+      ctrl_high_edges++;
+      ctrl_low_edges = 0;
+    end else begin
+      ctrl_low_edges++;
+      ctrl_high_edges = 0;
+    end
+    if (ctrl_low_edges == 2)
+      ctrl_in_reset = 1;
+    if (ctrl_high_edges == 2)
+      ctrl_in_reset = 0;
+
+    // The slave closes its readies at the first control edge after the core
+    // reset takes effect, and opens them at the first control edge after the
+    // sweep. The sweep is taken to end at the ready flag, one edge before
+    // tready rises, so the port may open at the first control edge at or
+    // after that rise, and must be open by the next.
+    if (core_was_in_reset && port_state != PORT_CLOSED) begin
+      port_state      = PORT_CLOSED;
+      port_close_edge = core_cycle;
+    end else if (port_state == PORT_CLOSED && !core_sweep && core_cycle >= tready_rise_edge)
+      port_state = (core_cycle == tready_rise_edge) ? PORT_OPENING : PORT_OPEN;
+    else if (port_state == PORT_OPENING)
+      port_state = PORT_OPEN;
+  endfunction
 
   // ==========================================================================
   // Reference and frame state
@@ -388,34 +464,30 @@ module hmb_tb;
 
   function automatic void check_ports();
     longint core_since;
-    longint ctrl_since;
     core_since = core_cycle - core_release_cycle;
-    ctrl_since = ctrl_cycle - ctrl_release_cycle;
 
     // Return stream refused from the accepted tlast to the last grid beat
     if (frame_closed && s_axis_ret_tready === 1'b1)
       fail("s_axis_ret_tready high between the accepted tlast and the last grid beat");
 
-    // Core reset and bank sweep
-    if (!rst_core_n || core_since < SWEEP_CYCLES) begin
-      if (s_axis_ret_tready !== 1'b0)
-        fail("s_axis_ret_tready not low during core reset or sweep");
-      if (m_axis_grid_tvalid !== 1'b0)
-        fail("m_axis_grid_tvalid not low during core reset or sweep");
-      if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) ||
-          (s_axil_arvalid && s_axil_arready))
-        fail("AXI4-Lite transfer accepted during core reset or sweep");
-      if (core_reset_seen_by_ctrl &&
-          (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
-        fail("AXI4-Lite ready high during core reset or sweep");
-    end
+    // Core reset and bank sweep. tready falls at the edge at which the reset
+    // takes effect, the grid valid with the pin.
+    if (core_in_reset && s_axis_ret_tready !== 1'b0)
+      fail("s_axis_ret_tready high while the core reset is in effect");
+    if ((!rst_core_n || core_in_reset || core_since < SWEEP_CYCLES) && m_axis_grid_tvalid !== 1'b0)
+      fail("m_axis_grid_tvalid not low during core reset or sweep");
+    if (port_state == PORT_CLOSED &&
+        (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      fail($sformatf("AXI4-Lite ready high after the control edge %0d cycles after the core reset took effect, before the sweep ended",
+                     port_close_edge - core_effect_edge));
 
-    // Control reset and its synchronizer
-    if (!rst_ctrl_n || ctrl_since < 2) begin
-      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
-          s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
-        fail("AXI4-Lite ready or valid high during control reset");
-    end
+    // Control reset. The readies fall at the edge at which it takes effect,
+    // the valids with the pin.
+    if (ctrl_in_reset &&
+        (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      fail("AXI4-Lite ready high while the control reset is in effect");
+    if ((!rst_ctrl_n || ctrl_in_reset) && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail("AXI4-Lite bvalid or rvalid high during control reset");
 
     // Grid stream held while stalled
     if (grid_stalled && rst_core_n) begin
@@ -448,8 +520,286 @@ module hmb_tb;
         rate_accepted++;
     end
 
-    if (checks_on)
+    track_resets();
+    if (checks_on) begin
       check_ports();
+      if (clk_ctrl)
+        control_edge_taken();
+      else
+        control_late_sample();
+    end
+  end
+
+  // ==========================================================================
+  // Control port monitor
+  // ==========================================================================
+
+  // Outputs are sampled late in each control cycle, where they already hold
+  // their value for the next control edge, and the bench's inputs at that
+  // edge. The transfers of the edge are worked out in the core cycle after it.
+  logic        late_awready = 1'b0;
+  logic        late_wready  = 1'b0;
+  logic        late_bvalid  = 1'b0;
+  logic        late_arready = 1'b0;
+  logic        late_rvalid  = 1'b0;
+  logic [31:0] late_rdata   = '0;
+  logic        edge_awvalid = 1'b0;
+  logic        edge_wvalid  = 1'b0;
+  logic        edge_bready  = 1'b0;
+  logic        edge_arvalid = 1'b0;
+  logic        edge_rready  = 1'b0;
+  logic        edge_ctrl_n  = 1'b0;
+  logic [11:0] edge_awaddr  = '0;
+
+  bit          address_held      = 0;
+  bit          data_held         = 0;
+  bit          write_open        = 0;
+  bit          read_open         = 0;
+  bit          write_timed       = 0;
+  bit          read_timed        = 0;
+  logic [11:0] write_address     = '0;
+  longint      write_taken_edge  = 0;
+  longint      read_taken_edge   = 0;
+  longint      write_last_return = 0;
+  longint      bvalid_rise_edge  = -1;
+  longint      rvalid_rise_edge  = -1;
+  int          write_responses   = 0;
+  int          read_responses    = 0;
+  logic [31:0] read_response     = '0;
+
+  always @(posedge clk_ctrl) begin
+    edge_awvalid = s_axil_awvalid;
+    edge_wvalid  = s_axil_wvalid;
+    edge_bready  = s_axil_bready;
+    edge_arvalid = s_axil_arvalid;
+    edge_rready  = s_axil_rready;
+    edge_ctrl_n  = rst_ctrl_n;
+    edge_awaddr  = s_axil_awaddr;
+  end
+
+  // A control reset drops every transfer without a response. The drop is
+  // applied once the transfers of the control edge before the pin's fall
+  // have been counted.
+  bit control_drop = 0;
+
+  function automatic void control_monitor_clear();
+    address_held = 0;
+    data_held    = 0;
+    write_open   = 0;
+    read_open    = 0;
+    control_drop = 0;
+  endfunction
+
+  always @(negedge rst_ctrl_n)
+    control_drop = 1;
+
+  // Response timing is checked only for transfers that no reset meets
+  always @(negedge rst_core_n) begin
+    write_timed = 0;
+    read_timed  = 0;
+  end
+
+  function automatic bit port_settled();
+    return rst_core_n && rst_ctrl_n && !core_in_reset && !ctrl_in_reset && port_state == PORT_OPEN;
+  endfunction
+
+  function automatic bit ring_address(logic [11:0] address);
+    return address >= ADDR_RING_BOUND && address < ADDR_RING_BOUND + 256;
+  endfunction
+
+  function automatic void control_late_sample();
+    late_awready = s_axil_awready;
+    late_wready  = s_axil_wready;
+    late_bvalid  = s_axil_bvalid;
+    late_arready = s_axil_arready;
+    late_rvalid  = s_axil_rvalid;
+    late_rdata   = s_axil_rdata;
+  endfunction
+
+  // A write is answered at the first control edge after the edge that takes
+  // the last of its address and data, a RING_BOUND write only after the
+  // table update, which waits for every return accepted by then to leave
+  // the front end (edge 4) and then takes five edges and one more before
+  // the acknowledge is sampled. A read is answered at the second control
+  // edge after the edge that takes its address.
+  function automatic void check_write_timing();
+    longint earliest;
+    if (!write_timed || !port_settled())
+      return;
+    if (ring_address(write_address)) begin
+      earliest = write_taken_edge + 8;
+      if (write_last_return + 11 > earliest)
+        earliest = write_last_return + 11;
+      if (bvalid_rise_edge < earliest)
+        fail($sformatf("RING_BOUND write answered %0d cycles after it was taken and %0d after the last return accepted before it, expected at least %0d and 11",
+                       bvalid_rise_edge - write_taken_edge, bvalid_rise_edge - write_last_return, 8));
+    end else if (bvalid_rise_edge != write_taken_edge + 2)
+      fail($sformatf("write to %03h answered %0d cycles after it was taken, expected 2", write_address,
+                     bvalid_rise_edge - write_taken_edge));
+  endfunction
+
+  function automatic void check_read_timing();
+    if (read_timed && port_settled() && rvalid_rise_edge != read_taken_edge + 4)
+      fail($sformatf("read answered %0d cycles after it was taken, expected 4", rvalid_rise_edge - read_taken_edge));
+  endfunction
+
+  function automatic void control_edge_taken();
+    bit address_fire = late_awready === 1'b1 && edge_awvalid;
+    bit data_fire    = late_wready === 1'b1 && edge_wvalid;
+    bit write_fire   = late_bvalid === 1'b1 && edge_bready && edge_ctrl_n;
+    bit read_fire    = late_arready === 1'b1 && edge_arvalid;
+    bit data_out     = late_rvalid === 1'b1 && edge_rready && edge_ctrl_n;
+
+    // Transfers at this edge
+    if (write_fire) begin
+      if (!write_open)
+        fail("write response accepted with no write outstanding");
+      write_open = 0;
+      write_responses++;
+    end
+    if (data_out) begin
+      if (!read_open)
+        fail("read data accepted with no read outstanding");
+      read_open     = 0;
+      read_response = late_rdata;
+      read_responses++;
+    end
+    if (address_fire) begin
+      if (address_held || write_open)
+        fail("write address taken while another write is held");
+      address_held  = 1;
+      write_address = {edge_awaddr[11:2], 2'b00};
+    end
+    if (data_fire) begin
+      if (data_held || write_open)
+        fail("write data taken while another write is held");
+      data_held = 1;
+    end
+    if (address_held && data_held) begin
+      address_held      = 0;
+      data_held         = 0;
+      write_open        = 1;
+      write_taken_edge  = core_cycle;
+      write_last_return = last_accept_cycle + 1;
+      write_timed       = port_settled();
+      bvalid_rise_edge  = -1;
+    end
+    if (read_fire) begin
+      if (read_open)
+        fail("read address taken while another read is outstanding");
+      read_open        = 1;
+      read_taken_edge  = core_cycle;
+      read_timed       = port_settled();
+      rvalid_rise_edge = -1;
+    end
+    if (control_drop)
+      control_monitor_clear();
+
+    // Outputs after this edge
+    if (s_axil_bvalid === 1'b1 && !write_open)
+      fail("s_axil_bvalid high with no write outstanding");
+    if (s_axil_rvalid === 1'b1 && !read_open)
+      fail("s_axil_rvalid high with no read outstanding");
+    if (write_open && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0))
+      fail("write ready high while a write waits for its response");
+    if (read_open && s_axil_arready !== 1'b0)
+      fail("s_axil_arready high while a read waits for its data");
+
+    if (write_open && bvalid_rise_edge < 0) begin
+      if (s_axil_bvalid === 1'b1) begin
+        bvalid_rise_edge = core_cycle;
+        check_write_timing();
+      end else if (write_timed && !ring_address(write_address) && core_cycle >= write_taken_edge + 2 &&
+                   port_settled()) begin
+        fail($sformatf("write to %03h not answered %0d cycles after it was taken", write_address,
+                       core_cycle - write_taken_edge));
+        write_timed = 0;
+      end
+    end
+    if (read_open && rvalid_rise_edge < 0) begin
+      if (s_axil_rvalid === 1'b1) begin
+        rvalid_rise_edge = core_cycle;
+        check_read_timing();
+      end else if (read_timed && core_cycle >= read_taken_edge + 4 && port_settled()) begin
+        fail($sformatf("read not answered %0d cycles after it was taken", core_cycle - read_taken_edge));
+        read_timed = 0;
+      end
+    end
+
+    // With the port open and nothing held, every ready is high. From the
+    // control pin's fall the slave may still be busy with a transfer that
+    // the reset then drops.
+    if (port_state == PORT_OPEN && rst_ctrl_n && !ctrl_in_reset && !test_mode) begin
+      if (!address_held && !write_open && s_axil_awready !== 1'b1)
+        fail("s_axil_awready low with the port open and no write held");
+      if (!data_held && !write_open && s_axil_wready !== 1'b1)
+        fail("s_axil_wready low with the port open and no write held");
+      if (!read_open && s_axil_arready !== 1'b1)
+        fail("s_axil_arready low with the port open and no read outstanding");
+    end
+  endfunction
+
+  // ==========================================================================
+  // Output edges
+  // ==========================================================================
+
+  // Every output changes only at a rising edge of its clock, except that
+  // m_axis_grid_tvalid, s_axil_bvalid and s_axil_rvalid also fall with their
+  // reset pin. The top's false path from rst_core_n to m_axis_grid_tvalid
+  // rests on the pin's rising edge never raising the port. Test mode
+  // selects the raw pins, so it is left out.
+  realtime core_edge_time = -1.0;
+  realtime ctrl_edge_time = -1.0;
+  realtime mode_time      = -1.0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  always @(posedge clk_ctrl)
+    ctrl_edge_time = $realtime;
+
+  always @(test_mode or scan_en)
+    mode_time = $realtime;
+
+  function automatic bit edges_judged();
+    return checks_on && !test_mode && !scan_en && $realtime != mode_time;
+  endfunction
+
+  always @(s_axis_ret_tready or m_axis_grid_tdata or m_axis_grid_tlast)
+    if (edges_judged() && $realtime != core_edge_time)
+      fail("grid or return stream output changed between clk_core edges");
+
+  always @(m_axis_grid_tvalid)
+    if (edges_judged() && $realtime != core_edge_time && (m_axis_grid_tvalid !== 1'b0 || rst_core_n !== 1'b0))
+      fail($sformatf("m_axis_grid_tvalid went to %b between clk_core edges", m_axis_grid_tvalid));
+
+  always @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bresp or s_axil_rdata or s_axil_rresp)
+    if (edges_judged() && $realtime != ctrl_edge_time)
+      fail("AXI4-Lite ready, response or read data changed between clk_ctrl edges");
+
+  always @(s_axil_bvalid)
+    if (edges_judged() && $realtime != ctrl_edge_time && (s_axil_bvalid !== 1'b0 || rst_ctrl_n !== 1'b0))
+      fail($sformatf("s_axil_bvalid went to %b between clk_ctrl edges", s_axil_bvalid));
+
+  always @(s_axil_rvalid)
+    if (edges_judged() && $realtime != ctrl_edge_time && (s_axil_rvalid !== 1'b0 || rst_ctrl_n !== 1'b0))
+      fail($sformatf("s_axil_rvalid went to %b between clk_ctrl edges", s_axil_rvalid));
+
+  always @(scan_out)
+    if (edges_judged() && $realtime != core_edge_time)
+      fail("scan_out changed between clk_core edges in functional mode");
+
+  // The valids fall as soon as their pin falls
+  always @(negedge rst_core_n) begin
+    #(0.01);
+    if (edges_judged() && m_axis_grid_tvalid !== 1'b0)
+      fail("m_axis_grid_tvalid still high after rst_core_n fell");
+  end
+
+  always @(negedge rst_ctrl_n) begin
+    #(0.01);
+    if (edges_judged() && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail("s_axil_bvalid or s_axil_rvalid still high after rst_ctrl_n fell");
   end
 
   // ==========================================================================
@@ -764,6 +1114,7 @@ module hmb_tb;
     rst_core_n = 1'b0;
     rst_ctrl_n = 1'b0;
     axil_idle();
+    control_monitor_clear();
     repeat (4)
       @(posedge clk_ctrl);
     checks_on = 1;
@@ -1691,6 +2042,85 @@ module hmb_tb;
 
     // Odd offset sums merged in every entry of every partition
     odd_moment_frame();
+
+    // Drain limit with the token held behind one bank
+    drain_budget_family(0);
+  endtask
+
+  // Returns to one bank of one quadrant, one a cycle: "distinct" fresh cells,
+  // then "repeats" returns to one more cell, then the tlast return to another
+  // fresh cell or as a further return to that cell. The window, the FIFO
+  // ahead of it and the front end fill, so the token waits longest behind
+  // the bank.
+  task automatic drain_budget_frame(int quadrant, int bank, int distinct, int repeats, bit last_same);
+    int serial = 0;
+    int ring;
+    int sector;
+    for (int i = 0; i < distinct; i++) begin
+      push_return(return_word(quadrant, serial_sector(serial, bank), range_in_ring(serial_ring(serial)),
+                              random_height()), i == 0 ? 32 : 0);
+      serial++;
+    end
+    ring   = serial_ring(serial);
+    sector = serial_sector(serial, bank);
+    serial++;
+    for (int i = 0; i < repeats; i++)
+      push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
+    if (!last_same) begin
+      ring   = serial_ring(serial);
+      sector = serial_sector(serial, bank);
+    end
+    push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()), 0, 1);
+    wait_frame_done();
+  endtask
+
+  // The drain is longest with four or more returns to the repeated cell and
+  // a few more distinct cells than twice the window depth, so the family is
+  // placed there for the depth that the bench is built with. The wide
+  // family, for depth studies, covers that neighbourhood return by return.
+  function automatic string last_name(int last_same);
+    if (last_same)
+      return "repeating";
+    return "on a fresh cell";
+  endfunction
+
+  task automatic drain_budget_family(bit wide);
+    int window  = hmb_pkg::WINDOW_DEPTH;
+    int longest = 0;
+    int worst [3];
+    int cases [$][3];
+    int frame = 0;
+
+    if (wide) begin
+      for (int distinct = 2 * window - 6; distinct <= 2 * window + 8; distinct++)
+        for (int repeats = 0; repeats <= 8; repeats++)
+          for (int last_same = 0; last_same < 2; last_same++)
+            cases.push_back('{distinct, repeats, last_same});
+    end else begin
+      cases.push_back('{2 * window, 5, 0});
+      cases.push_back('{2 * window + 1, 7, 0});
+      cases.push_back('{2 * window + 3, 4, 1});
+      cases.push_back('{2 * window + 4, 4, 1});
+      cases.push_back('{2 * window + 4, 5, 0});
+      cases.push_back('{2 * window + 5, 5, 0});
+      cases.push_back('{2 * window + 6, 4, 1});
+      cases.push_back('{2 * window + 7, 4, 1});
+    end
+
+    grid_ready_pct = 100;
+    foreach (cases[i]) begin
+      drain_budget_frame(frame % 4, (frame + frame / 4) % 4, cases[i][0], cases[i][1], cases[i][2]);
+      $display("drain family: depth %0d, %0d distinct, %0d repeats, tlast %0s: %0d cycles", window, cases[i][0],
+               cases[i][1], last_name(cases[i][2]), drain_cycles);
+      if (drain_cycles > longest) begin
+        longest = int'(drain_cycles);
+        worst   = cases[i];
+      end
+      frame++;
+    end
+    $display("drain family: longest %0d cycles at %0d distinct, %0d repeats, tlast %0s", longest, worst[0], worst[1],
+             last_name(worst[2]));
+    $display("FIGURE drain_family_cycles %0d", longest);
   endtask
 
   // ==========================================================================
@@ -1739,12 +2169,267 @@ module hmb_tb;
                      wait_cycles, SWEEP_CYCLES, FIRST_ACCEPT_LIMIT));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Resets against the control port
+  // --------------------------------------------------------------------------
+
+  typedef enum int {
+    REQUEST_NONE,
+    REQUEST_ADDRESS,
+    REQUEST_DATA,
+    REQUEST_WRITE,
+    REQUEST_READ,
+    REQUEST_STATUS
+  } request_t;
+
+  typedef enum int {
+    RESET_CORE,
+    RESET_CTRL,
+    RESET_BOTH
+  } reset_kind_t;
+
+  // Pins at their minimum lengths, falling just after the control edge at
+  // which this is called (half 0) or just after the core edge that follows
+  // it (half 1)
+  task automatic pulse_resets(reset_kind_t which, int half);
+    if (half) begin
+      @(posedge clk_core);
+      #(drive_delay_ns);
+    end
+    if (which != RESET_CTRL) begin
+      rst_core_n = 1'b0;
+      core_reset_state();
+    end
+    if (which != RESET_CORE) begin
+      rst_ctrl_n = 1'b0;
+      axil_idle();
+    end
+    core_cycles(2);
+    rst_core_n = 1'b1;
+    core_cycles(2);
+    rst_ctrl_n = 1'b1;
+  endtask
+
+  // tready falls at the edge at which the core reset takes effect, the
+  // second that samples the pin low. Called just after the pin falls.
+  task automatic tready_fall_check(string what);
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      if (edge_count == 1 && s_axis_ret_tready !== 1'b1)
+        fail($sformatf("%s: s_axis_ret_tready fell before the core reset took effect", what));
+      if (edge_count == 2 && s_axis_ret_tready !== 1'b0)
+        fail($sformatf("%s: s_axis_ret_tready still high after the core reset took effect", what));
+    end
+  endtask
+
+  // One reset meets one request on an idle port. Control edges are counted
+  // from the edge that the pins fall after (edge 0). The request is presented
+  // after edge "lead", and a write address or data presented alone is
+  // completed once the port has opened again. With the core pin falling
+  // after edge 0 or one core cycle later, the core reset takes effect at core
+  // edge 2 or 3, and the readies fall at control edge 2, which still takes
+  // transfers. The control reset takes effect at control edge 2 and ends at
+  // edge 4.
+  task automatic reset_port_case(reset_kind_t which, int half, request_t kind, int lead);
+    logic [11:0] address     = (kind == REQUEST_STATUS) ? ADDR_STATUS : ADDR_OBSTACLE;
+    logic [31:0] old_value   = 32'h100 + $urandom_range(255);
+    logic [31:0] new_value   = 32'h200 + $urandom_range(255);
+    bit          writes      = kind inside {REQUEST_ADDRESS, REQUEST_DATA, REQUEST_WRITE};
+    bit          reads       = kind inside {REQUEST_READ, REQUEST_STATUS};
+    bit          core_reset  = which != RESET_CTRL;
+    bit          second_sent = 0;
+    bit          finished    = 0;
+    bit          address_fire;
+    bit          data_fire;
+    bit          read_fire;
+    bit          idle_ready;
+    bit          done;
+    int          accept_edge;
+    int          write_count;
+    int          read_count;
+    int          reopen_count = -1;
+    longint      reopen_edge  = -1;
+    longint      close_edge   = -1;
+    longint      taken_edge;
+    longint      answer_edge;
+    logic [31:0] expected;
+    logic [31:0] data;
+    string       what;
+
+    what = $sformatf("%s reset in half %0d, %s after edge %0d", which.name(), half, kind.name(), lead);
+    reg_write(ADDR_OBSTACLE, old_value);
+    core_cycles(8);
+    if (s_axis_ret_tready !== 1'b1 || port_state != PORT_OPEN)
+      fail($sformatf("%s: port or return stream not idle at the start", what));
+    write_count    = write_responses;
+    read_count     = read_responses;
+    s_axil_awaddr  = ADDR_OBSTACLE;
+    s_axil_wdata   = new_value;
+    s_axil_wstrb   = 4'hF;
+    s_axil_araddr  = address;
+    s_axil_bready  = 1'b1;
+    s_axil_rready  = 1'b1;
+
+    ctrl_edge();
+    for (int n = -5; n < 800 && !finished; n++) begin
+      if (n == 0) begin
+        fork
+          pulse_resets(which, half);
+          begin
+            if (half) begin
+              @(posedge clk_core);
+              #(drive_delay_ns);
+            end
+            if (core_reset)
+              tready_fall_check(what);
+          end
+        join_none
+      end
+      if (n == lead) begin
+        s_axil_awvalid = kind inside {REQUEST_ADDRESS, REQUEST_WRITE};
+        s_axil_wvalid  = kind inside {REQUEST_DATA, REQUEST_WRITE};
+        s_axil_arvalid = reads;
+      end
+      if (reopen_count >= 0 && n > reopen_count && n > lead && !second_sent) begin
+        s_axil_wvalid  = s_axil_wvalid || kind == REQUEST_ADDRESS;
+        s_axil_awvalid = s_axil_awvalid || kind == REQUEST_DATA;
+        second_sent    = 1;
+      end
+
+      // Done once the pins have risen and, after a core reset, the port has
+      // opened again and every request has its answer
+      if (which == RESET_CTRL)
+        finished = n >= 4;
+      else
+        finished = reopen_count >= 0 && n >= reopen_count + 2 &&
+                   (which == RESET_BOTH || !writes || write_responses > write_count) &&
+                   (which == RESET_BOTH || !reads || read_responses > read_count);
+      if (finished)
+        break;
+
+      ctrl_sample();
+      address_fire = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_fire    = s_axil_wvalid && s_axil_wready === 1'b1;
+      read_fire    = s_axil_arvalid && s_axil_arready === 1'b1;
+
+      // Ready of a channel that the request does not use, as left by edge n
+      idle_ready = writes ? s_axil_arready === 1'b1 : s_axil_awready === 1'b1 && s_axil_wready === 1'b1;
+      if (n <= 1 && !idle_ready)
+        fail($sformatf("%s: readies low after control edge %0d, before the reset could close them", what, n));
+      if (n == 2) begin
+        close_edge = core_cycle - 1;
+        if (idle_ready)
+          fail($sformatf("%s: readies still high after control edge 2", what));
+      end
+      if (which == RESET_CTRL && n == 3 && idle_ready)
+        fail($sformatf("%s: readies high after control edge 3, while the control reset is in effect", what));
+      if (core_reset && n > 2 && idle_ready && reopen_count < 0) begin
+        reopen_count = n;
+        reopen_edge  = core_cycle - 1;
+      end
+
+      ctrl_edge();
+      if (address_fire)
+        s_axil_awvalid = 1'b0;
+      if (data_fire)
+        s_axil_wvalid = 1'b0;
+      if (read_fire)
+        s_axil_arvalid = 1'b0;
+    end
+    axil_idle();
+    if (!finished)
+      fail($sformatf("%s: no answer or the port never opened again", what));
+    write_count = write_responses - write_count;
+    read_count  = read_responses - read_count;
+    taken_edge  = writes ? write_taken_edge : read_taken_edge;
+    answer_edge = writes ? bvalid_rise_edge : rvalid_rise_edge;
+
+    // An access in the first cycle after the control reset ends is taken at
+    // the next control edge
+    if (which == RESET_CTRL) begin
+      axil_read(ADDR_OBSTACLE, data, done, 0, accept_edge);
+      if (!done || accept_edge != 1)
+        fail($sformatf("%s: read after the reset taken on control edge %0d, expected 1", what, accept_edge));
+    end
+
+    // No further answer
+    repeat (6)
+      ctrl_edge();
+
+    // A request that the register file met before the core reset took effect
+    // is answered before the port opens again, and the reset then restores
+    // the default. One held over the sweep is answered after it. A control
+    // reset drops a request without an answer.
+    if (which == RESET_CORE) begin
+      if (writes && write_count != 1)
+        fail($sformatf("%s: %0d write responses, expected exactly one", what, write_count));
+      if (reads && read_count != 1)
+        fail($sformatf("%s: %0d read responses, expected exactly one", what, read_count));
+      if ((writes || reads) && taken_edge == close_edge && answer_edge < reopen_edge)
+        fail($sformatf("%s: request taken at the closing edge answered before the sweep ended", what));
+    end else if (write_count > 1 || read_count > 1)
+      fail($sformatf("%s: %0d write and %0d read responses", what, write_count, read_count));
+
+    if (reads && read_count > 0) begin
+      if (which == RESET_CORE && answer_edge >= reopen_edge)
+        expected = (kind == REQUEST_STATUS) ? 32'h1 : 32'(OBSTACLE_RESET);
+      else
+        expected = (kind == REQUEST_STATUS) ? 32'h1 : old_value;
+      if (kind == REQUEST_STATUS && (read_response & 32'h7) !== expected)
+        fail($sformatf("%s: read returned %08h, expected %08h under mask 00000007", what, read_response, expected));
+      if (kind == REQUEST_READ && read_response !== expected)
+        fail($sformatf("%s: read returned %08h, expected %08h", what, read_response, expected));
+    end
+
+    reg_read(ADDR_OBSTACLE, data);
+    if (which == RESET_CORE && writes && answer_edge >= reopen_edge)
+      expected = new_value;
+    else if (core_reset)
+      expected = 32'(OBSTACLE_RESET);
+    else if (writes && (write_count > 0 || data === new_value))
+      expected = new_value;
+    else
+      expected = old_value;
+    if (data !== expected)
+      fail($sformatf("%s: OBSTACLE reads %08h, expected %08h", what, data, expected));
+    shadow_store(ADDR_OBSTACLE, data);
+
+    if (which != RESET_CORE)
+      $display("%s: %0d write and %0d read responses, OBSTACLE %03h", what, write_count, read_count, data);
+    else if (writes || reads)
+      $display("%s: taken %0d cycles after the closing edge, answered %0d cycles after the port opened %0d cycles after the pin rose",
+               what, taken_edge - close_edge, answer_edge - reopen_edge, reopen_edge - core_release_cycle);
+    else
+      $display("%s: port opened %0d cycles after the pin rose", what, reopen_edge - core_release_cycle);
+  endtask
+
+  task automatic reset_port_sweep(reset_kind_t which);
+    request_t kinds [6] = '{REQUEST_NONE, REQUEST_ADDRESS, REQUEST_DATA, REQUEST_WRITE, REQUEST_READ, REQUEST_STATUS};
+    int       last_lead = (which == RESET_CORE) ? 2 : -1;
+    for (int half = 0; half < 2; half++) begin
+      reset_port_case(which, half, REQUEST_NONE, 0);
+      foreach (kinds[k]) begin
+        if (kinds[k] == REQUEST_NONE)
+          continue;
+        if (which != RESET_CORE && !(kinds[k] inside {REQUEST_WRITE, REQUEST_READ}))
+          continue;
+        for (int lead = -4; lead <= last_lead; lead++)
+          reset_port_case(which, half, kinds[k], lead);
+      end
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     bit          done;
     int          accept_edge;
     logic [31:0] old_obstacle;
     logic [31:0] new_obstacle;
+
+    // Each reset alone against every request, in each cycle of a transfer
+    reset_port_sweep(RESET_CORE);
+    reset_port_sweep(RESET_CTRL);
 
     // Core reset alone in mid-frame
     reg_write(ADDR_OBSTACLE, 32'h050);
@@ -1784,6 +2469,27 @@ module hmb_tb;
     core_reset_pulse();
     core_cycles(4);
     wait_ready();
+    push_random(200);
+    close_frame();
+    wait_frame_done();
+
+    // Core reset at its minimum length while the grid streams, the pin
+    // falling and rising early, midway and late in the core cycle, so that
+    // neither edge of the pin may move m_axis_grid_tvalid between clock edges
+    for (int step = 0; step < 3; step++) begin
+      push_random(100);
+      close_frame();
+      wait (frame_closed && beat_index >= 200 + 300 * step);
+      @(posedge clk_core);
+      #((0.1 + 0.35 * step) * period_ns);
+      if (m_axis_grid_tvalid !== 1'b1)
+        fail("grid not streaming when the core reset pin fell");
+      rst_core_n = 1'b0;
+      core_reset_state();
+      #(2.0 * period_ns);
+      rst_core_n = 1'b1;
+      wait_ready();
+    end
     push_random(200);
     close_frame();
     wait_frame_done();
@@ -1834,6 +2540,10 @@ module hmb_tb;
 
   task automatic run_resetboth();
     bit done;
+
+    // Both resets together against writes and reads
+    reset_port_sweep(RESET_BOTH);
+
     for (int phase = 0; phase < 4; phase++) begin
       int state = (phase + seed) % 4;
 
@@ -2440,6 +3150,11 @@ module hmb_tb;
     wait_frame_done();
     reg_check(ADDR_RING_BOUND + 12'(4 * 60));
 
+    // Boundary write answered only after its update, with the link stalled
+    // for a few cycles and for longer
+    ring_bound_order_frame(20);
+    ring_bound_order_frame(40);
+
     // Classes on the fit threshold, GROUND odd and even with each bit
     // both ways
     foreach (table_values[ring])
@@ -2448,6 +3163,65 @@ module hmb_tb;
     boundary_frame(5, 20, -199);
     boundary_frame(40, 60, 198);
     boundary_frame(341, 170, -300);
+  endtask
+
+  // RING_BOUND[5] goes from 0x500 to 0x507 while returns to distinct cells
+  // of one bank wait for link credits. Counted from the first return, they
+  // arrive one a cycle from cycle 0, and the write is presented at the even
+  // cycle "write_cycle". Every read taken after the response must return the
+  // new boundary, and returns accepted after it fall in rings 4 and 5 of the
+  // new table.
+  task automatic ring_bound_order_frame(int write_cycle);
+    logic [11:0] address  = ADDR_RING_BOUND + 12'h14;
+    int          quadrant = 2;
+    int          bank     = 1;
+    int          ring;
+    int          count;
+    int          refused  = 0;
+    bit          done;
+    int          accept_edge;
+    logic [31:0] data;
+
+    reg_write(address, 32'h500);
+    core_cycles(8);
+    count = returns_accepted;
+
+    // The first return is presented just after a control edge, so the
+    // write is too
+    ctrl_sample();
+    for (int i = 0; i < 64; i++) begin
+      ring = 10 + i / 8;
+      push_return(return_word(quadrant, bank_sector(ring, bank, i % 8), range_in_ring(ring), random_height()));
+    end
+    @(posedge clk_core);
+    for (int cycle = 0; cycle < write_cycle; cycle++) begin
+      @(negedge clk_core);
+      if (s_axis_ret_tready !== 1'b1)
+        refused++;
+    end
+    @(posedge clk_core);
+    #(drive_delay_ns);
+    $display("ring bound order: %0d returns accepted and %0d cycles refused by cycle %0d", returns_accepted - count,
+             refused, write_cycle);
+
+    axil_write(address, 32'h507, 4'hF, 0, done, 0);
+    if (!done)
+      fail("RING_BOUND[5] write not answered");
+    shadow_store(address, 32'h507);
+    $display("ring bound order: response %0d cycles after the write was taken, %0d after the last return accepted before it",
+             bvalid_rise_edge - write_taken_edge, bvalid_rise_edge - write_last_return);
+    for (int i = 0; i < 3; i++) begin
+      axil_read(address, data, done, 0, accept_edge);
+      if (!done || data !== 32'h507)
+        fail($sformatf("RING_BOUND[5] read %0d after the write's response returned %08h, expected 00000507", i, data));
+    end
+
+    // Ranges 1280 to 1286 are ring 4 of the new table
+    for (int i = 0; i < 16; i++)
+      push_return(return_word(i % 4, $urandom_range(31), 1280 + $urandom_range(13), random_height()));
+    close_frame();
+    wait_frame_done();
+    reg_write(address, 32'h500);
   endtask
 
   // ==========================================================================
@@ -2728,9 +3502,9 @@ module hmb_tb;
   // pair is written at edge a + 8 and the partition holds nothing after it.
   // Its link transfer is at edge a + 4, so with part_busy registered on both
   // sides of the boundary and the enable a register, the root gate must be
-  // closed at edge a + 12. STATUS samples the state of the core edge after
-  // the control edge that accepts the read, so the read is accepted at edge
-  // a + 11, which the bench places on a control edge.
+  // closed at edge a + 12. STATUS returns the state after the control edge
+  // that accepts the read, so the read is accepted at edge a + 12, which the
+  // bench places on a control edge.
   task automatic root_hold_check(int quadrant);
     logic [31:0] status;
     logic [31:0] expected;
@@ -2744,24 +3518,26 @@ module hmb_tb;
     core_cycles(40);
     status_expect(ADDR_STATUS, 32'h0000_0FF0, {20'h0, shadow_power, 4'h0, 4'h0});
 
-    // The first return is presented after a control edge, so it is accepted
-    // on the next one and the second three edges later
+    // The first return is presented one core cycle after a control edge, so
+    // it is accepted on the edge after the next one and the second three
+    // edges later, on a control edge
     @(posedge clk_ctrl);
+    @(negedge clk_core);
     @(negedge clk_core);
     push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
     push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()), 2);
     wait (returns_accepted >= count + 2);
     @(negedge clk_core);
     second = core_cycle;
-    if (clk_ctrl !== 1'b0) begin
-      fail($sformatf("root hold check in quadrant %0d: second return accepted on a control edge", quadrant));
+    if (clk_ctrl !== 1'b1) begin
+      fail($sformatf("root hold check in quadrant %0d: second return accepted between control edges", quadrant));
       return;
     end
 
-    // Five control edges take the bench to edge a + 9
+    // Five control edges take the bench to edge a + 10
     repeat (5)
       ctrl_edge();
-    if (core_cycle != second + 9) begin
+    if (core_cycle != second + 10) begin
       fail($sformatf("root hold check in quadrant %0d: read presented at edge a + %0d", quadrant,
                      core_cycle - second));
       return;
@@ -2819,6 +3595,7 @@ module hmb_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
+    void'($value$plusargs("error_limit=%d", error_limit));
     drive_delay_ns = 0.2 * period_ns;
     void'($urandom(seed));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -2849,6 +3626,7 @@ module hmb_tb;
       "bistfault":    run_bistfault();
       "registers":    run_registers();
       "ringtable":    run_ringtable();
+      "drainfamily":  drain_budget_family($test$plusargs("wide"));
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
