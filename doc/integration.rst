@@ -435,9 +435,9 @@ following pictures show the worst drop per point over the drain window
 ------------
 
 ``rst_core_n`` and ``rst_ctrl_n`` are low active and are sampled by
-two-flop synchronizers at the top, so each reset takes effect at the second
-edge of its clock at which the pin is low and ends at the second edge at
-which it is high. ``m_axis_grid_tvalid``, ``s_axil_bvalid`` and
+two-flop synchronizers at the top, so each reset takes effect at the edge
+of its clock after the first edge that samples the pin low, and ends at the
+edge after the first edge that samples it high. ``m_axis_grid_tvalid``, ``s_axil_bvalid`` and
 ``s_axil_rvalid`` also fall as soon as their pin falls. The core reset is
 re-timed for each partition by two flops at the top and two inside the
 partition, so all four partitions leave reset in the same cycle. The chip

@@ -132,15 +132,18 @@ edge that takes the last of the write's address and data when the register
 file is idle and out of reset, and for a RING_BOUND write at the first
 ``clk_ctrl`` edge after ``u + 5`` (``u + 4`` for B[0], section 1.2). ``s_axil_rvalid`` rises at the second ``clk_ctrl`` edge after
 the edge that accepts the read address, so the master can take the data at
-the third. The write readies stay low from the edge that takes a write until
+the third. A read returns the state of the register in the ``clk_core``
+cycle that follows the accepting ``clk_ctrl`` edge, as the register file
+samples it at the next ``clk_core`` edge. The write readies stay low from the edge that takes a write until
 its response is accepted, and ``s_axil_arready`` from the edge that accepts
 a read until its data are accepted.
 
 The slave is clocked by ``clk_ctrl`` and is not reset by a core reset. Its
 readies fall at the first ``clk_ctrl`` edge after the core reset takes
 effect (design specification, section 4.3), and a transfer can still be
-taken at that edge. They rise at the first ``clk_ctrl`` edge after the bank
-sweep ends. Section 4 gives the outcome of a transfer that a reset meets.
+taken at that edge. They rise at the first ``clk_ctrl`` edge after STATUS
+bit 0 (ready) is set at the end of the bank sweep. Section 4 gives the
+outcome of a transfer that a reset meets.
 
 2. Partition Ports
 ==================

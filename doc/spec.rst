@@ -376,8 +376,9 @@ capture  1              0            the logic runs as in func, resets come
 ----------
 
 ``rst_core_n`` and ``rst_ctrl_n`` are sampled by two-flop synchronizers at
-the top, so each reset takes effect at the second edge of its own clock at
-which the pin is low and ends at the second edge at which it is high. No
+the top, so each reset takes effect at the edge of its own clock after the
+first edge that samples the pin low, and ends at the edge after the first
+edge that samples it high. No
 register changes between clock edges because of a reset, so a register that
 the other domain samples changes only at its own clock's edges. The synchronized core reset is re-timed for each
 partition by two flops at the top, placed beside that partition's ports, and
@@ -397,7 +398,8 @@ pipelines and then sweeps zeros through all 16 banks (512 cycles).
 like ``m_axis_grid_tvalid``, stays low until the sweep ends. The AXI4-Lite
 slave is not reset. It lowers ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` at the first ``clk_ctrl`` edge after the core reset takes
-effect, and raises them at the first ``clk_ctrl`` edge after the sweep ends.
+effect, and raises them at the first ``clk_ctrl`` edge after the ready flag
+(STATUS bit 0) is set at the end of the sweep.
 A transfer taken before the readies fall is held by the slave and answered
 as the interface specification, section 4, gives. The slave itself is not
 in reset then, and it passes no access to the register file until the sweep

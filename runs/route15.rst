@@ -1,0 +1,103 @@
+.. ============================================================================
+.. route15.rst: both levels rebuilt on the repaired RTL
+.. ============================================================================
+
+============================================
+Run route15: Both Levels on the Repaired RTL
+============================================
+
+1. Purpose
+==========
+
+Run route15 rebuilds both levels from synthesis on the RTL after release
+1.1: the sampled resets and the control port's request handshake (commits
+b154a42 and d98ee23), and the window's read order (commit 4715f06). It is
+``make signoff`` from a clean clone, with the threads pinned:
+
+.. code-block:: sh
+
+   make signoff FLOW_THREADS=8 TOP_THREADS=7 PART_SIGNOFF_CORES=8 SIGNOFF_ARGS=--record
+
+The clone was taken at commit 67afadf with the window's RTL of 4715f06
+(the same file, sha1 8bd8f1a6), and pulled to c87ac4b before the second
+start. No commit in between changes a stage input other than the partition's
+global-route step (section 3).
+
+2. First Start
+==============
+
+The first start began at 23:31 UTC. The partition's synthesis reads only the
+partition's own sources now (commit 67afadf), so later changes to the top's
+RTL leave its stages in place.
+
+The following table gives the stages reached.
+
+==========  ================  ===========================================
+Level       Stage             Result
+==========  ================  ===========================================
+hmb_part    synthesis         46,539 cells without buffers and ties
+                              (route12: 46,090), 7,847 flops, 128 clock
+                              gates
+hmb_part    early views       23:51, 20 minutes after the start
+hmb_top     synthesis         31,116 cells without buffers and ties
+                              (route12: 30,933), 8,174 flops, 318 clock
+                              gates
+hmb_top     global route      0 overflow; the flow's slack after repair
+                              -0.64 ns (ring encode, placement parasitics)
+hmb_top     detailed route    0 violations after 18 passes, 55 minutes
+hmb_part    global route      failed, GRT-0116, at 01:12
+==========  ================  ===========================================
+
+The top's global-route slack is the flow's own estimate. The same routed
+database, extracted with OpenRCX and timed at the slow corner with the
+partition's early views (a scratch timing run, not sign-off), gives a worst
+setup slack of +0.83 ns on ``scan_out`` and +4.63 ns on the reset recovery
+paths, so the ring encode's -0.64 ns is the estimate's pessimism.
+
+.. figure:: images/route15_hmb_top_route.png
+   :width: 600
+
+   hmb_top after detailed routing, on the partitions' early views (run
+   route15)
+
+3. Partition Global Route
+=========================
+
+The partition's global route ended without overflow after six extra
+iterations, with Metal3 at 70% and Metal5 at 35% of their reduced
+capacity. Hold repair then took 71 minutes (4,266 s) on one clock gate
+enable, whose path starts at a partition input through four levels of
+logic:
+
+.. code-block:: text
+
+         360 |       2 |      47 |            0 |    +0.2% |   0.084 |   0.000 | _173029_/GATE
+       final |       2 |      48 |            0 |    +0.2% |   0.100 |   0.000 | u_window.entry_sum_rz[1][59]$_DFFE_PP_/SCD
+   [INFO RSZ-0032] Inserted 48 hold buffers.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The incremental route after that repair left a few gcells over capacity by
+one track on the horizontal layers, in the window's area of the partition
+(the first iteration's report lists ``u_window.entry_sum_z`` and
+``copy_sum_z`` nets among the sources). The window's read-order change adds
+a registered mark and a pairwise precedence term to each bank's read
+select, which is where the demand rose.
+
+The fix (commit c87ac4b) is a partition hook for the global-route step
+alone, ``flow/hmb_part/pre_global_route.tcl``, which reserves 40% of Metal3
+and 10% of Metal5 in place of 50% and 15%. Placement keeps its own figures,
+so the second start reran only the partition's global route onward. It
+began at 01:33.
+
+4. State
+========
+
+This record is written while the run continues. Section 4 is extended as
+stages end, and the run's sign-off verdicts are given here once they exist.
+
+==========  ================  ===========================================
+Level       Stage             Result
+==========  ================  ===========================================
+hmb_part    global route      second start 01:33, running
+hmb_top     final, ECO        waits for the partition's judged views
+==========  ================  ===========================================

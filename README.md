@@ -23,7 +23,7 @@ are of the current RTL.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`, commit 6f91dd8; also at WINDOW_DEPTH 8, 12, 16 (`scripts/window_depth.sh`) |
-| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 | bench `workload`, commit 6f91dd8 |
+| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 without contention; at most 2,100 with the token held behind one bank at WINDOW_DEPTH 8, 12 and 16 (worst found 2,092) | bench `workload` and `fullwindow`, and `make window-depth` (test `drainfamily`), commit 0c69f4a |
 | Return to SRAM write, no contention | 11 cycles | edge 11 | specification section 2 |
 | Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,090 | route12 (synthesis of the power changes of power04; 46,692 before) |
 | Top size after synthesis | at most 42,000 (1.5 x 28,000) | 30,933 | route12 (synthesis of the power changes of power04) |
@@ -181,7 +181,7 @@ Each open item stands in `signoff/pending` with its figure and cause.
 | `make early` | `signoff run --early` on both levels |
 | `make reset-crossings` | paths from an asynchronously asserted reset to the D side or asynchronous pin of any register that launches or captures a transfer between `clk_core` and `clk_ctrl`, found on the RTL in functional mode by Yosys and `scripts/reset_crossings.py` (in CI, about 30 s, listings in `build/reset_crossings/`). It is the project's own structural check, because sign-off's crossing check does not judge reset crossings |
 | `make model` | the Murphi models under rumur (not in CI) |
-| `make window-depth` | the `quadrant` run rebuilt at WINDOW_DEPTH 8, 12 and 16 |
+| `make window-depth` | the `quadrant` run and the held-token drain test `drainfamily` rebuilt at WINDOW_DEPTH 8, 12 and 16 |
 | `make part-place`, `make top-place` | the flow of each level through placement |
 | `make part-final`, `make top-final` | each level to GDS; stages rerun only when their inputs' content changes |
 | `make part-eco`, `make top-eco` | one ECO round on a routed level (`ECO_ROUND=N`: from the variant before it and sign-off's parasitics of it in `build/signoff/LEVEL_VARIANT`, into the variant `ecoN`) |
