@@ -65,6 +65,9 @@ route14    hmb_top   5_1_grt     -0.089      -0.3        +0.096     0         --
 route14    hmb_top   6_final     -0.034      -0.034      -0.011     0         0      --
 route14    hmb_top   eco1        +0.137      0           +0.060     0         0      --
 route14    flat      6_final     +0.032      0           +0.060     --        --     --
+route15    hmb_top   5_1_grt     -0.64       -28.39      --         0         --     --
+route15    hmb_top   5_2_route   --          --          --         0         0      --
+route15    hmb_part  5_1_grt     --          --          --         GRT-0116  --     --
 =========  ========  ==========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
@@ -99,4 +102,7 @@ layouts of route12's partition ECO round 2 and route14's top ECO round 1
 bit for bit, with the same judged figures, and its partition whole run ended
 SIGNOFF PASS, but the machine was replaced before the top's whole run ended
 and its build folder was lost, so it adds no row. Run latency01 traced the
-top's clock tree of route14 and changes no layout.
+top's clock tree of route14 and changes no layout. Run route15 rebuilds both levels on
+the RTL repaired after release 1.1. Its partition's first global route
+ended with congestion after hold repair (GRT-0116) and was started again
+with more routing capacity, and its rows grow as the run goes on.

@@ -8,6 +8,13 @@ route13's top rebuilt from global routing with a buffer beside every
 partition output pin, and repaired in one ECO round. The record of each run
 is in `runs/`, and every figure below names its run.
 
+Release 1.1 was built from commit 7d7ee75 (RTL of commit 0d23aa2). Later
+commits repair the RTL (sampled resets, the control port's request
+handshake, the output valids' synchronizers, the window's read order) and
+time `scan_en` in sign-off's shift mode. Those changes are not in this
+release; their layout is run route15 (`runs/route15.rst`), and a release
+that contains them will have its own note here.
+
 ## Changes from Release 1.0
 
 - The top places an `sg13g2_buf_4` beside each of the 188 partition output
@@ -27,7 +34,7 @@ The following table lists what the release contains.
 
 | Item | Where | Source |
 |---|---|---|
-| RTL, testbench and reference model | `rtl/`, `tb/`, `model/` | commit 0d23aa2 (RTL unchanged since) |
+| RTL, testbench and reference model | `rtl/`, `tb/`, `model/` | commit 0d23aa2 (the release's RTL; later commits repair it, see above) |
 | Constraints | `constraints/hmb_part.sdc`, `constraints/hmb_top.sdc` | `func` and `shift` modes in one file each |
 | Flow | `flow/`, `Makefile` | ORFS with the project's hooks |
 | Specification, interface, integration notes, review | `doc/` | |
