@@ -83,11 +83,21 @@ one track on the horizontal layers, in the window's area of the partition
 a registered mark and a pairwise precedence term to each bank's read
 select, which is where the demand rose.
 
-The fix (commit c87ac4b) is a partition hook for the global-route step
-alone, ``flow/hmb_part/pre_global_route.tcl``, which reserves 40% of Metal3
-and 10% of Metal5 in place of 50% and 15%. Placement keeps its own figures,
-so the second start reran only the partition's global route onward. It
-began at 01:33.
+A first fix (commit c87ac4b) gave global routing alone 40% of Metal3 and 10%
+of Metal5 in reserve in place of 50% and 15%, by a partition hook for the
+global-route step (``flow/hmb_part/pre_global_route.tcl``), so the second
+start reran only that step, from 01:33. It ended the same way at 02:57: no
+overflow after four extra iterations, 4,422 s of hold repair (38 buffers,
+the last at an SRAM's ``A_DIN`` pin), then GRT-0116. The error stops the
+step before the incremental route's congestion report is written, so the
+place of the overflow was never seen. The guess that it lay in the window's
+area rested on the first route's iteration report alone, and the capacity
+change is taken back.
+
+The hook now lets the incremental routes after repair run with
+``-allow_congestion`` and write their report (commit f8b1f77), so that the
+overflow can be read and judged before detailed routing clears it. The
+third start began at 03:03 from the global-route step.
 
 4. State
 ========
@@ -98,6 +108,6 @@ stages end, and the run's sign-off verdicts are given here once they exist.
 ==========  ================  ===========================================
 Level       Stage             Result
 ==========  ================  ===========================================
-hmb_part    global route      second start 01:33, running
+hmb_part    global route      third start 03:03, running
 hmb_top     final, ECO        waits for the partition's judged views
 ==========  ================  ===========================================
