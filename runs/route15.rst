@@ -97,7 +97,14 @@ change is taken back.
 The hook now lets the incremental routes after repair run with
 ``-allow_congestion`` and write their report (commit f8b1f77), so that the
 overflow can be read and judged before detailed routing clears it. The
-third start began at 03:03 from the global-route step.
+third start began at 03:03 from the global-route step and took 11 minutes.
+Its repair ended after 229 s (10 setup buffers, 48 hold buffers), against
+71 and 74 minutes before, and its incremental routes left no overflow, so
+no congestion report was written and the allowance did not act. The first
+and third starts read the same ``4_cts.odb`` with the same capacities and
+eight threads, so the repair's run time and result vary between runs of the
+same input here. That was not traced further. Detailed routing began at
+03:15.
 
 4. State
 ========
@@ -108,6 +115,7 @@ stages end, and the run's sign-off verdicts are given here once they exist.
 ==========  ================  ===========================================
 Level       Stage             Result
 ==========  ================  ===========================================
-hmb_part    global route      third start 03:03, running
+hmb_part    global route      third start 03:03 to 03:15, 0 overflow
+hmb_part    detailed route    from 03:15, running
 hmb_top     final, ECO        waits for the partition's judged views
 ==========  ================  ===========================================
