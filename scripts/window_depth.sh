@@ -9,7 +9,6 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 depths=${DEPTHS:-"8 12 16"}
-drain_limit=2100
 status=0
 
 for depth in $depths; do
@@ -40,7 +39,9 @@ for depth in $depths; do
   fi
 
   # Drain with the token held behind one bank, over the wide family for this
-  # depth, which runs for about 620,000 cycles
+  # depth, which runs for about 620,000 cycles. The limit is the bound of the
+  # design specification, section 2, below the required 2,100 cycles.
+  drain_limit=2092
   (cd "$root" && "$out/obj/hmb_tb" +test=drainfamily +wide +timeout_cycles=1000000 +period_ns=8.333) \
     > "$out/drainfamily.log" 2>&1 || true
   result=$(grep -E "^BENCH (PASS|FAIL)" "$out/drainfamily.log" | tail -1 || true)

@@ -15,6 +15,11 @@ module hmb_tb;
   localparam int SWEEP_CYCLES       = 512;
   localparam int FIRST_ACCEPT_LIMIT = 540;
   localparam int DRAIN_LIMIT        = 2100;
+
+  // Held-token drain bound from the design specification, section 2. It is
+  // tighter than the requirement, so a lost read-order rule fails at depth 8.
+  localparam int HELD_DRAIN_LIMIT   = 2092;
+
   localparam int CTRL_ACCEPT_EDGE   = 3;
   localparam int AXIL_TIMEOUT       = 4000;
   localparam int BIST_TRACE_START   = 5000;
@@ -408,7 +413,7 @@ module hmb_tb;
     if (frame_mismatches > 0)
       fail($sformatf("frame %0d has %0d mismatching cell results", frames_done, frame_mismatches));
     if (!grid_stalled_frame && drain_cycles > DRAIN_LIMIT)
-      fail($sformatf("drain took %0d cycles, limit %0d", drain_cycles, DRAIN_LIMIT));
+      fail($sformatf("drain took %0d cycles, required limit %0d", drain_cycles, DRAIN_LIMIT));
   endfunction
 
   // Handshakes at the rising edge, new inputs shortly after
@@ -2112,6 +2117,8 @@ module hmb_tb;
       drain_budget_frame(frame % 4, (frame + frame / 4) % 4, cases[i][0], cases[i][1], cases[i][2]);
       $display("drain family: depth %0d, %0d distinct, %0d repeats, tlast %0s: %0d cycles", window, cases[i][0],
                cases[i][1], last_name(cases[i][2]), drain_cycles);
+      if (!grid_stalled_frame && drain_cycles > HELD_DRAIN_LIMIT)
+        fail($sformatf("held-token drain took %0d cycles, design limit %0d", drain_cycles, HELD_DRAIN_LIMIT));
       if (drain_cycles > longest) begin
         longest = int'(drain_cycles);
         worst   = cases[i];
