@@ -23,7 +23,7 @@ are of the current RTL.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`, commit 6f91dd8; also at WINDOW_DEPTH 8, 12, 16 (`scripts/window_depth.sh`) |
-| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 without contention; at most 2,100 with the token held behind one bank at WINDOW_DEPTH 8, 12 and 16 (worst found 2,092) | bench `workload` and `fullwindow`, and `make window-depth` (test `drainfamily`), commit 0c69f4a |
+| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 without contention; 2,092 at most with the token held behind one bank at WINDOW_DEPTH 8, 12 and 16, the specification's bound (section 2), which the window before commit 4715f06 misses at every depth | bench `workload` and `fullwindow`, and `make window-depth` (test `drainfamily`), commit 778ec2a |
 | Return to SRAM write, no contention | 11 cycles | edge 11 | specification section 2 |
 | Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,090 | route12 (synthesis of the power changes of power04; 46,692 before) |
 | Top size after synthesis | at most 42,000 (1.5 x 28,000) | 30,933 | route12 (synthesis of the power changes of power04) |
