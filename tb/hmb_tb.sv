@@ -3170,6 +3170,9 @@ module hmb_tb;
     boundary_frame(5, 20, -199);
     boundary_frame(40, 60, 198);
     boundary_frame(341, 170, -300);
+
+    // RING_BOUND read against its update edge
+    ring_bound_read_edge();
   endtask
 
   // RING_BOUND[5] goes from 0x500 to 0x507 while returns to distinct cells
@@ -3229,6 +3232,101 @@ module hmb_tb;
     close_frame();
     wait_frame_done();
     reg_write(address, 32'h500);
+  endtask
+
+  // RING_BOUND[40] is rewritten while returns to one bank keep the front
+  // end busy, and read through an address accepted "lead" control edges
+  // after the write's. The update edge u comes from the ready's rise at
+  // u + 6, and is kept only where the response at u + 7 confirms it, which
+  // leaves the updates that fall between two control edges.
+  task automatic ring_bound_read_trial(int ahead, int lead, logic [31:0] value, output longint update_edge,
+                                       output longint read_edge, output logic [31:0] data);
+    logic [11:0] address   = ADDR_RING_BOUND + 12'(4 * 40);
+    longint      rise_edge = -1;
+    bit          done;
+    bit          read_done;
+    int          accept_edge;
+
+    ctrl_sample();
+    for (int i = 0; i < 4 * ahead + 8; i++)
+      push_return(return_word(2, bank_sector(10 + i / 8, 1, i % 8), range_in_ring(10 + i / 8), random_height()));
+    fork
+      begin
+        repeat (ahead)
+          @(posedge clk_ctrl);
+        axil_write(address, value, 4'hF, 0, done);
+      end
+      begin
+        repeat (ahead + lead)
+          @(posedge clk_ctrl);
+        axil_read(address, data, read_done, 1, accept_edge);
+        read_edge = read_taken_edge;
+        if (!read_done)
+          fail("RING_BOUND[40] read not answered");
+      end
+      begin
+        wait (write_open);
+        for (int cycle = 0; cycle < 400 && rise_edge < 0; cycle++) begin
+          @(negedge clk_core);
+          if (core_cycle > write_taken_edge + 1 && s_axis_ret_tready === 1'b1)
+            rise_edge = core_cycle;
+        end
+      end
+    join
+    if (!done)
+      fail("RING_BOUND[40] write not answered");
+    shadow_store(address, value);
+
+    update_edge = -1;
+    if (rise_edge > 0 && (rise_edge - write_taken_edge) % 2 == 1 && bvalid_rise_edge == rise_edge + 1)
+      update_edge = rise_edge - 6;
+    wait_returns_sent();
+    core_cycles(60);
+  endtask
+
+  // A read returns the boundary that the first core edge after the
+  // accepting control edge samples. The read accepted at u - 1 must still
+  // see the old value, and the one at u + 1 the new.
+  task automatic ring_bound_read_edge();
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    longint      update_edge;
+    longint      read_edge;
+    longint      offset;
+    int          lead;
+    bit          found = 0;
+
+    for (int ahead = 0; ahead < 16 && !found; ahead++) begin
+      previous = shadow_read(ADDR_RING_BOUND + 12'(4 * 40));
+      value    = previous ^ 32'h5;
+      ring_bound_read_trial(ahead, 1, value, update_edge, read_edge, data);
+      if (update_edge < 0)
+        continue;
+      offset = update_edge - write_taken_edge;
+
+      for (int step = -1; step <= 1; step += 2) begin
+        lead     = int'((offset + step) / 2);
+        previous = shadow_read(ADDR_RING_BOUND + 12'(4 * 40));
+        value    = previous ^ 32'h5;
+        ring_bound_read_trial(ahead, lead, value, update_edge, read_edge, data);
+        $display("ring bound read: u at write + %0d, read taken at u %s %0d, read %04h, old %04h, new %04h",
+                 offset, (read_edge < update_edge) ? "-" : "+",
+                 (read_edge < update_edge) ? update_edge - read_edge : read_edge - update_edge,
+                 data, previous, value);
+        if (update_edge < 0)
+          continue;
+        if (data !== ((update_edge <= read_edge) ? value : previous))
+          fail($sformatf("RING_BOUND[40] read taken %0d cycles after its update returned %08h, expected %08h",
+                         read_edge - update_edge, data, (update_edge <= read_edge) ? value : previous));
+        else if (read_edge == update_edge - 1)
+          found = 1;
+      end
+    end
+    if (!found)
+      fail("no RING_BOUND read was taken at the control edge before its update");
+    close_frame();
+    wait_frame_done();
   endtask
 
   // ==========================================================================
