@@ -116,6 +116,12 @@ stages end, and the run's sign-off verdicts are given here once they exist.
 Level       Stage             Result
 ==========  ================  ===========================================
 hmb_part    global route      third start 03:03 to 03:15, 0 overflow
-hmb_part    detailed route    from 03:15, running
+hmb_part    detailed route    03:15 to 04:16, 0 violations
+hmb_part    final, judging    from 04:16, running
 hmb_top     final, ECO        waits for the partition's judged views
 ==========  ================  ===========================================
+
+.. figure:: images/route15_hmb_part_route.png
+   :width: 500
+
+   hmb_part after detailed routing (run route15, third start)
