@@ -117,7 +117,14 @@ Level       Stage             Result
 ==========  ================  ===========================================
 hmb_part    global route      third start 03:03 to 03:15, 0 overflow
 hmb_part    detailed route    03:15 to 04:16, 0 violations
-hmb_part    final, judging    from 04:16, running
+hmb_part    judged (base)     setup met, hold -0.028 ns at fast on 6 of
+                              16,432 endpoints (``cfg_ground[5]`` to
+                              ``ground_q[5]``, the configuration copies, as
+                              in route12); clock slew 197 ps at typ on 3
+                              pins against 150 ps (``scan_lockup_1/GATE``);
+                              electrical, routing, antenna and parasitics
+                              pass
+hmb_part    ECO round 1       from 04:27, running
 hmb_top     final, ECO        waits for the partition's judged views
 ==========  ================  ===========================================
 
