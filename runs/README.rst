@@ -71,6 +71,7 @@ route15    hmb_part  5_1_grt     --          --          --         GRT-0116  --
 route15    hmb_part  5_1_grt     -0.00       -0.00       --         0         --     --
 route15    hmb_part  5_2_route   --          --          --         0         0      --
 route15    hmb_part  6_final     +0.000      0           -0.028     0         0      --
+route15    hmb_part  eco1        -0.038      -0.038      -0.007     0         0      --
 =========  ========  ==========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or

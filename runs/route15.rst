@@ -124,7 +124,17 @@ hmb_part    judged (base)     setup met, hold -0.028 ns at fast on 6 of
                               pins against 150 ps (``scan_lockup_1/GATE``);
                               electrical, routing, antenna and parasitics
                               pass
-hmb_part    ECO round 1       from 04:27, running
+hmb_part    ECO round 1       04:27 to 05:31; the clock split of the
+                              ECO put the lock-up latches' clock nets
+                              behind two ``sg13g2_buf_8`` each, so clocks
+                              pass; setup -0.038 ns at slow
+                              (``cfg_ground[5]`` to a clock gate's enable
+                              of the configuration copies) and hold
+                              -0.007 ns at fast (``drn_ring_ref[13]`` to
+                              the other copy gate), one endpoint each;
+                              electrical, routing, antenna and parasitics
+                              pass
+hmb_part    ECO round 2       from 05:31, running
 hmb_top     final, ECO        waits for the partition's judged views
 ==========  ================  ===========================================
 
