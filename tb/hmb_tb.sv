@@ -37,7 +37,9 @@ module hmb_tb;
   localparam logic [31:0] ID_VALUE         = 32'h484D4201;
 
   // Loop bounds are variables, so that the simulator keeps the loops that
-  // queue returns or call bus tasks rolled instead of inlining every pass
+  // queue returns or call bus tasks rolled instead of inlining every pass.
+  // Constant-bound loops in procedures carry Verilator's unroll_disable for
+  // the same reason.
   int    ring_count     = 64;
   int    sector_count   = 32;
   int    quadrant_count = 4;
@@ -386,7 +388,7 @@ module hmb_tb;
       return;
     end
 
-    for (int q = 0; q < 4; q++) begin
+    /* verilator unroll_disable */ for (int q = 0; q < 4; q++) begin
       if (data[32*q +: 32] !== expected_grid[beat_index][32*q +: 32])
         report_beat(q, expected_grid[beat_index][32*q +: 32], data[32*q +: 32], "reference");
       if (case_grid_valid && data[32*q +: 32] !== case_grid[beat_index][32*q +: 32])
@@ -813,152 +815,171 @@ module hmb_tb;
 
   bit axil_random_ready = 0;
 
+  // Each task's body runs as a process of its own (fork begin ... end join,
+  // which the caller waits on), so that Verilator compiles it as a function
+  // of its own. Inlined into their tests, the tasks made one coroutine of
+  // 199,000 lines of C++ (13.7 MB), whose compilation took about ten minutes
+  // of the bench's build; split, the largest is about 10,500 lines and the
+  // whole build takes about a minute on four cores. Every test's log is
+  // unchanged. reg_write, run_ringtable and root_hold_check return early and
+  // stay as they were.
+
   task automatic ctrl_edge();
-    @(posedge clk_ctrl);
-    #(drive_delay_ns);
+    fork begin
+      @(posedge clk_ctrl);
+      #(drive_delay_ns);
+    end join
   endtask
 
   // Late in the control cycle, after the core edge in its middle
   task automatic ctrl_sample();
-    do
-      @(negedge clk_core);
-    while (clk_ctrl);
+    fork begin
+      do
+        @(negedge clk_core);
+      while (clk_ctrl);
+    end join
   endtask
 
   task automatic core_cycles(int count);
-    repeat (count)
-      @(posedge clk_core);
-    #(drive_delay_ns);
+    fork begin
+      repeat (count)
+        @(posedge clk_core);
+      #(drive_delay_ns);
+    end join
   endtask
 
   // Order 0 sends address and data together, 1 address first, 2 data first
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             input int order, output bit done, input bit wait_edge = 1);
-    bit         address_done = 0;
-    bit         data_done    = 0;
-    bit         response_seen = 0;
-    bit         address_fire;
-    bit         data_fire;
-    bit         response_fire;
-    bit         response_held = 0;
-    logic [1:0] response;
-    int         cycles = 0;
+    fork begin
+      bit         address_done = 0;
+      bit         data_done    = 0;
+      bit         response_seen = 0;
+      bit         address_fire;
+      bit         data_fire;
+      bit         response_fire;
+      bit         response_held = 0;
+      logic [1:0] response;
+      int         cycles = 0;
 
-    if (wait_edge)
-      ctrl_edge();
-    s_axil_awaddr  = address;
-    s_axil_wdata   = data;
-    s_axil_wstrb   = strobe;
-    s_axil_awvalid = (order != 2);
-    s_axil_wvalid  = (order != 1);
-    s_axil_bready  = axil_random_ready ? 1'($urandom) : 1'b1;
+      if (wait_edge)
+        ctrl_edge();
+      s_axil_awaddr  = address;
+      s_axil_wdata   = data;
+      s_axil_wstrb   = strobe;
+      s_axil_awvalid = (order != 2);
+      s_axil_wvalid  = (order != 1);
+      s_axil_bready  = axil_random_ready ? 1'($urandom) : 1'b1;
 
-    while (!response_seen) begin
-      ctrl_sample();
-      if (!rst_ctrl_n)
-        break;
-      address_fire  = s_axil_awvalid && s_axil_awready;
-      data_fire     = s_axil_wvalid && s_axil_wready;
-      response_fire = s_axil_bvalid && s_axil_bready;
-      response      = s_axil_bresp;
-      if (s_axil_bvalid === 1'b1 && !(address_done && data_done))
-        fail($sformatf("bvalid before the write to %03h was accepted", address));
-      if (response_held && s_axil_bvalid !== 1'b1)
-        fail("bvalid dropped before bready");
-      response_held = s_axil_bvalid === 1'b1 && !s_axil_bready;
+      while (!response_seen) begin
+        ctrl_sample();
+        if (!rst_ctrl_n)
+          break;
+        address_fire  = s_axil_awvalid && s_axil_awready;
+        data_fire     = s_axil_wvalid && s_axil_wready;
+        response_fire = s_axil_bvalid && s_axil_bready;
+        response      = s_axil_bresp;
+        if (s_axil_bvalid === 1'b1 && !(address_done && data_done))
+          fail($sformatf("bvalid before the write to %03h was accepted", address));
+        if (response_held && s_axil_bvalid !== 1'b1)
+          fail("bvalid dropped before bready");
+        response_held = s_axil_bvalid === 1'b1 && !s_axil_bready;
 
-      ctrl_edge();
-      if (!rst_ctrl_n)
-        break;
-      if (address_fire) begin
-        address_done   = 1;
-        s_axil_awvalid = 1'b0;
+        ctrl_edge();
+        if (!rst_ctrl_n)
+          break;
+        if (address_fire) begin
+          address_done   = 1;
+          s_axil_awvalid = 1'b0;
+        end
+        if (data_fire) begin
+          data_done     = 1;
+          s_axil_wvalid = 1'b0;
+        end
+        if (response_fire) begin
+          response_seen = 1;
+          if (response !== 2'b00)
+            fail($sformatf("write to %03h got bresp %b", address, response));
+        end
+        if (order == 1 && address_done && !data_done)
+          s_axil_wvalid = 1'b1;
+        if (order == 2 && data_done && !address_done)
+          s_axil_awvalid = 1'b1;
+        s_axil_bready = axil_random_ready ? 1'($urandom) : 1'b1;
+        if (++cycles > AXIL_TIMEOUT) begin
+          fail($sformatf("write to %03h timed out", address));
+          break;
+        end
       end
-      if (data_fire) begin
-        data_done     = 1;
-        s_axil_wvalid = 1'b0;
-      end
-      if (response_fire) begin
-        response_seen = 1;
-        if (response !== 2'b00)
-          fail($sformatf("write to %03h got bresp %b", address, response));
-      end
-      if (order == 1 && address_done && !data_done)
-        s_axil_wvalid = 1'b1;
-      if (order == 2 && data_done && !address_done)
-        s_axil_awvalid = 1'b1;
-      s_axil_bready = axil_random_ready ? 1'($urandom) : 1'b1;
-      if (++cycles > AXIL_TIMEOUT) begin
-        fail($sformatf("write to %03h timed out", address));
-        break;
-      end
-    end
 
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid  = 1'b0;
-    s_axil_bready  = 1'b0;
-    done = response_seen;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid  = 1'b0;
+      s_axil_bready  = 1'b0;
+      done = response_seen;
+    end join
   endtask
 
   // accept_edge counts control edges from presenting the address to its handshake
   task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output bit done,
                            input bit wait_edge = 1, output int accept_edge);
-    bit   address_done = 0;
-    bit   address_fire;
-    bit   data_fire;
-    bit   data_held = 0;
-    logic [31:0] held_data;
-    int   cycles = 0;
+    fork begin
+      bit   address_done = 0;
+      bit   address_fire;
+      bit   data_fire;
+      bit   data_held = 0;
+      logic [31:0] held_data;
+      int   cycles = 0;
 
-    done        = 0;
-    data        = '0;
-    accept_edge = -1;
-    if (wait_edge)
-      ctrl_edge();
-    s_axil_araddr  = address;
-    s_axil_arvalid = 1'b1;
-    s_axil_rready  = axil_random_ready ? 1'($urandom) : 1'b1;
+      done        = 0;
+      data        = '0;
+      accept_edge = -1;
+      if (wait_edge)
+        ctrl_edge();
+      s_axil_araddr  = address;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready  = axil_random_ready ? 1'($urandom) : 1'b1;
 
-    while (!done) begin
-      ctrl_sample();
-      if (!rst_ctrl_n)
-        break;
-      address_fire = s_axil_arvalid && s_axil_arready;
-      data_fire    = s_axil_rvalid && s_axil_rready;
-      if (s_axil_rvalid === 1'b1 && !address_done)
-        fail($sformatf("rvalid before the read of %03h was accepted", address));
-      if (data_held && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== held_data))
-        fail("rvalid or rdata changed before rready");
-      data_held = s_axil_rvalid === 1'b1 && !s_axil_rready;
-      held_data = s_axil_rdata;
-      if (data_fire) begin
-        data = s_axil_rdata;
-        if (s_axil_rresp !== 2'b00)
-          fail($sformatf("read of %03h got rresp %b", address, s_axil_rresp));
-        if ($isunknown(s_axil_rdata))
-          fail($sformatf("read of %03h returned unknown bits", address));
+      while (!done) begin
+        ctrl_sample();
+        if (!rst_ctrl_n)
+          break;
+        address_fire = s_axil_arvalid && s_axil_arready;
+        data_fire    = s_axil_rvalid && s_axil_rready;
+        if (s_axil_rvalid === 1'b1 && !address_done)
+          fail($sformatf("rvalid before the read of %03h was accepted", address));
+        if (data_held && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== held_data))
+          fail("rvalid or rdata changed before rready");
+        data_held = s_axil_rvalid === 1'b1 && !s_axil_rready;
+        held_data = s_axil_rdata;
+        if (data_fire) begin
+          data = s_axil_rdata;
+          if (s_axil_rresp !== 2'b00)
+            fail($sformatf("read of %03h got rresp %b", address, s_axil_rresp));
+          if ($isunknown(s_axil_rdata))
+            fail($sformatf("read of %03h returned unknown bits", address));
+        end
+
+        ctrl_edge();
+        cycles++;
+        if (!rst_ctrl_n)
+          break;
+        if (address_fire) begin
+          address_done   = 1;
+          accept_edge    = cycles;
+          s_axil_arvalid = 1'b0;
+        end
+        if (data_fire)
+          done = 1;
+        s_axil_rready = axil_random_ready ? 1'($urandom) : 1'b1;
+        if (cycles > AXIL_TIMEOUT) begin
+          fail($sformatf("read of %03h timed out", address));
+          break;
+        end
       end
 
-      ctrl_edge();
-      cycles++;
-      if (!rst_ctrl_n)
-        break;
-      if (address_fire) begin
-        address_done   = 1;
-        accept_edge    = cycles;
-        s_axil_arvalid = 1'b0;
-      end
-      if (data_fire)
-        done = 1;
-      s_axil_rready = axil_random_ready ? 1'($urandom) : 1'b1;
-      if (cycles > AXIL_TIMEOUT) begin
-        fail($sformatf("read of %03h timed out", address));
-        break;
-      end
-    end
-
-    s_axil_arvalid = 1'b0;
-    s_axil_rready  = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_rready  = 1'b0;
+    end join
   endtask
 
   // ==========================================================================
@@ -1029,7 +1050,7 @@ module hmb_tb;
       return;
     end
     merged = shadow_read(address);
-    for (int b = 0; b < 4; b++)
+    /* verilator unroll_disable */ for (int b = 0; b < 4; b++)
       if (strobe[b])
         merged[8*b +: 8] = data[8*b +: 8];
     if (field_mask(address) != 0)
@@ -1037,25 +1058,31 @@ module hmb_tb;
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data);
-    bit done;
-    int accept_edge;
-    axil_read(address, data, done, 1, accept_edge);
-    if (!done)
-      fail($sformatf("read of %03h was not completed", address));
+    fork begin
+      bit done;
+      int accept_edge;
+      axil_read(address, data, done, 1, accept_edge);
+      if (!done)
+        fail($sformatf("read of %03h was not completed", address));
+    end join
   endtask
 
   task automatic reg_check(logic [11:0] address);
-    logic [31:0] data;
-    reg_read(address, data);
-    if (shadow_known(address) && data !== shadow_read(address))
-      fail($sformatf("register %03h reads %08h, expected %08h", address, data, shadow_read(address)));
+    fork begin
+      logic [31:0] data;
+      reg_read(address, data);
+      if (shadow_known(address) && data !== shadow_read(address))
+        fail($sformatf("register %03h reads %08h, expected %08h", address, data, shadow_read(address)));
+    end join
   endtask
 
   task automatic status_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value);
-    logic [31:0] data;
-    reg_read(address, data);
-    if ((data & mask) !== value)
-      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+    fork begin
+      logic [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) !== value)
+        fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+    end join
   endtask
 
   // ==========================================================================
@@ -1076,12 +1103,14 @@ module hmb_tb;
   endfunction
 
   task automatic core_reset_pulse(int cycles = 2);
-    @(posedge clk_core);
-    #(drive_delay_ns);
-    rst_core_n = 1'b0;
-    core_reset_state();
-    core_cycles(cycles);
-    rst_core_n = 1'b1;
+    fork begin
+      @(posedge clk_core);
+      #(drive_delay_ns);
+      rst_core_n = 1'b0;
+      core_reset_state();
+      core_cycles(cycles);
+      rst_core_n = 1'b1;
+    end join
   endtask
 
   // Valids drop with the reset, as a master must
@@ -1094,41 +1123,47 @@ module hmb_tb;
   endfunction
 
   task automatic ctrl_reset_pulse(int cycles = 2);
-    ctrl_edge();
-    rst_ctrl_n = 1'b0;
-    axil_idle();
-    repeat (cycles)
+    fork begin
       ctrl_edge();
-    rst_ctrl_n = 1'b1;
+      rst_ctrl_n = 1'b0;
+      axil_idle();
+      repeat (cycles)
+        ctrl_edge();
+      rst_ctrl_n = 1'b1;
+    end join
   endtask
 
   task automatic wait_ready();
-    logic [31:0] status;
-    int          polls = 0;
-    do begin
-      reg_read(ADDR_STATUS, status);
-      polls++;
-    end while (!status[0] && polls < 200);
-    if (!status[0])
-      fail("STATUS ready never set after reset");
+    fork begin
+      logic [31:0] status;
+      int          polls = 0;
+      do begin
+        reg_read(ADDR_STATUS, status);
+        polls++;
+      end while (!status[0] && polls < 200);
+      if (!status[0])
+        fail("STATUS ready never set after reset");
+    end join
   endtask
 
   // Outputs are judged only once the reset has had clock edges to act,
   // because a netlist starts from random flop states
   task automatic start_up();
-    rst_core_n = 1'b0;
-    rst_ctrl_n = 1'b0;
-    axil_idle();
-    control_monitor_clear();
-    repeat (4)
-      @(posedge clk_ctrl);
-    checks_on = 1;
-    repeat (4)
-      @(posedge clk_ctrl);
-    #(drive_delay_ns);
-    rst_core_n = 1'b1;
-    rst_ctrl_n = 1'b1;
-    wait_ready();
+    fork begin
+      rst_core_n = 1'b0;
+      rst_ctrl_n = 1'b0;
+      axil_idle();
+      control_monitor_clear();
+      repeat (4)
+        @(posedge clk_ctrl);
+      checks_on = 1;
+      repeat (4)
+        @(posedge clk_ctrl);
+      #(drive_delay_ns);
+      rst_core_n = 1'b1;
+      rst_ctrl_n = 1'b1;
+      wait_ready();
+    end join
   endtask
 
   // ==========================================================================
@@ -1136,32 +1171,36 @@ module hmb_tb;
   // ==========================================================================
 
   task automatic wait_returns_sent(int limit = 200000);
-    int cycles = 0;
-    while (!returns_idle() && cycles < limit) begin
-      @(posedge clk_core);
-      cycles++;
-    end
-    if (!returns_idle())
-      fail($sformatf("returns not accepted within %0d cycles, %0d left", limit, return_queue.size()));
-    #(drive_delay_ns);
+    fork begin
+      int cycles = 0;
+      while (!returns_idle() && cycles < limit) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      if (!returns_idle())
+        fail($sformatf("returns not accepted within %0d cycles, %0d left", limit, return_queue.size()));
+      #(drive_delay_ns);
+    end join
   endtask
 
   task automatic wait_frame_done(int limit = 20000);
-    int cycles = 0;
-    wait_returns_sent();
-    while ((frame_closed || expected_valid) && cycles < limit) begin
-      @(posedge clk_core);
-      cycles++;
-    end
-    if (frame_closed)
-      fail($sformatf("grid not complete %0d cycles after the frame closed, %0d beats", limit, beat_index));
-    #(drive_delay_ns);
+    fork begin
+      int cycles = 0;
+      wait_returns_sent();
+      while ((frame_closed || expected_valid) && cycles < limit) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      if (frame_closed)
+        fail($sformatf("grid not complete %0d cycles after the frame closed, %0d beats", limit, beat_index));
+      #(drive_delay_ns);
 
-    // Every partition idle and its root gate closed unless POWER holds it
-    if (!frame_closed && returns_idle()) begin
-      core_cycles(100);
-      status_expect(ADDR_STATUS, 32'h0000_0FF7, {20'h0, shadow_power, 8'h01});
-    end
+      // Every partition idle and its root gate closed unless POWER holds it
+      if (!frame_closed && returns_idle()) begin
+        core_cycles(100);
+        status_expect(ADDR_STATUS, 32'h0000_0FF7, {20'h0, shadow_power, 8'h01});
+      end
+    end join
   endtask
 
   // Sets tlast on the newest queued return, or sends one alone
@@ -1205,13 +1244,13 @@ module hmb_tb;
       band_start = $urandom_range(63);
       band_width = $urandom_range(4, 1);
     end
-    for (int ring = 0; ring < ring_count; ring++) begin
+    /* verilator unroll_disable */ for (int ring = 0; ring < ring_count; ring++) begin
       count = 1;
       if (!exact) begin
         int draw = $urandom_range(7);
         count = (draw == 0) ? 0 : (draw == 7) ? 2 : 1;
       end
-      for (int i = 0; i < count; i++) begin
+      /* verilator unroll_disable */ for (int i = 0; i < count; i++) begin
         int range  = range_in_ring(ring);
         int height = ground_height(range);
         if (ring >= band_start && ring < band_start + band_width)
@@ -1222,7 +1261,7 @@ module hmb_tb;
   endfunction
 
   function automatic void push_random(int count, int gap_max = 0);
-    for (int i = 0; i < count; i++) begin
+    /* verilator unroll_disable */ for (int i = 0; i < count; i++) begin
       push_return(return_word($urandom_range(3), $urandom_range(31), $urandom_range(16383), random_height()),
                   $urandom_range(gap_max));
     end
@@ -1241,10 +1280,12 @@ module hmb_tb;
 
   // Every valid cycle since rate_start must have been accepted
   task automatic rate_expect_full(string what);
-    wait_returns_sent();
-    rate_measure = 0;
-    if (rate_accepted != rate_valid)
-      fail($sformatf("%s: %0d of %0d valid cycles accepted", what, rate_accepted, rate_valid));
+    fork begin
+      wait_returns_sent();
+      rate_measure = 0;
+      if (rate_accepted != rate_valid)
+        fail($sformatf("%s: %0d of %0d valid cycles accepted", what, rate_accepted, rate_valid));
+    end join
   endtask
 
   // ==========================================================================
@@ -1308,18 +1349,20 @@ module hmb_tb;
   // Every cell follows its sector's fit ring by ring, so a wrong bit in
   // any line sum, threshold or register changes some class
   task automatic boundary_frame(int obstacle, int step, int ground);
-    fit_state_t fit [4][32];
-    reg_write(ADDR_OBSTACLE, 32'(obstacle));
-    reg_write(ADDR_STEP, 32'(step));
-    reg_write(ADDR_GROUND, 32'(ground));
-    foreach (fit[q, s])
-      fit[q][s] = '{default: 0};
-    for (int ring = 0; ring < ring_count; ring++)
-      for (int sector = 0; sector < sector_count; sector++)
-        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-          push_boundary_cell(quadrant, sector, ring, fit[quadrant][sector]);
-    close_frame();
-    wait_frame_done();
+    fork begin
+      fit_state_t fit [4][32];
+      reg_write(ADDR_OBSTACLE, 32'(obstacle));
+      reg_write(ADDR_STEP, 32'(step));
+      reg_write(ADDR_GROUND, 32'(ground));
+      foreach (fit[q, s])
+        fit[q][s] = '{default: 0};
+      /* verilator unroll_disable */ for (int ring = 0; ring < ring_count; ring++)
+        for (int sector = 0; sector < sector_count; sector++)
+          for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+            push_boundary_cell(quadrant, sector, ring, fit[quadrant][sector]);
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   // Ring 2 of every sector holds a cell crossed at 127 by a batch, with
@@ -1328,104 +1371,106 @@ module hmb_tb;
   // batch's last return (beyond the count) puts zmax on the threshold, and
   // rings 3 to 31 follow the updated fit.
   task automatic saturated_fit_frame();
-    fit_state_t  fit     [4][32];
-    int          heights [4][32][127];
-    int          ranges  [4][32][127];
-    int          start   [4][32];
-    int          batch   [4][32];
-    int          offset  [4][32];
-    int          sum;
-    int          highest;
-    int          low;
-    int          top;
-    int          range;
-    int          height;
-    cell_state_t word_state;
+    fork begin
+      fit_state_t  fit     [4][32];
+      int          heights [4][32][127];
+      int          ranges  [4][32][127];
+      int          start   [4][32];
+      int          batch   [4][32];
+      int          offset  [4][32];
+      int          sum;
+      int          highest;
+      int          low;
+      int          top;
+      int          range;
+      int          height;
+      cell_state_t word_state;
 
-    reg_write(ADDR_OBSTACLE, 32'd120);
-    reg_write(ADDR_STEP, 32'h3FF);
-    reg_write(ADDR_GROUND, 32'h39C);
-    foreach (fit[q, s])
-      fit[q][s] = '{default: 0};
+      reg_write(ADDR_OBSTACLE, 32'd120);
+      reg_write(ADDR_STEP, 32'h3FF);
+      reg_write(ADDR_GROUND, 32'h39C);
+      foreach (fit[q, s])
+        fit[q][s] = '{default: 0};
 
-    // Line through -100 at ring 0 and +20 at ring 1
-    for (int sector = 0; sector < sector_count; sector++)
-      for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-        for (int ring = 0; ring < 2; ring++) begin
-          range = range_in_ring(ring);
-          height = (ring == 0) ? -100 : 20;
-          void'(reference.classify(boundary_cell(range, ring, height, 0), ring, fit[quadrant][sector]));
-          push_return(return_word(quadrant, sector, range, height));
-        end
-
-    // Counted heights in cancelling pairs, sum set to 30 to 90 either way
-    foreach (start[q, s]) begin
-      int room;
-      start[q][s]  = 124 + (q + s) % 3;
-      room         = 127 - start[q][s];
-      batch[q][s]  = room + 1 + $urandom_range(3 - room);
-      offset[q][s] = (s / 4) % 2 == 0 ? 0 : $urandom_range(7) - 4;
-      sum          = 0;
-      for (int i = 0; i < 127; i++) begin
-        heights[q][s][i] = (i % 2 == 0) ? $urandom_range(120) - 60 : $urandom_range(4) - 2 - heights[q][s][i - 1];
-        ranges[q][s][i]  = 640 + 16 * offset[q][s] + $urandom_range(15);
-        sum             += heights[q][s][i];
-      end
-      heights[q][s][0] += ($urandom_range(1) ? 1 : -1) * $urandom_range(90, 30) - sum;
-    end
-
-    // Counts brought to 124 to 126 one return at a time
-    for (int round = 0; round < 126; round++)
-      for (int sector = 0; sector < sector_count; sector++)
+      // Line through -100 at ring 0 and +20 at ring 1
+      /* verilator unroll_disable */ for (int sector = 0; sector < sector_count; sector++)
         for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-          if (round < start[quadrant][sector])
-            push_return(return_word(quadrant, sector, ranges[quadrant][sector][round],
-                                    heights[quadrant][sector][round]));
+          for (int ring = 0; ring < 2; ring++) begin
+            range = range_in_ring(ring);
+            height = (ring == 0) ? -100 : 20;
+            void'(reference.classify(boundary_cell(range, ring, height, 0), ring, fit[quadrant][sector]));
+            push_return(return_word(quadrant, sector, range, height));
+          end
 
-    // Crossing batches, back to back within each quadrant
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-      for (int sector = 0; sector < sector_count; sector++) begin
-        word_state = '{cnt: 127, zmin: 511, zmax: 0, sz: 0, srz: 0};
-        if (batch[quadrant][sector] > 128 - start[quadrant][sector])
-          word_state.zmin = -60;
-        highest    = -512;
-        for (int i = 0; i < 127; i++) begin
-          word_state.sz  += heights[quadrant][sector][i];
-          word_state.srz += reference.offset_of(ranges[quadrant][sector][i], 2) * heights[quadrant][sector][i];
-          if (heights[quadrant][sector][i] < word_state.zmin)
-            word_state.zmin = heights[quadrant][sector][i];
-          if (heights[quadrant][sector][i] > highest)
-            highest = heights[quadrant][sector][i];
+      // Counted heights in cancelling pairs, sum set to 30 to 90 either way
+      foreach (start[q, s]) begin
+        int room;
+        start[q][s]  = 124 + (q + s) % 3;
+        room         = 127 - start[q][s];
+        batch[q][s]  = room + 1 + $urandom_range(3 - room);
+        offset[q][s] = (s / 4) % 2 == 0 ? 0 : $urandom_range(7) - 4;
+        sum          = 0;
+        /* verilator unroll_disable */ for (int i = 0; i < 127; i++) begin
+          heights[q][s][i] = (i % 2 == 0) ? $urandom_range(120) - 60 : $urandom_range(4) - 2 - heights[q][s][i - 1];
+          ranges[q][s][i]  = 640 + 16 * offset[q][s] + $urandom_range(15);
+          sum             += heights[q][s][i];
         end
-        // With a zero offset every prefix is zero, so zmax goes on the side
-        // of the threshold that a larger offset sum would cross
-        low = threshold_top(word_state, 2, fit[quadrant][sector], -512);
-        top = $urandom_range(1) ? low : low - 1;
-        if (offset[quadrant][sector] == 0) begin
-          word_state.srz += 256;
-          top = (threshold_top(word_state, 2, fit[quadrant][sector], -512) > low) ? low : low - 1;
-          word_state.srz -= 256;
-        end
-        if (top > 511)
-          top = 511;
-        if (top < highest)
-          top = highest;
-        word_state.zmax = top;
-        void'(reference.classify(word_state, 2, fit[quadrant][sector]));
-
-        for (int i = start[quadrant][sector]; i < 127; i++)
-          push_return(return_word(quadrant, sector, ranges[quadrant][sector][i], heights[quadrant][sector][i]));
-        for (int i = 127; i < start[quadrant][sector] + batch[quadrant][sector] - 1; i++)
-          push_return(return_word(quadrant, sector, range_in_ring(2), -60));
-        push_return(return_word(quadrant, sector, range_in_ring(2), top));
+        heights[q][s][0] += ($urandom_range(1) ? 1 : -1) * $urandom_range(90, 30) - sum;
       end
 
-    for (int ring = 3; ring < 32; ring++)
-      for (int sector = 0; sector < sector_count; sector++)
-        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-          push_boundary_cell(quadrant, sector, ring, fit[quadrant][sector]);
-    close_frame();
-    wait_frame_done();
+      // Counts brought to 124 to 126 one return at a time
+      /* verilator unroll_disable */ for (int round = 0; round < 126; round++)
+        for (int sector = 0; sector < sector_count; sector++)
+          for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+            if (round < start[quadrant][sector])
+              push_return(return_word(quadrant, sector, ranges[quadrant][sector][round],
+                                      heights[quadrant][sector][round]));
+
+      // Crossing batches, back to back within each quadrant
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+        for (int sector = 0; sector < sector_count; sector++) begin
+          word_state = '{cnt: 127, zmin: 511, zmax: 0, sz: 0, srz: 0};
+          if (batch[quadrant][sector] > 128 - start[quadrant][sector])
+            word_state.zmin = -60;
+          highest    = -512;
+          /* verilator unroll_disable */ for (int i = 0; i < 127; i++) begin
+            word_state.sz  += heights[quadrant][sector][i];
+            word_state.srz += reference.offset_of(ranges[quadrant][sector][i], 2) * heights[quadrant][sector][i];
+            if (heights[quadrant][sector][i] < word_state.zmin)
+              word_state.zmin = heights[quadrant][sector][i];
+            if (heights[quadrant][sector][i] > highest)
+              highest = heights[quadrant][sector][i];
+          end
+          // With a zero offset every prefix is zero, so zmax goes on the side
+          // of the threshold that a larger offset sum would cross
+          low = threshold_top(word_state, 2, fit[quadrant][sector], -512);
+          top = $urandom_range(1) ? low : low - 1;
+          if (offset[quadrant][sector] == 0) begin
+            word_state.srz += 256;
+            top = (threshold_top(word_state, 2, fit[quadrant][sector], -512) > low) ? low : low - 1;
+            word_state.srz -= 256;
+          end
+          if (top > 511)
+            top = 511;
+          if (top < highest)
+            top = highest;
+          word_state.zmax = top;
+          void'(reference.classify(word_state, 2, fit[quadrant][sector]));
+
+          /* verilator unroll_disable */ for (int i = start[quadrant][sector]; i < 127; i++)
+            push_return(return_word(quadrant, sector, ranges[quadrant][sector][i], heights[quadrant][sector][i]));
+          /* verilator unroll_disable */ for (int i = 127; i < start[quadrant][sector] + batch[quadrant][sector] - 1; i++)
+            push_return(return_word(quadrant, sector, range_in_ring(2), -60));
+          push_return(return_word(quadrant, sector, range_in_ring(2), top));
+        end
+
+      /* verilator unroll_disable */ for (int ring = 3; ring < 32; ring++)
+        for (int sector = 0; sector < sector_count; sector++)
+          for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+            push_boundary_cell(quadrant, sector, ring, fit[quadrant][sector]);
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   // ==========================================================================
@@ -1433,35 +1478,37 @@ module hmb_tb;
   // ==========================================================================
 
   task automatic run_workload();
-    int  rotations = 1;
-    real accept_pct;
-    void'($value$plusargs("rotations=%d", rotations));
+    fork begin
+      int  rotations = 1;
+      real accept_pct;
+      void'($value$plusargs("rotations=%d", rotations));
 
-    // Four sensors fused, so firings alternate between quadrants
-    for (int rotation = 0; rotation < rotations; rotation++)
-      for (int sector = 0; sector < sector_count; sector++)
-        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-          push_firing(quadrant, sector);
-    close_frame();
-    rate_valid    = 0;
-    rate_accepted = 0;
-    rate_measure  = 1;
+      // Four sensors fused, so firings alternate between quadrants
+      /* verilator unroll_disable */ for (int rotation = 0; rotation < rotations; rotation++)
+        for (int sector = 0; sector < sector_count; sector++)
+          for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+            push_firing(quadrant, sector);
+      close_frame();
+      rate_valid    = 0;
+      rate_accepted = 0;
+      rate_measure  = 1;
 
-    // Status while loading and while draining
-    wait (returns_accepted >= 1000);
-    status_expect(ADDR_STATUS, 32'h0000_0007, 32'h0000_0003);
-    wait (frame_closed);
-    rate_measure = 0;
-    status_expect(ADDR_STATUS, 32'h0000_0007, 32'h0000_0005);
-    wait_frame_done();
+      // Status while loading and while draining
+      wait (returns_accepted >= 1000);
+      status_expect(ADDR_STATUS, 32'h0000_0007, 32'h0000_0003);
+      wait (frame_closed);
+      rate_measure = 0;
+      status_expect(ADDR_STATUS, 32'h0000_0007, 32'h0000_0005);
+      wait_frame_done();
 
-    accept_pct = 100.0 * real'(rate_accepted) / real'(rate_valid);
-    $display("workload: %0d returns accepted in %0d valid cycles (%0.2f%%)", rate_accepted, rate_valid, accept_pct);
-    $display("FIGURE full_start_ns %0.3f", frame_start_ns);
-    $display("FIGURE full_end_ns %0.3f", drain_start_ns);
-    $display("FIGURE drain_start_ns %0.3f", drain_start_ns);
-    $display("FIGURE drain_end_ns %0.3f", drain_end_ns);
-    $display("FIGURE drain_cycles %0d", drain_cycles);
+      accept_pct = 100.0 * real'(rate_accepted) / real'(rate_valid);
+      $display("workload: %0d returns accepted in %0d valid cycles (%0.2f%%)", rate_accepted, rate_valid, accept_pct);
+      $display("FIGURE full_start_ns %0.3f", frame_start_ns);
+      $display("FIGURE full_end_ns %0.3f", drain_start_ns);
+      $display("FIGURE drain_start_ns %0.3f", drain_start_ns);
+      $display("FIGURE drain_end_ns %0.3f", drain_end_ns);
+      $display("FIGURE drain_cycles %0d", drain_cycles);
+    end join
   endtask
 
   // ==========================================================================
@@ -1469,24 +1516,26 @@ module hmb_tb;
   // ==========================================================================
 
   task automatic run_quadrant();
-    real rate_pct;
+    fork begin
+      real rate_pct;
 
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-      for (int sector = 0; sector < 8; sector++)
-        push_firing(quadrant, 8 * quadrant + sector, 0, 1);
-    close_frame();
-    rate_valid    = 0;
-    rate_accepted = 0;
-    rate_measure  = 1;
-    wait (frame_closed);
-    rate_measure = 0;
-    wait_frame_done();
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+        for (int sector = 0; sector < 8; sector++)
+          push_firing(quadrant, 8 * quadrant + sector, 0, 1);
+      close_frame();
+      rate_valid    = 0;
+      rate_accepted = 0;
+      rate_measure  = 1;
+      wait (frame_closed);
+      rate_measure = 0;
+      wait_frame_done();
 
-    rate_pct = 100.0 * real'(rate_accepted) / real'(rate_valid);
-    $display("quadrant: %0d returns accepted in %0d valid cycles", rate_accepted, rate_valid);
-    $display("FIGURE quadrant_rate_pct %0.3f", rate_pct);
-    if (rate_accepted != rate_valid)
-      fail($sformatf("single-quadrant rate %0.3f%% is below 100%%", rate_pct));
+      rate_pct = 100.0 * real'(rate_accepted) / real'(rate_valid);
+      $display("quadrant: %0d returns accepted in %0d valid cycles", rate_accepted, rate_valid);
+      $display("FIGURE quadrant_rate_pct %0.3f", rate_pct);
+      if (rate_accepted != rate_valid)
+        fail($sformatf("single-quadrant rate %0.3f%% is below 100%%", rate_pct));
+    end join
   endtask
 
   // ==========================================================================
@@ -1494,34 +1543,36 @@ module hmb_tb;
   // ==========================================================================
 
   task automatic run_quarter();
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-      for (int sector = 0; sector < 4; sector++)
-        push_firing(quadrant, 4 * quadrant + sector, 3, 1);
-    close_frame();
-    wait (frame_closed);
-    $display("FIGURE quarter_start_ns %0.3f", frame_start_ns);
-    $display("FIGURE quarter_end_ns %0.3f", drain_start_ns);
-    wait_frame_done();
+    fork begin
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+        for (int sector = 0; sector < 4; sector++)
+          push_firing(quadrant, 4 * quadrant + sector, 3, 1);
+      close_frame();
+      wait (frame_closed);
+      $display("FIGURE quarter_start_ns %0.3f", frame_start_ns);
+      $display("FIGURE quarter_end_ns %0.3f", drain_start_ns);
+      wait_frame_done();
 
-    // Single returns into a gated partition, each followed by a different
-    // silence, then a burst that needs every link credit
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
-      for (int silence = 0; silence <= 24; silence++)
-        push_return(return_word(quadrant, $urandom_range(31), range_in_ring($urandom_range(63)), random_height()),
-                    silence == 0 ? 80 : silence);
-      wait_returns_sent();
-      rate_start();
-      push_firing(quadrant, 2 * quadrant, 0, 1);
-      push_firing(quadrant, 2 * quadrant + 1, 0, 1);
-      rate_expect_full($sformatf("burst into quadrant %0d after single returns", quadrant));
-      core_cycles(40);
-    end
+      // Single returns into a gated partition, each followed by a different
+      // silence, then a burst that needs every link credit
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
+        /* verilator unroll_disable */ for (int silence = 0; silence <= 24; silence++)
+          push_return(return_word(quadrant, $urandom_range(31), range_in_ring($urandom_range(63)), random_height()),
+                      silence == 0 ? 80 : silence);
+        wait_returns_sent();
+        rate_start();
+        push_firing(quadrant, 2 * quadrant, 0, 1);
+        push_firing(quadrant, 2 * quadrant + 1, 0, 1);
+        rate_expect_full($sformatf("burst into quadrant %0d after single returns", quadrant));
+        core_cycles(40);
+      end
 
-    // Root gate hold after the last link transfer, in every quadrant
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-      root_hold_check(quadrant);
-    close_frame();
-    wait_frame_done();
+      // Root gate hold after the last link transfer, in every quadrant
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+        root_hold_check(quadrant);
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   // ==========================================================================
@@ -1529,42 +1580,44 @@ module hmb_tb;
   // ==========================================================================
 
   task automatic run_idle();
-    real    start_ns;
-    longint start_cycle;
-    int     polls = 0;
-`ifdef HMB_GATING_CHECK
-    int     packer_start;
-    int     table_start;
-    int     part_start [4];
-`endif
+    fork begin
+      real    start_ns;
+      longint start_cycle;
+      int     polls = 0;
+  `ifdef HMB_GATING_CHECK
+      int     packer_start;
+      int     table_start;
+      int     part_start [4];
+  `endif
 
-    core_cycles(64);
-    start_ns    = $realtime;
-    start_cycle = core_cycle;
-`ifdef HMB_GATING_CHECK
-    packer_start = packer_edges;
-    table_start  = table_edges;
-    part_start   = part_edges;
-`endif
-    while (core_cycle - start_cycle < 3000) begin
-      status_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0001);
-      polls++;
-    end
-    reg_check(ADDR_ID);
-    $display("idle: %0d STATUS polls", polls);
-`ifdef HMB_GATING_CHECK
-    if (packer_edges != packer_start || table_edges != table_start)
-      fail($sformatf("idle: packer clock took %0d edges and ring table clock %0d",
-                     packer_edges - packer_start, table_edges - table_start));
-    $display("idle: packer and ring table clocks stopped");
-    for (int q = 0; q < 4; q++)
-      if (part_edges[q] != part_start[q])
-        fail($sformatf("idle: partition %0d clock took %0d edges with its root gate closed", q,
-                       part_edges[q] - part_start[q]));
-    $display("idle: partition clocks stopped");
-`endif
-    $display("FIGURE idle_start_ns %0.3f", start_ns);
-    $display("FIGURE idle_end_ns %0.3f", $realtime);
+      core_cycles(64);
+      start_ns    = $realtime;
+      start_cycle = core_cycle;
+  `ifdef HMB_GATING_CHECK
+      packer_start = packer_edges;
+      table_start  = table_edges;
+      part_start   = part_edges;
+  `endif
+      while (core_cycle - start_cycle < 3000) begin
+        status_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0001);
+        polls++;
+      end
+      reg_check(ADDR_ID);
+      $display("idle: %0d STATUS polls", polls);
+  `ifdef HMB_GATING_CHECK
+      if (packer_edges != packer_start || table_edges != table_start)
+        fail($sformatf("idle: packer clock took %0d edges and ring table clock %0d",
+                       packer_edges - packer_start, table_edges - table_start));
+      $display("idle: packer and ring table clocks stopped");
+      /* verilator unroll_disable */ for (int q = 0; q < 4; q++)
+        if (part_edges[q] != part_start[q])
+          fail($sformatf("idle: partition %0d clock took %0d edges with its root gate closed", q,
+                         part_edges[q] - part_start[q]));
+      $display("idle: partition clocks stopped");
+  `endif
+      $display("FIGURE idle_start_ns %0.3f", start_ns);
+      $display("FIGURE idle_end_ns %0.3f", $realtime);
+    end join
   endtask
 
   // ==========================================================================
@@ -1575,7 +1628,7 @@ module hmb_tb;
   // pattern after a quiet gap, in every quadrant
   function automatic void push_cutoff_patterns();
     int pattern = 0;
-    for (int second = 1; second <= 8; second++)
+    /* verilator unroll_disable */ for (int second = 1; second <= 8; second++)
       for (int third = second + 1; third <= 9; third++)
         for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
           int ring   = pattern % 64;
@@ -1598,21 +1651,21 @@ module hmb_tb;
     int sector_x = bank_sector(ring + 2, bank, delay);
     push_return(return_word(quadrant, sector_a, range_in_ring(ring), random_height()), 20);
     push_return(return_word(quadrant, sector_b, range_in_ring(ring + 1), random_height()));
-    for (int i = 0; i < 5; i++)
+    /* verilator unroll_disable */ for (int i = 0; i < 5; i++)
       push_return(return_word(quadrant, sector_x, range_in_ring(ring + 2), random_height()), i == 0 ? delay : 0);
   endfunction
 
   // Cells brought to counts 121 to 126 with single returns, then each
   // crossed by one batch of one to four back-to-back returns
   function automatic void push_saturation_batches();
-    for (int round = 0; round < 126; round++)
+    /* verilator unroll_disable */ for (int round = 0; round < 126; round++)
       for (int index = 0; index < 24; index++)
         for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
           if (round < 121 + index % 6) begin
             int sector = bank_sector(40 + index, index + quadrant, index / 4);
             push_return(return_word(quadrant, sector, range_in_ring(40 + index), random_height()));
           end
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+    /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
       for (int index = 0; index < 24; index++)
         for (int i = 0; i <= index / 6; i++) begin
           int sector = bank_sector(40 + index, index + quadrant, index / 4);
@@ -1643,7 +1696,7 @@ module hmb_tb;
         end
       endcase
       sum = 0;
-      for (int i = 0; i < count - 1; i++)
+      /* verilator unroll_disable */ for (int i = 0; i < count - 1; i++)
         sum += heights[i];
       heights[count - 1] = total - sum;
       good = heights[count - 1] <= 511 && heights[count - 1] > heights[count - 2] && heights[count - 1][1];
@@ -1657,155 +1710,159 @@ module hmb_tb;
   // bit of the offset sum, and the sector's later rings sit on the fit
   // threshold.
   task automatic window_copy_frame(int turn);
-    int           backlogs   [8] = '{0, 1, 2, 3, 4, 8, 9, 10};
-    hmb_reference scratch = new();
-    fit_state_t   fit        [4][32];
-    int           first_ring [4][32];
-    bit           special    [4][2048];
-    int           heights    [4];
-    int           index;
-    int           bank;
-    int           variant;
-    int           backlog;
-    int           count;
-    int           ring;
-    int           sum;
-    int           offset;
-    int           range;
-    int           gap;
-    logic [47:0]  data;
+    fork begin
+      int           backlogs   [8] = '{0, 1, 2, 3, 4, 8, 9, 10};
+      hmb_reference scratch = new();
+      fit_state_t   fit        [4][32];
+      int           first_ring [4][32];
+      bit           special    [4][2048];
+      int           heights    [4];
+      int           index;
+      int           bank;
+      int           variant;
+      int           backlog;
+      int           count;
+      int           ring;
+      int           sum;
+      int           offset;
+      int           range;
+      int           gap;
+      logic [47:0]  data;
 
-    reg_write(ADDR_OBSTACLE, 32'd40);
-    reg_write(ADDR_STEP, 32'h3FF);
-    reg_write(ADDR_GROUND, 32'd400);
-    foreach (special[q, c])
-      special[q][c] = 0;
+      reg_write(ADDR_OBSTACLE, 32'd40);
+      reg_write(ADDR_STEP, 32'h3FF);
+      reg_write(ADDR_GROUND, 32'd400);
+      foreach (special[q, c])
+        special[q][c] = 0;
 
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-      for (int sector = 0; sector < sector_count; sector++) begin
-        index   = 32 * quadrant + sector;
-        bank    = index % 4;
-        variant = (quadrant + turn) % 4;
-        backlog = backlogs[(index / 4) % 8];
-        ring    = (bank - sector) & 3;
-        first_ring[quadrant][sector] = ring;
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+        for (int sector = 0; sector < sector_count; sector++) begin
+          index   = 32 * quadrant + sector;
+          bank    = index % 4;
+          variant = (quadrant + turn) % 4;
+          backlog = backlogs[(index / 4) % 8];
+          ring    = (bank - sector) & 3;
+          first_ring[quadrant][sector] = ring;
 
-        // Backlog
-        for (int i = 0; i < backlog; i++) begin
-          int backlog_ring   = 48 + i;
-          int backlog_sector = bank_sector(backlog_ring, bank + 2, sector % 8);
-          data = return_word(quadrant, backlog_sector, range_in_ring(backlog_ring), random_height());
-          push_return(data, i == 0 ? 32 : 0);
-          scratch.add_return(data);
-          special[quadrant][32 * backlog_ring + backlog_sector] = 1;
+          // Backlog
+          /* verilator unroll_disable */ for (int i = 0; i < backlog; i++) begin
+            int backlog_ring   = 48 + i;
+            int backlog_sector = bank_sector(backlog_ring, bank + 2, sector % 8);
+            data = return_word(quadrant, backlog_sector, range_in_ring(backlog_ring), random_height());
+            push_return(data, i == 0 ? 32 : 0);
+            scratch.add_return(data);
+            special[quadrant][32 * backlog_ring + backlog_sector] = 1;
+          end
+
+          // Batch: three in a row, four in a row, gap after the first, or two
+          // returns three cycles apart
+          count = (variant == 1) ? 4 : (variant == 3) ? 2 : 3;
+          rising_heights(count, heights);
+          sum = 0;
+          /* verilator unroll_disable */ for (int i = 0; i < count; i++)
+            sum += heights[i];
+          offset = $urandom_range(2, 1) * ((sum > 0) ? -1 : 1) * ($urandom_range(3) == 0 ? -1 : 1);
+          range  = 256 * ring + 128 + 16 * offset + $urandom_range(15);
+          /* verilator unroll_disable */ for (int i = 0; i < count; i++) begin
+            gap = (i == 0 && backlog == 0) ? 32 : (i == 1 && variant == 2) ? 1 : (i == 1 && variant == 3) ? 2 : 0;
+            data = return_word(quadrant, sector, range, heights[i]);
+            push_return(data, gap);
+            scratch.add_return(data);
+          end
+          special[quadrant][32 * ring + sector] = 1;
         end
 
-        // Batch: three in a row, four in a row, gap after the first, or two
-        // returns three cycles apart
-        count = (variant == 1) ? 4 : (variant == 3) ? 2 : 3;
-        rising_heights(count, heights);
-        sum = 0;
-        for (int i = 0; i < count; i++)
-          sum += heights[i];
-        offset = $urandom_range(2, 1) * ((sum > 0) ? -1 : 1) * ($urandom_range(3) == 0 ? -1 : 1);
-        range  = 256 * ring + 128 + 16 * offset + $urandom_range(15);
-        for (int i = 0; i < count; i++) begin
-          gap = (i == 0 && backlog == 0) ? 32 : (i == 1 && variant == 2) ? 1 : (i == 1 && variant == 3) ? 2 : 0;
-          data = return_word(quadrant, sector, range, heights[i]);
-          push_return(data, gap);
-          scratch.add_return(data);
-        end
-        special[quadrant][32 * ring + sector] = 1;
-      end
-
-    // Every other cell on its sector's threshold
-    foreach (fit[q, s])
-      fit[q][s] = '{default: 0};
-    for (ring = 0; ring < ring_count; ring++)
-      for (int sector = 0; sector < sector_count; sector++)
-        for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
-          if (ring < first_ring[quadrant][sector])
-            continue;
-          if (special[quadrant][32 * ring + sector])
-            void'(reference.classify(scratch.cells[quadrant][32 * ring + sector], ring, fit[quadrant][sector]));
-          else
-            push_boundary_cell(quadrant, sector, ring, fit[quadrant][sector]);
-        end
-    close_frame();
-    wait_frame_done();
+      // Every other cell on its sector's threshold
+      foreach (fit[q, s])
+        fit[q][s] = '{default: 0};
+      /* verilator unroll_disable */ for (ring = 0; ring < ring_count; ring++)
+        for (int sector = 0; sector < sector_count; sector++)
+          for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
+            if (ring < first_ring[quadrant][sector])
+              continue;
+            if (special[quadrant][32 * ring + sector])
+              void'(reference.classify(scratch.cells[quadrant][32 * ring + sector], ring, fit[quadrant][sector]));
+            else
+              push_boundary_cell(quadrant, sector, ring, fit[quadrant][sector]);
+          end
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   task automatic run_samecell();
-    // Trains of six returns to one cell, idle gaps of 0 to 8 cycles
-    for (int spacing = 0; spacing <= 8; spacing++) begin
-      int quadrant = spacing % 4;
-      int sector   = 3 * spacing;
-      int ring     = 5 + spacing;
-      for (int i = 0; i < 6; i++)
-        push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()), i == 0 ? 0 : spacing);
-    end
-
-    // Same spacings filled with returns to other cells of the quadrant
-    for (int spacing = 0; spacing <= 8; spacing++) begin
-      int quadrant = (spacing + 1) % 4;
-      int sector   = 3 * spacing + 1;
-      int ring     = 30 + spacing;
-      for (int i = 0; i < 6; i++) begin
-        push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
-        for (int filler = 0; filler < spacing; filler++)
-          push_return(return_word(quadrant, $urandom_range(31), range_in_ring(40 + filler), random_height()));
+    fork begin
+      // Trains of six returns to one cell, idle gaps of 0 to 8 cycles
+      /* verilator unroll_disable */ for (int spacing = 0; spacing <= 8; spacing++) begin
+        int quadrant = spacing % 4;
+        int sector   = 3 * spacing;
+        int ring     = 5 + spacing;
+        /* verilator unroll_disable */ for (int i = 0; i < 6; i++)
+          push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()), i == 0 ? 0 : spacing);
       end
-    end
 
-    // Saturation at extreme heights and offsets, back to back
-    for (int i = 0; i < 200; i++) begin
-      int range  = (i % 3 == 0) ? 256 * 50 : 256 * 50 + 255;
-      int height = (i % 5 < 2) ? -512 : 511;
-      push_return(return_word(2, 17, range, height));
-    end
+      // Same spacings filled with returns to other cells of the quadrant
+      /* verilator unroll_disable */ for (int spacing = 0; spacing <= 8; spacing++) begin
+        int quadrant = (spacing + 1) % 4;
+        int sector   = 3 * spacing + 1;
+        int ring     = 30 + spacing;
+        /* verilator unroll_disable */ for (int i = 0; i < 6; i++) begin
+          push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
+          /* verilator unroll_disable */ for (int filler = 0; filler < spacing; filler++)
+            push_return(return_word(quadrant, $urandom_range(31), range_in_ring(40 + filler), random_height()));
+        end
+      end
 
-    // Cells brought near 127, then crossed by merged bursts
-    for (int round = 0; round < 127; round++)
-      for (int target = 0; target < 8; target++)
-        if (round < 119 + target)
-          push_return(return_word(target % 4, 20 + target, range_in_ring(60), random_height()));
-    for (int target = 0; target < 8; target++)
-      for (int i = 0; i < 8; i++)
-        push_return(return_word(target % 4, 20 + target, (i % 2) ? 256 * 60 : 256 * 60 + 255, (i % 2) ? -512 : 511));
+      // Saturation at extreme heights and offsets, back to back
+      /* verilator unroll_disable */ for (int i = 0; i < 200; i++) begin
+        int range  = (i % 3 == 0) ? 256 * 50 : 256 * 50 + 255;
+        int height = (i % 5 < 2) ? -512 : 511;
+        push_return(return_word(2, 17, range, height));
+      end
 
-    close_frame();
-    wait_frame_done();
+      // Cells brought near 127, then crossed by merged bursts
+      /* verilator unroll_disable */ for (int round = 0; round < 127; round++)
+        for (int target = 0; target < 8; target++)
+          if (round < 119 + target)
+            push_return(return_word(target % 4, 20 + target, range_in_ring(60), random_height()));
+      /* verilator unroll_disable */ for (int target = 0; target < 8; target++)
+        for (int i = 0; i < 8; i++)
+          push_return(return_word(target % 4, 20 + target, (i % 2) ? 256 * 60 : 256 * 60 + 255, (i % 2) ? -512 : 511));
 
-    // Merge cutoff, nothing contending
-    rate_start();
-    push_cutoff_patterns();
-    rate_expect_full("cutoff patterns");
+      close_frame();
+      wait_frame_done();
 
-    // Same-cell read after write behind two other cells of its bank
-    rate_start();
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-      for (int bank = 0; bank < 4; bank++)
-        for (int delay = 1; delay <= 3; delay++)
-          push_read_after_write(quadrant, bank, delay);
-    rate_expect_full("read after write patterns");
-    close_frame();
-    wait_frame_done();
+      // Merge cutoff, nothing contending
+      rate_start();
+      push_cutoff_patterns();
+      rate_expect_full("cutoff patterns");
 
-    // Saturation by batches of every size
-    push_saturation_batches();
-    close_frame();
-    wait_frame_done();
+      // Same-cell read after write behind two other cells of its bank
+      rate_start();
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int delay = 1; delay <= 3; delay++)
+            push_read_after_write(quadrant, bank, delay);
+      rate_expect_full("read after write patterns");
+      close_frame();
+      wait_frame_done();
 
-    // Saturated cells whose offset sum decides their class
-    saturated_fit_frame();
+      // Saturation by batches of every size
+      push_saturation_batches();
+      close_frame();
+      wait_frame_done();
 
-    // Batches that change while their reads are in flight, each kind in
-    // every quadrant
-    for (int turn = 0; turn < 4; turn++)
-      window_copy_frame(turn);
+      // Saturated cells whose offset sum decides their class
+      saturated_fit_frame();
 
-    // Second entries held behind their own cell, in every entry
-    held_entry_frame();
+      // Batches that change while their reads are in flight, each kind in
+      // every quadrant
+      /* verilator unroll_disable */ for (int turn = 0; turn < 4; turn++)
+        window_copy_frame(turn);
+
+      // Second entries held behind their own cell, in every entry
+      held_entry_frame();
+    end join
   endtask
 
   // ==========================================================================
@@ -1817,7 +1874,7 @@ module hmb_tb;
     int ring = diagonal - 31;
     if (ring < 0)
       ring = 0;
-    for (int i = 0; i < count && ring <= 63 && diagonal - ring >= 0; i++, ring++) begin
+    /* verilator unroll_disable */ for (int i = 0; i < count && ring <= 63 && diagonal - ring >= 0; i++, ring++) begin
       push_return(return_word(quadrant, diagonal - ring, range_in_ring(ring), ground_height(256 * ring)), gap);
     end
   endfunction
@@ -1832,7 +1889,7 @@ module hmb_tb;
       rings[i]   = $urandom_range(63);
       sectors[i] = bank_sector(rings[i], bank, $urandom_range(7));
     end
-    for (int i = 0; i < count; i++) begin
+    /* verilator unroll_disable */ for (int i = 0; i < count; i++) begin
       if ($urandom_range(2) != 0)
         pick = $urandom_range(11);
       push_return(return_word(quadrant, sectors[pick], range_in_ring(rings[pick]), random_height()));
@@ -1870,50 +1927,52 @@ module hmb_tb;
   // single and paired cells ends the frame, and the drain folds the entries
   // still waiting for their reads.
   task automatic fold_frame(int quadrant, int bank, int singles);
-    int serial [4] = '{default: 0};
-    int other;
-    int ring;
-    int sector;
+    fork begin
+      int serial [4] = '{default: 0};
+      int other;
+      int ring;
+      int sector;
 
-    reg_write(ADDR_OBSTACLE, 32'h3FF);
-    reg_write(ADDR_STEP, 32'd15);
-    reg_write(ADDR_GROUND, 32'd0);
+      reg_write(ADDR_OBSTACLE, 32'h3FF);
+      reg_write(ADDR_STEP, 32'd15);
+      reg_write(ADDR_GROUND, 32'd0);
 
-    // Second entries
-    for (int backlog = 6; backlog < 12; backlog++)
-      for (int queue = 0; queue < 4; queue++) begin
-        other = (bank + 1 + 2 * (queue % 2)) % 4;
-        for (int i = 0; i < backlog; i++) begin
-          if (i % 3 == 2)
-            push_extreme_pair(quadrant, serial_sector(serial[other], other), serial_ring(serial[other]));
-          else
-            push_extreme_single(quadrant, serial_sector(serial[other], other), serial_ring(serial[other]),
-                                i == 0 ? 32 : 0);
-          serial[other]++;
-        end
-        for (int i = 0; i < queue; i++) begin
-          push_extreme_single(quadrant, serial_sector(serial[bank], bank), serial_ring(serial[bank]));
+      // Second entries
+      /* verilator unroll_disable */ for (int backlog = 6; backlog < 12; backlog++)
+        for (int queue = 0; queue < 4; queue++) begin
+          other = (bank + 1 + 2 * (queue % 2)) % 4;
+          /* verilator unroll_disable */ for (int i = 0; i < backlog; i++) begin
+            if (i % 3 == 2)
+              push_extreme_pair(quadrant, serial_sector(serial[other], other), serial_ring(serial[other]));
+            else
+              push_extreme_single(quadrant, serial_sector(serial[other], other), serial_ring(serial[other]),
+                                  i == 0 ? 32 : 0);
+            serial[other]++;
+          end
+          /* verilator unroll_disable */ for (int i = 0; i < queue; i++) begin
+            push_extreme_single(quadrant, serial_sector(serial[bank], bank), serial_ring(serial[bank]));
+            serial[bank]++;
+          end
+          ring   = serial_ring(serial[bank]);
+          sector = serial_sector(serial[bank], bank);
+          /* verilator unroll_disable */ for (int i = 0; i < 5; i++)
+            push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
           serial[bank]++;
         end
+
+      // Open entries at the frame end
+      /* verilator unroll_disable */ for (int i = 0; i < singles + 4; i++) begin
         ring   = serial_ring(serial[bank]);
         sector = serial_sector(serial[bank], bank);
-        for (int i = 0; i < 5; i++)
-          push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
+        if (i < singles)
+          push_extreme_single(quadrant, sector, ring, i == 0 ? 32 : 0);
+        else
+          push_extreme_pair(quadrant, sector, ring);
         serial[bank]++;
       end
-
-    // Open entries at the frame end
-    for (int i = 0; i < singles + 4; i++) begin
-      ring   = serial_ring(serial[bank]);
-      sector = serial_sector(serial[bank], bank);
-      if (i < singles)
-        push_extreme_single(quadrant, sector, ring, i == 0 ? 32 : 0);
-      else
-        push_extreme_pair(quadrant, sector, ring);
-      serial[bank]++;
-    end
-    close_frame();
-    wait_frame_done();
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   // Range of a ring whose offset from the ring centre is "offset", default
@@ -1931,125 +1990,129 @@ module hmb_tb;
   // with single cells beyond ring 40 between them, so they merge in every
   // entry of a full window.
   task automatic odd_moment_frame();
-    fit_state_t  fit;
-    fit_state_t  shifted;
-    cell_state_t pair_state;
-    int          pair_ring   [4][32];
-    int          pair_range  [4][32][2];
-    int          pair_height [4][32][2];
-    int          filler      [4] = '{default: 0};
-    int          offset;
-    int          range;
-    int          check_ring;
-    int          low;
-    int          shifted_low;
-    int          top;
-    int          separated = 0;
+    fork begin
+      fit_state_t  fit;
+      fit_state_t  shifted;
+      cell_state_t pair_state;
+      int          pair_ring   [4][32];
+      int          pair_range  [4][32][2];
+      int          pair_height [4][32][2];
+      int          filler      [4] = '{default: 0};
+      int          offset;
+      int          range;
+      int          check_ring;
+      int          low;
+      int          shifted_low;
+      int          top;
+      int          separated = 0;
 
-    reg_write(ADDR_OBSTACLE, 32'd40);
-    reg_write(ADDR_STEP, 32'h3FF);
-    reg_write(ADDR_GROUND, 32'h338);
+      reg_write(ADDR_OBSTACLE, 32'd40);
+      reg_write(ADDR_STEP, 32'h3FF);
+      reg_write(ADDR_GROUND, 32'h338);
 
-    // Ground and check cells
-    for (int sector = 0; sector < sector_count; sector++)
-      for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
-        fit                           = '{default: 0};
-        pair_ring[quadrant][sector]   = 1 + ((quadrant - sector - 1) & 3);
-        offset                        = -1 - 2 * $urandom_range(3);
-        pair_state                    = '{cnt: 2, zmin: 511, zmax: -512, sz: 0, srz: 0};
-        for (int i = 0; i < 2; i++) begin
-          pair_range[quadrant][sector][i]  = range_at_offset(pair_ring[quadrant][sector], offset);
-          pair_height[quadrant][sector][i] = -199 + 2 * (4 * pair_ring[quadrant][sector] + $urandom_range(2));
-          pair_state.sz  += pair_height[quadrant][sector][i];
-          pair_state.srz += offset * pair_height[quadrant][sector][i];
-          if (pair_height[quadrant][sector][i] < pair_state.zmin)
-            pair_state.zmin = pair_height[quadrant][sector][i];
-          if (pair_height[quadrant][sector][i] > pair_state.zmax)
-            pair_state.zmax = pair_height[quadrant][sector][i];
+      // Ground and check cells
+      /* verilator unroll_disable */ for (int sector = 0; sector < sector_count; sector++)
+        for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
+          fit                           = '{default: 0};
+          pair_ring[quadrant][sector]   = 1 + ((quadrant - sector - 1) & 3);
+          offset                        = -1 - 2 * $urandom_range(3);
+          pair_state                    = '{cnt: 2, zmin: 511, zmax: -512, sz: 0, srz: 0};
+          /* verilator unroll_disable */ for (int i = 0; i < 2; i++) begin
+            pair_range[quadrant][sector][i]  = range_at_offset(pair_ring[quadrant][sector], offset);
+            pair_height[quadrant][sector][i] = -199 + 2 * (4 * pair_ring[quadrant][sector] + $urandom_range(2));
+            pair_state.sz  += pair_height[quadrant][sector][i];
+            pair_state.srz += offset * pair_height[quadrant][sector][i];
+            if (pair_height[quadrant][sector][i] < pair_state.zmin)
+              pair_state.zmin = pair_height[quadrant][sector][i];
+            if (pair_height[quadrant][sector][i] > pair_state.zmax)
+              pair_state.zmax = pair_height[quadrant][sector][i];
+          end
+
+          range = range_at_offset(0, -8);
+          void'(reference.classify(boundary_cell(range, 0, -200, 0), 0, fit));
+          push_return(return_word(quadrant, sector, range, -200));
+
+          shifted = fit;
+          void'(reference.classify(pair_state, pair_ring[quadrant][sector], fit));
+          pair_state.srz -= 2;
+          void'(reference.classify(pair_state, pair_ring[quadrant][sector], shifted));
+
+          check_ring  = 16 + sector % 8;
+          range       = range_at_offset(check_ring, 0);
+          low         = threshold_top(boundary_cell(range, check_ring, 0, 0), check_ring, fit, -512);
+          shifted_low = threshold_top(boundary_cell(range, check_ring, 0, 0), check_ring, shifted, -512);
+          top         = (low <= shifted_low) ? low : low - 1;
+          if (low != shifted_low)
+            separated++;
+          push_return(return_word(quadrant, sector, range, top));
         end
+      $display("odd moment frame: %0d of %0d check cells separate the two lines", separated,
+               quadrant_count * sector_count);
 
-        range = range_at_offset(0, -8);
-        void'(reference.classify(boundary_cell(range, 0, -200, 0), 0, fit));
-        push_return(return_word(quadrant, sector, range, -200));
-
-        shifted = fit;
-        void'(reference.classify(pair_state, pair_ring[quadrant][sector], fit));
-        pair_state.srz -= 2;
-        void'(reference.classify(pair_state, pair_ring[quadrant][sector], shifted));
-
-        check_ring  = 16 + sector % 8;
-        range       = range_at_offset(check_ring, 0);
-        low         = threshold_top(boundary_cell(range, check_ring, 0, 0), check_ring, fit, -512);
-        shifted_low = threshold_top(boundary_cell(range, check_ring, 0, 0), check_ring, shifted, -512);
-        top         = (low <= shifted_low) ? low : low - 1;
-        if (low != shifted_low)
-          separated++;
-        push_return(return_word(quadrant, sector, range, top));
-      end
-    $display("odd moment frame: %0d of %0d check cells separate the two lines", separated,
-             quadrant_count * sector_count);
-
-    // Pairs behind a full window, one quadrant at a time
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
-      for (int i = 0; i < 12; i++) begin
-        push_return(return_word(quadrant, serial_sector(filler[quadrant], quadrant), 40 * 256 +
-                                range_in_ring(serial_ring(filler[quadrant])), random_height()));
-        filler[quadrant]++;
-      end
-      for (int sector = 0; sector < sector_count; sector++) begin
-        for (int i = 0; i < 2; i++)
-          push_return(return_word(quadrant, sector, pair_range[quadrant][sector][i], pair_height[quadrant][sector][i]));
-        if (sector % 2 == 1) begin
+      // Pairs behind a full window, one quadrant at a time
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
+        /* verilator unroll_disable */ for (int i = 0; i < 12; i++) begin
           push_return(return_word(quadrant, serial_sector(filler[quadrant], quadrant), 40 * 256 +
                                   range_in_ring(serial_ring(filler[quadrant])), random_height()));
           filler[quadrant]++;
         end
+        /* verilator unroll_disable */ for (int sector = 0; sector < sector_count; sector++) begin
+          /* verilator unroll_disable */ for (int i = 0; i < 2; i++)
+            push_return(return_word(quadrant, sector, pair_range[quadrant][sector][i], pair_height[quadrant][sector][i]));
+          if (sector % 2 == 1) begin
+            push_return(return_word(quadrant, serial_sector(filler[quadrant], quadrant), 40 * 256 +
+                                    range_in_ring(serial_ring(filler[quadrant])), random_height()));
+            filler[quadrant]++;
+          end
+        end
       end
-    end
-    close_frame();
-    wait_frame_done();
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   task automatic run_fullwindow();
-    // Frame ending on same-bank misses in one quadrant
-    for (int sector = 0; sector < 6; sector++)
-      for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-        push_firing(quadrant, sector);
-    push_same_bank(2, 31, 32);
-    push_same_bank(3, 50, 24);
-    push_same_bank(2, 31, 32);
-    push_same_bank(0, 40, 32);
-    close_frame();
-    wait_frame_done();
+    fork begin
+      // Frame ending on same-bank misses in one quadrant
+      /* verilator unroll_disable */ for (int sector = 0; sector < 6; sector++)
+        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+          push_firing(quadrant, sector);
+      push_same_bank(2, 31, 32);
+      push_same_bank(3, 50, 24);
+      push_same_bank(2, 31, 32);
+      push_same_bank(0, 40, 32);
+      close_frame();
+      wait_frame_done();
 
-    // Frame ending on same-bank misses in every quadrant in turn
-    for (int sector = 10; sector < 14; sector++)
-      for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-        push_firing(quadrant, sector);
-    for (int i = 0; i < 16; i++)
-      for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-        push_return(return_word(quadrant, 30 - i - 4 * quadrant, range_in_ring(10 + i),
-                                ground_height(256 * (10 + i))));
-    push_same_bank(1, 60, 16);
-    close_frame();
-    wait_frame_done();
+      // Frame ending on same-bank misses in every quadrant in turn
+      /* verilator unroll_disable */ for (int sector = 10; sector < 14; sector++)
+        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+          push_firing(quadrant, sector);
+      /* verilator unroll_disable */ for (int i = 0; i < 16; i++)
+        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+          push_return(return_word(quadrant, 30 - i - 4 * quadrant, range_in_ring(10 + i),
+                                  ground_height(256 * (10 + i))));
+      push_same_bank(1, 60, 16);
+      close_frame();
+      wait_frame_done();
 
-    // Every bank of every partition held at a full window
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-      for (int bank = 0; bank < 4; bank++)
-        push_bank_churn(quadrant, bank, 120);
-    close_frame();
-    wait_frame_done();
+      // Every bank of every partition held at a full window
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+        for (int bank = 0; bank < 4; bank++)
+          push_bank_churn(quadrant, bank, 120);
+      close_frame();
+      wait_frame_done();
 
-    // Second entries and open entries, one quadrant and bank at a time
-    for (int frame = 0; frame < 8; frame++)
-      fold_frame(frame % 4, (frame + frame / 4) % 4, 4 + frame);
+      // Second entries and open entries, one quadrant and bank at a time
+      /* verilator unroll_disable */ for (int frame = 0; frame < 8; frame++)
+        fold_frame(frame % 4, (frame + frame / 4) % 4, 4 + frame);
 
-    // Odd offset sums merged in every entry of every partition
-    odd_moment_frame();
+      // Odd offset sums merged in every entry of every partition
+      odd_moment_frame();
 
-    // Drain limit with the token held behind one bank
-    drain_budget_family(0);
+      // Drain limit with the token held behind one bank
+      drain_budget_family(0);
+    end join
   endtask
 
   // Returns to one bank of one quadrant, one a cycle: "distinct" fresh cells,
@@ -2058,25 +2121,27 @@ module hmb_tb;
   // ahead of it and the front end fill, so the token waits longest behind
   // the bank.
   task automatic drain_budget_frame(int quadrant, int bank, int distinct, int repeats, bit last_same);
-    int serial = 0;
-    int ring;
-    int sector;
-    for (int i = 0; i < distinct; i++) begin
-      push_return(return_word(quadrant, serial_sector(serial, bank), range_in_ring(serial_ring(serial)),
-                              random_height()), i == 0 ? 32 : 0);
-      serial++;
-    end
-    ring   = serial_ring(serial);
-    sector = serial_sector(serial, bank);
-    serial++;
-    for (int i = 0; i < repeats; i++)
-      push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
-    if (!last_same) begin
+    fork begin
+      int serial = 0;
+      int ring;
+      int sector;
+      /* verilator unroll_disable */ for (int i = 0; i < distinct; i++) begin
+        push_return(return_word(quadrant, serial_sector(serial, bank), range_in_ring(serial_ring(serial)),
+                                random_height()), i == 0 ? 32 : 0);
+        serial++;
+      end
       ring   = serial_ring(serial);
       sector = serial_sector(serial, bank);
-    end
-    push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()), 0, 1);
-    wait_frame_done();
+      serial++;
+      /* verilator unroll_disable */ for (int i = 0; i < repeats; i++)
+        push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()));
+      if (!last_same) begin
+        ring   = serial_ring(serial);
+        sector = serial_sector(serial, bank);
+      end
+      push_return(return_word(quadrant, sector, range_in_ring(ring), random_height()), 0, 1);
+      wait_frame_done();
+    end join
   endtask
 
   // The drain is longest with four or more returns to the repeated cell and
@@ -2090,44 +2155,46 @@ module hmb_tb;
   endfunction
 
   task automatic drain_budget_family(bit wide);
-    int window  = hmb_pkg::WINDOW_DEPTH;
-    int longest = 0;
-    int worst [3];
-    int cases [$][3];
-    int frame = 0;
+    fork begin
+      int window  = hmb_pkg::WINDOW_DEPTH;
+      int longest = 0;
+      int worst [3];
+      int cases [$][3];
+      int frame = 0;
 
-    if (wide) begin
-      for (int distinct = 2 * window - 6; distinct <= 2 * window + 8; distinct++)
-        for (int repeats = 0; repeats <= 8; repeats++)
-          for (int last_same = 0; last_same < 2; last_same++)
-            cases.push_back('{distinct, repeats, last_same});
-    end else begin
-      cases.push_back('{2 * window, 5, 0});
-      cases.push_back('{2 * window + 1, 7, 0});
-      cases.push_back('{2 * window + 3, 4, 1});
-      cases.push_back('{2 * window + 4, 4, 1});
-      cases.push_back('{2 * window + 4, 5, 0});
-      cases.push_back('{2 * window + 5, 5, 0});
-      cases.push_back('{2 * window + 6, 4, 1});
-      cases.push_back('{2 * window + 7, 4, 1});
-    end
-
-    grid_ready_pct = 100;
-    foreach (cases[i]) begin
-      drain_budget_frame(frame % 4, (frame + frame / 4) % 4, cases[i][0], cases[i][1], cases[i][2]);
-      $display("drain family: depth %0d, %0d distinct, %0d repeats, tlast %0s: %0d cycles", window, cases[i][0],
-               cases[i][1], last_name(cases[i][2]), drain_cycles);
-      if (!grid_stalled_frame && drain_cycles > HELD_DRAIN_LIMIT)
-        fail($sformatf("held-token drain took %0d cycles, design limit %0d", drain_cycles, HELD_DRAIN_LIMIT));
-      if (drain_cycles > longest) begin
-        longest = int'(drain_cycles);
-        worst   = cases[i];
+      if (wide) begin
+        /* verilator unroll_disable */ for (int distinct = 2 * window - 6; distinct <= 2 * window + 8; distinct++)
+          for (int repeats = 0; repeats <= 8; repeats++)
+            for (int last_same = 0; last_same < 2; last_same++)
+              cases.push_back('{distinct, repeats, last_same});
+      end else begin
+        cases.push_back('{2 * window, 5, 0});
+        cases.push_back('{2 * window + 1, 7, 0});
+        cases.push_back('{2 * window + 3, 4, 1});
+        cases.push_back('{2 * window + 4, 4, 1});
+        cases.push_back('{2 * window + 4, 5, 0});
+        cases.push_back('{2 * window + 5, 5, 0});
+        cases.push_back('{2 * window + 6, 4, 1});
+        cases.push_back('{2 * window + 7, 4, 1});
       end
-      frame++;
-    end
-    $display("drain family: longest %0d cycles at %0d distinct, %0d repeats, tlast %0s", longest, worst[0], worst[1],
-             last_name(worst[2]));
-    $display("FIGURE drain_family_cycles %0d", longest);
+
+      grid_ready_pct = 100;
+      foreach (cases[i]) begin
+        drain_budget_frame(frame % 4, (frame + frame / 4) % 4, cases[i][0], cases[i][1], cases[i][2]);
+        $display("drain family: depth %0d, %0d distinct, %0d repeats, tlast %0s: %0d cycles", window, cases[i][0],
+                 cases[i][1], last_name(cases[i][2]), drain_cycles);
+        if (!grid_stalled_frame && drain_cycles > HELD_DRAIN_LIMIT)
+          fail($sformatf("held-token drain took %0d cycles, design limit %0d", drain_cycles, HELD_DRAIN_LIMIT));
+        if (drain_cycles > longest) begin
+          longest = int'(drain_cycles);
+          worst   = cases[i];
+        end
+        frame++;
+      end
+      $display("drain family: longest %0d cycles at %0d distinct, %0d repeats, tlast %0s", longest, worst[0], worst[1],
+               last_name(worst[2]));
+      $display("FIGURE drain_family_cycles %0d", longest);
+    end join
   endtask
 
   // ==========================================================================
@@ -2135,24 +2202,26 @@ module hmb_tb;
   // ==========================================================================
 
   task automatic run_backpressure();
-    grid_ready_pct = 50;
-    for (int sector = 0; sector < 4; sector++)
-      for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-        push_firing(quadrant, 8 * sector + quadrant, $urandom_range(2));
-    push_random(200, 3);
-    close_frame();
-    wait_frame_done(60000);
+    fork begin
+      grid_ready_pct = 50;
+      /* verilator unroll_disable */ for (int sector = 0; sector < 4; sector++)
+        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+          push_firing(quadrant, 8 * sector + quadrant, $urandom_range(2));
+      push_random(200, 3);
+      close_frame();
+      wait_frame_done(60000);
 
-    grid_ready_pct = 85;
-    push_random(600, 1);
-    close_frame();
-    wait (frame_closed);
-    while (frame_closed) begin
-      core_cycles($urandom_range(200, 50));
-      grid_stall_left = $urandom_range(60, 1);
-    end
-    wait_frame_done(60000);
-    grid_ready_pct = 100;
+      grid_ready_pct = 85;
+      push_random(600, 1);
+      close_frame();
+      wait (frame_closed);
+      while (frame_closed) begin
+        core_cycles($urandom_range(200, 50));
+        grid_stall_left = $urandom_range(60, 1);
+      end
+      wait_frame_done(60000);
+      grid_ready_pct = 100;
+    end join
   endtask
 
   // ==========================================================================
@@ -2161,19 +2230,21 @@ module hmb_tb;
 
   // First return presented in the first cycle after release
   task automatic first_return_after_core_reset();
-    longint release_cycle;
-    longint wait_cycles;
-    wait (!rst_core_n);
-    wait (rst_core_n);
-    release_cycle    = core_cycle;
-    returns_accepted = 0;
-    push_return(return_word(1, 9, range_in_ring(9), -180));
-    wait (returns_accepted > 0 && frame_open);
-    wait_cycles = last_accept_cycle - release_cycle;
-    $display("first return accepted %0d cycles after core reset release", wait_cycles);
-    if (wait_cycles < SWEEP_CYCLES || wait_cycles > FIRST_ACCEPT_LIMIT)
-      fail($sformatf("first return accepted %0d cycles after core reset, expected %0d to %0d",
-                     wait_cycles, SWEEP_CYCLES, FIRST_ACCEPT_LIMIT));
+    fork begin
+      longint release_cycle;
+      longint wait_cycles;
+      wait (!rst_core_n);
+      wait (rst_core_n);
+      release_cycle    = core_cycle;
+      returns_accepted = 0;
+      push_return(return_word(1, 9, range_in_ring(9), -180));
+      wait (returns_accepted > 0 && frame_open);
+      wait_cycles = last_accept_cycle - release_cycle;
+      $display("first return accepted %0d cycles after core reset release", wait_cycles);
+      if (wait_cycles < SWEEP_CYCLES || wait_cycles > FIRST_ACCEPT_LIMIT)
+        fail($sformatf("first return accepted %0d cycles after core reset, expected %0d to %0d",
+                       wait_cycles, SWEEP_CYCLES, FIRST_ACCEPT_LIMIT));
+    end join
   endtask
 
   // --------------------------------------------------------------------------
@@ -2199,35 +2270,39 @@ module hmb_tb;
   // which this is called (half 0) or just after the core edge that follows
   // it (half 1)
   task automatic pulse_resets(reset_kind_t which, int half);
-    if (half) begin
-      @(posedge clk_core);
-      #(drive_delay_ns);
-    end
-    if (which != RESET_CTRL) begin
-      rst_core_n = 1'b0;
-      core_reset_state();
-    end
-    if (which != RESET_CORE) begin
-      rst_ctrl_n = 1'b0;
-      axil_idle();
-    end
-    core_cycles(2);
-    rst_core_n = 1'b1;
-    core_cycles(2);
-    rst_ctrl_n = 1'b1;
+    fork begin
+      if (half) begin
+        @(posedge clk_core);
+        #(drive_delay_ns);
+      end
+      if (which != RESET_CTRL) begin
+        rst_core_n = 1'b0;
+        core_reset_state();
+      end
+      if (which != RESET_CORE) begin
+        rst_ctrl_n = 1'b0;
+        axil_idle();
+      end
+      core_cycles(2);
+      rst_core_n = 1'b1;
+      core_cycles(2);
+      rst_ctrl_n = 1'b1;
+    end join
   endtask
 
   // tready falls at the edge at which the core reset takes effect, the
   // second that samples the pin low. Called just after the pin falls.
   task automatic tready_fall_check(string what);
-    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
-      @(posedge clk_core);
-      @(negedge clk_core);
-      if (edge_count == 1 && s_axis_ret_tready !== 1'b1)
-        fail($sformatf("%s: s_axis_ret_tready fell before the core reset took effect", what));
-      if (edge_count == 2 && s_axis_ret_tready !== 1'b0)
-        fail($sformatf("%s: s_axis_ret_tready still high after the core reset took effect", what));
-    end
+    fork begin
+      /* verilator unroll_disable */ for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+        @(posedge clk_core);
+        @(negedge clk_core);
+        if (edge_count == 1 && s_axis_ret_tready !== 1'b1)
+          fail($sformatf("%s: s_axis_ret_tready fell before the core reset took effect", what));
+        if (edge_count == 2 && s_axis_ret_tready !== 1'b0)
+          fail($sformatf("%s: s_axis_ret_tready still high after the core reset took effect", what));
+      end
+    end join
   endtask
 
   // One reset meets one request on an idle port. Control edges are counted
@@ -2239,306 +2314,312 @@ module hmb_tb;
   // transfers. The control reset takes effect at control edge 2 and ends at
   // edge 4.
   task automatic reset_port_case(reset_kind_t which, int half, request_t kind, int lead);
-    logic [11:0] address     = (kind == REQUEST_STATUS) ? ADDR_STATUS : ADDR_OBSTACLE;
-    logic [31:0] old_value   = 32'h100 + $urandom_range(255);
-    logic [31:0] new_value   = 32'h200 + $urandom_range(255);
-    bit          writes      = kind inside {REQUEST_ADDRESS, REQUEST_DATA, REQUEST_WRITE};
-    bit          reads       = kind inside {REQUEST_READ, REQUEST_STATUS};
-    bit          core_reset  = which != RESET_CTRL;
-    bit          second_sent = 0;
-    bit          finished    = 0;
-    bit          address_fire;
-    bit          data_fire;
-    bit          read_fire;
-    bit          idle_ready;
-    bit          done;
-    int          accept_edge;
-    int          write_count;
-    int          read_count;
-    int          reopen_count = -1;
-    longint      reopen_edge  = -1;
-    longint      close_edge   = -1;
-    longint      taken_edge;
-    longint      answer_edge;
-    logic [31:0] expected;
-    logic [31:0] data;
-    string       what;
+    fork begin
+      logic [11:0] address     = (kind == REQUEST_STATUS) ? ADDR_STATUS : ADDR_OBSTACLE;
+      logic [31:0] old_value   = 32'h100 + $urandom_range(255);
+      logic [31:0] new_value   = 32'h200 + $urandom_range(255);
+      bit          writes      = kind inside {REQUEST_ADDRESS, REQUEST_DATA, REQUEST_WRITE};
+      bit          reads       = kind inside {REQUEST_READ, REQUEST_STATUS};
+      bit          core_reset  = which != RESET_CTRL;
+      bit          second_sent = 0;
+      bit          finished    = 0;
+      bit          address_fire;
+      bit          data_fire;
+      bit          read_fire;
+      bit          idle_ready;
+      bit          done;
+      int          accept_edge;
+      int          write_count;
+      int          read_count;
+      int          reopen_count = -1;
+      longint      reopen_edge  = -1;
+      longint      close_edge   = -1;
+      longint      taken_edge;
+      longint      answer_edge;
+      logic [31:0] expected;
+      logic [31:0] data;
+      string       what;
 
-    what = $sformatf("%s reset in half %0d, %s after edge %0d", which.name(), half, kind.name(), lead);
-    reg_write(ADDR_OBSTACLE, old_value);
-    core_cycles(8);
-    if (s_axis_ret_tready !== 1'b1 || port_state != PORT_OPEN)
-      fail($sformatf("%s: port or return stream not idle at the start", what));
-    write_count    = write_responses;
-    read_count     = read_responses;
-    s_axil_awaddr  = ADDR_OBSTACLE;
-    s_axil_wdata   = new_value;
-    s_axil_wstrb   = 4'hF;
-    s_axil_araddr  = address;
-    s_axil_bready  = 1'b1;
-    s_axil_rready  = 1'b1;
+      what = $sformatf("%s reset in half %0d, %s after edge %0d", which.name(), half, kind.name(), lead);
+      reg_write(ADDR_OBSTACLE, old_value);
+      core_cycles(8);
+      if (s_axis_ret_tready !== 1'b1 || port_state != PORT_OPEN)
+        fail($sformatf("%s: port or return stream not idle at the start", what));
+      write_count    = write_responses;
+      read_count     = read_responses;
+      s_axil_awaddr  = ADDR_OBSTACLE;
+      s_axil_wdata   = new_value;
+      s_axil_wstrb   = 4'hF;
+      s_axil_araddr  = address;
+      s_axil_bready  = 1'b1;
+      s_axil_rready  = 1'b1;
 
-    ctrl_edge();
-    for (int n = -5; n < 800 && !finished; n++) begin
-      if (n == 0) begin
-        fork
-          pulse_resets(which, half);
-          begin
-            if (half) begin
-              @(posedge clk_core);
-              #(drive_delay_ns);
+      ctrl_edge();
+      /* verilator unroll_disable */ for (int n = -5; n < 800 && !finished; n++) begin
+        if (n == 0) begin
+          fork
+            pulse_resets(which, half);
+            begin
+              if (half) begin
+                @(posedge clk_core);
+                #(drive_delay_ns);
+              end
+              if (core_reset)
+                tready_fall_check(what);
             end
-            if (core_reset)
-              tready_fall_check(what);
-          end
-        join_none
+          join_none
+        end
+        if (n == lead) begin
+          s_axil_awvalid = kind inside {REQUEST_ADDRESS, REQUEST_WRITE};
+          s_axil_wvalid  = kind inside {REQUEST_DATA, REQUEST_WRITE};
+          s_axil_arvalid = reads;
+        end
+        if (reopen_count >= 0 && n > reopen_count && n > lead && !second_sent) begin
+          s_axil_wvalid  = s_axil_wvalid || kind == REQUEST_ADDRESS;
+          s_axil_awvalid = s_axil_awvalid || kind == REQUEST_DATA;
+          second_sent    = 1;
+        end
+
+        // Done once the pins have risen and, after a core reset, the port has
+        // opened again and every request has its answer
+        if (which == RESET_CTRL)
+          finished = n >= 4;
+        else
+          finished = reopen_count >= 0 && n >= reopen_count + 2 &&
+                     (which == RESET_BOTH || !writes || write_responses > write_count) &&
+                     (which == RESET_BOTH || !reads || read_responses > read_count);
+        if (finished)
+          break;
+
+        ctrl_sample();
+        address_fire = s_axil_awvalid && s_axil_awready === 1'b1;
+        data_fire    = s_axil_wvalid && s_axil_wready === 1'b1;
+        read_fire    = s_axil_arvalid && s_axil_arready === 1'b1;
+
+        // Ready of a channel that the request does not use, as left by edge n
+        idle_ready = writes ? s_axil_arready === 1'b1 : s_axil_awready === 1'b1 && s_axil_wready === 1'b1;
+        if (n <= 1 && !idle_ready)
+          fail($sformatf("%s: readies low after control edge %0d, before the reset could close them", what, n));
+        if (n == 2) begin
+          close_edge = core_cycle - 1;
+          if (idle_ready)
+            fail($sformatf("%s: readies still high after control edge 2", what));
+        end
+        if (which == RESET_CTRL && n == 3 && idle_ready)
+          fail($sformatf("%s: readies high after control edge 3, while the control reset is in effect", what));
+        if (core_reset && n > 2 && idle_ready && reopen_count < 0) begin
+          reopen_count = n;
+          reopen_edge  = core_cycle - 1;
+        end
+
+        ctrl_edge();
+        if (address_fire)
+          s_axil_awvalid = 1'b0;
+        if (data_fire)
+          s_axil_wvalid = 1'b0;
+        if (read_fire)
+          s_axil_arvalid = 1'b0;
       end
-      if (n == lead) begin
-        s_axil_awvalid = kind inside {REQUEST_ADDRESS, REQUEST_WRITE};
-        s_axil_wvalid  = kind inside {REQUEST_DATA, REQUEST_WRITE};
-        s_axil_arvalid = reads;
-      end
-      if (reopen_count >= 0 && n > reopen_count && n > lead && !second_sent) begin
-        s_axil_wvalid  = s_axil_wvalid || kind == REQUEST_ADDRESS;
-        s_axil_awvalid = s_axil_awvalid || kind == REQUEST_DATA;
-        second_sent    = 1;
+      axil_idle();
+      if (!finished)
+        fail($sformatf("%s: no answer or the port never opened again", what));
+      write_count = write_responses - write_count;
+      read_count  = read_responses - read_count;
+      taken_edge  = writes ? write_taken_edge : read_taken_edge;
+      answer_edge = writes ? bvalid_rise_edge : rvalid_rise_edge;
+
+      // An access in the first cycle after the control reset ends is taken at
+      // the next control edge
+      if (which == RESET_CTRL) begin
+        axil_read(ADDR_OBSTACLE, data, done, 0, accept_edge);
+        if (!done || accept_edge != 1)
+          fail($sformatf("%s: read after the reset taken on control edge %0d, expected 1", what, accept_edge));
       end
 
-      // Done once the pins have risen and, after a core reset, the port has
-      // opened again and every request has its answer
-      if (which == RESET_CTRL)
-        finished = n >= 4;
+      // No further answer
+      repeat (6)
+        ctrl_edge();
+
+      // A request that the register file met before the core reset took effect
+      // is answered before the port opens again, and the reset then restores
+      // the default. One held over the sweep is answered after it. A control
+      // reset drops a request without an answer.
+      if (which == RESET_CORE) begin
+        if (writes && write_count != 1)
+          fail($sformatf("%s: %0d write responses, expected exactly one", what, write_count));
+        if (reads && read_count != 1)
+          fail($sformatf("%s: %0d read responses, expected exactly one", what, read_count));
+        if ((writes || reads) && taken_edge == close_edge && answer_edge < reopen_edge)
+          fail($sformatf("%s: request taken at the closing edge answered before the sweep ended", what));
+      end else if (write_count > 1 || read_count > 1)
+        fail($sformatf("%s: %0d write and %0d read responses", what, write_count, read_count));
+
+      if (reads && read_count > 0) begin
+        if (which == RESET_CORE && answer_edge >= reopen_edge)
+          expected = (kind == REQUEST_STATUS) ? 32'h1 : 32'(OBSTACLE_RESET);
+        else
+          expected = (kind == REQUEST_STATUS) ? 32'h1 : old_value;
+        if (kind == REQUEST_STATUS && (read_response & 32'h7) !== expected)
+          fail($sformatf("%s: read returned %08h, expected %08h under mask 00000007", what, read_response, expected));
+        if (kind == REQUEST_READ && read_response !== expected)
+          fail($sformatf("%s: read returned %08h, expected %08h", what, read_response, expected));
+      end
+
+      reg_read(ADDR_OBSTACLE, data);
+      if (which == RESET_CORE && writes && answer_edge >= reopen_edge)
+        expected = new_value;
+      else if (core_reset)
+        expected = 32'(OBSTACLE_RESET);
+      else if (writes && (write_count > 0 || data === new_value))
+        expected = new_value;
       else
-        finished = reopen_count >= 0 && n >= reopen_count + 2 &&
-                   (which == RESET_BOTH || !writes || write_responses > write_count) &&
-                   (which == RESET_BOTH || !reads || read_responses > read_count);
-      if (finished)
-        break;
+        expected = old_value;
+      if (data !== expected)
+        fail($sformatf("%s: OBSTACLE reads %08h, expected %08h", what, data, expected));
+      shadow_store(ADDR_OBSTACLE, data);
 
-      ctrl_sample();
-      address_fire = s_axil_awvalid && s_axil_awready === 1'b1;
-      data_fire    = s_axil_wvalid && s_axil_wready === 1'b1;
-      read_fire    = s_axil_arvalid && s_axil_arready === 1'b1;
-
-      // Ready of a channel that the request does not use, as left by edge n
-      idle_ready = writes ? s_axil_arready === 1'b1 : s_axil_awready === 1'b1 && s_axil_wready === 1'b1;
-      if (n <= 1 && !idle_ready)
-        fail($sformatf("%s: readies low after control edge %0d, before the reset could close them", what, n));
-      if (n == 2) begin
-        close_edge = core_cycle - 1;
-        if (idle_ready)
-          fail($sformatf("%s: readies still high after control edge 2", what));
-      end
-      if (which == RESET_CTRL && n == 3 && idle_ready)
-        fail($sformatf("%s: readies high after control edge 3, while the control reset is in effect", what));
-      if (core_reset && n > 2 && idle_ready && reopen_count < 0) begin
-        reopen_count = n;
-        reopen_edge  = core_cycle - 1;
-      end
-
-      ctrl_edge();
-      if (address_fire)
-        s_axil_awvalid = 1'b0;
-      if (data_fire)
-        s_axil_wvalid = 1'b0;
-      if (read_fire)
-        s_axil_arvalid = 1'b0;
-    end
-    axil_idle();
-    if (!finished)
-      fail($sformatf("%s: no answer or the port never opened again", what));
-    write_count = write_responses - write_count;
-    read_count  = read_responses - read_count;
-    taken_edge  = writes ? write_taken_edge : read_taken_edge;
-    answer_edge = writes ? bvalid_rise_edge : rvalid_rise_edge;
-
-    // An access in the first cycle after the control reset ends is taken at
-    // the next control edge
-    if (which == RESET_CTRL) begin
-      axil_read(ADDR_OBSTACLE, data, done, 0, accept_edge);
-      if (!done || accept_edge != 1)
-        fail($sformatf("%s: read after the reset taken on control edge %0d, expected 1", what, accept_edge));
-    end
-
-    // No further answer
-    repeat (6)
-      ctrl_edge();
-
-    // A request that the register file met before the core reset took effect
-    // is answered before the port opens again, and the reset then restores
-    // the default. One held over the sweep is answered after it. A control
-    // reset drops a request without an answer.
-    if (which == RESET_CORE) begin
-      if (writes && write_count != 1)
-        fail($sformatf("%s: %0d write responses, expected exactly one", what, write_count));
-      if (reads && read_count != 1)
-        fail($sformatf("%s: %0d read responses, expected exactly one", what, read_count));
-      if ((writes || reads) && taken_edge == close_edge && answer_edge < reopen_edge)
-        fail($sformatf("%s: request taken at the closing edge answered before the sweep ended", what));
-    end else if (write_count > 1 || read_count > 1)
-      fail($sformatf("%s: %0d write and %0d read responses", what, write_count, read_count));
-
-    if (reads && read_count > 0) begin
-      if (which == RESET_CORE && answer_edge >= reopen_edge)
-        expected = (kind == REQUEST_STATUS) ? 32'h1 : 32'(OBSTACLE_RESET);
+      if (which != RESET_CORE)
+        $display("%s: %0d write and %0d read responses, OBSTACLE %03h", what, write_count, read_count, data);
+      else if (writes || reads)
+        $display("%s: taken %0d cycles after the closing edge, answered %0d cycles after the port opened %0d cycles after the pin rose",
+                 what, taken_edge - close_edge, answer_edge - reopen_edge, reopen_edge - core_release_cycle);
       else
-        expected = (kind == REQUEST_STATUS) ? 32'h1 : old_value;
-      if (kind == REQUEST_STATUS && (read_response & 32'h7) !== expected)
-        fail($sformatf("%s: read returned %08h, expected %08h under mask 00000007", what, read_response, expected));
-      if (kind == REQUEST_READ && read_response !== expected)
-        fail($sformatf("%s: read returned %08h, expected %08h", what, read_response, expected));
-    end
-
-    reg_read(ADDR_OBSTACLE, data);
-    if (which == RESET_CORE && writes && answer_edge >= reopen_edge)
-      expected = new_value;
-    else if (core_reset)
-      expected = 32'(OBSTACLE_RESET);
-    else if (writes && (write_count > 0 || data === new_value))
-      expected = new_value;
-    else
-      expected = old_value;
-    if (data !== expected)
-      fail($sformatf("%s: OBSTACLE reads %08h, expected %08h", what, data, expected));
-    shadow_store(ADDR_OBSTACLE, data);
-
-    if (which != RESET_CORE)
-      $display("%s: %0d write and %0d read responses, OBSTACLE %03h", what, write_count, read_count, data);
-    else if (writes || reads)
-      $display("%s: taken %0d cycles after the closing edge, answered %0d cycles after the port opened %0d cycles after the pin rose",
-               what, taken_edge - close_edge, answer_edge - reopen_edge, reopen_edge - core_release_cycle);
-    else
-      $display("%s: port opened %0d cycles after the pin rose", what, reopen_edge - core_release_cycle);
+        $display("%s: port opened %0d cycles after the pin rose", what, reopen_edge - core_release_cycle);
+    end join
   endtask
 
   task automatic reset_port_sweep(reset_kind_t which);
-    request_t kinds [6] = '{REQUEST_NONE, REQUEST_ADDRESS, REQUEST_DATA, REQUEST_WRITE, REQUEST_READ, REQUEST_STATUS};
-    int       last_lead = (which == RESET_CORE) ? 2 : -1;
-    for (int half = 0; half < 2; half++) begin
-      reset_port_case(which, half, REQUEST_NONE, 0);
-      foreach (kinds[k]) begin
-        if (kinds[k] == REQUEST_NONE)
-          continue;
-        if (which != RESET_CORE && !(kinds[k] inside {REQUEST_WRITE, REQUEST_READ}))
-          continue;
-        for (int lead = -4; lead <= last_lead; lead++)
-          reset_port_case(which, half, kinds[k], lead);
+    fork begin
+      request_t kinds [6] = '{REQUEST_NONE, REQUEST_ADDRESS, REQUEST_DATA, REQUEST_WRITE, REQUEST_READ, REQUEST_STATUS};
+      int       last_lead = (which == RESET_CORE) ? 2 : -1;
+      /* verilator unroll_disable */ for (int half = 0; half < 2; half++) begin
+        reset_port_case(which, half, REQUEST_NONE, 0);
+        foreach (kinds[k]) begin
+          if (kinds[k] == REQUEST_NONE)
+            continue;
+          if (which != RESET_CORE && !(kinds[k] inside {REQUEST_WRITE, REQUEST_READ}))
+            continue;
+          /* verilator unroll_disable */ for (int lead = -4; lead <= last_lead; lead++)
+            reset_port_case(which, half, kinds[k], lead);
+        end
       end
-    end
+    end join
   endtask
 
   task automatic run_resets();
-    logic [31:0] data;
-    bit          done;
-    int          accept_edge;
-    logic [31:0] old_obstacle;
-    logic [31:0] new_obstacle;
+    fork begin
+      logic [31:0] data;
+      bit          done;
+      int          accept_edge;
+      logic [31:0] old_obstacle;
+      logic [31:0] new_obstacle;
 
-    // Each reset alone against every request, in each cycle of a transfer
-    reset_port_sweep(RESET_CORE);
-    reset_port_sweep(RESET_CTRL);
+      // Each reset alone against every request, in each cycle of a transfer
+      reset_port_sweep(RESET_CORE);
+      reset_port_sweep(RESET_CTRL);
 
-    // Core reset alone in mid-frame
-    reg_write(ADDR_OBSTACLE, 32'h050);
-    reg_write(ADDR_POWER, 32'h5);
-    for (int sector = 0; sector < 8; sector++)
-      for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-        push_firing(quadrant, sector);
-    wait (returns_accepted >= 300);
-    fork
-      first_return_after_core_reset();
-      begin
+      // Core reset alone in mid-frame
+      reg_write(ADDR_OBSTACLE, 32'h050);
+      reg_write(ADDR_POWER, 32'h5);
+      /* verilator unroll_disable */ for (int sector = 0; sector < 8; sector++)
+        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+          push_firing(quadrant, sector);
+      wait (returns_accepted >= 300);
+      fork
+        first_return_after_core_reset();
+        begin
+          core_reset_pulse();
+          axil_read(ADDR_OBSTACLE, data, done, 0, accept_edge);
+          if (!done || data !== 32'h028)
+            fail($sformatf("OBSTACLE reads %08h after core reset, expected 00000028", data));
+        end
+      join
+      reg_check(ADDR_POWER);
+      push_random(300);
+      close_frame();
+      wait_frame_done();
+
+      // Core reset alone from idle
+      core_cycles(100);
+      fork
+        first_return_after_core_reset();
         core_reset_pulse();
-        axil_read(ADDR_OBSTACLE, data, done, 0, accept_edge);
-        if (!done || data !== 32'h028)
-          fail($sformatf("OBSTACLE reads %08h after core reset, expected 00000028", data));
-      end
-    join
-    reg_check(ADDR_POWER);
-    push_random(300);
-    close_frame();
-    wait_frame_done();
-
-    // Core reset alone from idle
-    core_cycles(100);
-    fork
-      first_return_after_core_reset();
-      core_reset_pulse();
-    join
-    push_random(100);
-    close_frame();
-    wait_frame_done();
-
-    // Core reset alone while the grid streams out
-    push_random(400);
-    close_frame();
-    wait (frame_closed && beat_index >= 300);
-    core_reset_pulse();
-    core_cycles(4);
-    wait_ready();
-    push_random(200);
-    close_frame();
-    wait_frame_done();
-
-    // Core reset at its minimum length while the grid streams, the pin
-    // falling and rising early, midway and late in the core cycle, so that
-    // neither edge of the pin may move m_axis_grid_tvalid between clock edges
-    for (int step = 0; step < 3; step++) begin
+      join
       push_random(100);
       close_frame();
-      wait (frame_closed && beat_index >= 200 + 300 * step);
-      @(posedge clk_core);
-      #((0.1 + 0.35 * step) * period_ns);
-      if (m_axis_grid_tvalid !== 1'b1)
-        fail("grid not streaming when the core reset pin fell");
-      rst_core_n = 1'b0;
-      core_reset_state();
-      #(2.0 * period_ns);
-      rst_core_n = 1'b1;
+      wait_frame_done();
+
+      // Core reset alone while the grid streams out
+      push_random(400);
+      close_frame();
+      wait (frame_closed && beat_index >= 300);
+      core_reset_pulse();
+      core_cycles(4);
       wait_ready();
-    end
-    push_random(200);
-    close_frame();
-    wait_frame_done();
+      push_random(200);
+      close_frame();
+      wait_frame_done();
 
-    // Control reset alone during a write, returns flowing
-    reg_write(ADDR_RING_BOUND + 4 * 10, 32'd2600);
-    for (int sector = 16; sector < 22; sector++)
-      for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-        push_firing(quadrant, sector);
-    wait (returns_accepted >= 200);
-    old_obstacle = shadow_read(ADDR_OBSTACLE);
-    new_obstacle = 32'h0A0 + $urandom_range(63);
-    fork
-      axil_write(ADDR_OBSTACLE, new_obstacle, 4'hF, 0, done);
-      begin
-        repeat ($urandom_range(3))
+      // Core reset at its minimum length while the grid streams, the pin
+      // falling and rising early, midway and late in the core cycle, so that
+      // neither edge of the pin may move m_axis_grid_tvalid between clock edges
+      /* verilator unroll_disable */ for (int step = 0; step < 3; step++) begin
+        push_random(100);
+        close_frame();
+        wait (frame_closed && beat_index >= 200 + 300 * step);
+        @(posedge clk_core);
+        #((0.1 + 0.35 * step) * period_ns);
+        if (m_axis_grid_tvalid !== 1'b1)
+          fail("grid not streaming when the core reset pin fell");
+        rst_core_n = 1'b0;
+        core_reset_state();
+        #(2.0 * period_ns);
+        rst_core_n = 1'b1;
+        wait_ready();
+      end
+      push_random(200);
+      close_frame();
+      wait_frame_done();
+
+      // Control reset alone during a write, returns flowing
+      reg_write(ADDR_RING_BOUND + 4 * 10, 32'd2600);
+      /* verilator unroll_disable */ for (int sector = 16; sector < 22; sector++)
+        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+          push_firing(quadrant, sector);
+      wait (returns_accepted >= 200);
+      old_obstacle = shadow_read(ADDR_OBSTACLE);
+      new_obstacle = 32'h0A0 + $urandom_range(63);
+      fork
+        axil_write(ADDR_OBSTACLE, new_obstacle, 4'hF, 0, done);
+        begin
+          repeat ($urandom_range(3))
+            @(posedge clk_ctrl);
+          ctrl_reset_pulse();
+          axil_read(ADDR_OBSTACLE, data, done, 0, accept_edge);
+          if (!done || accept_edge < 0 || accept_edge > CTRL_ACCEPT_EDGE)
+            fail($sformatf("read after control reset accepted on edge %0d, expected by %0d",
+                           accept_edge, CTRL_ACCEPT_EDGE));
+          if (data !== old_obstacle && data !== new_obstacle)
+            fail($sformatf("OBSTACLE reads %08h after a dropped write, expected %08h or %08h",
+                           data, old_obstacle, new_obstacle));
+          shadow_store(ADDR_OBSTACLE, data);
+        end
+      join
+      reg_check(ADDR_POWER);
+      reg_check(ADDR_RING_BOUND + 4 * 10);
+
+      // Control reset alone during a read
+      fork
+        axil_read(ADDR_ID, data, done, 1, accept_edge);
+        begin
           @(posedge clk_ctrl);
-        ctrl_reset_pulse();
-        axil_read(ADDR_OBSTACLE, data, done, 0, accept_edge);
-        if (!done || accept_edge < 0 || accept_edge > CTRL_ACCEPT_EDGE)
-          fail($sformatf("read after control reset accepted on edge %0d, expected by %0d",
-                         accept_edge, CTRL_ACCEPT_EDGE));
-        if (data !== old_obstacle && data !== new_obstacle)
-          fail($sformatf("OBSTACLE reads %08h after a dropped write, expected %08h or %08h",
-                         data, old_obstacle, new_obstacle));
-        shadow_store(ADDR_OBSTACLE, data);
-      end
-    join
-    reg_check(ADDR_POWER);
-    reg_check(ADDR_RING_BOUND + 4 * 10);
-
-    // Control reset alone during a read
-    fork
-      axil_read(ADDR_ID, data, done, 1, accept_edge);
-      begin
-        @(posedge clk_ctrl);
-        ctrl_reset_pulse();
-      end
-    join
-    reg_check(ADDR_ID);
-    close_frame();
-    wait_frame_done();
+          ctrl_reset_pulse();
+        end
+      join
+      reg_check(ADDR_ID);
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   // ==========================================================================
@@ -2546,88 +2627,90 @@ module hmb_tb;
   // ==========================================================================
 
   task automatic run_resetboth();
-    bit done;
+    fork begin
+      bit done;
 
-    // Both resets together against writes and reads
-    reset_port_sweep(RESET_BOTH);
+      // Both resets together against writes and reads
+      reset_port_sweep(RESET_BOTH);
 
-    for (int phase = 0; phase < 4; phase++) begin
-      int state = (phase + seed) % 4;
+      /* verilator unroll_disable */ for (int phase = 0; phase < 4; phase++) begin
+        int state = (phase + seed) % 4;
 
-      // Random start state
-      reg_write(ADDR_STEP, 32'h100 + $urandom_range(255));
-      push_random($urandom_range(600, 100));
-      if (state == 1 || state == 3)
-        close_frame();
-      if (state == 1) begin
-        int beats = $urandom_range(1500);
-        wait (frame_closed && beat_index >= beats);
-      end
-      else if (state == 2)
-        wait_returns_sent();
-      else
-        core_cycles($urandom_range(200, 20));
-
-      // Both resets, asserted at a quarter step of the control cycle
-      fork
-        if (state != 2)
-          begin
-            bit write_done;
-            axil_write(ADDR_OBSTACLE, 32'h1FF, 4'hF, $urandom_range(2), write_done);
-          end
-        begin
-          @(posedge clk_ctrl);
-          #(0.5 * period_ns * phase + 0.25 * period_ns);
-          rst_core_n = 1'b0;
-          rst_ctrl_n = 1'b0;
-          axil_idle();
-          core_reset_state();
-          #(2.0 * period_ns);
-          rst_core_n = 1'b1;
-          #(2.0 * period_ns);
-          rst_ctrl_n = 1'b1;
+        // Random start state
+        reg_write(ADDR_STEP, 32'h100 + $urandom_range(255));
+        push_random($urandom_range(600, 100));
+        if (state == 1 || state == 3)
+          close_frame();
+        if (state == 1) begin
+          int beats = $urandom_range(1500);
+          wait (frame_closed && beat_index >= beats);
         end
-      join
-      $display("%0.1f ns both resets in phase %0d from state %0d", $realtime, phase, state);
+        else if (state == 2)
+          wait_returns_sent();
+        else
+          core_cycles($urandom_range(200, 20));
 
-      // Recovery
-      wait_ready();
-      reg_check(ADDR_ID);
-      reg_check(ADDR_POWER);
+        // Both resets, asserted at a quarter step of the control cycle
+        fork
+          if (state != 2)
+            begin
+              bit write_done;
+              axil_write(ADDR_OBSTACLE, 32'h1FF, 4'hF, $urandom_range(2), write_done);
+            end
+          begin
+            @(posedge clk_ctrl);
+            #(0.5 * period_ns * phase + 0.25 * period_ns);
+            rst_core_n = 1'b0;
+            rst_ctrl_n = 1'b0;
+            axil_idle();
+            core_reset_state();
+            #(2.0 * period_ns);
+            rst_core_n = 1'b1;
+            #(2.0 * period_ns);
+            rst_ctrl_n = 1'b1;
+          end
+        join
+        $display("%0.1f ns both resets in phase %0d from state %0d", $realtime, phase, state);
+
+        // Recovery
+        wait_ready();
+        reg_check(ADDR_ID);
+        reg_check(ADDR_POWER);
+        reg_check(ADDR_OBSTACLE);
+        reg_check(ADDR_STEP);
+        reg_check(ADDR_RING_BOUND + 4 * (5 + phase));
+        status_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0);
+        push_random(150);
+        close_frame();
+        wait_frame_done();
+      end
+
+      // Shift mode scrambles every flop, so outputs are not judged until
+      // both resets have acted again in functional mode
+      checks_on = 0;
+      test_mode = 1'b1;
+      scan_en   = 1'b1;
+      /* verilator unroll_disable */ for (int shift = 0; shift < 64; shift++) begin
+        @(posedge clk_core);
+        #(drive_delay_ns);
+        scan_in = 20'($urandom);
+        if (shift == 20)
+          rst_core_n = 1'b0;
+        if (shift == 24)
+          rst_core_n = 1'b1;
+      end
+      if ($isunknown(scan_out))
+        fail("scan_out unknown in shift mode");
+      scan_en   = 1'b0;
+      test_mode = 1'b0;
+      scan_in   = '0;
+      core_reset_state();
+      start_up();
       reg_check(ADDR_OBSTACLE);
-      reg_check(ADDR_STEP);
-      reg_check(ADDR_RING_BOUND + 4 * (5 + phase));
-      status_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0);
       push_random(150);
       close_frame();
       wait_frame_done();
-    end
-
-    // Shift mode scrambles every flop, so outputs are not judged until
-    // both resets have acted again in functional mode
-    checks_on = 0;
-    test_mode = 1'b1;
-    scan_en   = 1'b1;
-    for (int shift = 0; shift < 64; shift++) begin
-      @(posedge clk_core);
-      #(drive_delay_ns);
-      scan_in = 20'($urandom);
-      if (shift == 20)
-        rst_core_n = 1'b0;
-      if (shift == 24)
-        rst_core_n = 1'b1;
-    end
-    if ($isunknown(scan_out))
-      fail("scan_out unknown in shift mode");
-    scan_en   = 1'b0;
-    test_mode = 1'b0;
-    scan_in   = '0;
-    core_reset_state();
-    start_up();
-    reg_check(ADDR_OBSTACLE);
-    push_random(150);
-    close_frame();
-    wait_frame_done();
+    end join
   endtask
 
   // ==========================================================================
@@ -2635,87 +2718,89 @@ module hmb_tb;
   // ==========================================================================
 
   task automatic run_bist();
-    logic [31:0] status;
-    int          polls = 0;
-    bit          running_seen = 0;
-    bit          second_start = 0;
-    longint      start_cycle;
+    fork begin
+      logic [31:0] status;
+      int          polls = 0;
+      bit          running_seen = 0;
+      bit          second_start = 0;
+      longint      start_cycle;
 
-    status_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0);
+      status_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0);
 
-    // Start refused while a frame is open and while it drains
-    push_random(300);
-    wait_returns_sent();
-    reg_write(ADDR_BIST_CTRL, 32'h1);
-    status_expect(ADDR_BIST_STATUS, 32'h0000_0007, 32'h0000_0004);
-    close_frame();
-    wait (frame_closed && beat_index >= 100);
-    reg_write(ADDR_BIST_CTRL, 32'h1);
-    status_expect(ADDR_BIST_STATUS, 32'h0000_0007, 32'h0000_0004);
-    wait_frame_done();
-    core_cycles(200);
+      // Start refused while a frame is open and while it drains
+      push_random(300);
+      wait_returns_sent();
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      status_expect(ADDR_BIST_STATUS, 32'h0000_0007, 32'h0000_0004);
+      close_frame();
+      wait (frame_closed && beat_index >= 100);
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      status_expect(ADDR_BIST_STATUS, 32'h0000_0007, 32'h0000_0004);
+      wait_frame_done();
+      core_cycles(200);
 
-    // Start from idle, with returns waiting
-    reg_write(ADDR_BIST_CTRL, 32'h1);
-    start_cycle = core_cycle;
-    core_cycles(8);
-    returns_accepted = 0;
-    push_random(50);
-    do begin
-      reg_read(ADDR_BIST_STATUS, status);
-      polls++;
-      if (status[0]) begin
-        running_seen = 1;
-        if (returns_accepted != 0)
-          fail("return accepted while BIST runs");
-        if (status[2] && !second_start)
-          fail("BIST_STATUS flags an ignored start after an accepted start");
-      end
-      if (polls == 4 && status[0]) begin
-        second_start = 1;
-        reg_write(ADDR_BIST_CTRL, 32'h1);
-        status_expect(ADDR_BIST_STATUS, 32'h0000_0004, 32'h0000_0004);
-      end
-      core_cycles(100);
-    end while (!status[1] && core_cycle - start_cycle < 8000);
+      // Start from idle, with returns waiting
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      start_cycle = core_cycle;
+      core_cycles(8);
+      returns_accepted = 0;
+      push_random(50);
+      do begin
+        reg_read(ADDR_BIST_STATUS, status);
+        polls++;
+        if (status[0]) begin
+          running_seen = 1;
+          if (returns_accepted != 0)
+            fail("return accepted while BIST runs");
+          if (status[2] && !second_start)
+            fail("BIST_STATUS flags an ignored start after an accepted start");
+        end
+        if (polls == 4 && status[0]) begin
+          second_start = 1;
+          reg_write(ADDR_BIST_CTRL, 32'h1);
+          status_expect(ADDR_BIST_STATUS, 32'h0000_0004, 32'h0000_0004);
+        end
+        core_cycles(100);
+      end while (!status[1] && core_cycle - start_cycle < 8000);
 
-    $display("BIST done after about %0d cycles, status %08h", core_cycle - start_cycle, status);
-    if (!running_seen)
-      fail("BIST_STATUS never showed BIST running");
-    if (status[1:0] !== 2'b10)
-      fail($sformatf("BIST_STATUS %08h, expected done and not running", status));
-    if (status[19:4] !== 16'h0)
-      fail($sformatf("BIST fail bits %04h", status[19:4]));
+      $display("BIST done after about %0d cycles, status %08h", core_cycle - start_cycle, status);
+      if (!running_seen)
+        fail("BIST_STATUS never showed BIST running");
+      if (status[1:0] !== 2'b10)
+        fail($sformatf("BIST_STATUS %08h, expected done and not running", status));
+      if (status[19:4] !== 16'h0)
+        fail($sformatf("BIST fail bits %04h", status[19:4]));
 
-    // Banks clear afterwards
-    close_frame();
-    wait_frame_done();
+      // Banks clear afterwards
+      close_frame();
+      wait_frame_done();
 
-    // Second start after a frame, every partition busy for the whole run
-    reg_write(ADDR_BIST_CTRL, 32'h1);
-    start_cycle = core_cycle;
-    do begin
-      reg_read(ADDR_BIST_STATUS, status);
-      if (status[0])
-        status_expect(ADDR_STATUS, 32'h0000_00F0, 32'h0000_00F0);
-      core_cycles(100);
-    end while (!status[1] && core_cycle - start_cycle < 4800);
-    if (status[1])
-      fail($sformatf("second BIST done after %0d cycles, a full run takes about 5130", core_cycle - start_cycle));
-    bist_end_trace(start_cycle + BIST_TRACE_START, "second BIST");
-    do begin
-      reg_read(ADDR_BIST_STATUS, status);
-      core_cycles(100);
-    end while (!status[1] && core_cycle - start_cycle < 8000);
-    $display("second BIST done after about %0d cycles, status %08h", core_cycle - start_cycle, status);
-    if (status[19:0] !== 20'h2)
-      fail($sformatf("BIST_STATUS %08h after the second run, expected 00000002", status));
-    close_frame();
-    wait_frame_done();
+      // Second start after a frame, every partition busy for the whole run
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      start_cycle = core_cycle;
+      do begin
+        reg_read(ADDR_BIST_STATUS, status);
+        if (status[0])
+          status_expect(ADDR_STATUS, 32'h0000_00F0, 32'h0000_00F0);
+        core_cycles(100);
+      end while (!status[1] && core_cycle - start_cycle < 4800);
+      if (status[1])
+        fail($sformatf("second BIST done after %0d cycles, a full run takes about 5130", core_cycle - start_cycle));
+      bist_end_trace(start_cycle + BIST_TRACE_START, "second BIST");
+      do begin
+        reg_read(ADDR_BIST_STATUS, status);
+        core_cycles(100);
+      end while (!status[1] && core_cycle - start_cycle < 8000);
+      $display("second BIST done after about %0d cycles, status %08h", core_cycle - start_cycle, status);
+      if (status[19:0] !== 20'h2)
+        fail($sformatf("BIST_STATUS %08h after the second run, expected 00000002", status));
+      close_frame();
+      wait_frame_done();
 
-    // Test mode with scan_en low, in a frame and in a run
-    test_mode_frame();
-    test_mode_bist();
+      // Test mode with scan_en low, in a frame and in a run
+      test_mode_frame();
+      test_mode_bist();
+    end join
   endtask
 
   // ==========================================================================
@@ -2825,37 +2910,41 @@ module hmb_tb;
   `undef HMB_FAULT_SITE
 
   task automatic plant_fault(int site, fault_kind_t kind);
-    fault_site = site;
-    fault_kind = kind;
-    -> fault_change;
-    core_cycles(1);
+    fork begin
+      fault_site = site;
+      fault_kind = kind;
+      -> fault_change;
+      core_cycles(1);
+    end join
   endtask
 
   // A start that is not taken would leave the last run's status in place,
   // so the run must be seen running for its full length
   task automatic bist_expect(logic [15:0] fail_expected, string what);
-    logic [31:0] status;
-    logic [31:0] status_expected;
-    bit          running_seen = 0;
-    longint      start_cycle;
-    longint      cycles;
+    fork begin
+      logic [31:0] status;
+      logic [31:0] status_expected;
+      bit          running_seen = 0;
+      longint      start_cycle;
+      longint      cycles;
 
-    reg_write(ADDR_BIST_CTRL, 32'h1);
-    start_cycle = core_cycle;
-    do begin
-      core_cycles(100);
-      reg_read(ADDR_BIST_STATUS, status);
-      if (status[0])
-        running_seen = 1;
-    end while (!status[1] && core_cycle - start_cycle < BIST_RUN_LIMIT);
-    cycles = core_cycle - start_cycle;
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      start_cycle = core_cycle;
+      do begin
+        core_cycles(100);
+        reg_read(ADDR_BIST_STATUS, status);
+        if (status[0])
+          running_seen = 1;
+      end while (!status[1] && core_cycle - start_cycle < BIST_RUN_LIMIT);
+      cycles = core_cycle - start_cycle;
 
-    status_expected = {12'h0, fail_expected, 4'h2};
-    $display("%0.1f ns %s: BIST_STATUS %08h after about %0d cycles", $realtime, what, status, cycles);
-    if (!running_seen || cycles < BIST_RUN_CYCLES)
-      fail($sformatf("%s: BIST not seen running for a full run, done after %0d cycles", what, cycles));
-    if (status !== status_expected)
-      fail($sformatf("%s: BIST_STATUS %08h, expected %08h", what, status, status_expected));
+      status_expected = {12'h0, fail_expected, 4'h2};
+      $display("%0.1f ns %s: BIST_STATUS %08h after about %0d cycles", $realtime, what, status, cycles);
+      if (!running_seen || cycles < BIST_RUN_CYCLES)
+        fail($sformatf("%s: BIST not seen running for a full run, done after %0d cycles", what, cycles));
+      if (status !== status_expected)
+        fail($sformatf("%s: BIST_STATUS %08h, expected %08h", what, status, status_expected));
+    end join
   endtask
 `endif
 
@@ -2950,28 +3039,30 @@ module hmb_tb;
 `endif
 
   task automatic run_bistfault();
-`ifdef HMB_BIST_FAULTS
-    int          first_site = 0;
-    int          last_site  = 15;
-    fault_kind_t kinds [2]  = '{FAULT_STUCK, FAULT_COUPLING};
-    string       where;
+    fork begin
+  `ifdef HMB_BIST_FAULTS
+      int          first_site = 0;
+      int          last_site  = 15;
+      fault_kind_t kinds [2]  = '{FAULT_STUCK, FAULT_COUPLING};
+      string       where;
 
-    void'($value$plusargs("first_site=%d", first_site));
-    void'($value$plusargs("last_site=%d", last_site));
-    status_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0);
+      void'($value$plusargs("first_site=%d", first_site));
+      void'($value$plusargs("last_site=%d", last_site));
+      status_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0);
 
-    for (int site = first_site; site <= last_site; site++) begin
-      foreach (kinds[k]) begin
-        where = $sformatf("partition %0d bank %0d %s fault", site / 4, site % 4, fault_name(kinds[k]));
-        plant_fault(site, kinds[k]);
-        bist_expect(16'(1 << site), where);
-        plant_fault(-1, FAULT_NONE);
-        bist_expect(16'h0, {where, " removed"});
+      /* verilator unroll_disable */ for (int site = first_site; site <= last_site; site++) begin
+        foreach (kinds[k]) begin
+          where = $sformatf("partition %0d bank %0d %s fault", site / 4, site % 4, fault_name(kinds[k]));
+          plant_fault(site, kinds[k]);
+          bist_expect(16'(1 << site), where);
+          plant_fault(-1, FAULT_NONE);
+          bist_expect(16'h0, {where, " removed"});
+        end
       end
-    end
-`else
-    fail("test bistfault needs the bench compiled with HMB_BIST_FAULTS");
-`endif
+  `else
+      fail("test bistfault needs the bench compiled with HMB_BIST_FAULTS");
+  `endif
+    end join
   endtask
 
   // ==========================================================================
@@ -2979,200 +3070,208 @@ module hmb_tb;
   // ==========================================================================
 
   task automatic check_all_registers();
-    for (int address = 0; address < 12'h020; address += 4) begin
-      reg_check(12'(address));
-    end
-    for (int ring = 0; ring < ring_count; ring++) begin
-      reg_check(ADDR_RING_BOUND + 12'(4 * ring));
-    end
+    fork begin
+      /* verilator unroll_disable */ for (int address = 0; address < 12'h020; address += 4) begin
+        reg_check(12'(address));
+      end
+      /* verilator unroll_disable */ for (int ring = 0; ring < ring_count; ring++) begin
+        reg_check(ADDR_RING_BOUND + 12'(4 * ring));
+      end
+    end join
   endtask
 
   task automatic write_ring_table(int table_values [64]);
-    for (int ring = 0; ring < ring_count; ring++) begin
-      reg_write(ADDR_RING_BOUND + 12'(4 * ring), 32'(table_values[ring]), 4'hF, ring % 3);
-    end
+    fork begin
+      /* verilator unroll_disable */ for (int ring = 0; ring < ring_count; ring++) begin
+        reg_write(ADDR_RING_BOUND + 12'(4 * ring), 32'(table_values[ring]), 4'hF, ring % 3);
+      end
+    end join
   endtask
 
   task automatic ring_table_frame(int table_values [64], int count);
-    int lower;
-    write_ring_table(table_values);
-    reg_write(ADDR_OBSTACLE, $urandom_range(120, 10));
-    reg_write(ADDR_STEP, $urandom_range(200, 20));
-    reg_write(ADDR_GROUND, 32'($urandom_range(1023)));
-    push_random(count);
-    for (int ring = 0; ring < ring_count; ring++) begin
-      lower = table_values[ring];
-      push_return(return_word($urandom_range(3), $urandom_range(31), lower, random_height()));
-      if (lower > 0)
-        push_return(return_word($urandom_range(3), $urandom_range(31), lower - 1, random_height()));
-    end
-    close_frame();
-    wait_frame_done();
+    fork begin
+      int lower;
+      write_ring_table(table_values);
+      reg_write(ADDR_OBSTACLE, $urandom_range(120, 10));
+      reg_write(ADDR_STEP, $urandom_range(200, 20));
+      reg_write(ADDR_GROUND, 32'($urandom_range(1023)));
+      push_random(count);
+      /* verilator unroll_disable */ for (int ring = 0; ring < ring_count; ring++) begin
+        lower = table_values[ring];
+        push_return(return_word($urandom_range(3), $urandom_range(31), lower, random_height()));
+        if (lower > 0)
+          push_return(return_word($urandom_range(3), $urandom_range(31), lower - 1, random_height()));
+      end
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   task automatic run_registers();
-    logic [31:0] data;
-    int          table_values [64];
-    int          position;
-    logic [11:0] writable [4] = '{ADDR_POWER, ADDR_OBSTACLE, ADDR_STEP, ADDR_GROUND};
+    fork begin
+      logic [31:0] data;
+      int          table_values [64];
+      int          position;
+      logic [11:0] writable [4] = '{ADDR_POWER, ADDR_OBSTACLE, ADDR_STEP, ADDR_GROUND};
 
-    // Reset values
-    check_all_registers();
-    status_expect(ADDR_STATUS, 32'hFFFF_F0F7, 32'h0000_0001);
+      // Reset values
+      check_all_registers();
+      status_expect(ADDR_STATUS, 32'hFFFF_F0F7, 32'h0000_0001);
 
-    // Read and write with every write order
-    foreach (table_values[ring])
-      table_values[ring] = 256 * ring;
-    foreach (writable[i]) begin
-      reg_write(writable[i], 32'hFFFF_FFFF, 4'hF, i % 3);
-      reg_check(writable[i]);
-      reg_write(writable[i], 32'h0, 4'hF, (i + 1) % 3);
-      reg_check(writable[i]);
-      reg_write(writable[i], $urandom, 4'hF, (i + 2) % 3);
-      reg_check(writable[i]);
-    end
-    for (int ring = 0; ring < ring_count; ring++) begin
-      reg_write(ADDR_RING_BOUND + 12'(4 * ring), $urandom, 4'hF, ring % 3);
-    end
-    check_all_registers();
+      // Read and write with every write order
+      foreach (table_values[ring])
+        table_values[ring] = 256 * ring;
+      foreach (writable[i]) begin
+        reg_write(writable[i], 32'hFFFF_FFFF, 4'hF, i % 3);
+        reg_check(writable[i]);
+        reg_write(writable[i], 32'h0, 4'hF, (i + 1) % 3);
+        reg_check(writable[i]);
+        reg_write(writable[i], $urandom, 4'hF, (i + 2) % 3);
+        reg_check(writable[i]);
+      end
+      /* verilator unroll_disable */ for (int ring = 0; ring < ring_count; ring++) begin
+        reg_write(ADDR_RING_BOUND + 12'(4 * ring), $urandom, 4'hF, ring % 3);
+      end
+      check_all_registers();
 
-    // Byte strobes
-    for (int lane = 0; lane < 4; lane++) begin
-      reg_write(ADDR_OBSTACLE, $urandom, 4'(1 << lane));
-      reg_check(ADDR_OBSTACLE);
-      reg_write(ADDR_RING_BOUND + 12'h40, $urandom, 4'(1 << lane));
-      reg_check(ADDR_RING_BOUND + 12'h40);
-    end
-    reg_write(ADDR_STEP, $urandom, 4'h0);
-    reg_check(ADDR_STEP);
+      // Byte strobes
+      /* verilator unroll_disable */ for (int lane = 0; lane < 4; lane++) begin
+        reg_write(ADDR_OBSTACLE, $urandom, 4'(1 << lane));
+        reg_check(ADDR_OBSTACLE);
+        reg_write(ADDR_RING_BOUND + 12'h40, $urandom, 4'(1 << lane));
+        reg_check(ADDR_RING_BOUND + 12'h40);
+      end
+      reg_write(ADDR_STEP, $urandom, 4'h0);
+      reg_check(ADDR_STEP);
 
-    // Unmapped and read-only addresses, low address bits ignored
-    reg_write(12'h020, 32'hFFFF_FFFF);
-    reg_write(12'h0FC, 32'hFFFF_FFFF);
-    reg_write(12'h200, 32'hFFFF_FFFF);
-    reg_write(12'hFFC, 32'hFFFF_FFFF);
-    reg_write(ADDR_ID, 32'h0);
-    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
-    reg_write(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
-    reg_write(ADDR_BIST_CTRL, 32'h0);
-    reg_check(12'h020);
-    reg_check(12'h0FC);
-    reg_check(12'h200);
-    reg_check(12'h7F0);
-    reg_check(12'hFFC);
-    reg_check(ADDR_OBSTACLE + 12'h3);
-    reg_write(ADDR_STEP + 12'h2, 32'h155);
-    reg_check(ADDR_STEP + 12'h1);
-    check_all_registers();
-    status_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0);
+      // Unmapped and read-only addresses, low address bits ignored
+      reg_write(12'h020, 32'hFFFF_FFFF);
+      reg_write(12'h0FC, 32'hFFFF_FFFF);
+      reg_write(12'h200, 32'hFFFF_FFFF);
+      reg_write(12'hFFC, 32'hFFFF_FFFF);
+      reg_write(ADDR_ID, 32'h0);
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      reg_write(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
+      reg_write(ADDR_BIST_CTRL, 32'h0);
+      reg_check(12'h020);
+      reg_check(12'h0FC);
+      reg_check(12'h200);
+      reg_check(12'h7F0);
+      reg_check(12'hFFC);
+      reg_check(ADDR_OBSTACLE + 12'h3);
+      reg_write(ADDR_STEP + 12'h2, 32'h155);
+      reg_check(ADDR_STEP + 12'h1);
+      check_all_registers();
+      status_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0);
 
-    // Power state forces the root gates open
-    reg_write(ADDR_POWER, 32'hA);
-    core_cycles(8);
-    status_expect(ADDR_STATUS, 32'h0000_0F00, 32'h0000_0A00);
-    reg_write(ADDR_POWER, 32'h0);
-    core_cycles(40);
-    status_expect(ADDR_STATUS, 32'h0000_0FF7, 32'h0000_0001);
+      // Power state forces the root gates open
+      reg_write(ADDR_POWER, 32'hA);
+      core_cycles(8);
+      status_expect(ADDR_STATUS, 32'h0000_0F00, 32'h0000_0A00);
+      reg_write(ADDR_POWER, 32'h0);
+      core_cycles(40);
+      status_expect(ADDR_STATUS, 32'h0000_0FF7, 32'h0000_0001);
 
-    // Random ready on the responses
-    axil_random_ready = 1;
-    reg_write(ADDR_GROUND, $urandom);
-    reg_check(ADDR_GROUND);
-    reg_check(ADDR_ID);
-    axil_random_ready = 0;
+      // Random ready on the responses
+      axil_random_ready = 1;
+      reg_write(ADDR_GROUND, $urandom);
+      reg_check(ADDR_GROUND);
+      reg_check(ADDR_ID);
+      axil_random_ready = 0;
 
-    // All boundaries zero, so ring 63 is 16384 wide with shift 10
-    foreach (table_values[ring])
-      table_values[ring] = 0;
-    ring_table_frame(table_values, 250);
+      // All boundaries zero, so ring 63 is 16384 wide with shift 10
+      foreach (table_values[ring])
+        table_values[ring] = 0;
+      ring_table_frame(table_values, 250);
 
-    // All boundaries equal and above zero
-    foreach (table_values[ring])
-      table_values[ring] = 9000;
-    ring_table_frame(table_values, 250);
+      // All boundaries equal and above zero
+      foreach (table_values[ring])
+        table_values[ring] = 9000;
+      ring_table_frame(table_values, 250);
 
-    // Widths 1, 16, 17 and 2048, steps back and B[0] above zero
-    table_values[0] = 100;
-    table_values[1] = 101;
-    table_values[2] = 117;
-    table_values[3] = 134;
-    table_values[4] = 2182;
-    position = 2182;
-    for (int ring = 5; ring < ring_count; ring++) begin
-      position += $urandom_range(230, 1);
-      table_values[ring] = position;
-    end
-    table_values[20] = table_values[19] - 40;
-    table_values[41] = table_values[38];
-    table_values[63] = 16383;
-    ring_table_frame(table_values, 400);
+      // Widths 1, 16, 17 and 2048, steps back and B[0] above zero
+      table_values[0] = 100;
+      table_values[1] = 101;
+      table_values[2] = 117;
+      table_values[3] = 134;
+      table_values[4] = 2182;
+      position = 2182;
+      /* verilator unroll_disable */ for (int ring = 5; ring < ring_count; ring++) begin
+        position += $urandom_range(230, 1);
+        table_values[ring] = position;
+      end
+      table_values[20] = table_values[19] - 40;
+      table_values[41] = table_values[38];
+      table_values[63] = 16383;
+      ring_table_frame(table_values, 400);
 
-    // Wide first and last rings, with moments that push the cell radius
-    // past both ends of the range, so the clamps act
-    table_values[0] = 0;
-    for (int ring = 1; ring < ring_count; ring++)
-      table_values[ring] = 14000;
-    table_values[63] = 4096;
-    write_ring_table(table_values);
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
-      push_return(return_word(quadrant, 5, 0, 100));
-      push_return(return_word(quadrant, 5, 4095, -99));
-      push_return(return_word(quadrant, 6, 15000, 100));
-      push_return(return_word(quadrant, 6, 14400, -99));
-      push_return(return_word(quadrant, 7, 15000, -150));
-    end
-    push_random(200);
-    close_frame();
-    wait_frame_done();
+      // Wide first and last rings, with moments that push the cell radius
+      // past both ends of the range, so the clamps act
+      table_values[0] = 0;
+      /* verilator unroll_disable */ for (int ring = 1; ring < ring_count; ring++)
+        table_values[ring] = 14000;
+      table_values[63] = 4096;
+      write_ring_table(table_values);
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++) begin
+        push_return(return_word(quadrant, 5, 0, 100));
+        push_return(return_word(quadrant, 5, 4095, -99));
+        push_return(return_word(quadrant, 6, 15000, 100));
+        push_return(return_word(quadrant, 6, 14400, -99));
+        push_return(return_word(quadrant, 7, 15000, -150));
+      end
+      push_random(200);
+      close_frame();
+      wait_frame_done();
 
-    // Boundary written while the front end is busy with other rings
-    foreach (table_values[ring])
-      table_values[ring] = 256 * ring;
-    write_ring_table(table_values);
-    for (int sector = 0; sector < sector_count; sector++)
-      for (int ring = 0; ring < 30; ring++)
-        push_return(return_word(sector % 4, sector, range_in_ring(ring), ground_height(256 * ring)));
-    core_cycles(100);
-    reg_write(ADDR_RING_BOUND + 12'(4 * 40), 32'd10000);
-    if (returns_idle())
-      fail("front end idle before the boundary write completed");
-    wait_returns_sent();
-    for (int sector = 0; sector < sector_count; sector++)
-      for (int ring = 38; ring < 42; ring++)
-        push_return(return_word(sector % 4, sector, range_in_ring(ring), ground_height(256 * ring)));
-    close_frame();
-    wait_frame_done();
-    check_all_registers();
+      // Boundary written while the front end is busy with other rings
+      foreach (table_values[ring])
+        table_values[ring] = 256 * ring;
+      write_ring_table(table_values);
+      /* verilator unroll_disable */ for (int sector = 0; sector < sector_count; sector++)
+        for (int ring = 0; ring < 30; ring++)
+          push_return(return_word(sector % 4, sector, range_in_ring(ring), ground_height(256 * ring)));
+      core_cycles(100);
+      reg_write(ADDR_RING_BOUND + 12'(4 * 40), 32'd10000);
+      if (returns_idle())
+        fail("front end idle before the boundary write completed");
+      wait_returns_sent();
+      /* verilator unroll_disable */ for (int sector = 0; sector < sector_count; sector++)
+        for (int ring = 38; ring < 42; ring++)
+          push_return(return_word(sector % 4, sector, range_in_ring(ring), ground_height(256 * ring)));
+      close_frame();
+      wait_frame_done();
+      check_all_registers();
 
-    // Boundary written while a full window stalls the link, so the front
-    // end still holds returns when the update is ready to apply. Ring 60
-    // lies above every return of the frame.
-    for (int round = 0; round < 4; round++)
-      push_same_bank(1, 31, 32);
-    core_cycles(40);
-    reg_write(ADDR_RING_BOUND + 12'(4 * 60), 32'(256 * 60 + 100));
-    if (returns_idle())
-      fail("front end idle before the boundary write completed");
-    close_frame();
-    wait_frame_done();
-    reg_check(ADDR_RING_BOUND + 12'(4 * 60));
+      // Boundary written while a full window stalls the link, so the front
+      // end still holds returns when the update is ready to apply. Ring 60
+      // lies above every return of the frame.
+      /* verilator unroll_disable */ for (int round = 0; round < 4; round++)
+        push_same_bank(1, 31, 32);
+      core_cycles(40);
+      reg_write(ADDR_RING_BOUND + 12'(4 * 60), 32'(256 * 60 + 100));
+      if (returns_idle())
+        fail("front end idle before the boundary write completed");
+      close_frame();
+      wait_frame_done();
+      reg_check(ADDR_RING_BOUND + 12'(4 * 60));
 
-    // Boundary write answered only after its update, with the link stalled
-    // for a few cycles and for longer
-    ring_bound_order_frame(20);
-    ring_bound_order_frame(40);
+      // Boundary write answered only after its update, with the link stalled
+      // for a few cycles and for longer
+      ring_bound_order_frame(20);
+      ring_bound_order_frame(40);
 
-    // Classes on the fit threshold, GROUND odd and even with each bit
-    // both ways
-    foreach (table_values[ring])
-      table_values[ring] = 256 * ring;
-    write_ring_table(table_values);
-    boundary_frame(5, 20, -199);
-    boundary_frame(40, 60, 198);
-    boundary_frame(341, 170, -300);
+      // Classes on the fit threshold, GROUND odd and even with each bit
+      // both ways
+      foreach (table_values[ring])
+        table_values[ring] = 256 * ring;
+      write_ring_table(table_values);
+      boundary_frame(5, 20, -199);
+      boundary_frame(40, 60, 198);
+      boundary_frame(341, 170, -300);
 
-    // RING_BOUND read against its update edge
-    ring_bound_read_edge();
+      // RING_BOUND read against its update edge
+      ring_bound_read_edge();
+    end join
   endtask
 
   // RING_BOUND[5] goes from 0x500 to 0x507 while returns to distinct cells
@@ -3182,56 +3281,58 @@ module hmb_tb;
   // new boundary, and returns accepted after it fall in rings 4 and 5 of the
   // new table.
   task automatic ring_bound_order_frame(int write_cycle);
-    logic [11:0] address  = ADDR_RING_BOUND + 12'h14;
-    int          quadrant = 2;
-    int          bank     = 1;
-    int          ring;
-    int          count;
-    int          refused  = 0;
-    bit          done;
-    int          accept_edge;
-    logic [31:0] data;
+    fork begin
+      logic [11:0] address  = ADDR_RING_BOUND + 12'h14;
+      int          quadrant = 2;
+      int          bank     = 1;
+      int          ring;
+      int          count;
+      int          refused  = 0;
+      bit          done;
+      int          accept_edge;
+      logic [31:0] data;
 
-    reg_write(address, 32'h500);
-    core_cycles(8);
-    count = returns_accepted;
+      reg_write(address, 32'h500);
+      core_cycles(8);
+      count = returns_accepted;
 
-    // The first return is presented just after a control edge, so the
-    // write is too
-    ctrl_sample();
-    for (int i = 0; i < 64; i++) begin
-      ring = 10 + i / 8;
-      push_return(return_word(quadrant, bank_sector(ring, bank, i % 8), range_in_ring(ring), random_height()));
-    end
-    @(posedge clk_core);
-    for (int cycle = 0; cycle < write_cycle; cycle++) begin
-      @(negedge clk_core);
-      if (s_axis_ret_tready !== 1'b1)
-        refused++;
-    end
-    @(posedge clk_core);
-    #(drive_delay_ns);
-    $display("ring bound order: %0d returns accepted and %0d cycles refused by cycle %0d", returns_accepted - count,
-             refused, write_cycle);
+      // The first return is presented just after a control edge, so the
+      // write is too
+      ctrl_sample();
+      /* verilator unroll_disable */ for (int i = 0; i < 64; i++) begin
+        ring = 10 + i / 8;
+        push_return(return_word(quadrant, bank_sector(ring, bank, i % 8), range_in_ring(ring), random_height()));
+      end
+      @(posedge clk_core);
+      /* verilator unroll_disable */ for (int cycle = 0; cycle < write_cycle; cycle++) begin
+        @(negedge clk_core);
+        if (s_axis_ret_tready !== 1'b1)
+          refused++;
+      end
+      @(posedge clk_core);
+      #(drive_delay_ns);
+      $display("ring bound order: %0d returns accepted and %0d cycles refused by cycle %0d", returns_accepted - count,
+               refused, write_cycle);
 
-    axil_write(address, 32'h507, 4'hF, 0, done, 0);
-    if (!done)
-      fail("RING_BOUND[5] write not answered");
-    shadow_store(address, 32'h507);
-    $display("ring bound order: response %0d cycles after the write was taken, %0d after the last return accepted before it",
-             bvalid_rise_edge - write_taken_edge, bvalid_rise_edge - write_last_return);
-    for (int i = 0; i < 3; i++) begin
-      axil_read(address, data, done, 0, accept_edge);
-      if (!done || data !== 32'h507)
-        fail($sformatf("RING_BOUND[5] read %0d after the write's response returned %08h, expected 00000507", i, data));
-    end
+      axil_write(address, 32'h507, 4'hF, 0, done, 0);
+      if (!done)
+        fail("RING_BOUND[5] write not answered");
+      shadow_store(address, 32'h507);
+      $display("ring bound order: response %0d cycles after the write was taken, %0d after the last return accepted before it",
+               bvalid_rise_edge - write_taken_edge, bvalid_rise_edge - write_last_return);
+      /* verilator unroll_disable */ for (int i = 0; i < 3; i++) begin
+        axil_read(address, data, done, 0, accept_edge);
+        if (!done || data !== 32'h507)
+          fail($sformatf("RING_BOUND[5] read %0d after the write's response returned %08h, expected 00000507", i, data));
+      end
 
-    // Ranges 1280 to 1286 are ring 4 of the new table
-    for (int i = 0; i < 16; i++)
-      push_return(return_word(i % 4, $urandom_range(31), 1280 + $urandom_range(13), random_height()));
-    close_frame();
-    wait_frame_done();
-    reg_write(address, 32'h500);
+      // Ranges 1280 to 1286 are ring 4 of the new table
+      /* verilator unroll_disable */ for (int i = 0; i < 16; i++)
+        push_return(return_word(i % 4, $urandom_range(31), 1280 + $urandom_range(13), random_height()));
+      close_frame();
+      wait_frame_done();
+      reg_write(address, 32'h500);
+    end join
   endtask
 
   // RING_BOUND[40] is rewritten while returns to one bank keep the front
@@ -3241,92 +3342,96 @@ module hmb_tb;
   // leaves the updates that fall between two control edges.
   task automatic ring_bound_read_trial(int ahead, int lead, logic [31:0] value, output longint update_edge,
                                        output longint read_edge, output logic [31:0] data);
-    logic [11:0] address   = ADDR_RING_BOUND + 12'(4 * 40);
-    longint      rise_edge = -1;
-    bit          done;
-    bit          read_done;
-    int          accept_edge;
+    fork begin
+      logic [11:0] address   = ADDR_RING_BOUND + 12'(4 * 40);
+      longint      rise_edge = -1;
+      bit          done;
+      bit          read_done;
+      int          accept_edge;
 
-    ctrl_sample();
-    for (int i = 0; i < 4 * ahead + 8; i++)
-      push_return(return_word(2, bank_sector(10 + i / 8, 1, i % 8), range_in_ring(10 + i / 8), random_height()));
-    fork
-      begin
-        repeat (ahead)
-          @(posedge clk_ctrl);
-        axil_write(address, value, 4'hF, 0, done);
-      end
-      begin
-        repeat (ahead + lead)
-          @(posedge clk_ctrl);
-        axil_read(address, data, read_done, 1, accept_edge);
-        read_edge = read_taken_edge;
-        if (!read_done)
-          fail("RING_BOUND[40] read not answered");
-      end
-      begin
-        wait (write_open);
-        for (int cycle = 0; cycle < 400 && rise_edge < 0; cycle++) begin
-          @(negedge clk_core);
-          if (core_cycle > write_taken_edge + 1 && s_axis_ret_tready === 1'b1)
-            rise_edge = core_cycle;
+      ctrl_sample();
+      /* verilator unroll_disable */ for (int i = 0; i < 4 * ahead + 8; i++)
+        push_return(return_word(2, bank_sector(10 + i / 8, 1, i % 8), range_in_ring(10 + i / 8), random_height()));
+      fork
+        begin
+          repeat (ahead)
+            @(posedge clk_ctrl);
+          axil_write(address, value, 4'hF, 0, done);
         end
-      end
-    join
-    if (!done)
-      fail("RING_BOUND[40] write not answered");
-    shadow_store(address, value);
+        begin
+          repeat (ahead + lead)
+            @(posedge clk_ctrl);
+          axil_read(address, data, read_done, 1, accept_edge);
+          read_edge = read_taken_edge;
+          if (!read_done)
+            fail("RING_BOUND[40] read not answered");
+        end
+        begin
+          wait (write_open);
+          /* verilator unroll_disable */ for (int cycle = 0; cycle < 400 && rise_edge < 0; cycle++) begin
+            @(negedge clk_core);
+            if (core_cycle > write_taken_edge + 1 && s_axis_ret_tready === 1'b1)
+              rise_edge = core_cycle;
+          end
+        end
+      join
+      if (!done)
+        fail("RING_BOUND[40] write not answered");
+      shadow_store(address, value);
 
-    update_edge = -1;
-    if (rise_edge > 0 && (rise_edge - write_taken_edge) % 2 == 1 && bvalid_rise_edge == rise_edge + 1)
-      update_edge = rise_edge - 6;
-    wait_returns_sent();
-    core_cycles(60);
+      update_edge = -1;
+      if (rise_edge > 0 && (rise_edge - write_taken_edge) % 2 == 1 && bvalid_rise_edge == rise_edge + 1)
+        update_edge = rise_edge - 6;
+      wait_returns_sent();
+      core_cycles(60);
+    end join
   endtask
 
   // A read returns the boundary that the first core edge after the
   // accepting control edge samples. The read accepted at u - 1 must still
   // see the old value, and the one at u + 1 the new.
   task automatic ring_bound_read_edge();
-    logic [31:0] previous;
-    logic [31:0] value;
-    logic [31:0] data;
-    longint      update_edge;
-    longint      read_edge;
-    longint      offset;
-    int          lead;
-    bit          found = 0;
+    fork begin
+      logic [31:0] previous;
+      logic [31:0] value;
+      logic [31:0] data;
+      longint      update_edge;
+      longint      read_edge;
+      longint      offset;
+      int          lead;
+      bit          found = 0;
 
-    for (int ahead = 0; ahead < 16 && !found; ahead++) begin
-      previous = shadow_read(ADDR_RING_BOUND + 12'(4 * 40));
-      value    = previous ^ 32'h5;
-      ring_bound_read_trial(ahead, 1, value, update_edge, read_edge, data);
-      if (update_edge < 0)
-        continue;
-      offset = update_edge - write_taken_edge;
-
-      for (int step = -1; step <= 1; step += 2) begin
-        lead     = int'((offset + step) / 2);
+      /* verilator unroll_disable */ for (int ahead = 0; ahead < 16 && !found; ahead++) begin
         previous = shadow_read(ADDR_RING_BOUND + 12'(4 * 40));
         value    = previous ^ 32'h5;
-        ring_bound_read_trial(ahead, lead, value, update_edge, read_edge, data);
-        $display("ring bound read: u at write + %0d, read taken at u %s %0d, read %04h, old %04h, new %04h",
-                 offset, (read_edge < update_edge) ? "-" : "+",
-                 (read_edge < update_edge) ? update_edge - read_edge : read_edge - update_edge,
-                 data, previous, value);
+        ring_bound_read_trial(ahead, 1, value, update_edge, read_edge, data);
         if (update_edge < 0)
           continue;
-        if (data !== ((update_edge <= read_edge) ? value : previous))
-          fail($sformatf("RING_BOUND[40] read taken %0d cycles after its update returned %08h, expected %08h",
-                         read_edge - update_edge, data, (update_edge <= read_edge) ? value : previous));
-        else if (read_edge == update_edge - 1)
-          found = 1;
+        offset = update_edge - write_taken_edge;
+
+        /* verilator unroll_disable */ for (int step = -1; step <= 1; step += 2) begin
+          lead     = int'((offset + step) / 2);
+          previous = shadow_read(ADDR_RING_BOUND + 12'(4 * 40));
+          value    = previous ^ 32'h5;
+          ring_bound_read_trial(ahead, lead, value, update_edge, read_edge, data);
+          $display("ring bound read: u at write + %0d, read taken at u %s %0d, read %04h, old %04h, new %04h",
+                   offset, (read_edge < update_edge) ? "-" : "+",
+                   (read_edge < update_edge) ? update_edge - read_edge : read_edge - update_edge,
+                   data, previous, value);
+          if (update_edge < 0)
+            continue;
+          if (data !== ((update_edge <= read_edge) ? value : previous))
+            fail($sformatf("RING_BOUND[40] read taken %0d cycles after its update returned %08h, expected %08h",
+                           read_edge - update_edge, data, (update_edge <= read_edge) ? value : previous));
+          else if (read_edge == update_edge - 1)
+            found = 1;
+        end
       end
-    end
-    if (!found)
-      fail("no RING_BOUND read was taken at the control edge before its update");
-    close_frame();
-    wait_frame_done();
+      if (!found)
+        fail("no RING_BOUND read was taken at the control edge before its update");
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   // ==========================================================================
@@ -3351,7 +3456,7 @@ module hmb_tb;
     shifts[35] = 4;
     shifts[44] = 7;
     shifts[50] = 5;
-    for (int ring = 0; ring < ring_count; ring++) begin
+    /* verilator unroll_disable */ for (int ring = 0; ring < ring_count; ring++) begin
       table_values[ring] = position;
       low  = (shifts[ring] == 0) ? 1 : (1 << (shifts[ring] + 3)) + 1;
       high = (shifts[ring] == 0) ? 16
@@ -3436,7 +3541,7 @@ module hmb_tb;
     reg_write(ADDR_OBSTACLE, 32'd5);
     reg_write(ADDR_STEP, 32'h03C);
     reg_write(ADDR_GROUND, 32'h338);
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+    /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
       for (int sector = 0; sector < sector_count; sector++) begin
         push_return(return_word(quadrant, sector, 100, -200));
         push_return(return_word(quadrant, sector, 123, -200));
@@ -3447,7 +3552,7 @@ module hmb_tb;
       end
     close_frame();
     wait (frame_closed);
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+    /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
       for (int sector = 0; sector < sector_count; sector++)
         if (expected_grid[64 + sector][32 * quadrant +: 2] !== 2'd1)
           fail($sformatf("reference puts flat ground at ring 2 of quadrant %0d sector %0d in class %0d",
@@ -3518,9 +3623,9 @@ module hmb_tb;
     string order    = held_order[pattern];
     int    target;
 
-    for (int i = 0; i <= order.len(); i++) begin
+    /* verilator unroll_disable */ for (int i = 0; i <= order.len(); i++) begin
       if (i == held_lead[pattern]) begin
-        for (int j = 0; j < 4; j++) begin
+        /* verilator unroll_disable */ for (int j = 0; j < 4; j++) begin
           push_return(return_word(quadrant, sector_x, range_in_ring(22), random_height()), quiet);
           quiet = 0;
         end
@@ -3535,11 +3640,13 @@ module hmb_tb;
   endfunction
 
   task automatic held_entry_frame();
-    for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-      for (int pattern = 0; pattern < HELD_PATTERNS; pattern++)
-        push_held_entry(quadrant, (quadrant + pattern) % 4, pattern);
-    close_frame();
-    wait_frame_done();
+    fork begin
+      /* verilator unroll_disable */ for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+        for (int pattern = 0; pattern < HELD_PATTERNS; pattern++)
+          push_held_entry(quadrant, (quadrant + pattern) % 4, pattern);
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   // ==========================================================================
@@ -3551,51 +3658,57 @@ module hmb_tb;
   // the logic runs on in every netlist and only the arrays stand still.
 
   task automatic set_test_mode(logic value);
-    @(posedge clk_core);
-    #(drive_delay_ns);
-    test_mode = value;
+    fork begin
+      @(posedge clk_core);
+      #(drive_delay_ns);
+      test_mode = value;
+    end join
   endtask
 
   // Returns binned in test mode read stale data and lose their writes, so
   // the cleared banks stay cleared and only the later returns are counted
   task automatic test_mode_frame();
-    set_test_mode(1'b1);
-    for (int sector = 0; sector < 4; sector++)
-      for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
-        push_firing(quadrant, 8 * sector + 2 * quadrant, 0, 1);
-    wait_returns_sent();
-    core_cycles(64);
-    status_expect(ADDR_STATUS, 32'h0000_00F0, 32'h0);
-    set_test_mode(1'b0);
-    reference.clear_cells();
-    push_random(200);
-    close_frame();
-    wait_frame_done();
+    fork begin
+      set_test_mode(1'b1);
+      /* verilator unroll_disable */ for (int sector = 0; sector < 4; sector++)
+        for (int quadrant = 0; quadrant < quadrant_count; quadrant++)
+          push_firing(quadrant, 8 * sector + 2 * quadrant, 0, 1);
+      wait_returns_sent();
+      core_cycles(64);
+      status_expect(ADDR_STATUS, 32'h0000_00F0, 32'h0);
+      set_test_mode(1'b0);
+      reference.clear_cells();
+      push_random(200);
+      close_frame();
+      wait_frame_done();
+    end join
   endtask
 
   // Writes of up(r0, w1) that fall in test mode are lost, so up(r1, w0)
   // reads zero there and every bank of every partition fails
   task automatic test_mode_bist();
-    logic [31:0] status;
-    longint      start_cycle;
-    reg_write(ADDR_BIST_CTRL, 32'h1);
-    start_cycle = core_cycle;
-    core_cycles(800);
-    set_test_mode(1'b1);
-    core_cycles(200);
-    set_test_mode(1'b0);
-    do begin
-      core_cycles(100);
-      reg_read(ADDR_BIST_STATUS, status);
-    end while (!status[1] && core_cycle - start_cycle < 4800);
-    bist_end_trace(start_cycle + BIST_TRACE_START + 4, "BIST with test mode");
-    while (!status[1] && core_cycle - start_cycle < 8000) begin
-      core_cycles(100);
-      reg_read(ADDR_BIST_STATUS, status);
-    end
-    $display("BIST with test mode done after about %0d cycles, status %08h", core_cycle - start_cycle, status);
-    if (status !== 32'h000F_FFF2)
-      fail($sformatf("BIST_STATUS %08h after a run with lost writes, expected 000FFFF2", status));
+    fork begin
+      logic [31:0] status;
+      longint      start_cycle;
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+      start_cycle = core_cycle;
+      core_cycles(800);
+      set_test_mode(1'b1);
+      core_cycles(200);
+      set_test_mode(1'b0);
+      do begin
+        core_cycles(100);
+        reg_read(ADDR_BIST_STATUS, status);
+      end while (!status[1] && core_cycle - start_cycle < 4800);
+      bist_end_trace(start_cycle + BIST_TRACE_START + 4, "BIST with test mode");
+      while (!status[1] && core_cycle - start_cycle < 8000) begin
+        core_cycles(100);
+        reg_read(ADDR_BIST_STATUS, status);
+      end
+      $display("BIST with test mode done after about %0d cycles, status %08h", core_cycle - start_cycle, status);
+      if (status !== 32'h000F_FFF2)
+        fail($sformatf("BIST_STATUS %08h after a run with lost writes, expected 000FFFF2", status));
+    end join
   endtask
 
   // ==========================================================================
@@ -3666,27 +3779,29 @@ module hmb_tb;
   // the two runs that call this start their traces two control cycles
   // apart, so between them they sample one core cycle in four.
   task automatic bist_end_trace(longint from_cycle, string what);
-    logic [31:0] status;
-    bit          done;
-    int          accept_edge;
-    int          samples   = 0;
-    bit          busy_seen = 0;
+    fork begin
+      logic [31:0] status;
+      bit          done;
+      int          accept_edge;
+      int          samples   = 0;
+      bit          busy_seen = 0;
 
-    while (core_cycle < from_cycle)
-      ctrl_edge();
-    do begin
-      axil_read(ADDR_STATUS, status, done, 0, accept_edge);
-      samples++;
-      if (status[7:4] == 4'hF)
-        busy_seen = 1;
-      if (!(status[7:4] inside {4'h0, 4'hF}) || !(status[11:8] inside {4'h0, 4'hF}))
-        fail($sformatf("%s: STATUS %08h, the partitions leave BIST out of step", what, status));
-    end while (status[11:4] != 8'h0 && samples < 100);
-    $display("%s: partitions idle after %0d STATUS samples", what, samples);
-    if (!busy_seen)
-      fail($sformatf("%s: STATUS trace began after the partitions left BIST", what));
-    if (status[11:4] != 8'h0)
-      fail($sformatf("%s: STATUS %08h after %0d samples, partitions not idle", what, status, samples));
+      while (core_cycle < from_cycle)
+        ctrl_edge();
+      do begin
+        axil_read(ADDR_STATUS, status, done, 0, accept_edge);
+        samples++;
+        if (status[7:4] == 4'hF)
+          busy_seen = 1;
+        if (!(status[7:4] inside {4'h0, 4'hF}) || !(status[11:8] inside {4'h0, 4'hF}))
+          fail($sformatf("%s: STATUS %08h, the partitions leave BIST out of step", what, status));
+      end while (status[11:4] != 8'h0 && samples < 100);
+      $display("%s: partitions idle after %0d STATUS samples", what, samples);
+      if (!busy_seen)
+        fail($sformatf("%s: STATUS trace began after the partitions left BIST", what));
+      if (status[11:4] != 8'h0)
+        fail($sformatf("%s: STATUS %08h after %0d samples, partitions not idle", what, status, samples));
+    end join
   endtask
 
   // ==========================================================================
