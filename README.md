@@ -175,7 +175,7 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (below); 100 min 26 s on 15 cores from a clean checkout at commit 4207761, beside a `make signoff` (92 min 46 s at 0c69f4a) (28 min 52 s at commit 5ab337e, before the bench grew by the reset and handshake checks) |
+| `make ci` | the test command: everything that CI runs (below); 22 min 55 s on 15 cores from a clean checkout at commit 94ab916, beside a `make signoff` (100 min 26 s at 4207761, when one function of the bench's C++ took about ten minutes to compile in each of its builds) |
 | `make test` | model self-checks; `signoff` lock, design, bench, coverage and mutants on both levels |
 | `make flow-ci` | hmb_part through global placement, with the constraint, macro, supply and floorplan checks |
 | `make early` | `signoff run --early` on both levels |
