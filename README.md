@@ -43,7 +43,7 @@ are of the current RTL.
 | Quarter-load power ratio | at most 40% | 44.49% (missed; route13: 44.46%, route12: 45.01%, route11: 51.03%) | route14, `make power-ratios` |
 | Partition views against flat timing, per interface class | at most 20 ps optimistic | 17 ps at most (partition-output setup -3 ps; route13: 43 ps, missed) | route14, `make interface-compare` |
 | Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 28 / 17; partition 29 / 18 | sign-off's mutants check in `make ci` on commit 4207761 (top at 0c69f4a, before the bench check of 0471c8e: 28 / 16; release 1.1's RTL: top 28 / 19, run mutants03). Of the new control survivors, 106 (`read_take` inverted in the ring group's load) is killed by the check of 0471c8e; 104 and 108 (`read_take` stuck at 1 in the loads of `read_ring` and `read_high`) change no output, because `read_word` cannot change between the take and the slave's sampling of the data |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 28 / 17; partition 29 / 18 | sign-off's mutants check in `make ci` on commit 4207761, the same on 94ab916 (top at 0c69f4a, before the bench check of 0471c8e: 28 / 16; release 1.1's RTL: top 28 / 19, run mutants03). Of the new control survivors, 106 (`read_take` inverted in the ring group's load) is killed by the check of 0471c8e; 104 and 108 (`read_take` stuck at 1 in the loads of `read_ring` and `read_high`) change no output, because `read_word` cannot change between the take and the slave's sampling of the data |
 | Scan shift, every chain | pass | hmb_part pass (4 chains through their lock-up latches); hmb_top pass (20 chains, 39,527 flops, 16 lock-up latches) | hmb_part route13, hmb_top route14, `make scan-shift` on sign-off's netlists |
 | Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | hmb_part route13, hmb_top route14, `make xcheck` on sign-off's netlists |
 | Memory BIST passes on the final netlist | pass | pass at both levels (`final/test=bist`, from three random starts and from all ones) | hmb_part route13, hmb_top route14, sign-off's gate-level simulation in the whole runs |
