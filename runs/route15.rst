@@ -134,8 +134,29 @@ hmb_part    ECO round 1       04:27 to 05:31; the clock split of the
                               the other copy gate), one endpoint each;
                               electrical, routing, antenna and parasitics
                               pass
-hmb_part    ECO round 2       from 05:31, running
-hmb_top     final, ECO        waits for the partition's judged views
+hmb_part    ECO round 2       started 05:31, stopped in its detailed
+                              route by the end of the session's time, and
+                              run again from its start, 07:33 to 08:11; the
+                              ECO's fanout repair put 3 buffers on 2 nets
+                              over the fanout limit of 8 (13 and 10
+                              loads), which took the reset recovery to
+                              -1.268 ns in the ECO's estimate until setup
+                              repair resized 10 cells; 27 hold buffers.
+                              Sign-off: setup met, but removal at the
+                              fast corner in shift mode -0.040 ns on 8
+                              of 388 endpoints (``rst_core_n`` through
+                              the test-mode reset mux to
+                              ``u_drain.u_fit.out_result[19]``), where
+                              the ECO's own timing had read +0.023 ns
+                              after repair
+hmb_part    ECO round 3       08:11 to 08:38; 2 cells sized up, 7 hold
+                              buffers, 32 nets routed again, 0 violations.
+                              Sign-off passes every judged check: worst
+                              setup +0.073 ns (slow, ``cfg_obstacle[0]``
+                              to a copy gate's enable), hold +0.028 ns
+                              (fast), removal in shift mode +0.116 ns
+                              (fast); eco is round 3
+hmb_top     final, ECO        from 08:38, on the views of ECO round 3
 ==========  ================  ===========================================
 
 .. figure:: images/route15_hmb_part_route.png
