@@ -88,7 +88,17 @@ set split_master [[ord::get_db] findMaster sg13g2_buf_8]
 set split_tile   [expr {150 * [$block getDbUnitsPerMicron]}]
 set split_index  0
 foreach name [dict keys $slow_clock_nets] {
-  set buffers [hmb_split_clock_net $block $split_master [$block findNet $name] 8 eco$split_index $split_tile]
+  # A later round starts its count again, and the database refuses an
+  # instance name that an earlier round's split holds, so the tag takes a
+  # round suffix where eco0 and the rest are taken (run route15, the top's
+  # second round stopped there)
+  set tag   eco$split_index
+  set round 0
+  while {[$block findInst clk_split_${tag}_0] ne "NULL"} {
+    incr round
+    set tag eco${split_index}r$round
+  }
+  set buffers [hmb_split_clock_net $block $split_master [$block findNet $name] 8 $tag $split_tile]
   utl::info FLW 962 "clock net $name split behind $buffers sg13g2_buf_8"
   incr split_index
 }

@@ -10,10 +10,21 @@
 # it sits away from its leaf's other registers, so the leaf split put a
 # buffer of its own ahead of it behind a leaf net of 0.26 ns slew. A
 # register more than the goal over the mean is moved onto the output net of
-# the nearest buffer above it whose output arrives no later than half the
-# goal over the mean, with room under the fanout limit and no clock gate
-# between; a buffer left without loads is removed. Arrivals are the timer's
+# the nearest buffer above it whose output arrives no later than the goal
+# over the mean, with room under the fanout limit and no clock gate between;
+# a buffer left without loads is removed. Arrivals are the timer's
 # latest, on the extraction read before, so the slow corner's.
+#
+# The mean is the clock's mean arrival over all its registers, as sign-off
+# takes it, not over the port registers alone. In run route15 the top's 195
+# port registers of clk_core averaged 3.519 ns in the ECO's timing (with the
+# late derate), while sign-off's mean over all 8,106 registers was 3.152 ns
+# (without it), so the ECO moved none of the registers that sign-off read
+# over 0.5 ns. The move goes to a buffer up to the whole goal over the mean,
+# since the input slice's registers sit under the slice's own clock gate
+# behind ten delay buffers of the tree: the first buffer below that gate,
+# the earliest point that a move can reach, arrived 0.25 ns over the mean
+# in sign-off's timing, more than half the goal.
 
 proc ::port_skew_registers {} {
   set skip {^(clk_core|clk_ctrl|scan_en|test_mode|scan_in.*)$}
@@ -85,29 +96,50 @@ foreach name [::port_skew_registers] {
   dict lappend by_clock [get_property $clocks full_name] [list $name $arrival]
 }
 
-dict for {clock entries} $by_clock {
-  set sum 0.0
-  foreach entry $entries {
-    set sum [expr {$sum + [lindex $entry 1]}]
+# Mean arrival of each clock over all its registers' clock pins
+set sums   [dict create]
+set counts [dict create]
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  set clocks [get_property $pin clocks]
+  if {![string is double -strict $arrival] || [llength $clocks] != 1} {
+    continue
   }
-  set mean [expr {$sum / [llength $entries]}]
-  utl::info FLW 964 [format "port registers of %s: %d, mean arrival %.3f ns" $clock [llength $entries] $mean]
+  set clock [get_property $clocks full_name]
+  dict incr counts $clock
+  if {![dict exists $sums $clock]} {
+    dict set sums $clock 0.0
+  }
+  dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+}
 
-  foreach entry $entries {
+dict for {clock entries} $by_clock {
+  set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+  utl::info FLW 964 [format "port registers of %s: %d; mean arrival over its %d registers %.3f ns" \
+    $clock [llength $entries] [dict get $counts $clock] $mean]
+
+  # Latest first, so that the registers furthest over take the free loads of
+  # the earliest buffers. The search starts above the register's own driver,
+  # since a move onto the same net changes nothing.
+  foreach entry [lsort -real -decreasing -index 1 $entries] {
     lassign $entry name arrival
     if {$arrival <= $mean + $port_skew_goal} {
       continue
     }
     set sink  [sta::sta_to_db_pin [get_pins $name/CLK]]
     set first [::port_skew_driver $sink]
-    set driver $first
+    set buffers {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+    set driver NULL
+    if {$first ne "NULL" && [[[$first getInst] getMaster] getName] in $buffers} {
+      set driver [::port_skew_driver [[$first getInst] findITerm A]]
+    }
     set target NULL
     while {$driver ne "NULL"} {
       set cell [$driver getInst]
-      if {[[$cell getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}} {
+      if {[[$cell getMaster] getName] ni $buffers} {
         break
       }
-      if {[::port_skew_arrival $driver] <= $mean + $port_skew_goal / 2.0
+      if {[::port_skew_arrival $driver] <= $mean + $port_skew_goal
           && [::port_skew_loads [$driver getNet]] < 8} {
         set target $driver
         break
