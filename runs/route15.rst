@@ -156,10 +156,61 @@ hmb_part    ECO round 3       08:11 to 08:38; 2 cells sized up, 7 hold
                               to a copy gate's enable), hold +0.028 ns
                               (fast), removal in shift mode +0.116 ns
                               (fast); eco is round 3
-hmb_top     final, ECO        from 08:38, on the views of ECO round 3
+hmb_part    whole run         from 08:49, beside the top's ECO rounds
+                              (section 5)
+hmb_top     final             08:38 to 08:49, on the views of the
+                              partition's ECO round 3
+hmb_top     judged (base)     setup +0.107 ns; hold -0.001 ns at fast on
+                              1 endpoint (``s_axis_ret_tdata[33]`` to
+                              the input slice's skid register); port
+                              skew 0.604 ns against 0.5 at slow on 8 of
+                              199 port registers (the input slice's);
+                              electrical, routing, antenna and
+                              parasitics pass
+hmb_top     ECO round 1       08:55 to 09:28 (first pass, section 5):
+                              5 port registers moved, clock slew split
+                              of one leaf net; sign-off: setup -0.005 ns
+                              on 1 endpoint, hold +0.036 ns, port skew
+                              0.587 ns on 7 port registers
+hmb_top     ECO round 2       stopped at its clock split (section 5)
 ==========  ================  ===========================================
 
 .. figure:: images/route15_hmb_part_route.png
    :width: 500
 
    hmb_part after detailed routing (run route15, third start)
+
+5. The Top's ECO Rounds
+=======================
+
+The top's first ECO round moved five port registers, and sign-off still
+read seven of the input slice's port registers over the port skew limit.
+The ECO's port-skew step (``flow/port_skew.tcl``) had judged each register
+against the mean arrival of the port registers alone, 3.519 ns in its
+timing (slow corner, late derate), while sign-off judges against the mean
+over all 8,106 ``clk_core`` registers, 3.152 ns without the derate (the
+mean of the sink arrivals in sign-off's timing facts of the round). The
+port registers sit late as a group: the input slice's registers hang
+below the slice's own clock gate, which the tree put behind ten delay
+buffers, so the ECO saw none of them 0.40 ns over its own mean. Its second
+round then stopped in the clock split with ``invalid command name
+"NULL"``: each round starts the split's instance names at ``eco0``, and
+the database refuses a name that the first round holds.
+
+Both are mended in commit 9de4520: the mean is taken over all of a clock's
+registers, the latest registers move first, onto a buffer above their own
+driver up to the whole goal over the mean, and a later round's split takes
+a name suffix. On the first round's database, read with sign-off's slow
+extraction in a scratch session, the new step moves the seven registers
+that sign-off reads over the limit, among others.
+
+The recipe of ``make signoff`` was stopped while the partition's whole run
+went on by itself (its process was left running). The two mended files
+were taken into the run's clone, and the top's ECO rounds were started
+again from the flow's layout at 09:43 with the recipe's command
+(``ECO_SIGNOFF_CORES=6 scripts/eco_rounds.sh hmb_top 3 -D
+part_variant=eco``); the base layout's judgement was kept by its digest.
+The recipe's remaining steps (the top's whole run with ``--record``, the
+simulations, power ratios, the BIST fault test and the flat checks) run
+after both, by the same commands.
+
