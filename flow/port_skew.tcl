@@ -113,7 +113,125 @@ foreach pin [all_registers -clock_pins] {
   dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
 }
 
+# ----------------------------------------------------------------------------
+# Delay chains above late port registers
+# ----------------------------------------------------------------------------
+
+# In run route15 the top's tree put eight delay buffers in a row (one load
+# each) above a branch of 705 registers that arrived 0.55 ns after the
+# clock's mean on average, among them the input slice's port registers, and
+# moving those registers to higher buffers loaded the buffers so that they
+# arrived later than before (ECO round 1, second pass). A late port register
+# therefore first takes out delay buffers of the tree's own (delaybuf_*)
+# that drive one load, nearest the register first, until the latest port
+# register below reaches the goal, so long as no port register below falls
+# more than the goal before the mean. Each removal brings the whole branch
+# below it earlier by that buffer's delay. Register moves wait for the next
+# round when a buffer was taken out, since they need the new arrivals.
+
+proc ::port_skew_ancestors {iterm} {
+  # Buffers between a clock pin and the root, nearest first; clock gates are
+  # passed through their CLK pin
+  set chain {}
+  set pin $iterm
+  while {1} {
+    set driver [::port_skew_driver $pin]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend chain $inst
+      set pin [$inst findITerm A]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set pin [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $chain
+}
+
+set port_skew_trims 0
 dict for {clock entries} $by_clock {
+  set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+  # Each port register's chain and arrival; the delay taken out above it
+  set chains  [dict create]
+  set removed [dict create]
+  foreach entry $entries {
+    lassign $entry name arrival
+    set chain [::port_skew_ancestors [sta::sta_to_db_pin [get_pins $name/CLK]]]
+    dict set chains $name [lmap inst $chain {$inst getName}]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $entries] {
+    lassign $entry name arrival
+    set gained 0.0
+    foreach buffer [dict get $chains $name] {
+      if {[dict exists $removed $buffer]} {
+        set gained [expr {$gained + [dict get $removed $buffer]}]
+      }
+    }
+    foreach buffer [dict get $chains $name] {
+      if {$arrival - $gained <= $mean + $port_skew_goal} {
+        break
+      }
+      set inst [$port_skew_block findInst $buffer]
+      if {[dict exists $removed $buffer] || ![string match delaybuf_* $buffer]
+          || [::port_skew_loads [[$inst findITerm X] getNet]] != 1} {
+        continue
+      }
+      set delay [expr {[::port_skew_arrival [$inst findITerm X]] - [::port_skew_arrival [$inst findITerm A]]}]
+      # The earliest port register below must stay within the goal of the mean
+      set earliest 1e9
+      foreach other $entries {
+        lassign $other other_name other_arrival
+        if {$buffer ni [dict get $chains $other_name]} {
+          continue
+        }
+        set other_gained 0.0
+        foreach above [dict get $chains $other_name] {
+          if {[dict exists $removed $above]} {
+            set other_gained [expr {$other_gained + [dict get $removed $above]}]
+          }
+        }
+        set earliest [expr {min($earliest, $other_arrival - $other_gained)}]
+      }
+      if {$earliest - $delay < $mean - $port_skew_goal} {
+        continue
+      }
+      dict set removed $buffer $delay
+      set gained [expr {$gained + $delay}]
+      utl::info FLW 969 [format "%s at %.3f ns (mean %.3f): delay buffer %s taken out of its tree, %.3f ns" \
+        $name $arrival $mean $buffer $delay]
+    }
+  }
+  # Take the chosen buffers out: each one's load moves onto its input net
+  foreach buffer [dict keys $removed] {
+    set inst  [$port_skew_block findInst $buffer]
+    set input [[$inst findITerm A] getNet]
+    set net   [[$inst findITerm X] getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr port_skew_trims
+  }
+}
+utl::info FLW 970 "port skew: $port_skew_trims delay buffers taken out"
+
+# ----------------------------------------------------------------------------
+# Register moves
+# ----------------------------------------------------------------------------
+
+dict for {clock entries} $by_clock {
+  if {$port_skew_trims > 0} {
+    break
+  }
   set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
   utl::info FLW 964 [format "port registers of %s: %d; mean arrival over its %d registers %.3f ns" \
     $clock [llength $entries] [dict get $counts $clock] $mean]
@@ -173,3 +291,4 @@ dict for {clock entries} $by_clock {
   }
 }
 utl::info FLW 968 "port skew: $port_skew_moves registers moved"
+set port_skew_moves [expr {$port_skew_moves + $port_skew_trims}]
