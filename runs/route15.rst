@@ -156,8 +156,8 @@ hmb_part    ECO round 3       08:11 to 08:38; 2 cells sized up, 7 hold
                               to a copy gate's enable), hold +0.028 ns
                               (fast), removal in shift mode +0.116 ns
                               (fast); eco is round 3
-hmb_part    whole run         from 08:49, beside the top's ECO rounds
-                              (section 5)
+hmb_part    whole run         08:49 to 10:18, beside the top's ECO
+                              rounds: SIGNOFF PASS (section 6)
 hmb_top     final             08:38 to 08:49, on the views of the
                               partition's ECO round 3
 hmb_top     judged (base)     setup +0.107 ns; hold -0.001 ns at fast on
@@ -213,4 +213,51 @@ part_variant=eco``); the base layout's judgement was kept by its digest.
 The recipe's remaining steps (the top's whole run with ``--record``, the
 simulations, power ratios, the BIST fault test and the flat checks) run
 after both, by the same commands.
+
+6. The Partition's Whole Run
+============================
+
+Sign-off's whole run of the partition's ECO round 3 (``signoff run
+signoff/hmb_part.toml -D variant=eco --out build/signoff/hmb_part -j 8
+--record``, started by the recipe at 08:49) ended at 10:18 with **SIGNOFF
+PASS**, 28 checks passed. ``lock`` was not applicable in the clone, which
+has no lock folder beside it (``signoff lock`` in the project's own
+checkout: LOCK PASS); ``frozen``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` are not applicable at this level or in a whole run with
+``--record``. The following table gives its figures.
+
+==============================  ===========================================
+Figure                          Value (run route15, partition ECO round 3)
+==============================  ===========================================
+Setup slack, functional mode    +0.073 ns slow, +1.889 ns typ, +2.467 ns
+                                fast
+Setup slack, shift mode         0 ns at every corner: the scan input's
+                                lock-up latch borrows time
+                                (``scan_in[0]`` to ``scan_lockup_0/D``)
+Hold slack                      +0.028 ns fast (both modes), +0.156 ns typ,
+                                +0.235 ns slow
+Removal, shift mode, fast       +0.116 ns
+scan_en in shift mode           setup +27.108 ns slow, +29.825 ns fast
+                                (at ``g_bank[1].u_bank.u_gate.u_icg/SCE``,
+                                with the partition's 18 ns input budget);
+                                hold +0.111 ns fast
+Port skew                       0.346 ns slow (limit 0.5), ``bist_fail[1]``
+Clock slew                      119 ps typ (limit 150)
+IR drop, frame-end drain        0.121% VSS (1.45 mV), 0.101% VDD (limit
+                                0.64%)
+Power, ``workload`` at typ      63.01 mW
+DRC                             862 KLayout rules, 0 markers
+LVS                             262,883 instances, 69,486 nets, 148 ports
+Equivalence to synthesis        47 outputs, 7,851 registers, 1,136 macro
+                                inputs proved
+Gate-level simulation           24 of 24 runs pass
+Coverage, lines / branches      99.72% / 99.65%
+Mutants, all / control          29 of 30 / 18 of 20
+Cells, registers                46,534 logic cells, 7,847 registers, 69,406
+                                placed
+Timed endpoints                 41,099 (33,076 recorded before, when shift
+                                mode held scan_en)
+==============================  ===========================================
+
+``runs/signoff.csv`` holds the run's recorded figures.
 
