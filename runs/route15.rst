@@ -212,7 +212,31 @@ again from the flow's layout at 09:43 with the recipe's command
 part_variant=eco``); the base layout's judgement was kept by its digest.
 The recipe's remaining steps (the top's whole run with ``--record``, the
 simulations, power ratios, the BIST fault test and the flat checks) run
-after both, by the same commands.
+after both, by the same commands (a script outside the repository that
+repeats the recipe's lines).
+
+This second pass of round 1 moved 47 port registers, most of them onto
+the first buffers below the input slice's two clock gates. Sign-off then
+read setup +0.122 ns and hold +0.036 ns, but port skew 0.563 ns on 17
+port registers: the moved registers loaded those buffers, whose wires now
+reach registers spread over the slice, so that the registers moved to the
+first buffer below a gate arrived at 3.678 ns against 3.394 ns at that
+buffer's output before, and the registers left in place arrived later
+than before. The tree above the slice (the flow's layout timed in a scratch
+session) holds eight delay buffers in a row, each with one load, between
+``clkbuf_1_0_1_clk_core`` and a branch of 705 registers whose mean
+arrival is 3.70 ns against the clock's 3.15 ns.
+
+Commit 163ef5a therefore takes out delay buffers of the tree's own
+(``delaybuf_*``) with one load, above a late port register and nearest
+it first, until the latest port register below meets the goal, while no
+port register below falls the goal before the mean; register moves then
+wait for the next round. The round was stopped in its second round and
+started again from the flow's layout at 10:22 (third pass of round 1).
+It took out ``delaybuf_164`` to ``delaybuf_166`` (0.104 to 0.105 ns each)
+above the slice and ``delaybuf_187`` (0.110 ns) above ``skid_valid``, and
+moved no register; the ECO's own timing read setup +0.144 ns after that,
+and hold repair inserted 65 buffers.
 
 6. The Partition's Whole Run
 ============================
