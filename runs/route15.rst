@@ -173,7 +173,25 @@ hmb_top     ECO round 1       08:55 to 09:28 (first pass, section 5):
                               on 1 endpoint, hold +0.036 ns, port skew
                               0.587 ns on 7 port registers
 hmb_top     ECO round 2       stopped at its clock split (section 5)
+hmb_top     ECO round 1,      10:22 to 10:54 (third pass, section 5): 4
+            third pass        delay buffers taken out of the tree, 65
+                              hold buffers. Sign-off passes every judged
+                              check: setup +0.174 ns (slow), hold +0.077
+                              ns (fast), port skew 0.340 ns at slow
+                              (``u_input_slice.skid[5]``) and 0.134 ns
+                              at fast; eco is round 1
+hmb_top     whole run         from 10:55 (section 7)
 ==========  ================  ===========================================
+
+.. figure:: images/route15_hmb_top_eco1.png
+   :width: 600
+
+   hmb_top after its ECO round 1, third pass (run route15)
+
+.. figure:: images/route15_hmb_part_eco3.png
+   :width: 500
+
+   hmb_part after its ECO round 3 (run route15)
 
 .. figure:: images/route15_hmb_part_route.png
    :width: 500
