@@ -158,6 +158,8 @@ hmb_part    ECO round 3       08:11 to 08:38; 2 cells sized up, 7 hold
                               (fast); eco is round 3
 hmb_part    whole run         08:49 to 10:18, beside the top's ECO
                               rounds: SIGNOFF PASS (section 6)
+hmb_part    ``--release``     10:29 to 11:25: SIGNOFF PASS, 30 checks,
+                              ``record`` 25 of 25
 hmb_top     final             08:38 to 08:49, on the views of the
                               partition's ECO round 3
 hmb_top     judged (base)     setup +0.107 ns; hold -0.001 ns at fast on
@@ -180,7 +182,7 @@ hmb_top     ECO round 1,      10:22 to 10:54 (third pass, section 5): 4
                               ns (fast), port skew 0.340 ns at slow
                               (``u_input_slice.skid[5]``) and 0.134 ns
                               at fast; eco is round 1
-hmb_top     whole run         from 10:55 (section 7)
+hmb_top     whole run         10:55 to 11:50: SIGNOFF PASS (section 7)
 ==========  ================  ===========================================
 
 .. figure:: images/route15_hmb_top_eco1.png
@@ -302,4 +304,58 @@ Timed endpoints                 41,099 (33,076 recorded before, when shift
 ==============================  ===========================================
 
 ``runs/signoff.csv`` holds the run's recorded figures.
+
+7. The Top's Whole Run
+======================
+
+Sign-off's whole run of the top's ECO round 1 on the partition's ECO round
+3 (``signoff run signoff/hmb_top.toml -D variant=eco -D part_variant=eco
+--out build/signoff/hmb_top -j 7 --record``, 10:55 to 11:50) ended with
+**SIGNOFF PASS**, 30 checks passed, ``levels`` among them (it read the
+partition's ``--release`` run, which had passed). ``frozen``, ``rebuilt``,
+``faults`` and ``record`` are not applicable in this run. The following
+table gives its figures.
+
+==============================  ===========================================
+Figure                          Value (run route15, top ECO round 1)
+==============================  ===========================================
+Setup slack, functional mode    +0.174 ns slow (``u_ring_map.compare_hit[1]``
+                                to ``ring_select[19]``), +1.963 ns typ,
+                                +2.867 ns fast
+Setup slack, shift mode         +13.942 ns slow (``scan_in[7]`` to
+                                ``u_part1/scan_in[3]``)
+Hold slack                      +0.077 ns fast (both modes), +0.152 ns typ,
+                                +0.272 ns slow
+``scan_en`` in shift mode       setup +30.952 ns slow, +34.445 ns typ,
+                                +36.468 ns fast, all at ``u_part1/scan_en``
+                                (the partition view's setup arc); hold
+                                +0.520 ns fast (``u_ring_table.centre[429]``
+                                ``/SCE``); 16,992 timed endpoints from
+                                ``scan_en`` at each corner
+Port skew, functional mode      0.340 ns slow, 0.192 ns typ, 0.134 ns fast
+                                (limit 0.5)
+Clock slew                      111 ps typ (limit 150)
+IR drop, frame-end drain        0.394% VSS (4.73 mV), 0.391% VDD (limit
+                                0.96%)
+Power, ``workload`` at typ      268.7 mW
+DRC                             590 KLayout rules (the kit's main rules),
+                                0 markers
+LVS                             474,694 instances, 53,118 nets, 336 ports
+Equivalence to synthesis        172 outputs, 8,178 registers, 388 macro
+                                inputs proved
+Gate-level simulation           24 of 24 runs pass
+Coverage, lines / branches      99.70% / 99.65%
+Mutants, all / control          28 of 30 / 17 of 20
+Cells, registers                31,112 logic cells, 8,174 registers, 53,554
+                                placed
+Timed endpoints                 48,164 (39,660 recorded before, when shift
+                                mode held scan_en)
+==============================  ===========================================
+
+The shift-mode figures measure what the pending row ``scan_en_timing``
+had only estimated: with ``scan_en`` arriving up to 10 ns after the
+``clk_core`` reference and a 50 ns shift period, the latest endpoint keeps
+30.95 ns at the slow corner, so the enable settles about 9 ns after the
+tester drives it (50 ns less the 10 ns and the slack), against the estimate
+of about 7 ns. The row is removed.
 
