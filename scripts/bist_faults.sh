@@ -56,7 +56,9 @@ case $source in
       echo "bist_faults: FAIL power-on event not added to the four flop models in $out/cells.v" >&2
       exit 1
     fi
-    design=("$out/cells.v" "$(realpath "$top_netlist")" "$(realpath "$part_netlist")")
+    # The bench reads the package's WINDOW_DEPTH for its drain test, so the
+    # package (parameters and types only) is read ahead of the netlists
+    design=(rtl/hmb_pkg.sv "$out/cells.v" "$(realpath "$top_netlist")" "$(realpath "$part_netlist")")
     defines+=(+define+HMB_NETLIST)
 
     # GCC spends minutes on the single large functions of a netlist at -O2

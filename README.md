@@ -7,8 +7,8 @@ top level (`hmb_top`: front end, packer, AXI4-Lite control port) and one
 hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
-<img src="runs/images/route14_hmb_top.png" width="420" alt="hmb_top routed (run route14, ECO round 1): four partitions around the spine, whose routing shows between them">
-<img src="runs/images/route13_hmb_part.png" width="300" alt="hmb_part routed (run route12, ECO round 2, signed off in route13): SRAM rows along the north and south edges">
+<img src="runs/images/route15_hmb_top_eco1.png" width="420" alt="hmb_top routed (run route15, ECO round 1): four partitions around the spine, whose routing shows between them">
+<img src="runs/images/route15_hmb_part_eco3.png" width="300" alt="hmb_part routed (run route15, ECO round 3): SRAM rows along the north and south edges">
 
 ## Targets and results
 
@@ -16,37 +16,38 @@ The following table gives each target of the specification against the
 measured result and the run that measured it. Timing is at the slow corner
 with 5% OCV and the specification's uncertainty; hold also at the fast
 corner. Figures from runs before route02 are at placement. The layout
-figures are those of release 1.1, whose RTL predates the repairs listed
-under Status; the rows that name a bench run or a commit after release 1.1
-are of the current RTL.
+figures of run route15 are of the current RTL; a row that names an older
+run gives a figure that route15 has not measured again, on release 1.1's
+layout, whose RTL predates the repairs listed under Status.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`, commit 6f91dd8; also at WINDOW_DEPTH 8, 12, 16 (`scripts/window_depth.sh`) |
 | Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 without contention; 2,092 at most with the token held behind one bank at WINDOW_DEPTH 8, 12 and 16, the specification's bound (section 2), which the window before commit 4715f06 misses at every depth | bench `workload` and `fullwindow`, and `make window-depth` (test `drainfamily`), commit 778ec2a |
 | Return to SRAM write, no contention | 11 cycles | edge 11 | specification section 2 |
-| Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,090 | route12 (synthesis of the power changes of power04; 46,692 before) |
-| Top size after synthesis | at most 42,000 (1.5 x 28,000) | 30,933 | route12 (synthesis of the power changes of power04) |
+| Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,539 | route15 (route12: 46,090) |
+| Top size after synthesis | at most 42,000 (1.5 x 28,000) | 31,116 | route15 (route12: 30,933) |
 | Partition utilization | 52% | 52.9% | route02 floorplan check |
 | Channel between partitions | at most 60 um | 60 um | route02 |
 | Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
 | Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
-| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.032 ns / +0.063 ns (ECO round 2 of route12) | route13, sign-off's whole run (SIGNOFF PASS) |
-| hmb_part IR drop at frame-end drain | 0.64% | 0.114% (1.36 mV, VSS) | route13, sign-off |
-| hmb_part DRC / LVS | clean | clean, extra rules included / clean (the kit's SRAM as a black box) | route13, sign-off |
-| hmb_top setup / hold, routed, every mode and corner | 0 ns | +0.137 ns / +0.060 ns (ECO round 1) | route14, sign-off's whole run (SIGNOFF PASS) |
-| hmb_top IR drop at frame-end drain | 0.96% | 0.393% (4.72 mV, VSS) | route14, sign-off |
-| hmb_top DRC / LVS | clean | clean (the kit's main rules; extra rules not run, see Status) / clean (partitions as black boxes) | route14, sign-off |
-| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short, no open | route14, sign-off |
+| hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.073 ns / +0.028 ns (ECO round 3) | route15, sign-off's whole run (SIGNOFF PASS) |
+| hmb_part IR drop at frame-end drain | 0.64% | 0.121% (1.45 mV, VSS) | route15, sign-off |
+| hmb_part DRC / LVS | clean | clean, extra rules included (862 rules) / clean (the kit's SRAM as a black box) | route15, sign-off |
+| hmb_top setup / hold, routed, every mode and corner | 0 ns | +0.174 ns / +0.077 ns (ECO round 1) | route15, sign-off's whole run (SIGNOFF PASS) |
+| `scan_en` in shift mode (tester 0 to 10 ns after the reference, 50 ns period) | 0 ns | setup +30.95 ns (slow), hold +0.52 ns (fast) | route15, sign-off's shift mode at the top (partition, with its 18 ns budget: +27.11 ns / +0.11 ns) |
+| hmb_top IR drop at frame-end drain | 0.96% | 0.394% (4.73 mV, VSS) | route15, sign-off |
+| hmb_top DRC / LVS | clean | clean (the kit's main rules, 590; extra rules not run, see Status) / clean (partitions as black boxes) | route15, sign-off |
+| hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short, no open | route15, sign-off |
 | Insertion delay, top clock pin to partition flops | 5.1 ns | 4.778 ns (partition flops 3.939 to 4.778 ns, top registers 3.292 to 4.120 ns, routed, flat, slow corner) | route14, `make insertion-delay` (route13: 4.808 ns, route09: 5.475 ns) |
 | Idle power ratio | at most 15% | 14.98% (route13: 14.94%, route12: 16.07%, route11: 18.87%) | route14, `make power-ratios` on sign-off's netlists and SPEF |
 | Quarter-load power ratio | at most 40% | 44.49% (missed; route13: 44.46%, route12: 45.01%, route11: 51.03%) | route14, `make power-ratios` |
 | Partition views against flat timing, per interface class | at most 20 ps optimistic | 17 ps at most (partition-output setup -3 ps; route13: 43 ps, missed) | route14, `make interface-compare` |
-| Coverage, lines and branches | 90% | top 99.84% / 99.81%, partition 100% / 100% | `make coverage` on the RTL after run power02 |
+| Coverage, lines and branches | 90% | top 99.70% / 99.65%, partition 99.72% / 99.65% | route15, sign-off's whole runs (current RTL; after run power02: top 99.84% / 99.81%, partition 100% / 100%) |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 28 / 17; partition 29 / 18 | sign-off's mutants check in `make ci` on commit 4207761, the same on 94ab916 (top at 0c69f4a, before the bench check of 0471c8e: 28 / 16; release 1.1's RTL: top 28 / 19, run mutants03). Of the new control survivors, 106 (`read_take` inverted in the ring group's load) is killed by the check of 0471c8e; 104 and 108 (`read_take` stuck at 1 in the loads of `read_ring` and `read_high`) change no output, because `read_word` cannot change between the take and the slave's sampling of the data |
-| Scan shift, every chain | pass | hmb_part pass (4 chains through their lock-up latches); hmb_top pass (20 chains, 39,527 flops, 16 lock-up latches) | hmb_part route13, hmb_top route14, `make scan-shift` on sign-off's netlists |
-| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | hmb_part route13, hmb_top route14, `make xcheck` on sign-off's netlists |
-| Memory BIST passes on the final netlist | pass | pass at both levels (`final/test=bist`, from three random starts and from all ones) | hmb_part route13, hmb_top route14, sign-off's gate-level simulation in the whole runs |
+| Scan shift, every chain | pass | hmb_part pass (4 chains, 7,847 flops, 4 lock-up latches); hmb_top pass (20 chains, 39,562 flops, 16 lock-up latches) | route15, `make scan-shift` on the final netlists |
+| Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route15, `make xcheck` on the final netlists |
+| Memory BIST passes on the final netlist | pass | pass at both levels (`final/test=bist`, from three random starts and from all ones) | route15, sign-off's gate-level simulation in the whole runs |
 | Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on sign-off's netlists of both levels (16 banks, stuck read bit and coupling fault each, 64 BIST runs) and on the RTL | route14 (the top's netlist with the partition's of route13), `make bist-faults` (the project's own bench on the netlists, not sign-off's gate-level simulation); RTL: route12, `make bist-faults-rtl` |
 
 ## RTL freeze
