@@ -13,17 +13,18 @@ takes two clocks from one source, ``clk_core`` at 120 MHz and ``clk_ctrl``
 at 60 MHz. The chip sees only ``hmb_top``'s ports, which are given in the
 interface document (Izumo-HMB Interface Specification, section 1).
 
-Both levels are signed off. The partition's whole sign-off run ended
-SIGNOFF PASS in run route13, and the top's in run route14. The layouts
-described here are the partition's ECO round 2 of run route12, and the top
-rebuilt in route14 from global routing on that partition's views, with a
-buffer beside every partition output pin, and repaired in its ECO round 1.
-Both layouts hold the committed RTL and constraints, except that shift mode
-now times ``scan_en``, which these layouts have not yet been judged with
-(section 6.2). One of the project's own checks still misses (section 9).
-Every figure below names the run that produced it, and a figure that
-route14 did not measure again names the older run and layout that it comes
-from.
+Both levels are signed off on the current RTL and constraints in run
+route15: the partition's ECO round 3 and the top's ECO round 1 on that
+partition's views, each with a whole sign-off run that ended SIGNOFF PASS
+(the partition's ``--release`` run too). Shift mode there times
+``scan_en`` as a tester input (section 6.2). Figures that name route15 are
+of these layouts. Figures that name route13 or route14 are of release
+1.1's layouts (the partition's ECO round 2 of run route12, signed off in
+route13, and the top rebuilt in route14), whose RTL predates the repairs
+of the design specification, sections 1.4, 2 and 4.3; each stands until
+route15's own checks measure it again. One of the project's own checks
+still misses (section 9). Every figure below names the run that produced
+it.
 
 1. Hand-off Views
 =================
@@ -527,52 +528,41 @@ mode loses its returns, and a BIST run sets every fail bit.
 ----------------------
 
 ``scan_en`` changes twice in each pattern, after the last shift edge and
-after the capture edge. It drives the scan enables of all 39,527 scan flops
+after the capture edge. It drives the scan enables of all 39,562 scan flops
 and the test enables of every clock gate, the four partition root gates
 among them, and must settle at all of them before the next rising edge of
 ``clk_core``. Shift mode times it as an input on ``clk_core`` with the
 budget of every test port, 0 to 10 ns after the reference register's clock
-arrival (section 2.3). The following table gives the timing at the block's
-pins, with the reference arrivals of run route14.
+arrival (section 2.3), and times its hold as well. The following table
+gives the timing at the block's pins, with the reference arrivals of run
+route15 (sign-off's whole run of the top, shift mode).
 
 =========================================  ===========  ==================================
 Parameter                                  Value        Basis
 =========================================  ===========  ==================================
-earliest change after a rising edge of     3.4 ns       0 ns after the reference arrival,
-``clk_core`` at its pin                                 3.41 ns at the slow corner
-latest change after that edge              11.4 ns      10 ns after the reference arrival,
-                                                        1.45 ns at the fast corner
-settle time needed before the next         about 7 ns   estimate at the slow corner
-rising edge                                             (below)
-settle time left at 20 MHz                 38.6 ns      50 ns less the latest change
+earliest change after a rising edge of     3.1 ns       0 ns after the reference arrival,
+``clk_core`` at its pin                                 3.125 ns at the slow corner
+latest change after that edge              11.3 ns      10 ns after the reference arrival,
+                                                        1.31 ns at the fast corner
+settle time needed before the next         9.1 ns       sign-off, slow corner: the latest
+rising edge                                             endpoint keeps 30.95 ns of the
+                                                        40 ns after a change at 10 ns
+settle time left at 20 MHz                 38.7 ns      50 ns less the latest change
+hold after a change at the reference       +0.52 ns     sign-off, fast corner
+arrival
 =========================================  ===========  ==================================
 
-A change earlier than 3.4 ns can reach a late-clocked flop ahead of the edge
-that it follows, so that the flop takes the wrong input at the last shift or
-at capture. By the estimate below, a change within the window needs no dead
-cycle between the last shift and the capture pulse.
-
-The settle time is an estimate until a routed layout is signed off with
-these constraints, because the layouts of runs route13 and route14 were
-signed off with ``scan_en`` held constant in both modes. It rests on the
-following figures at the slow corner:
-
-* The top's tree reached the root gates, beside the partition pins, about
-  6 ns after the pin in the flow's timing of run route02, where it missed
-  the core period by 5.9 ns.
-* On the partition's globally placed database of ``make flow-ci``, timed in
-  shift mode with placement parasitics and ideal clocks, the tree reaches
-  the latest scan enable 3.3 ns after the partition pin, and that flop's
-  setup takes 0.55 ns.
-* The routed partition's flow met the same paths at the core period with
-  an input budget of 3.333 ns to within 0.146 ns (run route12), so a
-  partition needs at most about 5.1 ns from its pin to the next edge at its
-  mean clock arrival, 4.36 ns after the edge at the top's pin (run route14).
-
-A change at the top's pin thus settles about 10 ns later at the latest
-partition flop, about 6 ns after the earliest partition flop's clock edge
-(3.94 ns after the pin edge), and the route12 bound gives about 7 ns. The
-table gives the larger figure.
+The latest endpoint is the setup arc of a partition's ``scan_en`` pin in
+its view (``u_part1``), which covers the partition's own tree to its
+latest scan enable; in the partition's own sign-off, with an 18 ns input
+budget, that path keeps 27.11 ns at the slow corner (run route15). A change
+earlier than 3.1 ns can reach a late-clocked flop ahead of the edge that it
+follows, so that the flop takes the wrong input at the last shift or at
+capture; within the window a change needs no dead cycle between the last
+shift and the capture pulse. Before route15 the settle time was an
+estimate of about 7 ns, from the flow's timing of the top's tree and the
+partition's placed database, because the layouts of runs route13 and
+route14 were signed off with ``scan_en`` held constant in both modes.
 
 6.3 Scan chains
 ---------------

@@ -44,7 +44,7 @@ layout, whose RTL predates the repairs listed under Status.
 | Quarter-load power ratio | at most 40% | 44.49% (missed; route13: 44.46%, route12: 45.01%, route11: 51.03%) | route14, `make power-ratios` |
 | Partition views against flat timing, per interface class | at most 20 ps optimistic | 17 ps at most (partition-output setup -3 ps; route13: 43 ps, missed) | route14, `make interface-compare` |
 | Coverage, lines and branches | 90% | top 99.70% / 99.65%, partition 99.72% / 99.65% | route15, sign-off's whole runs (current RTL; after run power02: top 99.84% / 99.81%, partition 100% / 100%) |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 28 / 17; partition 29 / 18 | sign-off's mutants check in `make ci` on commit 4207761, the same on 94ab916 (top at 0c69f4a, before the bench check of 0471c8e: 28 / 16; release 1.1's RTL: top 28 / 19, run mutants03). Of the new control survivors, 106 (`read_take` inverted in the ring group's load) is killed by the check of 0471c8e; 104 and 108 (`read_take` stuck at 1 in the loads of `read_ring` and `read_high`) change no output, because `read_word` cannot change between the take and the slave's sampling of the data |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 28 / 17; partition 29 / 18 | sign-off's mutants check in route15's whole runs and in `make ci` on commits 4207761 and 94ab916 (top at 0c69f4a, before the bench check of 0471c8e: 28 / 16; release 1.1's RTL: top 28 / 19, run mutants03). Of the new control survivors, 106 (`read_take` inverted in the ring group's load) is killed by the check of 0471c8e; 104 and 108 (`read_take` stuck at 1 in the loads of `read_ring` and `read_high`) change no output, because `read_word` cannot change between the take and the slave's sampling of the data |
 | Scan shift, every chain | pass | hmb_part pass (4 chains, 7,847 flops, 4 lock-up latches); hmb_top pass (20 chains, 39,562 flops, 16 lock-up latches) | route15, `make scan-shift` on the final netlists |
 | Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route15, `make xcheck` on the final netlists |
 | Memory BIST passes on the final netlist | pass | pass at both levels (`final/test=bist`, from three random starts and from all ones) | route15, sign-off's gate-level simulation in the whole runs |
@@ -65,9 +65,11 @@ synchronizers, the window's read order) are the latest.
 
 ## Status
 
-The current RTL and constraints are not yet laid out. After release 1.1 the
-RTL was repaired in four places, each with a bench test or check that fails
-on release 1.1 (`doc/design_review.rst`, rows 46 to 53):
+Run route15 (`runs/route15.rst`) laid out the current RTL and constraints
+at both levels, and sign-off's whole run of each ended **SIGNOFF PASS**.
+After release 1.1 the RTL was repaired in four places, each with a bench
+test or check that fails on release 1.1 (`doc/design_review.rst`, rows 46
+to 53):
 
 - Both reset pins are sampled, so each reset asserts and releases at an
   edge of its own clock (design specification 4.3). Before, a core reset
@@ -89,86 +91,61 @@ on release 1.1 (`doc/design_review.rst`, rows 46 to 53):
   `WINDOW_DEPTH` from 8 to 16 (worst found 2,092; before, 2,104 at 12 and
   2,111 at 16).
 
-Sign-off's shift mode now also times `scan_en` (see the open items below).
-Run route15 (`make signoff` from a clean clone of this RTL) is rebuilding
-both levels; its record is `runs/route15.rst`. Until it ends, the signed-off
-layouts and every layout figure in this README are those of release 1.1,
-described next.
+Sign-off's shift mode now also times `scan_en` as a tester input (0 to
+10 ns after the `clk_core` reference, at 50 ns), and route15 is the first
+layout judged with it.
 
-Release 1.1 is signed off at both levels. The top was rebuilt in run route14
-(`runs/route14.rst`) from global routing with a buffer beside every
-partition output pin, and its whole sign-off run ended **SIGNOFF PASS** with
-`--record`; the partition is route12's ECO round 2, whose whole run of
-route13 (`runs/route13.rst`) ended SIGNOFF PASS. This is **release 1.1**
-(`RELEASE.md`): `signoff run --release` ended SIGNOFF PASS on the top
-(route14) and on the partition (route13). Every figure of the tables above
-names its run. The top's layout comes from the flow as committed at 7d7ee75,
-the partition's from 7060d89 (its stages unchanged since); the later commits
-add checks and records and change no layout stage.
+Run route15 is `make signoff` from a clean clone with the threads pinned
+(8 and 7). Both levels were rebuilt from synthesis. The recipe was stopped
+once, after the partition's three ECO rounds, while the partition's whole
+run went on: the top's ECO step had judged port skew against the wrong
+mean and its second round stopped on a duplicate instance name. Both were
+mended (commits 9de4520 and 163ef5a: the mean over all of a clock's
+registers, as sign-off takes it, and single-load delay buffers taken out
+above late port registers), and the top's ECO rounds and the recipe's
+remaining steps ran again by the recipe's own commands.
 
-- hmb_part: setup +0.032 ns and hold +0.063 ns at every mode and corner;
-  DRC with the extra rules, LVS, IR drop 0.114%, equivalence and the RTL
-  proof, gate-level simulation, coverage 100% and mutants pass (route13).
-- hmb_top: setup +0.137 ns and hold +0.060 ns; port skew 0.355 ns against
-  0.5 ns; IR drop 0.393%; DRC with the kit's main rules, LVS, `levels` and
-  the rest pass (route14). The top's DRC leaves out the extra rules, as
+- hmb_part (ECO round 3): whole run with `--record` SIGNOFF PASS, 28
+  checks; `--release` SIGNOFF PASS, 30 checks, `record` 25 of 25. Setup
+  +0.073 ns and hold +0.028 ns at every mode and corner; removal in shift
+  mode +0.116 ns; `scan_en` setup +27.11 ns with its 18 ns budget; port
+  skew 0.346 ns; IR drop 0.121%; DRC with the extra rules (862 rules), LVS,
+  equivalence and the RTL proof, gate-level simulation, coverage 99.72% /
+  99.65% and mutants 29 / 18 pass.
+- hmb_top (ECO round 1): whole run with `--record` SIGNOFF PASS, 30 checks,
+  `levels` among them. Setup +0.174 ns and hold +0.077 ns; `scan_en` in
+  shift mode setup +30.95 ns (slow) and hold +0.52 ns (fast); port skew
+  0.340 ns against 0.5 ns; IR drop 0.394%; DRC with the kit's main rules
+  (590), LVS and the rest pass. The top's DRC leaves out the extra rules, as
   sign-off does above 10,000 cells (pending row `drc_extra_rules_hmb_top`);
   the partition's runs include them.
-- Own checks on route14's top with route13's partition, on sign-off's
-  netlists and SPEF: flat timing passes (setup +0.032 ns, hold +0.060 ns),
-  insertion delay passes (4.778 ns against 5.1 ns), the partition views
-  agree with flat timing within 17 ps in every interface class (20 ps
-  allowed; route13 missed by 23 ps), scan shift, the four-state check and
-  the BIST fault test pass, the read-back of both levels' views passes
-  (31 and 34 checks), and the idle power ratio is met (14.98%).
-- Open: the quarter-load power ratio, 44.49% against 40%, after three
-  attempts (the root gate's six-cycle hold keeps each partition's gate open
-  at one return in four cycles; an RTL change and a rebuild of both
-  levels).
-- Open: sign-off's shift mode now holds `test_mode` alone and times
-  `scan_en` as a tester input (0 to 10 ns after the `clk_core` reference,
-  at 50 ns), so its change between shift and capture is checked at every
-  scan flop and clock gate. The layouts of route13 and route14 were signed
-  off with `scan_en` held constant in both modes, and no layout has been
-  judged with the new check. The settle time it needs is estimated at about
-  7 ns against the 38.6 ns that the budget leaves (the integration notes,
-  section 6.2).
+- Own checks on route15's final netlists: scan shift (both levels) and the
+  four-state reset check pass. The flat checks, the power ratios and the
+  BIST fault test on sign-off's netlists are in `runs/route15.rst` as far as
+  they had run when this was written; a figure in the tables above that
+  names route14 has not been measured again.
+- `runs/signoff.csv` holds both levels' figures of route15. The release of
+  this layout (a `--release` run of the top and the hand-off views) is not
+  yet made: release 1.1 (`RELEASE.md`) stays the last release, and its
+  layouts predate the repairs.
+- Open: the quarter-load power ratio, 44.49% against 40% on release 1.1,
+  after three attempts (the root gate's six-cycle hold keeps each
+  partition's gate open at one return in four cycles; an RTL change and a
+  rebuild of both levels).
 - Latency budget figures of the specification, section 4.4, that the
-  layouts miss (budgets, not sign-off limits), all at the slow corner: the
-  top's `clk_core` registers reach 3.924 ns in sign-off's timing and
-  4.120 ns flat against 2.8 to 3.6 ns (route13: 3.843 and 4.035 ns), the
-  partition clock pins are reached at up to 2.210 ns against 2.2 ns, and
-  the mean of the `clk_ctrl` registers lies 0.306 ns before that of
-  `clk_core` against 0.3 ns (route13: 0.207 ns). See `runs/analyses03.rst`
-  and the integration notes, section 2.2. The cause of the top's figure is
-  traced in `runs/latency01.rst`: the deepest ring-table branch without
-  padding alone reaches 3.653 ns (15 stages), and the tree's trim target,
-  set from the placement estimate at the clock-tree stage, ran 0.44 ns low,
-  so the padded branches land up to 3.924 ns. Five changes tried at the
-  clock-tree stage after route13's trim lowered the latest register by
-  0.11 ns at best (nested gates lifted to `clk_core`, which also raises idle
-  power; gates cloned by location made it worse): split buffers after the trim (up to three, 0.15 to 0.31 ns each),
-  delay chains shared by gated and plain branches, and wide leaves set the
-  latest registers, so a fix must shorten the gated branches and rebuild
-  the top (latency01, sections 5 and 6).
-- `make signoff` from a clean checkout has not yet run to its end. Run
-  clean01 (`runs/clean01.rst`; commit 7d7ee75 and later flow-neutral
-  commits, threads pinned at 8 and 7, in two segments resumed from the
-  stage stamps) rebuilt both levels' final layouts, netlists and the
-  partition's views bit-identical to those signed off, and the partition's
-  whole run ended SIGNOFF PASS with `--record` and `runs/signoff.csv`
-  unchanged. The top's whole run was killed once for lack of memory (the
-  two whole runs no longer overlap, 09195fc); its second start had passed
-  every check through `ir` when the machine was replaced and the build
-  folder was lost, so no end-to-end time is given. Run clean02 started
-  again from a clean clone on a new machine (08:13 UTC, commit 09195fc,
-  each later commit pulled before any stage read a changed file; same
-  threads). By 13:25 it had routed both levels with the flow's digests of
-  route14 (`5_2_route.odb`: partition 5863b778, top 61d25588; partition
-  `6_1_fill.odb` 9384bb96), repeated the partition's ECO round 1 to the
-  same database as route12's (`6_1_fill.odb` ee7f6112, judged setup
-  -0.223 ns as then) and was in ECO round 2. Its whole runs and own checks
-  had not run when this was written.
+  layouts miss (budgets, not sign-off limits), all at the slow corner, on
+  release 1.1: the top's `clk_core` registers reach 3.924 ns in sign-off's
+  timing and 4.120 ns flat against 2.8 to 3.6 ns, the partition clock pins
+  are reached at up to 2.210 ns against 2.2 ns, and the mean of the
+  `clk_ctrl` registers lies 0.306 ns before that of `clk_core` against
+  0.3 ns. See `runs/analyses03.rst`, `runs/latency01.rst` and the
+  integration notes, section 2.2. In route15 the top's `clk_core` mean is
+  3.125 ns and its `clk_ctrl` mean 2.976 ns in sign-off's slow timing.
+- The ECO step's fanout repair in the partition's second round put buffers
+  on the reset tree, which cost 0.040 ns of removal in shift mode at the
+  fast corner; the third round mended it (route15, section 4). The
+  partition's global-route repair time varies between runs of the same
+  input (71 and 74 minutes against 229 s); not traced.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
