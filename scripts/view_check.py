@@ -842,6 +842,25 @@ class Design:
         if not self.reset_clocks:
             raise ViewError(f"{path}: no reset synchronizer on a port")
 
+        # A synchronized reset that an instance on a port clock takes as data
+        # (a pin other than its own reset) gives the reset pin that clock too:
+        # test mode passes the pin through the synchronizer, and the views are
+        # written with test_mode free. The control slave samples the core's
+        # synchronized reset on clk_ctrl (port_open).
+        synchronized = {}
+        for body in re.findall(r"\bhmb_reset_sync\b[^;]*?\w+\s*\((.*?)\);", text, re.S):
+            connections = dict(re.findall(r"\.(\w+)\s*\(\s*([\w\[\]:]+)\s*\)", body))
+            if connections.get("rst_in_n") in self.ports and connections.get("rst_out_n"):
+                synchronized[connections["rst_out_n"]] = connections["rst_in_n"]
+        for body in re.findall(r"\b\w+\s+\w+\s*\((\s*\.\w+\s*\(.*?)\);", text, re.S):
+            connections = dict(re.findall(r"\.(\w+)\s*\(\s*([\w\[\]:]+)\s*\)", body))
+            clock = connections.get("clk")
+            if clock not in self.ports:
+                continue
+            for pin, net in connections.items():
+                if net in synchronized and pin not in ("rst_n", "rst_in_n"):
+                    self.reset_clocks.setdefault(synchronized[net], set()).add(clock)
+
         # Scan inputs into the partitions
         self.partition_scan = set()
         instances = re.findall(r"\bhmb_part\s+\w+\s*\((.*?)\);", text, re.S)
