@@ -359,3 +359,41 @@ had only estimated: with ``scan_en`` arriving up to 10 ns after the
 tester drives it (50 ns less the 10 ns and the slack), against the estimate
 of about 7 ns. The row is removed.
 
+8. Own Checks and Hand-off
+==========================
+
+The project's own checks ran on route15's final netlists and sign-off's
+folders, by the recipe's commands, from 11:50. The following table gives
+those that had ended when this record was written.
+
+=============================  ==============================================
+Check                          Result (run route15)
+=============================  ==============================================
+``make scan-shift``            hmb_part: SCAN SHIFT PASS, 4 chains, 7,847
+                               flops, 4 lock-up latches (239 s); hmb_top:
+                               SCAN SHIFT PASS, 20 chains, 39,562 flops, 16
+                               lock-up latches (1,785 s)
+``make xcheck``                XCHECK PASS at both levels (21 s and 127 s)
+``make flat-timing``           FLAT TIMING PASS: functional mode setup
+                               +0.174 ns (slow), hold +0.077 ns (fast);
+                               shift mode hold +0.077 ns; no net left
+                               unannotated
+``make handoff``               both levels' views gathered; read-back PASS,
+                               31 checks (hmb_part) and 34 (hmb_top)
+=============================  ==============================================
+
+The first run of ``make bist-faults`` stopped in its Verilator build: the
+bench's drain test (commit 778ec2a) reads ``hmb_pkg::WINDOW_DEPTH``, and the
+netlist build read no RTL. Commit 71a3fcd reads the package ahead of the
+netlists, and the test was started again at 11:55.
+
+The first read-back of the top's views failed 3 of 34 checks: each corner's
+view has a hold arc from ``rst_core_n`` related to ``clk_ctrl``. The
+repaired RTL has the control slave sample the core's synchronized reset on
+``clk_ctrl`` (``port_open``), and the views are written with ``test_mode``
+free, which passes the pin through the synchronizer, so the arc is real in
+test mode. The check now derives that clock from the RTL too (commit
+5368ee8); it still fails when the slave's connection is tied off in a copy
+of the RTL, and on a view whose ``rst_ctrl_n`` arc is related to
+``clk_core``.
+
