@@ -378,9 +378,30 @@ Check                          Result (run route15)
                                +0.174 ns (slow), hold +0.077 ns (fast);
                                shift mode hold +0.077 ns; no net left
                                unannotated
+``make interface-compare``     every class within 17 ps (views against
+                               flat timing, at most 20 ps optimistic);
+                               the views' session equals the top's sign-off
+                               at both corners and modes
+``make insertion-delay``       INSERTION DELAY PASS: partition flops 4.179
+                               to 5.048 ns against 5.1 ns (slow); top
+                               registers 2.965 to 3.829 ns; partition clock
+                               pins 2.046 to 2.106 ns; the partition's own
+                               tree up to 2.942 ns; SRAM clock pins 4.018
+                               to 4.354 ns
 ``make handoff``               both levels' views gathered; read-back PASS,
                                31 checks (hmb_part) and 34 (hmb_top)
 =============================  ==============================================
+
+The flat sessions (``scripts/flat_load.tcl``) print ``Warning 101 ...
+object 'NULL' not found`` about 1,600 times each, at the line that looks up
+the net of each name in the timer's list of unannotated drivers; such a
+name is not counted, and ``unannotated=0`` rests on that count. Whether any
+of those names drives a load was not traced, so the flat checks' claim
+that every loaded net is annotated is weaker than its figure says.
+Insertion delay keeps 52 ps against its limit, against 322 ps in route14,
+and the partition's own tree (2.942 ns) and the top's latest registers
+(3.829 ns) are over the latency budget of the specification, section 4.4
+(2.6 ns and 3.6 ns), while the partition clock pins now meet its 2.2 ns.
 
 The first run of ``make bist-faults`` stopped in its Verilator build: the
 bench's drain test (commit 778ec2a) reads ``hmb_pkg::WINDOW_DEPTH``, and the
