@@ -162,50 +162,50 @@ pin at the slow corner, with the partition timed inside the top (Izumo-HMB
 Height-Map Binner, section 4.4). The partition's SDC takes its boundary skew
 from it, and the top's port budgets count from the registers whose latency
 it sets. The following table gives each segment against the routed block,
-measured flat on sign-off's netlists and SPEF of the partition's ECO round 2
-and the top's ECO round 1 by ``make insertion-delay`` (run route14), unless
+measured flat on sign-off's netlists and SPEF of the partition's ECO round 3
+and the top's ECO round 1 by ``make insertion-delay`` (run route15), unless
 a row says otherwise.
 
 ============================================  ==========  ===============  ==========
 Segment                                       Budget      Measured         Run
                                               (ns)        (ns)
 ============================================  ==========  ===============  ==========
-Top pin to a partition clock pin              2.2         2.143 to 2.210   route14
-Partition pin to its flops, latest            2.6         2.568            route14
-Top pin to any partition flop                 4.8         3.939 to 4.778   route14
-Top pin to the top's ``clk_core`` registers   2.8 to 3.6  3.292 to 4.120   route14
-Same, in the top's own sign-off               2.8 to 3.6  3.135 to 3.924   route14
-Top pin to partition SRAM clock pins          none        3.966 to 4.362   route14
-Boundary skew, slow corner                    1.5         1.065            analyses01
-Same, on route14                              1.5         0.951            route14 *
-Boundary skew, fast corner                    0.8         0.440            route14 *
-``clk_ctrl`` less ``clk_core`` mean latency   0.3         -0.306 (slow),   route14
-                                                          -0.166 (typ),
-                                                          -0.052 (fast)
+Top pin to a partition clock pin              2.2         2.046 to 2.106   route15
+Partition pin to its flops, latest            2.6         2.942            route15
+Top pin to any partition flop                 4.8         4.179 to 5.048   route15
+Top pin to the top's ``clk_core`` registers   2.8 to 3.6  2.965 to 3.829   route15
+Same, in the top's own sign-off               2.8 to 3.6  2.824 to 3.647   route15
+Top pin to partition SRAM clock pins          none        4.018 to 4.354   route15
+Boundary skew, slow corner                    1.5         0.951            route14
+Boundary skew, fast corner                    0.8         0.440            route14
+``clk_ctrl`` less ``clk_core`` mean latency   0.3         -0.149 (slow),   route15
+                                                          -0.068 (typ),
+                                                          +0.017 (fast)
 ============================================  ==========  ===============  ==========
 
 The specification's limit of 5.1 ns from the clock pin to any partition flop
-is met with 0.322 ns to spare. Three segments exceed their budget. The
-partition clock pins are reached up to 0.010 ns late, although the latest
-partition flop stays 0.022 ns inside its 4.8 ns. The top's registers reach
-4.120 ns in the flat session and 3.924 ns in the top's own sign-off, which
-times the partitions by their views, against 3.6 ns. The latest of them is
-``u_ring_map.encode_sector[6]`` in both. The mean latency of the
-``clk_ctrl`` registers is 0.306 ns below that of the ``clk_core`` registers
-at the slow corner, 0.006 ns past its budget. These segments are budget
-figures, not sign-off checks, no path is below zero in either session, and
-every port register lies within sign-off's port skew (section 2.3). The
-flat session reads the top's registers 0.16 to 0.20 ns later than the top's
-own sign-off, and that difference has not been traced. The row of the top's
-own sign-off and the ``clk_ctrl`` row come from the top's whole sign-off run
-(route14), over all 8,101 ``clk_core`` and 70 ``clk_ctrl`` registers. The
+is met with 0.052 ns to spare (0.322 ns in route14). Three segments exceed
+their budget. The partition's own tree reaches its latest flop 2.942 ns
+after its pin, against 2.6 ns (2.568 ns in route14), so the latest
+partition flop lies 0.248 ns past its 4.8 ns although the partition clock
+pins now meet their 2.2 ns. The top's registers reach 3.829 ns in the flat
+session and 3.647 ns in the top's own sign-off, which times the partitions
+by their views, against 3.6 ns (route14: 4.120 and 3.924 ns); the latest is
+``u_ring_map.result_load[2]`` in the top's own sign-off. The top's ECO took
+four delay buffers out of the tree above the input slice's port registers
+(run route15, section 5), which is part of that change. The ``clk_ctrl``
+mean now lies within its budget. These segments are budget figures, not
+sign-off checks, no path is below zero in either session, and every port
+register lies within sign-off's port skew (section 2.3). The flat session
+reads the top's registers 0.14 to 0.18 ns later than the top's own
+sign-off, and that difference has not been traced. The row of the top's own
+sign-off and the ``clk_ctrl`` row come from the top's whole sign-off run
+(route15), over all 8,106 ``clk_core`` and 68 ``clk_ctrl`` registers. The
 boundary skew is the mean latency of the partition flops less that of the
-top registers that face them. Its recorded figure was taken on route10's top
-before its ECO (run analyses01). The rows marked * were measured on
-route14's sign-off folders by ``make insertion-delay`` at both corners and
-``make analyses`` (commit 05faa67); their outputs were lost with the build
-folder before a run record was written, and run clean02 measures them
-again.
+top registers that face them; route15's has not been measured, and the rows
+give route14's, from its sign-off folders by ``make insertion-delay`` at
+both corners and ``make analyses`` (commit 05faa67), whose outputs were
+lost with the build folder before a run record was written.
 
 2.3 Port timing and its reference
 ---------------------------------

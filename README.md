@@ -134,15 +134,16 @@ remaining steps ran again by the recipe's own commands.
   after three attempts (the root gate's six-cycle hold keeps each
   partition's gate open at one return in four cycles; an RTL change and a
   rebuild of both levels).
-- Latency budget figures of the specification, section 4.4, that the
-  layouts miss (budgets, not sign-off limits), all at the slow corner, on
-  release 1.1: the top's `clk_core` registers reach 3.924 ns in sign-off's
-  timing and 4.120 ns flat against 2.8 to 3.6 ns, the partition clock pins
-  are reached at up to 2.210 ns against 2.2 ns, and the mean of the
-  `clk_ctrl` registers lies 0.306 ns before that of `clk_core` against
-  0.3 ns. See `runs/analyses03.rst`, `runs/latency01.rst` and the
-  integration notes, section 2.2. In route15 the top's `clk_core` mean is
-  3.125 ns and its `clk_ctrl` mean 2.976 ns in sign-off's slow timing.
+- Latency budget figures of the specification, section 4.4, that route15
+  misses (budgets, not sign-off limits), flat at the slow corner: the
+  partition's own tree reaches its latest flop 2.942 ns after its pin
+  against 2.6 ns, so the latest partition flop lies at 5.048 ns against the
+  budget's 4.8 ns (the 5.1 ns insertion delay is met with 52 ps to spare),
+  and the top's `clk_core` registers reach 3.829 ns flat and 3.647 ns in
+  sign-off's timing against 2.8 to 3.6 ns. The partition clock pins and the
+  `clk_ctrl` mean now meet their budgets. See the integration notes,
+  section 2.2, and `runs/latency01.rst` for the causes traced on release
+  1.1's top; the partition's deeper tree in route15 was not traced.
 - The ECO step's fanout repair in the partition's second round put buffers
   on the reset tree, which cost 0.040 ns of removal in shift mode at the
   fast corner; the third round mended it (route15, section 4). The
