@@ -72,6 +72,11 @@ route15    hmb_part  5_1_grt     -0.00       -0.00       --         0         --
 route15    hmb_part  5_2_route   --          --          --         0         0      --
 route15    hmb_part  6_final     +0.000      0           -0.028     0         0      --
 route15    hmb_part  eco1        -0.038      -0.038      -0.007     0         0      --
+route15    hmb_part  eco2        +0.005      0           -0.040     0         0      --
+route15    hmb_part  eco3        +0.073      0           +0.028     0         0      --
+route15    hmb_top   6_final     +0.107      0           -0.001     0         0      --
+route15    hmb_top   eco1        +0.174      0           +0.077     0         0      --
+route15    flat      6_final     +0.174      0           +0.077     --        --     --
 =========  ========  ==========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
@@ -106,7 +111,10 @@ layouts of route12's partition ECO round 2 and route14's top ECO round 1
 bit for bit, with the same judged figures, and its partition whole run ended
 SIGNOFF PASS, but the machine was replaced before the top's whole run ended
 and its build folder was lost, so it adds no row. Run latency01 traced the
-top's clock tree of route14 and changes no layout. Run route15 rebuilds both levels on
+top's clock tree of route14 and changes no layout. Run route15 rebuilt both levels on
 the RTL repaired after release 1.1. Its partition's first global route
-ended with congestion after hold repair (GRT-0116) and was started again
-with more routing capacity, and its rows grow as the run goes on.
+ended with congestion after hold repair (GRT-0116) and passed at its third
+start. The partition's ECO round 2 missed removal in shift mode (the hold
+column gives the worst of hold and removal), and round 3 passed; the top's
+row eco1 is the third pass of its first round, after the port-skew repairs
+of the ECO step. Both whole runs ended SIGNOFF PASS.
