@@ -363,8 +363,8 @@ of about 7 ns. The row is removed.
 ==========================
 
 The project's own checks ran on route15's final netlists and sign-off's
-folders, by the recipe's commands, from 11:50. The following table gives
-those that had ended when this record was written.
+folders, by the recipe's commands, from 11:50 to 12:48. The following table
+gives their results.
 
 =============================  ==============================================
 Check                          Result (run route15)
@@ -388,6 +388,14 @@ Check                          Result (run route15)
                                pins 2.046 to 2.106 ns; the partition's own
                                tree up to 2.942 ns; SRAM clock pins 4.018
                                to 4.354 ns
+``make bist-faults``           PASS on the netlists, 16 banks (a stuck read
+                               bit and a coupling fault in each; build
+                               1,817 s with the bench of 2ca010d, runs
+                               1,499 s), second start
+``make power-ratios``          idle 13.80% (limit 15%) met; quarter 44.45%
+                               (limit 40%) missed, as listed (pending row
+                               ``power_ratios``); ``workload`` 51.33 mW for
+                               the chip's cells and SRAMs at typ
 ``make handoff``               both levels' views gathered; read-back PASS,
                                31 checks (hmb_part) and 34 (hmb_top)
 =============================  ==============================================

@@ -40,15 +40,15 @@ layout, whose RTL predates the repairs listed under Status.
 | hmb_top DRC / LVS | clean | clean (the kit's main rules, 590; extra rules not run, see Status) / clean (partitions as black boxes) | route15, sign-off |
 | hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short, no open | route15, sign-off |
 | Insertion delay, top clock pin to partition flops | 5.1 ns | 5.048 ns (partition flops 4.179 to 5.048 ns, top registers 2.965 to 3.829 ns, routed, flat, slow corner) | route15, `make insertion-delay` (route14: 4.778 ns, route09: 5.475 ns) |
-| Idle power ratio | at most 15% | 14.98% (route13: 14.94%, route12: 16.07%, route11: 18.87%) | route14, `make power-ratios` on sign-off's netlists and SPEF |
-| Quarter-load power ratio | at most 40% | 44.49% (missed; route13: 44.46%, route12: 45.01%, route11: 51.03%) | route14, `make power-ratios` |
+| Idle power ratio | at most 15% | 13.80% (route14: 14.98%, route13: 14.94%, route12: 16.07%, route11: 18.87%) | route15, `make power-ratios` on sign-off's netlists and SPEF |
+| Quarter-load power ratio | at most 40% | 44.45% (missed; route14: 44.49%, route13: 44.46%, route12: 45.01%, route11: 51.03%) | route15, `make power-ratios` |
 | Partition views against flat timing, per interface class | at most 20 ps optimistic | 17 ps at most (scan-out classes) | route15, `make interface-compare` (route14: 17 ps; route13: 43 ps, missed) |
 | Coverage, lines and branches | 90% | top 99.70% / 99.65%, partition 99.72% / 99.65% | route15, sign-off's whole runs (current RTL; after run power02: top 99.84% / 99.81%, partition 100% / 100%) |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | top 28 / 17; partition 29 / 18 | sign-off's mutants check in route15's whole runs and in `make ci` on commits 4207761 and 94ab916 (top at 0c69f4a, before the bench check of 0471c8e: 28 / 16; release 1.1's RTL: top 28 / 19, run mutants03). Of the new control survivors, 106 (`read_take` inverted in the ring group's load) is killed by the check of 0471c8e; 104 and 108 (`read_take` stuck at 1 in the loads of `read_ring` and `read_high`) change no output, because `read_word` cannot change between the take and the slave's sampling of the data |
 | Scan shift, every chain | pass | hmb_part pass (4 chains, 7,847 flops, 4 lock-up latches); hmb_top pass (20 chains, 39,562 flops, 16 lock-up latches) | route15, `make scan-shift` on the final netlists |
 | Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route15, `make xcheck` on the final netlists |
 | Memory BIST passes on the final netlist | pass | pass at both levels (`final/test=bist`, from three random starts and from all ones) | route15, sign-off's gate-level simulation in the whole runs |
-| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on sign-off's netlists of both levels (16 banks, stuck read bit and coupling fault each, 64 BIST runs) and on the RTL | route14 (the top's netlist with the partition's of route13), `make bist-faults` (the project's own bench on the netlists, not sign-off's gate-level simulation); RTL: route12, `make bist-faults-rtl` |
+| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on sign-off's netlists of both levels (16 banks, stuck read bit and coupling fault each, 64 BIST runs) and on the RTL | route15, `make bist-faults` (the project's own bench on the netlists, not sign-off's gate-level simulation); RTL: route12, `make bist-faults-rtl` |
 
 ## RTL freeze
 
@@ -122,16 +122,17 @@ remaining steps ran again by the recipe's own commands.
 - Own checks on route15's netlists and sign-off's SPEF: scan shift (both
   levels), the four-state reset check, flat timing (setup +0.174 ns, hold
   +0.077 ns), insertion delay (5.048 ns against 5.1 ns), the interface
-  comparison (within 17 ps) and the read-back of both levels' views (31 and
-  34 checks) pass. The power ratios and the BIST fault test are in
-  `runs/route15.rst` as far as they had run when this was written; a figure
-  in the tables above that names route14 has not been measured again.
+  comparison (within 17 ps), the BIST fault test (16 banks) and the
+  read-back of both levels' views (31 and 34 checks) pass; the idle power
+  ratio is met (13.80%) and the quarter-load ratio is missed (44.45%, below).
+  A figure in the tables above that names an older run has not been
+  measured again.
 - `runs/signoff.csv` holds both levels' figures of route15. The release of
   this layout (a `--release` run of the top and the hand-off views) is not
   yet made: release 1.1 (`RELEASE.md`) stays the last release, and its
   layouts predate the repairs.
-- Open: the quarter-load power ratio, 44.49% against 40% on release 1.1,
-  after three attempts (the root gate's six-cycle hold keeps each
+- Open: the quarter-load power ratio, 44.45% against 40% (route15; 44.49%
+  on release 1.1), after three attempts (the root gate's six-cycle hold keeps each
   partition's gate open at one return in four cycles; an RTL change and a
   rebuild of both levels).
 - Latency budget figures of the specification, section 4.4, that route15
