@@ -176,8 +176,8 @@ Top pin to any partition flop                 4.8         4.179 to 5.048   route
 Top pin to the top's ``clk_core`` registers   2.8 to 3.6  2.965 to 3.829   route15
 Same, in the top's own sign-off               2.8 to 3.6  2.824 to 3.647   route15
 Top pin to partition SRAM clock pins          none        4.018 to 4.354   route15
-Boundary skew, slow corner                    1.5         0.951            route14
-Boundary skew, fast corner                    0.8         0.440            route14
+Boundary skew, slow corner                    1.5         1.179            analyses04
+Boundary skew, fast corner                    0.8         0.575            analyses04
 ``clk_ctrl`` less ``clk_core`` mean latency   0.3         -0.149 (slow),   route15
                                                           -0.068 (typ),
                                                           +0.017 (fast)
@@ -202,10 +202,10 @@ sign-off, and that difference has not been traced. The row of the top's own
 sign-off and the ``clk_ctrl`` row come from the top's whole sign-off run
 (route15), over all 8,106 ``clk_core`` and 68 ``clk_ctrl`` registers. The
 boundary skew is the mean latency of the partition flops less that of the
-top registers that face them; route15's has not been measured, and the rows
-give route14's, from its sign-off folders by ``make insertion-delay`` at
-both corners and ``make analyses`` (commit 05faa67), whose outputs were
-lost with the build folder before a run record was written.
+top registers that face them, from route15's sign-off folders and flat
+sessions by ``make analyses`` (run analyses04); it mixes the flat and the
+sign-off sessions, so it is uncertain by about 0.18 ns. Route14's figures
+were 0.951 ns and 0.440 ns.
 
 2.3 Port timing and its reference
 ---------------------------------
@@ -402,32 +402,31 @@ results.
 ==========  =============  ==================  =====================  ========
 Level       Share at 1.25  Limit at the drain  Result, worst rail     Run
 ==========  =============  ==================  =====================  ========
-hmb_top     1.2%           0.96%               0.393% (4.72 mV, VSS)  route14
-hmb_part    0.8%           0.64%               0.114% (1.36 mV, VSS)  route13
+hmb_top     1.2%           0.96%               0.394% (4.73 mV, VSS)  route15
+hmb_part    0.8%           0.64%               0.121% (1.45 mV, VSS)  route15
 ==========  =============  ==================  =====================  ========
 
-Scaled to 1.25 times the drain power, the worst drops of the top in route14
-and the partition in route13 (0.390% and 0.105% on VDD, 0.393% and 0.114%
-on VSS) add to at most 0.618% on VDD and 0.633% on VSS. The two worst nodes
-lie at different places, so the sum is an upper bound. The drop of the
-chip's own grid up to
-the taps comes on top of these figures, and the specification's shares leave
-none of the 2% to it. The top's solve takes each partition as one current
-source at its centre, so its drop around the partitions is an estimate. The
-following pictures show the worst drop per point over the drain window
-(run analyses02, from route13's whole sign-off runs).
+Scaled to 1.25 times the drain power, the worst drops of the top and the
+partition in route15 (0.391% and 0.101% on VDD, 0.394% and 0.121% on VSS)
+add to at most 0.615% on VDD and 0.644% on VSS. The two worst nodes lie at
+different places, so the sum is an upper bound. The drop of the chip's own
+grid up to the taps comes on top of these figures, and the specification's
+shares leave none of the 2% to it. The top's solve takes each partition as
+one current source at its centre, so its drop around the partitions is an
+estimate. The following pictures show the worst drop per point over the
+drain window (run analyses04, from route15's whole sign-off runs).
 
 .. figure:: images/ir_hmb_top.png
    :width: 100%
 
-   Static drop of ``hmb_top`` over the drain window (run analyses02, from
-   run route13)
+   Static drop of ``hmb_top`` over the drain window (run analyses04, from
+   run route15)
 
 .. figure:: images/ir_hmb_part.png
    :width: 100%
 
-   Static drop of ``hmb_part`` over the drain window (run analyses02, from
-   run route13)
+   Static drop of ``hmb_part`` over the drain window (run analyses04, from
+   run route15)
 
 5. Resets
 =========
