@@ -48,21 +48,21 @@ Liberty        one file per corner                          one per corner
 The netlist of each level is the one that sign-off writes from the final
 layout. It holds the antenna diodes that the SPEF annotates, which the
 flow's own netlist leaves out, so the two files must be used together.
-``make handoff`` gathered these views from the top of run route14 and the
-partition of route13, and its read-back passed all 31 checks of the
-partition's views and all 34 of the top's. The SPEF files are sign-off's own extraction of each corner (slow 1.08 V 125 C,
+``make handoff`` gathered these views from the top and the partition of
+run route15, and its read-back passed all 31 checks of the partition's
+views and all 34 of the top's. The SPEF files are sign-off's own extraction of each corner (slow 1.08 V 125 C,
 typical 1.2 V 25 C, fast 1.32 V -40 C). The SDC of each level holds both
 modes, chosen by the Tcl variable ``SIGNOFF_MODE`` (or the environment
 variable of the same name) set to ``func`` or ``shift`` before the file is
 read. Left unset, it times the functional periods with ``scan_en`` and
 ``test_mode`` free, as the flow uses it.
 
-The partition's views of run route13 were written from its ECO round 2 with
-sign-off's extraction of that layout, and the tops of route13 and route14
-were finished on them. ``make view-check`` (``scripts/view_check.py``, 31
-checks) reads the
-partition's views back against its routed layout, and the views of route13
-pass all 31 against the layout of the partition's whole sign-off run. The
+The partition's views of run route15 were written from its ECO round 3
+with sign-off's extraction of that layout, one corner a session, and the
+top of route15 was finished on them. ``make view-check``
+(``scripts/view_check.py``, 31 checks) reads the partition's views back
+against its routed layout, and the views of route15 pass all 31 against the
+layout of the partition's whole sign-off run. The
 LEF must carry every pin of the layout with the same name, direction, layer
 and shape, the die's size, and obstructions over the whole die on Metal1 to
 Metal5 but not on TopMetal1, whose only shapes are the supply pins. Each
@@ -775,33 +775,35 @@ derive:
 9. Status and Known Limitations
 ===============================
 
-Both levels are signed off. The partition's whole sign-off run on its ECO
-round 2 ended SIGNOFF PASS with 29 checks passed, DRC with the kit's extra
-rules and LVS among them (run route13). The top's whole run on its ECO round
-1 ended SIGNOFF PASS with 30 checks passed, ``levels`` among them (run
-route14). Its DRC ran the kit's main rules (590 rules, no marker), and its
-DRC and LVS took the partitions as black boxes, which pass in their own run.
-One of the project's own checks misses. The following table gives the
-project's own checks on sign-off's netlists and SPEF of the partition's ECO
-round 2 and the top's ECO round 1 (run route14).
+Both levels are signed off on the current RTL in run route15. The
+partition's whole sign-off run on its ECO round 3 ended SIGNOFF PASS with
+28 checks passed, DRC with the kit's extra rules (862 rules) and LVS among
+them, and its ``--release`` run with 30. The top's whole run on its ECO
+round 1 ended SIGNOFF PASS with 30 checks passed, ``levels`` among them.
+Its DRC ran the kit's main rules (590 rules, no marker), and its DRC and LVS
+took the partitions as black boxes, which pass in their own run. One of the
+project's own checks misses. The following table gives the project's own
+checks on route15's netlists and sign-off's SPEF.
 
 ==========================  ========  ============================================
 Check                       Result    Figure
 ==========================  ========  ============================================
-``make insertion-delay``    pass      partition flops 3.939 to 4.778 ns against
+``make insertion-delay``    pass      partition flops 4.179 to 5.048 ns against
                                       5.1 ns
-``make flat-timing``        pass      setup +0.032 ns (``func``, slow), hold
-                                      +0.060 ns (``func``, fast)
+``make flat-timing``        pass      setup +0.174 ns (``func``, slow), hold
+                                      +0.077 ns (``func``, fast)
 ``make interface-compare``  pass      every class within 20 ps, at most 17 ps
                                       optimistic in the views (section 1)
-``make power-ratios``       fail      idle 14.98% met, quarter load 44.49%
+``make power-ratios``       fail      idle 13.80% met, quarter load 44.45%
                                       missed (section 7)
-``make scan-shift``         pass      20 chains, 4,150 cycles (section 6.3)
+``make scan-shift``         pass      20 chains at the top, 4 in the partition
+                                      (section 6.3)
 ``make xcheck``             pass      no control output unknown after reset,
-                                      the top (route14) and the partition
-                                      (route13)
+                                      at both levels
 ``make bist-faults``        pass      16 banks, each fault flagged on its own
                                       bank alone
+``make handoff``            pass      read-back of both levels' views, 31 and
+                                      34 checks
 ==========================  ========  ============================================
 
 The following table lists the open items of the pending list, each with its
@@ -813,52 +815,42 @@ Item                      Figure and cause
 top extra DRC rules       not run, because they exhausted the machine's 47 GB
                           when run flat over the top (route05). The kit's
                           main rules pass, 590 rules with no marker
-                          (route14), and the partition's whole run includes
+                          (route15), and the partition's whole run includes
                           the extra rules, 862 rules with no marker
-                          (route13).
-power ratios              quarter load 44.49% against 40% (route14), after
+                          (route15).
+power ratios              quarter load 44.45% against 40% (route15), after
                           three attempts (runs power02, power04 and
                           route13). The root gate's six-cycle hold keeps
                           each partition's clock running at a quarter of the
                           return rate (section 7). Idle meets its limit at
-                          14.98% (route14).
-latency budget            the top's ``clk_core`` registers up to 3.924 ns
-                          against 3.6 ns, the partition clock pins up to
-                          2.210 ns against 2.2 ns, and ``clk_ctrl`` 0.306 ns
-                          before ``clk_core`` against 0.3 ns (route14;
-                          section 2.2). Six attempts (route13's trim and
-                          five tree changes in run latency01); split buffers
-                          after the trim, shared delay chains and wide
-                          leaves set the latest registers.
-``scan_en`` timing        not yet measured. Shift mode times ``scan_en``
-                          since the layouts of route13 and route14 were
-                          signed off, and no routed layout has been judged
-                          with it. The estimate is about 7 ns of settle time
-                          against the 38.6 ns that the budget leaves
-                          (section 6.2).
+                          13.80% (route15).
+latency budget            the partition's own tree 2.942 ns against 2.6 ns,
+                          so its latest flop lies at 5.048 ns against the
+                          budget's 4.8 ns (the 5.1 ns limit is met), and the
+                          top's ``clk_core`` registers up to 3.829 ns flat
+                          against 3.6 ns (route15; section 2.2). The causes
+                          traced on release 1.1's top are in run latency01;
+                          the partition's deeper tree was not traced.
 ========================  ====================================================
 
 The hand-off itself has the following limitations:
 
 * The top's own Liberty views keep ``write_timing_model``'s margins,
   without the derates that the partition's views carry, and hold the flow's
-  mode alone (section 1). The read-back checks their pins and arcs, not
-  their values.
-* The layouts were built in steps over runs route12, route13 and route14.
-  ``make signoff`` from a clean checkout (run clean01) rebuilt both levels'
-  final layouts and netlists bit-identical to these and passed the
-  partition's whole sign-off run, but was lost with its machine before the
-  top's whole run and the project's own checks ended.
+  mode alone (section 1), so an input that reaches a register of the other
+  clock only in test mode carries an arc to that clock as well (a hold arc
+  from ``rst_core_n`` to ``clk_ctrl``). The read-back checks their pins and
+  arcs, not their values.
+* ``make signoff`` has not run end to end from one commit: route15 was
+  resumed from its stage stamps once, after the partition's ECO rounds,
+  with the top's ECO step mended (runs route15, section 5).
 * The SDC of both levels reads Tcl procedures from the sign-off command's
   installation for the port references of section 2.3, so a chip team needs
   those procedures or the port delays rewritten against the fixed latencies
   given there.
 * Capture at speed is not timed. Shift mode times capture at the shift
-  period and the change of ``scan_en``, but no layout has been judged with
-  it yet (sections 6.1 and 6.2).
+  period and the change of ``scan_en`` (sections 6.1 and 6.2).
 * The Liberty views give VDD and VSS as plain input pins, not as ``pg_pin``
   groups.
-* Three segments of the latency budget are exceeded, the top's registers by
-  0.520 ns in flat timing (cause in run latency01). The boundary skew of
-  route14 at both corners has no run record yet (section 2.2), and no skew
-  tolerance has been derived between the two clock pins (section 2).
+* Three segments of the latency budget are exceeded (section 2.2), and no
+  skew tolerance has been derived between the two clock pins (section 2).
