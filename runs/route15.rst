@@ -135,7 +135,7 @@ hmb_part    ECO round 1       04:27 to 05:31; the clock split of the
                               electrical, routing, antenna and parasitics
                               pass
 hmb_part    ECO round 2       started 05:31, stopped in its detailed
-                              route by the end of the session's time, and
+                              route when the run was stopped, and
                               run again from its start, 07:33 to 08:11; the
                               ECO's fanout repair put 3 buffers on 2 nets
                               over the fanout limit of 8 (13 and 10
@@ -158,7 +158,7 @@ hmb_part    ECO round 3       08:11 to 08:38; 2 cells sized up, 7 hold
                               (fast); eco is round 3
 hmb_part    whole run         08:49 to 10:18, beside the top's ECO
                               rounds: SIGNOFF PASS (section 6)
-hmb_part    ``--release``     10:29 to 11:25: SIGNOFF PASS, 30 checks,
+hmb_part    ``--release``     10:29 to 11:17: SIGNOFF PASS, 30 checks,
                               ``record`` 25 of 25
 hmb_top     final             08:38 to 08:49, on the views of the
                               partition's ECO round 3
@@ -183,6 +183,9 @@ hmb_top     ECO round 1,      10:22 to 10:54 (third pass, section 5): 4
                               (``u_input_slice.skid[5]``) and 0.134 ns
                               at fast; eco is round 1
 hmb_top     whole run         10:55 to 11:50: SIGNOFF PASS (section 7)
+hmb_top     ``--release``     11:52 to 12:59: SIGNOFF PASS, 31 checks,
+                              ``levels`` and ``record`` (25 of 25) among
+                              them
 ==========  ================  ===========================================
 
 .. figure:: images/route15_hmb_top_eco1.png
@@ -425,4 +428,17 @@ test mode. The check now derives that clock from the RTL too (commit
 5368ee8); it still fails when the slave's connection is tied off in a copy
 of the RTL, and on a view whose ``rst_ctrl_n`` arc is related to
 ``clk_core``.
+
+9. Release
+==========
+
+Both levels' ``--release`` runs ended SIGNOFF PASS (the partition with 30
+checks at 11:17, the top with 31 at 12:59, each with ``record`` 25 of 25;
+the clone sits beside a link to the lock folder, so ``lock`` ran and
+passed in both), and ``make handoff`` gathered both levels' views with a
+passing read-back. These layouts are release 1.2 (``RELEASE.md``). The run
+began at 23:31 and its last step ended at 12:59 the next day. It was
+stopped once in the partition's ECO round 2 and resumed from its stage
+stamps at 07:33, and its recipe was stopped again for the top's ECO repairs
+(section 5), so no end-to-end time is given.
 

@@ -127,10 +127,11 @@ remaining steps ran again by the recipe's own commands.
   ratio is met (13.80%) and the quarter-load ratio is missed (44.45%, below).
   A figure in the tables above that names an older run has not been
   measured again.
-- `runs/signoff.csv` holds both levels' figures of route15. The release of
-  this layout (a `--release` run of the top and the hand-off views) is not
-  yet made: release 1.1 (`RELEASE.md`) stays the last release, and its
-  layouts predate the repairs.
+- `runs/signoff.csv` holds both levels' figures of route15. Both levels'
+  `signoff run --release` ended SIGNOFF PASS (30 and 31 checks, `record`
+  25 of 25 each), and `make handoff` gathered the views with a passing
+  read-back: this is **release 1.2** (`RELEASE.md`). Run analyses04 gives
+  its hand-off analyses.
 - Open: the quarter-load power ratio, 44.45% against 40% (route15; 44.49%
   on release 1.1), after three attempts (the root gate's six-cycle hold keeps each
   partition's gate open at one return in four cycles; an RTL change and a
