@@ -567,27 +567,27 @@ route14 were signed off with ``scan_en`` held constant in both modes.
 ---------------
 
 The block has 20 chains from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge, with 39,527 scan flops and no inversion
+``scan_out[i]`` on the east edge, with 39,562 scan flops and no inversion
 along any chain. Chain ``4 q + k`` runs through chain ``k`` of ``u_part<q>``,
 entering it through a lock-up latch that is open while ``clk_core`` is
 high (four in each partition). Chains 16 to 19 hold the top's own flops
-on both clocks. The following table gives the chains of run route14, the
-same as those of route13, as traced by ``make scan-shift`` on sign-off's
-netlists of the partition's ECO round 2 and the top's ECO round 1.
+on both clocks. The following table gives the chains of run route15, as
+traced by ``make scan-shift`` on the final netlists of the partition's ECO
+round 3 and the top's ECO round 1.
 
 =========  ==============  ==================  ===============================
 Chains     Flops a chain   Partition ports     Contents
 =========  ==============  ==================  ===============================
-0 to 15    1,959 or 1,960  ``scan_in[3:0]``,   four chains in each partition
+0 to 15    1,961 or 1,962  ``scan_in[3:0]``,   four chains in each partition
                            ``scan_out[3:0]``
-16 to 19   2,042 or 2,043  none                the top's own flops
+16 to 19   2,043 or 2,044  none                the top's own flops
 =========  ==============  ==================  ===============================
 
 Both clocks must carry the same 50 ns waveform while the chains shift. A
-full load takes 2,043 shift cycles, 102.15 us at 20 MHz. The shift
-simulation through every chain of those netlists passed in run route14
-(4,150 cycles at 50 ns), and the partition's four chains alone passed in
-run route13 (3,984 cycles).
+full load takes 2,044 shift cycles, 102.2 us at 20 MHz. The shift
+simulation through every chain of those netlists passed in run route15
+(4,152 cycles at 50 ns), and the partition's four chains alone passed too
+(3,988 cycles).
 
 6.4 Memory BIST
 ---------------
@@ -701,8 +701,8 @@ and no quiescent-current pattern has been simulated or measured.
 The following table gives the power of the routed netlists of both levels
 with sign-off's SPEF at the typical corner, over the windows that the
 testbench prints, as measured by ``make power-ratios`` on sign-off's
-netlists and SPEF of the partition's ECO round 2 and the top's ECO round 1
-(run route14). Partition figures are those of ``u_part0``, and the block's
+netlists and SPEF of the partition's ECO round 3 and the top's ECO round 1
+(run route15). Partition figures are those of ``u_part0``, and the block's
 cells are the top's and four partitions'. SRAM power comes from the counted
 reads and writes at the kit's Liberty energies.
 
@@ -710,39 +710,38 @@ reads and writes at the kit's Liberty energies.
 Workload       Top cells   Partition    Block       Block SRAM  Total
                            cells, each  cells
 =============  ==========  ===========  ==========  ==========  ==========
-idle           5.068 mW    0.032 mW     5.194 mW    0.020 mW    5.214 mW
-quarter load   6.254 mW    2.940 mW     18.015 mW   4.824 mW    22.838 mW
-full load      10.172 mW   6.127 mW     34.681 mW   16.653 mW   51.334 mW
+idle           4.661 mW    0.032 mW     4.787 mW    0.020 mW    4.807 mW
+quarter load   6.278 mW    2.929 mW     17.994 mW   4.824 mW    22.818 mW
+full load      10.354 mW   6.081 mW     34.677 mW   16.653 mW   51.329 mW
 =============  ==========  ===========  ==========  ==========  ==========
 
 The following table gives the two ratios against the specification's
 limits (Izumo-HMB Height-Map Binner, section 5).
 
 =========================================  =======  ======  ======
-Ratio (run route14)                        Result   Limit   Status
+Ratio (run route15)                        Result   Limit   Status
 =========================================  =======  ======  ======
-idle cells over full-load cells            14.98%   15%     met
-quarter cells and SRAMs over full load     44.49%   40%     missed
+idle cells over full-load cells            13.80%   15%     met
+quarter cells and SRAMs over full load     44.45%   40%     missed
 =========================================  =======  ======  ======
 
-At idle the top's own cells take 5.07 of the block's 5.19 mW. Taking the
-clock tree's padding out of the top in run route13 lowered them from
-5.496 mW (run route12) to 5.052 mW, which brought the idle ratio under its
-limit. The top of route14 takes 5.068 mW, so the ratio has 0.02 points to
-spare. At quarter load each partition takes 2.94 of its 6.13 mW of full
+At idle the top's own cells take 4.66 of the block's 4.79 mW (route14:
+5.07 of 5.19 mW), which leaves the idle ratio 1.2 points under its limit;
+the top's tree of route15 was rebuilt, and the change was not traced
+further. At quarter load each partition takes 2.93 of its 6.08 mW of full
 load for a quarter of the returns. At one return every four cycles the root
 gate's hold of six cycles after the last transfer keeps the gate open
 through the whole window, so the partition's tree below it and its ungated
 registers switch on every edge, and the top's trees above its own gates take
-about the same 5 mW in every window. A shorter hold is a
-change of the RTL and needs both levels built again.
+about the same 5 to 6 mW in every window. A shorter hold is a change of the
+RTL and needs both levels built again.
 
 The frame-end drain, which lights all 16 banks and the four fit pipelines at
 once, is the peak. Sign-off's power check over the drain window gives
-268.0 mW for the block, of which 16.57 mW is the top's own (run route14)
-and 62.85 mW each partition's, 54.97 mW in cells and 7.88 mW in SRAMs (run
-route13). This is about 223 mA per rail at 1.2 V, and about 279 mA at 1.25
-times the drain power, where the static drop is limited. These figures
+268.7 mW for the block, of which 16.71 mW is the top's own and 63.01 mW
+each partition's, 55.13 mW in cells and 7.88 mW in SRAMs (run analyses04,
+from route15). This is about 224 mA per rail at 1.2 V, and about 280 mA at
+1.25 times the drain power, where the static drop is limited. These figures
 leave out glitch power, because the activity comes from simulations
 without cell delays.
 
