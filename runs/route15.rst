@@ -404,7 +404,7 @@ Check                          Result (run route15)
 =============================  ==============================================
 
 The flat sessions (``scripts/flat_load.tcl``) print ``Warning 101 ...
-object 'NULL' not found`` about 1,600 times each, at the line that looks up
+object 'NULL' not found`` about 3,200 times each (3,188 of 3,229 names in the slow functional session), at the line that looks up
 the net of each name in the timer's list of unannotated drivers; such a
 name is not counted, and ``unannotated=0`` rests on that count. Whether any
 of those names drives a load was not traced, so the flat checks' claim
