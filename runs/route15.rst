@@ -404,11 +404,13 @@ Check                          Result (run route15)
 =============================  ==============================================
 
 The flat sessions (``scripts/flat_load.tcl``) print ``Warning 101 ...
-object 'NULL' not found`` about 3,200 times each (3,188 of 3,229 names in the slow functional session), at the line that looks up
-the net of each name in the timer's list of unannotated drivers; such a
-name is not counted, and ``unannotated=0`` rests on that count. Whether any
-of those names drives a load was not traced, so the flat checks' claim
-that every loaded net is annotated is weaker than its figure says.
+object 'NULL' not found`` 3,188 times each, at the line that looks up the
+net of each name in the timer's list of unannotated drivers (3,229 names in
+the slow functional session). 3,188 is the number of the clock tree's dummy
+loads in the two netlists (621 ``clkload`` cells in the partition's, four
+times, and 704 in the top's), whose outputs are left open, as the script's
+comment says; such a name has no net and is not counted, so
+``unannotated=0`` stands.
 Insertion delay keeps 52 ps against its limit, against 322 ps in route14,
 and the partition's own tree (2.942 ns) and the top's latest registers
 (3.829 ns) are over the latency budget of the specification, section 4.4

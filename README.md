@@ -154,10 +154,7 @@ remaining steps ran again by the recipe's own commands.
 - Not yet done: `make signoff` end to end from one commit. Route15 was
   resumed from its stage stamps once and its recipe stopped once for the
   ECO repairs, and `scripts/bist_faults.sh` and `scripts/view_check.py`
-  were mended during the run (`runs/route15.rst`, sections 5 and 8). The
-  flat sessions skip about 3,200 of the 3,229 names of the timer's unannotated-driver
-  list whose net they cannot find (Warning 101), so their `unannotated=0`
-  is weaker than it reads; not traced.
+  were mended during the run (`runs/route15.rst`, sections 5 and 8).
 
 Each open item stands in `signoff/pending` with its figure and cause.
 

@@ -127,8 +127,6 @@ line in `runs/route15.rst`.
   machine's memory (run route05). The partition's runs include them.
 - **`make signoff` from the release commit** has not been run end to end:
   route15 ran with the ECO and check files mended during the run (above).
-- The flat sessions skip about 3,200 of the 3,229 names of the timer's unannotated-driver
-  list whose net they cannot find (route15, section 8); not traced.
 - The limitations of the integration notes, section 9, apply as well.
 
 # Release 1.1
