@@ -134,21 +134,21 @@ and hold arcs rather than recovery and removal, in both levels' views.
 Both clocks must come from one source with coincident rising edges, because
 every path between them is timed as synchronous and the block contains no
 synchronizer between them. The following table gives the clock ports of
-run route13.
+run route15.
 
 =============  ======  ==========  =============  ==============================
 Port           Edge    Period      Shift period   Pin position
 =============  ======  ==========  =============  ==============================
-``clk_core``   west    8.333 ns    50 ns          y = 1,932.42 um, Metal3
-``clk_ctrl``   south   16.666 ns   50 ns          x = 1,886.88 um, Metal4
+``clk_core``   west    8.333 ns    50 ns          y = 1,924.86 um, Metal3
+``clk_ctrl``   south   16.666 ns   50 ns          x = 1,907.04 um, Metal4
 =============  ======  ==========  =============  ==============================
 
 ``clk_core`` feeds the top's own tree and, through a trunk of nine
 ``sg13g2_buf_16``, the four partition root gates, each of which drives its
-partition's clock pin through a buffer. ``clk_ctrl`` passes a chain of 21
-``sg13g2_buf_16`` after its pin, which brings the mean latency of its 70
-registers to within 0.306 ns of that of the top's ``clk_core`` registers at
-the slow corner (run route14; section 2.2). The pin
+partition's clock pin through a buffer. ``clk_ctrl`` passes a chain of
+``sg13g2_buf_16`` after its pin (21 in route14), which brings the mean
+latency of its 68 registers to within 0.149 ns of that of the top's
+``clk_core`` registers at the slow corner (run route15; section 2.2). The pin
 placer sets the order of the ports along each edge, so the clock pins can
 move within their edge's span when the top is built again (section 3.1). The
 SDC applies 250 ps of setup and 50 ps of hold uncertainty to both clocks and
@@ -239,8 +239,9 @@ core reset and test  clk_core  3.3 ns   3.3 ns   ``rst_core_n``, ``scan_en``,
 
 Outside shift mode a scan input reaches only a lock-up latch or a scan data
 pin that ``scan_en`` deselects, so the SDC times its setup in shift mode
-alone and its hold in every mode. The layouts of runs route13 and route14
-were built and signed off with this SDC. Inputs are driven in the SDC by
+alone and its hold in every mode. The layouts of run route15 were built
+and signed off with this SDC (those of route13 and route14 with one whose
+shift mode held ``scan_en``). Inputs are driven in the SDC by
 ``sg13g2_buf_4``, and every port carries a load of 20 fF.
 
 The following table gives the worst slack of the port paths of each
@@ -264,21 +265,21 @@ the input skid buffer, 2 ps above the block's worst hold (+0.060 ns, a scan
 path inside the ring table).
 
 The reference arrival depends on the corner. The following table gives the
-mean latency of each clock's registers in the top of run route14 (ECO round
+mean latency of each clock's registers in the top of run route15 (ECO round
 1), from sign-off's session of each corner, together with the spread of the
-registers on port paths about the mean at the slow corner. The register that
-the SDC takes as reference lies within 1 ps of the mean at every corner.
+registers on port paths about the mean at the slow corner (route14's were
+3.408, 2.160 and 1.447 ns for ``clk_core``).
 
 ==============  ==========  ============  ==========  =====================
 Clock           Slow (ns)   Typical (ns)  Fast (ns)   Port registers, slow
 ==============  ==========  ============  ==========  =====================
-``clk_core``    3.408       2.160         1.447       198, within 0.355 ns
-``clk_ctrl``    3.102       1.994         1.395       70, within 0.045 ns
+``clk_core``    3.125       1.969         1.310       199, within 0.340 ns
+``clk_ctrl``    2.976       1.901         1.327       68, within 0.049 ns
 ==============  ==========  ============  ==========  =====================
 
 A register of the chip that faces the block must therefore be clocked about
-3.41 ns (slow), 2.16 ns (typical) and 1.45 ns (fast) after the edge at the
-block's ``clk_core`` pin, and about 3.10, 1.99 and 1.40 ns after the edge at
+3.13 ns (slow), 1.97 ns (typical) and 1.31 ns (fast) after the edge at the
+block's ``clk_core`` pin, and about 2.98, 1.90 and 1.33 ns after the edge at
 its ``clk_ctrl`` pin. Any difference counts against the budgets above, and
 the chip's side of each port path needs its own uncertainty and derates.
 Sign-off's clock check holds the port registers within 0.5 ns of the mean.
