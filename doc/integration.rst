@@ -246,23 +246,25 @@ shift mode held ``scan_en``). Inputs are driven in the SDC by
 
 The following table gives the worst slack of the port paths of each
 interface in ``func`` mode, setup at the slow corner and hold at the fast
-corner, from the top's whole sign-off run on its ECO round 1 (run
-route14).
+corner, from the top's whole sign-off run on its ECO round 1 (run route15,
+sign-off's timing facts of each corner).
 
 ===================  ===========  ==========  ===========  ===========
 Interface            Input        Input       Output       Output
                      setup (ns)   hold (ns)   setup (ns)   hold (ns)
 ===================  ===========  ==========  ===========  ===========
-return stream        +0.554       +0.062      +2.175       +0.584
-grid stream          +0.721       +0.386      +2.830       +0.205
-control port         +4.526       +0.210      +4.518       +0.361
-scan ports           none         +0.224      +1.125       +0.333
+return stream        +0.390       +0.122      +2.097       +0.644
+grid stream          +1.423       +0.221      +1.832       +0.239
+control port         +4.849       +0.257      +4.258       +0.387
+scan ports           none         +0.248      +0.769       +0.211
 ===================  ===========  ==========  ===========  ===========
 
-The return stream's input setup is set by ``s_axis_ret_tlast`` into the
-``tready`` register, and its input hold by ``s_axis_ret_tdata[32]`` into
-the input skid buffer, 2 ps above the block's worst hold (+0.060 ns, a scan
-path inside the ring table).
+The return stream's input setup is set by ``s_axis_ret_tvalid`` into the
+enable of the input slice's clock gate (route14: +0.554 ns, by
+``s_axis_ret_tlast`` into the ``tready`` register), and its input hold by
+``s_axis_ret_tdata[33]`` into the input skid buffer. The top's ECO of
+route15 took four delay buffers out of the tree above the input slice
+(run route15, section 5), which clocks that gate earlier.
 
 The reference arrival depends on the corner. The following table gives the
 mean latency of each clock's registers in the top of run route15 (ECO round
