@@ -118,4 +118,6 @@ start. The partition's ECO round 2 missed removal in shift mode (the hold
 column gives the worst of hold and removal), and round 3 passed; the top's
 row eco1 is the third pass of its first round, after the port-skew repairs
 of the ECO step. Both whole runs ended SIGNOFF PASS. Run analyses04 gives
-the hand-off analyses of route15's layouts and changes no layout.
+the hand-off analyses of route15's layouts and changes no layout. Run clean03
+is ``make signoff`` from a clean clone of release 1.2's sources, under way,
+and adds rows when its stages end.
