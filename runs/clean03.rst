@@ -26,7 +26,7 @@ command in the same clone resumes it from its stage stamps.
 ===========
 
 The following table compares the databases that clean03 had written by
-14:00 with route15's, by the sha1 of each file.
+14:51 with route15's, by the sha1 of each file.
 
 ==========  ======================  ========  ========  ==================
 Level       File                    route15   clean03   Result
@@ -38,7 +38,10 @@ hmb_part    ``5_1_grt.odb``         80c0f799  ddd41fe0  differs; its DEF
                                                         and route guides
                                                         are equal
 hmb_top     ``3_place.odb``         00f51094  00f51094  equal
+hmb_part    ``5_2_route.odb``       a5ce49a6  a5ce49a6  equal (14:38)
 hmb_top     ``4_cts.odb``           c64f7b9f  c64f7b9f  equal
+hmb_top     ``5_1_grt.odb``         2aa299bb  afba1545  differs
+hmb_top     ``5_2_route.odb``       6b0aeeaf  6b0aeeaf  equal (14:51)
 ==========  ======================  ========  ========  ==================
 
 The two partition global-route databases were each written out as DEF and
@@ -49,5 +52,8 @@ log differs only in the clone's paths and run times). Their repair was the
 same: 22 buffers from the electrical repair, 10 setup buffers and 28
 resizes, 48 hold buffers for 357 endpoints, in 10 min 36 s against route15's
 11 min 41 s (route15's first two starts of this step took over an hour and
-failed, section 3 of its record). The later stages, ECO rounds, whole runs
-and own checks had not run when this was written.
+failed, section 3 of its record). Both levels' routed databases are byte
+for byte route15's, and the DEF written from each in a scratch session is
+the same too, so the global-route databases differ only in what detailed
+routing does not read. The later stages, ECO rounds, whole runs and own
+checks had not run when this was written.
