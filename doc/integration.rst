@@ -456,15 +456,18 @@ brings the block up as follows:
    and the AXI4-Lite slave holds ``s_axil_awready``, ``s_axil_wready`` and
    ``s_axil_arready`` low, until the sweep ends. ``s_axis_ret_tready``
    rises 523 ``clk_core`` cycles after the release, and STATUS bit 0 then
-   reads 1.
+   reads 1. An access that the slave held over the reset is taken at edge
+   523, so a held RING_BOUND write keeps ``s_axis_ret_tready`` low until
+   edge 534 (533 for B[0]) and a held BIST start until its run ends (edge
+   5,654).
 5. After a control reset alone, the slave's readies rise at the second
    ``clk_ctrl`` edge after the release, and the core runs on.
 
 A core reset during a frame loses the frame, and the grid output stops at
 once without ``tlast``. A core reset alone does not reset the AXI4-Lite
 slave. Its readies fall at the first ``clk_ctrl`` edge after the reset takes
-effect, and a transfer taken before then is held and answered after the
-sweep (Izumo-HMB Interface Specification, section 4), so software polling
+effect, and a transfer that the register file has not yet acted on is held
+and answered after the sweep (Izumo-HMB Interface Specification, section 4), so software polling
 STATUS through a core reset sees its read completed, not lost. The design
 specification gives the behaviour of each reset alone (Izumo-HMB Height-Map
 Binner, section 4.3). The release at 523 cycles is checked by the testbench

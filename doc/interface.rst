@@ -59,7 +59,8 @@ credit, and while a RING_BOUND write is applied.
 
 The register file takes a RING_BOUND write at an edge ``t``, the first
 ``clk_core`` edge after the ``clk_ctrl`` edge that takes the last of its
-address and data, and ``s_axis_ret_tready`` falls at ``t``. The table
+address and data (edge 523 after the release for a write held over a core
+reset), and ``s_axis_ret_tready`` falls at ``t``. The table
 fetches the neighbouring boundaries until ``t + 5`` and then waits until the
 front end is empty, which lasts as long as its returns wait for link
 credits. It writes the boundary at the first edge ``u`` (``t + 5`` at the
@@ -313,7 +314,10 @@ Core reset meeting an accepted write                   if the register file acte
                                                        the write, the register file acts
                                                        on it after the sweep, and the
                                                        response follows; either way
-                                                       exactly one response
+                                                       exactly one response. A
+                                                       RING_BOUND write has been acted
+                                                       on when the reset takes effect
+                                                       after ``u + 4`` (section 1.2)
 Core reset meeting an accepted read                    if the register file answered it
                                                        before the reset took effect, the
                                                        data are the value before the

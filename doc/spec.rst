@@ -400,8 +400,9 @@ slave is not reset. It lowers ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` at the first ``clk_ctrl`` edge after the core reset takes
 effect, and raises them at the first ``clk_ctrl`` edge after the ready flag
 (STATUS bit 0) is set at the end of the sweep.
-A transfer taken before the readies fall is held by the slave and answered
-as the interface specification, section 4, gives. The slave itself is not
+A transfer taken before the readies fall that the register file has not
+yet acted on is held by the slave and answered after the sweep, as the
+interface specification, section 4, gives. The slave itself is not
 in reset then, and it passes no access to the register file until the sweep
 has ended, so no access reaches logic that is in reset.
 
@@ -431,7 +432,10 @@ Reset           Minimum low time            Reason
 The first accepted transfer after a core reset comes after the bank sweep.
 ``s_axis_ret_tready`` rises 523 ``clk_core`` cycles after release in func
 mode: six synchronizer flops, the 512-cycle sweep, one bank register, two
-boundary registers, the ready flag and the ``tready`` register. After a
+boundary registers, the ready flag and the ``tready`` register. An access
+that the slave held over the reset is taken at edge 523, so a held
+RING_BOUND write keeps ``s_axis_ret_tready`` low until edge 534 (533 for
+B[0]) and a held BIST start until its run ends (edge 5,654). After a
 control reset alone the slave's readies rise at the second ``clk_ctrl`` edge
 after ``rst_ctrl_n`` rises, so a transfer can be taken at the third.
 
