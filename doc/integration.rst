@@ -13,18 +13,12 @@ takes two clocks from one source, ``clk_core`` at 120 MHz and ``clk_ctrl``
 at 60 MHz. The chip sees only ``hmb_top``'s ports, which are given in the
 interface document (Izumo-HMB Interface Specification, section 1).
 
-Both levels are signed off on the current RTL and constraints in run
-route15: the partition's ECO round 3 and the top's ECO round 1 on that
-partition's views, each with a whole sign-off run that ended SIGNOFF PASS
-(the partition's ``--release`` run too). Shift mode there times
-``scan_en`` as a tester input (section 6.2). Figures that name route15 are
-of these layouts. Figures that name route13 or route14 are of release
-1.1's layouts (the partition's ECO round 2 of run route12, signed off in
-route13, and the top rebuilt in route14), whose RTL predates the repairs
-of the design specification, sections 1.4, 2 and 4.3; each stands until
-route15's own checks measure it again. One of the project's own checks
-still misses (section 9). Every figure below names the run that produced
-it.
+The delivered layouts are those of run route15: the partition's ECO round
+3 and the top's ECO round 1 on that partition's views. Sign-off's whole run
+of each level ended SIGNOFF PASS, and so did its ``--release`` run. One of
+the project's own checks misses, so the block is not signed off as the
+specification defines it (section 9). Every figure below names the run
+that produced it.
 
 1. Hand-off Views
 =================
@@ -76,28 +70,25 @@ The partition's views time every setup and hold margin again with the
 sign-off derates over five input transitions (0 to 1.0 ns), and a scan
 input's setup against the falling edge on which its lock-up latch closes.
 The following table compares them with flat timing of both levels on
-sign-off's netlists and SPEF of route14 (``make interface-compare``), by
+sign-off's netlists and SPEF of route15 (``make interface-compare``), by
 class of path across the partition boundary. Each figure is the slack in
 the views less the flat slack, so a positive figure means that the views
 are optimistic. The check allows 20 ps.
 
 =================================  ==========  ==========  ==========  ==========
-Class (run route14)                Setup,      Setup,      Hold,       Hold,
+Class (run route15)                Setup,      Setup,      Hold,       Hold,
                                    slow (ps)   fast (ps)   slow (ps)   fast (ps)
 =================================  ==========  ==========  ==========  ==========
-partition output to top register   -3          +3          -2          +2
-every other class, worst           +17         +11         +13         +5
+partition output to top register   -1          +3          -1          -10
+every other class, worst           +17         +1          +17         +9
 =================================  ==========  ==========  ==========  ==========
 
-Every class is within the 20 ps allowed. In route13 the setup of partition
-outputs read 43 ps optimistic at the slow corner and 23 ps at the fast one,
-because the partition's output buffer drove up to 0.348 pF of the top's
-wire, whose RC delay the view's lumped load does not model. The top of
-route14 places a buffer 10 um off the partition's edge in front of every
-output pin that it reads, so each output drives a short wire and one buffer
-input, inside the range of loads over which the views were written. The
-largest optimism left is 17 ps, on the setup of scan outputs at the slow
-corner (``u_part0``'s ``scan_out[2]``).
+Every class is within the 20 ps allowed. The top places a buffer 10 um off
+the partition's edge in front of every output pin that it reads, because
+the view's lumped load does not model the RC delay of a long wire. Each
+output therefore drives a short wire and one buffer input, inside the range
+of loads over which the views were written. The largest optimism is 17 ps,
+on the setup and hold of scan outputs at the slow corner.
 
 The top's own LEF and Liberty views (``make top-views``) are written from
 its final layout with sign-off's extraction. They keep
@@ -146,7 +137,7 @@ Port           Edge    Period      Shift period   Pin position
 ``clk_core`` feeds the top's own tree and, through a trunk of nine
 ``sg13g2_buf_16``, the four partition root gates, each of which drives its
 partition's clock pin through a buffer. ``clk_ctrl`` passes a chain of
-``sg13g2_buf_16`` after its pin (21 in route14), which brings the mean
+``sg13g2_buf_16`` after its pin (21 in route15), which brings the mean
 latency of its 68 registers to within 0.149 ns of that of the top's
 ``clk_core`` registers at the slow corner (run route15; section 2.2). The pin
 placer sets the order of the ports along each edge, so the clock pins can
@@ -184,19 +175,16 @@ Boundary skew, fast corner                    0.8         0.575            analy
 ============================================  ==========  ===============  ==========
 
 The specification's limit of 5.1 ns from the clock pin to any partition flop
-is met with 0.052 ns to spare (0.322 ns in route14). Three segments exceed
-their budget. The partition's own tree reaches its latest flop 2.942 ns
-after its pin, against 2.6 ns (2.568 ns in route14), so the latest
-partition flop lies 0.248 ns past its 4.8 ns although the partition clock
-pins now meet their 2.2 ns. The top's registers reach 3.829 ns in the flat
-session and 3.647 ns in the top's own sign-off, which times the partitions
-by their views, against 3.6 ns (route14: 4.120 and 3.924 ns); the latest is
-``u_ring_map.result_load[2]`` in the top's own sign-off. The top's ECO took
-four delay buffers out of the tree above the input slice's port registers
-(run route15, section 5), which is part of that change. The ``clk_ctrl``
-mean now lies within its budget. These segments are budget figures, not
-sign-off checks, no path is below zero in either session, and every port
-register lies within sign-off's port skew (section 2.3). The flat session
+is met with 0.052 ns to spare. Three segments exceed their budget. The
+partition's own tree reaches its latest flop 2.942 ns after its pin,
+against 2.6 ns, so the latest partition flop lies 0.248 ns past its 4.8 ns
+although the partition clock pins meet their 2.2 ns. The top's registers
+reach 3.829 ns in the flat session and 3.647 ns in the top's own sign-off,
+which times the partitions by their views, against 3.6 ns. The latest is
+``u_ring_map.result_load[2]`` in the top's own sign-off. These segments are
+budget figures, not sign-off checks, no path is below zero in either
+session, and every port register lies within sign-off's port skew (section
+2.3). The flat session
 reads the top's registers 0.14 to 0.18 ns later than the top's own
 sign-off, and that difference has not been traced. The row of the top's own
 sign-off and the ``clk_ctrl`` row come from the top's whole sign-off run
@@ -204,8 +192,7 @@ sign-off and the ``clk_ctrl`` row come from the top's whole sign-off run
 boundary skew is the mean latency of the partition flops less that of the
 top registers that face them, from route15's sign-off folders and flat
 sessions by ``make analyses`` (run analyses04); it mixes the flat and the
-sign-off sessions, so it is uncertain by about 0.18 ns. Route14's figures
-were 0.951 ns and 0.440 ns.
+sign-off sessions, so it is uncertain by about 0.18 ns.
 
 2.3 Port timing and its reference
 ---------------------------------
@@ -239,9 +226,7 @@ core reset and test  clk_core  3.3 ns   3.3 ns   ``rst_core_n``, ``scan_en``,
 
 Outside shift mode a scan input reaches only a lock-up latch or a scan data
 pin that ``scan_en`` deselects, so the SDC times its setup in shift mode
-alone and its hold in every mode. The layouts of run route15 were built
-and signed off with this SDC (those of route13 and route14 with one whose
-shift mode held ``scan_en``). Inputs are driven in the SDC by
+alone and its hold in every mode. Inputs are driven in the SDC by
 ``sg13g2_buf_4``, and every port carries a load of 20 fF.
 
 The following table gives the worst slack of the port paths of each
@@ -260,17 +245,13 @@ scan ports           none         +0.248      +0.769       +0.211
 ===================  ===========  ==========  ===========  ===========
 
 The return stream's input setup is set by ``s_axis_ret_tvalid`` into the
-enable of the input slice's clock gate (route14: +0.554 ns, by
-``s_axis_ret_tlast`` into the ``tready`` register), and its input hold by
-``s_axis_ret_tdata[33]`` into the input skid buffer. The top's ECO of
-route15 took four delay buffers out of the tree above the input slice
-(run route15, section 5), which clocks that gate earlier.
+enable of the input slice's clock gate, and its input hold by
+``s_axis_ret_tdata[33]`` into the input skid buffer.
 
 The reference arrival depends on the corner. The following table gives the
 mean latency of each clock's registers in the top of run route15 (ECO round
 1), from sign-off's session of each corner, together with the spread of the
-registers on port paths about the mean at the slow corner (route14's were
-3.408, 2.160 and 1.447 ns for ``clk_core``).
+registers on port paths about the mean at the slow corner.
 
 ==============  ==========  ============  ==========  =====================
 Clock           Slow (ns)   Typical (ns)  Fast (ns)   Port registers, slow
@@ -288,9 +269,10 @@ Sign-off's clock check holds the port registers within 0.5 ns of the mean.
 
 No tolerance has been derived for skew between the two clock pins, and the
 block's own timing assumes none. Hold from ``clk_ctrl`` registers to
-``clk_core`` registers has 0.129 ns to spare at the fast corner in the top's
-whole sign-off run (run route14, ``u_axil.write_data[9]`` to
-``u_regfile.cfg_ground[9]``), so the chip should treat the two pins as one
+``clk_core`` registers has 0.112 ns to spare at the fast corner in the top's
+whole sign-off run (run route15, ``u_axil.write_data[10]`` to the scan data
+pin of ``u_regfile.ring_group[2]``, and 0.129 ns to a functional data pin),
+so the chip should treat the two pins as one
 balanced pair of sinks.
 
 3. Pin Map
@@ -301,7 +283,7 @@ balanced pair of sinks.
 
 The signal ports lie on three edges, near the middle of each, as the
 following table shows. Every port is 0.2 x 0.72 um, on Metal3 on the west
-and east edges and on Metal4 on the south edge (run route13, read from the
+and east edges and on Metal4 on the south edge (run route15, read from the
 top's ECO round 1).
 
 ======  =====  ========================  ====================================
@@ -319,33 +301,33 @@ north   0      --                        supply taps only
 The following pictures show the top's edges and the order of its ports
 along each edge. They were drawn by ``scripts/pin_map.py`` (``make
 pin-map``) from the top's routed DEF of its ECO round 1 and the
-partition's LEF of run route13.
+partition's LEF of its ECO round 3 (run route15).
 
 .. figure:: images/pin_map_top.png
    :width: 100%
 
-   Ports, supply taps and partitions of ``hmb_top`` (run route13)
+   Ports, supply taps and partitions of ``hmb_top`` (run route15)
 
 .. figure:: images/pin_map_top_edges.png
    :width: 100%
 
-   Port order on the west, east and south edges (run route13)
+   Port order on the west, east and south edges (run route15)
 
 3.2 Partition
 -------------
 
 Every signal pin of ``hmb_part`` lies on its north long edge in its own
 frame, on Metal4, with centres from x = 1,621.9 to 1,856.2 um in the
-partition LEF of run route13. The top places the four partitions in mirrored
+partition LEF of run route15. The top places the four partitions in mirrored
 orientations (``u_part0`` N, ``u_part1`` FN, ``u_part2`` FS, ``u_part3`` S),
 so that all their pins face the spine near the die centre. The following
 picture shows the partition's pins and its TopMetal1 supply pins, drawn by
-the same script from the partition LEF of run route13.
+the same script from the partition LEF of run route15.
 
 .. figure:: images/pin_map_part.png
    :width: 100%
 
-   Pins of ``hmb_part`` in its own frame (run route13)
+   Pins of ``hmb_part`` in its own frame (run route15)
 
 4. Supply
 =========
@@ -357,8 +339,7 @@ The block takes its supply at six taps per rail on TopMetal2, three on the
 north edge and three on the south edge, and uses TopMetal2 for power only.
 Each tap is 30 um wide and runs from the die edge to the ring segment of its
 own net. VDD is west of VSS on the north edge and east of it on the south
-edge. The following table gives the taps of run route13, which are those
-of run route11.
+edge. The following table gives the taps of run route15.
 
 ======  =====  ================================  ======================
 Edge    Net    Centres, x (um)                   Extent, y (um)
@@ -564,10 +545,7 @@ budget, that path keeps 27.11 ns at the slow corner (run route15). A change
 earlier than 3.1 ns can reach a late-clocked flop ahead of the edge that it
 follows, so that the flop takes the wrong input at the last shift or at
 capture; within the window a change needs no dead cycle between the last
-shift and the capture pulse. Before route15 the settle time was an
-estimate of about 7 ns, from the flow's timing of the top's tree and the
-partition's placed database, because the layouts of runs route13 and
-route14 were signed off with ``scan_en`` held constant in both modes.
+shift and the capture pulse.
 
 6.3 Scan chains
 ---------------
@@ -631,13 +609,13 @@ A BIST run proceeds as follows, with ``test_mode`` and ``scan_en`` low:
 
 The run leaves every bank cleared. The root gates open for a pending start
 by themselves, so the POWER register need not be set. In the gate-level
-simulation of the partition's whole sign-off run (run route13), which runs
+simulation of the partition's whole sign-off run (run route15), which runs
 the partition's final netlist in the top-level testbench from four start
-states, the testbench read done 5,304 and 5,240 cycles after its two writes,
-with every fail bit clear. The top's whole run read the same counts on the
-top's final netlist (run route14). The fault test, which plants a stuck bit
-and a coupling fault in each bank in turn and expects that bank's fail bit
-alone, passed on sign-off's netlists of route14 at both levels (``make
+states, the testbench read done about 5,306 and 5,254 cycles after its two
+writes, with every fail bit clear. The top's whole run read the same counts
+on the top's final netlist. The fault test, which plants a stuck bit and a
+coupling fault in each bank in turn and expects that bank's fail bit alone,
+passed on sign-off's netlists of route15 at both levels (``make
 bist-faults``, 16 banks in 64 BIST runs).
 
 6.5 Quiescent-current test
@@ -675,10 +653,9 @@ The routed netlists hold only static CMOS cells: logic gates, buffers and
 delay cells, scan flops, latch-based clock gates, the four lock-up latches
 of each partition, tie cells, antenna diodes and the SRAMs. No tri-state
 driver, pull-up, bus keeper, oscillator or dynamic logic is used (sign-off's
-netlists of the partition of run route13 and the top of run route14).
-Sign-off's structure check finds no undriven net or pin, no net whose
-drivers can fight and no combinational loop at either level (runs route13
-and route14). In functional idle the SRAM enables are low as well
+netlists of both levels in run route15). Sign-off's structure check finds
+no undriven net or pin, no net whose drivers can fight and no combinational
+loop at either level (run route15). In functional idle the SRAM enables are low as well
 (Izumo-HMB Height-Map Binner, section 3).
 
 The following table gives the leakage from sign-off's power reports at the
@@ -687,13 +664,13 @@ typical corner (1.2 V, 25 C), summed over the instances of each part.
 ==================================  ==============  ==========  ========
 Part                                One level (uW)  Block (uW)  Run
 ==================================  ==============  ==========  ========
-top's own cells                     14.12           14.12       route14
-cells of one partition              17.73           70.93       route13
-four SRAMs of one partition         1.58            6.34        route13
-whole block                                         91.39
+top's own cells                     14.36           14.36       route15
+cells of one partition              17.71           70.83       route15
+four SRAMs of one partition         1.58            6.34        route15
+whole block                                         91.53
 ==================================  ==============  ==========  ========
 
-The block therefore draws about 76.2 uA of leakage at 1.2 V and 25 C. That
+The block therefore draws about 76.3 uA of leakage at 1.2 V and 25 C. That
 is already within the range of practical IDDQ thresholds, 10 to 100 uA
 after An Effective Design-for-Iddq-Testing Approach for Embedded Cores Based
 System-on-Chip (section 2), so a defect in the block will be hard to
@@ -731,10 +708,8 @@ idle cells over full-load cells            13.80%   15%     met
 quarter cells and SRAMs over full load     44.45%   40%     missed
 =========================================  =======  ======  ======
 
-At idle the top's own cells take 4.66 of the block's 4.79 mW (route14:
-5.07 of 5.19 mW), which leaves the idle ratio 1.2 points under its limit;
-the top's tree of route15 was rebuilt, and the change was not traced
-further. At quarter load each partition takes 2.93 of its 6.08 mW of full
+At idle the top's own cells take 4.66 of the block's 4.79 mW, which leaves
+the idle ratio 1.2 points under its limit. At quarter load each partition takes 2.93 of its 6.08 mW of full
 load for a quarter of the returns. At one return every four cycles the root
 gate's hold of six cycles after the last transfer keeps the gate open
 through the whole window, so the partition's tree below it and its ungated
@@ -760,7 +735,7 @@ derive:
 * ``clk_core`` and ``clk_ctrl`` come from one source with their rising edges
   aligned at the pins (section 2.1).
 * The chip's registers that face the block are clocked in step with the
-  block's reference registers, about 3.41 ns after the block's pin edge at
+  block's reference registers, about 3.13 ns after the block's pin edge at
   the slow corner, and the port budgets are met from that reference
   (section 2.3).
 * All twelve TopMetal2 taps are joined to the chip's grid, and the chip
@@ -772,7 +747,7 @@ derive:
   the resets are held high while a chain shifts (section 5.3).
 * Both clocks shift at 20 MHz with the same waveform, and capture runs at the
   shift period (section 6).
-* ``scan_en`` changes between 3.4 and 11.4 ns after a rising edge of
+* ``scan_en`` changes between 3.1 and 11.3 ns after a rising edge of
   ``clk_core`` at its pin (section 6.2).
 * BIST is started between frames with ``test_mode`` low (section 6.4).
 * An IDDQ measurement holds the state of section 6.5.
@@ -780,14 +755,14 @@ derive:
 9. Status and Known Limitations
 ===============================
 
-Both levels are signed off on the current RTL in run route15. The
-partition's whole sign-off run on its ECO round 3 ended SIGNOFF PASS with
-28 checks passed, DRC with the kit's extra rules (862 rules) and LVS among
-them, and its ``--release`` run with 30. The top's whole run on its ECO
-round 1 ended SIGNOFF PASS with 30 checks passed, ``levels`` among them.
-Its DRC ran the kit's main rules (590 rules, no marker), and its DRC and LVS
+The partition's whole sign-off run on its ECO round 3 (run route15) ended
+SIGNOFF PASS with 28 checks passed, DRC with the kit's extra rules (862
+rules) and LVS among them, and its ``--release`` run with 30. The top's
+whole run on its ECO round 1 ended SIGNOFF PASS with 30 checks passed,
+``levels`` among them, and its ``--release`` run with 31. Its DRC ran the kit's main rules (590 rules, no marker), and its DRC and LVS
 took the partitions as black boxes, which pass in their own run. One of the
-project's own checks misses. The following table gives the project's own
+project's own checks misses, so the block is not signed off as the
+specification defines it. The following table gives the project's own
 checks on route15's netlists and sign-off's SPEF.
 
 ==========================  ========  ============================================

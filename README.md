@@ -8,29 +8,25 @@ hardened partition (`hmb_part`: merge window, four 512x64 SRAM banks, drain,
 ground fit and BIST) placed four times, one per azimuth quadrant.
 
 <img src="runs/images/route15_hmb_top_eco1.png" width="420" alt="hmb_top routed (run route15, ECO round 1): four partitions around the spine, whose routing shows between them">
-<img src="runs/images/route15_hmb_part_eco3.png" width="300" alt="hmb_part routed (run route15, ECO round 3): SRAM rows along the north and south edges">
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 measured result and the run that measured it. Timing is at the slow corner
 with 5% OCV and the specification's uncertainty; hold also at the fast
-corner. Figures from runs before route02 are at placement. The layout
-figures of run route15 are of the current RTL; a row that names an older
-run gives a figure that route15 has not measured again, on release 1.1's
-layout, whose RTL predates the repairs listed under Status.
+corner. The layout figures are those of run route15, which is release 1.2.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`, commit 6f91dd8; also at WINDOW_DEPTH 8, 12, 16 (`scripts/window_depth.sh`) |
-| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 without contention; 2,092 at most with the token held behind one bank at WINDOW_DEPTH 8, 12 and 16, the specification's bound (section 2), which the window before commit 4715f06 misses at every depth | bench `workload` and `fullwindow`, and `make window-depth` (test `drainfamily`), commit 778ec2a |
+| Sustained rate into one quadrant (firings) | 100% | 100% | bench `quadrant`, which fails below 100% (in `make ci`); also at WINDOW_DEPTH 8, 12, 16 (`make window-depth`) |
+| Full-grid drain, input tlast to output tlast | 2,100 cycles | 2,077 without contention; 2,092 at most with the token held behind one bank at WINDOW_DEPTH 8, 12 and 16, the specification's bound (section 2) | bench `workload` and `fullwindow`, and `make window-depth` (test `drainfamily`), commit 778ec2a |
 | Return to SRAM write, no contention | 11 cycles | edge 11 | specification section 2 |
-| Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,539 | route15 (route12: 46,090) |
-| Top size after synthesis | at most 42,000 (1.5 x 28,000) | 31,116 | route15 (route12: 30,933) |
-| Partition utilization | 52% | 52.9% | route02 floorplan check |
-| Channel between partitions | at most 60 um | 60 um | route02 |
-| Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.169 ns | place04 |
-| Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.580 ns (missed) | place04 |
+| Partition size after synthesis, without buffers and ties | at most 48,000 (1.5 x 32,000) | 46,539 | route15 |
+| Top size after synthesis | at most 42,000 (1.5 x 28,000) | 31,116 | route15 |
+| Partition utilization | 52% | 53.5% | route15, floorplan check at global placement |
+| Channel between partitions | at most 60 um | 60 um | route15, floorplan check |
+| Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.016 ns | route15, `make flow-timing STAGE=3_place SIGNOFF_MODE=func` (ideal clocks) |
+| Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.952 ns (missed, at `u_ring_map.compare_hit[63]`; the routed top meets setup) | route15, the same command, on the partition's early views |
 | hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.073 ns / +0.028 ns (ECO round 3) | route15, sign-off's whole run (SIGNOFF PASS) |
 | hmb_part IR drop at frame-end drain | 0.64% | 0.121% (1.45 mV, VSS) | route15, sign-off |
 | hmb_part DRC / LVS | clean | clean, extra rules included (862 rules) / clean (the kit's SRAM as a black box) | route15, sign-off |
@@ -39,122 +35,69 @@ layout, whose RTL predates the repairs listed under Status.
 | hmb_top IR drop at frame-end drain | 0.96% | 0.394% (4.73 mV, VSS) | route15, sign-off |
 | hmb_top DRC / LVS | clean | clean (the kit's main rules, 590; extra rules not run, see Status) / clean (partitions as black boxes) | route15, sign-off |
 | hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short, no open | route15, sign-off |
-| Insertion delay, top clock pin to partition flops | 5.1 ns | 5.048 ns (partition flops 4.179 to 5.048 ns, top registers 2.965 to 3.829 ns, routed, flat, slow corner) | route15, `make insertion-delay` (route14: 4.778 ns, route09: 5.475 ns) |
-| Idle power ratio | at most 15% | 13.80% (route14: 14.98%, route13: 14.94%, route12: 16.07%, route11: 18.87%) | route15, `make power-ratios` on sign-off's netlists and SPEF |
-| Quarter-load power ratio | at most 40% | 44.45% (missed; route14: 44.49%, route13: 44.46%, route12: 45.01%, route11: 51.03%) | route15, `make power-ratios` |
-| Partition views against flat timing, per interface class | at most 20 ps optimistic | 17 ps at most (scan-out classes) | route15, `make interface-compare` (route14: 17 ps; route13: 43 ps, missed) |
-| Coverage, lines and branches | 90% | top 99.70% / 99.65%, partition 99.72% / 99.65% | route15, sign-off's whole runs (current RTL; after run power02: top 99.84% / 99.81%, partition 100% / 100%) |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 28 / 17; partition 29 / 18 | sign-off's mutants check in route15's whole runs and in `make ci` on commits 4207761 and 94ab916 (top at 0c69f4a, before the bench check of 0471c8e: 28 / 16; release 1.1's RTL: top 28 / 19, run mutants03). Of the new control survivors, 106 (`read_take` inverted in the ring group's load) is killed by the check of 0471c8e; 104 and 108 (`read_take` stuck at 1 in the loads of `read_ring` and `read_high`) change no output, because `read_word` cannot change between the take and the slave's sampling of the data |
+| Insertion delay, top clock pin to partition flops | 5.1 ns | 5.048 ns (partition flops 4.179 to 5.048 ns, top registers 2.965 to 3.829 ns, routed, flat, slow corner) | route15, `make insertion-delay` |
+| Idle power ratio | at most 15% | 13.80% | route15, `make power-ratios` on sign-off's netlists and SPEF |
+| Quarter-load power ratio | at most 40% | 44.45% (missed, see Status) | route15, `make power-ratios` |
+| Partition views against flat timing, per interface class | at most 20 ps optimistic | 17 ps at most (scan-out classes) | route15, `make interface-compare` |
+| Coverage, lines and branches | 90% | top 99.70% / 99.65%, partition 99.72% / 99.65% | route15, sign-off's whole runs |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | top 28 / 17; partition 29 / 18 | sign-off's mutants check in route15's whole runs. Survivors 13, 22, 29, 92, 100 and 102 are explained in run mutants03; 104 and 108 (`read_take` stuck at 1 in the loads of `read_ring` and `read_high`) change no output, because `read_word` cannot change between the take and the slave's sampling of the data |
 | Scan shift, every chain | pass | hmb_part pass (4 chains, 7,847 flops, 4 lock-up latches); hmb_top pass (20 chains, 39,562 flops, 16 lock-up latches) | route15, `make scan-shift` on the final netlists |
 | Four-state reset check | no unknown control output | hmb_part pass; hmb_top pass | route15, `make xcheck` on the final netlists |
 | Memory BIST passes on the final netlist | pass | pass at both levels (`final/test=bist`, from three random starts and from all ones) | route15, sign-off's gate-level simulation in the whole runs |
-| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on sign-off's netlists of both levels (16 banks, stuck read bit and coupling fault each, 64 BIST runs) and on the RTL | route15, `make bist-faults` (the project's own bench on the netlists, not sign-off's gate-level simulation); RTL: route12, `make bist-faults-rtl` |
+| Memory BIST fails on a planted fault | the faulty bank's bit alone | pass on sign-off's netlists of both levels (16 banks, stuck read bit and coupling fault each, 64 BIST runs) and on the RTL | route15, `make bist-faults` (the project's own bench on the netlists, not sign-off's gate-level simulation); RTL: `make bist-faults-rtl` on release 1.2's RTL |
 
 ## RTL freeze
 
-The RTL is frozen at commit 17e4e91. The changes that led up to it came
-from the placed timing of runs place03 and place04, from the flat timing
-check (the merged partition resets) and from the size check, and each names
-its report in its commit. From here on every RTL change needs a reason from a
-report, a review or a failing test, written in its commit message, and
-coverage runs in CI with the other function checks. The clock-gating changes
-of run power02 (commits ed86f5c to 84f4f96) are the first such changes. The
-repairs after release 1.1 (commits b154a42 to 4715f06: sampled resets and
-the control port's request handshake, the output valids' own
-synchronizers, the window's read order) are the latest.
+The RTL is frozen at commit 17e4e91. Every RTL change since then has a
+reason from a report, a review or a failing test, written in its commit
+message, and coverage runs in CI with the other function checks.
+`RELEASE.md` lists the changes of each release.
 
 ## Status
 
-Run route15 (`runs/route15.rst`) laid out the current RTL and constraints
-at both levels, and sign-off's whole run of each ended **SIGNOFF PASS**.
-After release 1.1 the RTL was repaired in four places, each with a bench
-test or check that fails on release 1.1 (`doc/design_review.rst`, rows 46
-to 53):
-
-- Both reset pins are sampled, so each reset asserts and releases at an
-  edge of its own clock (design specification 4.3). Before, a core reset
-  dropped the AXI4-Lite readies between `clk_ctrl` edges, and a control
-  reset could change a write's address and data bits between edges.
-  `make reset-crossings`, the project's own structural check, lists every
-  path from an asynchronously asserted reset into a register that launches
-  or captures a `clk_core`/`clk_ctrl` transfer; it fails on release 1.1
-  and passes now.
-- The control slave passes each access to the register file as a request
-  and answers it when the register file acknowledges it, so a RING_BOUND
-  write is answered only after the table has applied it, and a transfer
-  taken while a core reset takes effect is completed after the sweep
-  (interface specification 1.4 and 4).
-- The output valids fall at once with their pin, through synchronizers of
-  their own that assert at once.
-- The window's entry that refuses a return under rule 2 reads first in its
-  bank, so the full-grid drain stays within 2,100 cycles at every
-  `WINDOW_DEPTH` from 8 to 16 (worst found 2,092; before, 2,104 at 12 and
-  2,111 at 16).
-
-Sign-off's shift mode now also times `scan_en` as a tester input (0 to
-10 ns after the `clk_core` reference, at 50 ns), and route15 is the first
-layout judged with it.
-
-Run route15 is `make signoff` from a clean clone with the threads pinned
-(8 and 7). Both levels were rebuilt from synthesis. The recipe was stopped
-once, after the partition's three ECO rounds, while the partition's whole
-run went on: the top's ECO step had judged port skew against the wrong
-mean and its second round stopped on a duplicate instance name. Both were
-mended (commits 9de4520 and 163ef5a: the mean over all of a clock's
-registers, as sign-off takes it, and single-load delay buffers taken out
-above late port registers), and the top's ECO rounds and the recipe's
-remaining steps ran again by the recipe's own commands.
+The block is not signed off. Sign-off's whole runs of both levels end
+**SIGNOFF PASS** on the layouts of run route15 (`runs/route15.rst`), which
+are **release 1.2** (`RELEASE.md`), but the quarter-load power ratio misses
+its limit and `make signoff` has not yet run end to end from one commit.
 
 - hmb_part (ECO round 3): whole run with `--record` SIGNOFF PASS, 28
-  checks; `--release` SIGNOFF PASS, 30 checks, `record` 25 of 25. Setup
-  +0.073 ns and hold +0.028 ns at every mode and corner; removal in shift
-  mode +0.116 ns; `scan_en` setup +27.11 ns with its 18 ns budget; port
-  skew 0.346 ns; IR drop 0.121%; DRC with the extra rules (862 rules), LVS,
-  equivalence and the RTL proof, gate-level simulation, coverage 99.72% /
-  99.65% and mutants 29 / 18 pass.
+  checks; `--release` SIGNOFF PASS, 30 checks, `record` 25 of 25. Removal
+  in shift mode +0.116 ns, port skew 0.346 ns; DRC with the extra rules,
+  LVS, equivalence and the RTL proof, gate-level simulation, coverage and
+  mutants pass.
 - hmb_top (ECO round 1): whole run with `--record` SIGNOFF PASS, 30 checks,
-  `levels` among them. Setup +0.174 ns and hold +0.077 ns; `scan_en` in
-  shift mode setup +30.95 ns (slow) and hold +0.52 ns (fast); port skew
-  0.340 ns against 0.5 ns; IR drop 0.394%; DRC with the kit's main rules
-  (590), LVS and the rest pass. The top's DRC leaves out the extra rules, as
+  `levels` among them; `--release` SIGNOFF PASS, 31 checks. Port skew
+  0.340 ns against 0.5 ns. The top's DRC runs the kit's main rules alone, as
   sign-off does above 10,000 cells (pending row `drc_extra_rules_hmb_top`);
-  the partition's runs include them.
-- Own checks on route15's netlists and sign-off's SPEF: scan shift (both
-  levels), the four-state reset check, flat timing (setup +0.174 ns, hold
-  +0.077 ns), insertion delay (5.048 ns against 5.1 ns), the interface
-  comparison (within 17 ps), the BIST fault test (16 banks) and the
-  read-back of both levels' views (31 and 34 checks) pass; the idle power
-  ratio is met (13.80%) and the quarter-load ratio is missed (44.45%, below).
-  A figure in the tables above that names an older run has not been
-  measured again.
-- `runs/signoff.csv` holds both levels' figures of route15. Both levels'
-  `signoff run --release` ended SIGNOFF PASS (30 and 31 checks, `record`
-  25 of 25 each), and `make handoff` gathered the views with a passing
-  read-back: this is **release 1.2** (`RELEASE.md`). Run analyses04 gives
-  its hand-off analyses.
-- Open: the quarter-load power ratio, 44.45% against 40% (route15; 44.49%
-  on release 1.1), after three attempts (the root gate's six-cycle hold keeps each
-  partition's gate open at one return in four cycles; an RTL change and a
-  rebuild of both levels).
-- Latency budget figures of the specification, section 4.4, that route15
-  misses (budgets, not sign-off limits), flat at the slow corner: the
-  partition's own tree reaches its latest flop 2.942 ns after its pin
-  against 2.6 ns, so the latest partition flop lies at 5.048 ns against the
-  budget's 4.8 ns (the 5.1 ns insertion delay is met with 52 ps to spare),
-  and the top's `clk_core` registers reach 3.829 ns flat and 3.647 ns in
-  sign-off's timing against 2.8 to 3.6 ns. The partition clock pins and the
-  `clk_ctrl` mean now meet their budgets. See the integration notes,
-  section 2.2, and `runs/latency01.rst` for the causes traced on release
-  1.1's top; the partition's deeper tree in route15 was not traced.
-- The ECO step's fanout repair in the partition's second round put buffers
-  on the reset tree, which cost 0.040 ns of removal in shift mode at the
-  fast corner; the third round mended it (route15, section 4). The
-  partition's global-route repair time varies between runs of the same
-  input (71 and 74 minutes against 229 s); not traced.
-- Not yet done: `make signoff` end to end from one commit. Route15 was
-  resumed from its stage stamps once and its recipe stopped once for the
-  ECO repairs, and `scripts/bist_faults.sh` and `scripts/view_check.py`
-  were mended during the run (`runs/route15.rst`, sections 5 and 8).
+  the partition's runs include the extra rules.
+- Own checks on route15's netlists and sign-off's SPEF: scan shift, the
+  four-state reset check, flat timing (setup +0.174 ns, hold +0.077 ns),
+  insertion delay, the interface comparison, the BIST fault test and the
+  read-back of both levels' views (31 and 34 checks) pass. The idle power
+  ratio is met and the quarter-load ratio is missed. `make handoff`
+  gathers the views, and run analyses04 gives the hand-off analyses.
+- Quarter-load power ratio, 44.45% against 40%, missed after three
+  attempts (runs power02, power04 and route13). At one return in four
+  cycles the root gate's six-cycle hold keeps each partition's clock
+  running. A shorter hold is an RTL change and a rebuild of both levels.
+- Latency budget of the specification, section 4.4 (budgets, not sign-off
+  limits), flat at the slow corner: the partition's own tree reaches its
+  latest flop 2.942 ns after its pin against 2.6 ns, so the latest partition
+  flop lies at 5.048 ns against the budget's 4.8 ns (the 5.1 ns insertion
+  delay is met with 52 ps to spare), and the top's `clk_core` registers
+  reach 3.829 ns flat and 3.647 ns in sign-off's timing against 2.8 to
+  3.6 ns. See the integration notes, section 2.2, and `runs/latency01.rst`;
+  the partition's deeper tree in route15 has not been traced.
+- The ECO step's fanout repair can buffer the partition's reset tree, which
+  cost 0.040 ns of removal in shift mode at the fast corner in route15's
+  second partition round (the third round mended it). The partition's
+  global-route repair time varies between runs of one input (71 and 74
+  minutes against 229 s). Neither has been traced.
+- `make signoff` has not run end to end from one commit: route15's recipe
+  was resumed from its stage stamps and stopped once to take in two ECO
+  fixes (`runs/route15.rst`, sections 5 and 8). A run from the release
+  commit reruns the partition's ECO stages, which should give the same
+  databases; that has not been run.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
@@ -162,7 +105,7 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (below); 22 min 55 s on 15 cores from a clean checkout at commit 94ab916, beside a `make signoff` (100 min 26 s at 4207761, when one function of the bench's C++ took about ten minutes to compile in each of its builds) |
+| `make ci` | the test command: everything that CI runs (below); 22 min 55 s on 15 cores from a clean checkout at commit 94ab916, beside a `make signoff` |
 | `make test` | model self-checks; `signoff` lock, design, bench, coverage and mutants on both levels |
 | `make flow-ci` | hmb_part through global placement, with the constraint, macro, supply and floorplan checks |
 | `make early` | `signoff run --early` on both levels |
