@@ -452,7 +452,8 @@ and answered after the sweep (Izumo-HMB Interface Specification, section 4), so 
 STATUS through a core reset sees its read completed, not lost. The design
 specification gives the behaviour of each reset alone (Izumo-HMB Height-Map
 Binner, section 4.3). The release at 523 cycles is checked by the testbench
-on the RTL (run ``resets``).
+on the RTL (run ``resets``). The edges for a held access were read from a
+simulation of the RTL, which the testbench does not repeat.
 
 5.2 Minimum lengths
 -------------------
