@@ -25,8 +25,8 @@ corner. The layout figures are those of run route15, which is release 1.2.
 | Top size after synthesis | at most 42,000 (1.5 x 28,000) | 31,116 | route15 |
 | Partition utilization | 52% | 53.5% | route15, floorplan check at global placement |
 | Channel between partitions | at most 60 um | 60 um | route15, floorplan check |
-| Setup WNS at placement, hmb_part | no worse than -0.42 ns | -0.016 ns | route15, `make flow-timing STAGE=3_place SIGNOFF_MODE=func` (ideal clocks) |
-| Setup WNS at placement, hmb_top | no worse than -0.42 ns | -0.952 ns (missed, at `u_ring_map.compare_hit[63]`; the routed top meets setup) | route15, the same command, on the partition's early views |
+| Setup WNS at placement, hmb_part | no worse than -0.42 ns (the flow's own target, 5% of the period) | -0.016 ns | route15, `make flow-timing STAGE=3_place SIGNOFF_MODE=func` (ideal clocks) |
+| Setup WNS at placement, hmb_top | no worse than -0.42 ns (the flow's own target, 5% of the period) | -0.952 ns (missed, at `u_ring_map.compare_hit[63]`; the routed top meets setup) | route15, the same command, on the partition's early views |
 | hmb_part setup / hold, routed, every mode and corner | 0 ns | +0.073 ns / +0.028 ns (ECO round 3) | route15, sign-off's whole run (SIGNOFF PASS) |
 | hmb_part IR drop at frame-end drain | 0.64% | 0.121% (1.45 mV, VSS) | route15, sign-off |
 | hmb_part DRC / LVS | clean | clean, extra rules included (862 rules) / clean (the kit's SRAM as a black box) | route15, sign-off |
@@ -99,7 +99,8 @@ its limit and `make signoff` has not yet run end to end from one commit.
   commit reruns the partition's ECO stages, which should give the same
   databases; that has not been run.
 
-Each open item stands in `signoff/pending` with its figure and cause.
+The power ratio, the latency budget and the top's extra DRC rules stand in
+`signoff/pending` with their figures and causes.
 
 ## Use
 
