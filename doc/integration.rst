@@ -357,12 +357,16 @@ has no power switch of its own.
 4.2 Grid inside the block
 -------------------------
 
-The top's grid has a ring of TopMetal2 and TopMetal1 (6 um wide, 3 um apart)
+The top's grid has a ring of TopMetal2 and TopMetal1 (6 um wide, 5 um apart)
 inside the die edge, TopMetal2 straps of 20 um running east-west in pairs
-every 75.6 um across the whole die, and TopMetal1 straps running north-south.
-Over the partitions the TopMetal1 straps are pairs of 40 um halfway between
-the partitions' own strap pairs, and in the spine, the channel and the
-margins they are pairs of 20 um every 75.6 um. Each tap continues as a 30 um
+(5 um apart) every 75.6 um across the whole die, and TopMetal1 straps
+running north-south. Over the partitions the TopMetal1 straps are pairs of
+30 um halfway between the partitions' own strap pairs, and in the spine,
+the channel and the margins they are pairs of 20 um every 75.6 um. No strap
+is wider than the 30 um above which the kit's rules ask for slits
+(Slt.c.TM1, Slt.c.TM2), and TopMetal2 lines wider than 5 um stand 5 um
+apart where they run side by side for more than 50 um (TM2.bR); the
+floorplan step's grid check fails on either. Each tap continues as a 30 um
 TopMetal2 spoke to 5 um short of the die's centre line. The top's cells take
 their supply from Metal1 rails through via stacks at most six cuts wide.
 

@@ -640,10 +640,13 @@ the two columns, which is 60 um.
 The partition's grid is Metal1 rails, Metal5 straps over the SRAMs and pairs
 of 5 um TopMetal1 straps every 151.2 um, centred on the partition's centre
 line, which are its supply pins. The top's grid has a ring of TopMetal2 and
-TopMetal1 inside the die edge, TopMetal2 straps of 20 um running east-west
-every 75.6 um per pair, and TopMetal1 straps running north-south: pairs of
-40 um in the free positions halfway between the partition's pairs, and pairs
-of 20 um every 75.6 um in the spine, the channel and the margins. The via
+TopMetal1 inside the die edge (6 um wide, 5 um apart), TopMetal2 straps of
+20 um running east-west every 75.6 um per pair (5 um apart), and TopMetal1
+straps running north-south: pairs of 30 um in the free positions halfway
+between the partition's pairs, and pairs of 20 um every 75.6 um in the
+spine, the channel and the margins. No strap is wider than 30 um, above
+which the kit asks for slits, and TopMetal2 lines wider than 5 um that run
+side by side for more than 50 um stand 5 um apart. The via
 stacks from the Metal1 rails to those straps are at most six cuts wide, so
 that they leave Metal2 to Metal5 to the signals.
 
@@ -656,14 +659,30 @@ spoke is removed. VDD is west of VSS on the north edge and east of it on the
 south edge, so that no net is cut from edge to edge. The middle pair stands
 120 um east of the die centre, because a spoke over the channel would cut
 off the channel's own rails. The floorplan step fails if any TopMetal1 or
-TopMetal2 shape of the top's grid reaches no tap over those two layers, or if
-shapes of VDD and VSS on one of them stand closer than the layer's spacing.
+TopMetal2 shape of the top's grid reaches no tap over those two layers, if
+shapes of VDD and VSS on one of them stand closer than the layer's spacing,
+if a shape is wider than 30 um, or if two TopMetal2 shapes, one of them
+wider than 5 um, face each other over more than 50 um less than 5 um
+apart.
+
+Neither the SRAM's LEF nor the partition's abstract shows the router the
+metal and gates inside the macro, so each level puts an antenna diode
+(``sg13g2_antennanp``) beside each signal input pin of a macro (the SRAMs in
+the partition, the partitions at the top) and beside each standard-cell
+input that a macro's output drives, and the partition puts one beside each
+standard-cell input on the net of an input port, since the top's wire to
+that port charges it. They are placed before global routing, and each ECO
+round adds one beside a gate that its repair puts on such a net. The top
+puts none on its own input ports: the chip's wire to them is the chip's to
+protect.
 
 Without the spokes the current of each tap spread along the 6 um ring, and
 the top dropped 7.84% (run route05). A trial on a placed top, with each
 partition's power at the centre of its pins, gave 1.49% (VDD) and 1.19%
-(VSS) with this grid, against 0.96%. Wider stacks gave 0.88% in the same
-trial but overflowed global routing in the spine (run route06).
+(VSS) with this grid (then with 40 um straps over the partitions and 3 and
+4 um gaps in the ring and the TopMetal2 pairs), against 0.96%. Wider stacks
+gave 0.88% in the same trial but overflowed global routing in the spine
+(run route06).
 
 8. Sizes and Margins
 ====================

@@ -163,6 +163,11 @@ foreach pin [get_pins -of_objects $sram_cells -filter "direction == input"] {
   }
 }
 
+# Antenna diodes beside the gates that repair put on a macro's or an input
+# port's net (flow/antenna_diodes.tcl); gates that have one near keep it
+source $::env(FLOW_DIR)/antenna_diodes.tcl
+::hmb_add_diodes
+
 # Only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {

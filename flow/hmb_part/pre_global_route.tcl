@@ -1,5 +1,6 @@
 # ============================================================================
-# pre_global_route.tcl: partition incremental routes after repair
+# pre_global_route.tcl: partition antenna diodes, and incremental routes
+# after repair
 # ============================================================================
 
 # After hold repair the flow's incremental global route stops the step when
@@ -16,3 +17,26 @@ proc ::global_route {args} {
   }
   ::hmb_global_route {*}$args
 }
+
+# Antenna diodes beside the gates that the SRAMs' and the top's wires
+# charge (flow/antenna_diodes.tcl), legalized with every other cell locked,
+# so that only the diodes move
+source $::env(FLOW_DIR)/antenna_diodes.tcl
+set diode_block [ord::get_db_block]
+set diode_locked {}
+foreach inst [$diode_block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend diode_locked $inst
+  }
+}
+::hmb_add_diodes
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $diode_locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect

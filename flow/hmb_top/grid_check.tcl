@@ -1,6 +1,7 @@
 # ============================================================================
 # grid_check.tcl: every top supply strap reaches a tap, no strap of one
-# supply touches or crowds the other's, and no two TopVia2 arrays crowd
+# supply touches or crowds the other's, no two TopVia2 arrays crowd, and no
+# strap breaks the kit's slit or wide-line spacing rules
 # ============================================================================
 
 # The cuts around the spokes can leave straps of the other net joined to the
@@ -207,6 +208,70 @@ foreach short $shorts {
   lappend failures "short: $short"
 }
 
+# Two of the kit's rules that pdngen does not know, checked shape by shape
+# (a shape is a rectangle here, so a union of shapes of one net can still be
+# wider; the kit's DRC judges the merged layout). TopMetal1 and TopMetal2
+# wider than 30 um need slits (Slt.c.TM1, Slt.c.TM2). Two TopMetal2 shapes
+# of which one is wider than 5 um and that face each other over more than
+# 50 um stand at least 5 um apart (TM2.bR).
+set slit_width [expr {int(30.0 * $um)}]
+set wide_width [expr {int(5.0 * $um)}]
+set wide_space [expr {int(5.0 * $um)}]
+set wide_run   [expr {int(50.0 * $um)}]
+set too_wide {}
+foreach shape $short_shapes {
+  lassign $shape net layer x1 y1 x2 y2
+  if {min($x2 - $x1, $y2 - $y1) > $slit_width} {
+    lappend too_wide [format "%s at (%.3f, %.3f) to (%.3f, %.3f) on %s, %.3f um wide" $net \
+      [expr {$x1 / $um}] [expr {$y1 / $um}] [expr {$x2 / $um}] [expr {$y2 / $um}] $layer \
+      [expr {min($x2 - $x1, $y2 - $y1) / $um}]]
+  }
+}
+set wide_pairs {}
+array unset wide_seen
+foreach key [array names short_cells] {
+  set members $short_cells($key)
+  set size [llength $members]
+  for {set i 0} {$i < $size} {incr i} {
+    set a [lindex $members $i]
+    lassign [lindex $short_shapes $a] net_a layer_a ax1 ay1 ax2 ay2
+    if {$layer_a ne "TopMetal2"} {
+      continue
+    }
+    for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
+      set b [lindex $members $j]
+      lassign [lindex $short_shapes $b] net_b layer_b bx1 by1 bx2 by2
+      set pair [join [lsort -integer [list $a $b]] ,]
+      if {$layer_b ne "TopMetal2" || [info exists wide_seen($pair)]} {
+        continue
+      }
+      set wide_seen($pair) 1
+      if {max(min($ax2 - $ax1, $ay2 - $ay1), min($bx2 - $bx1, $by2 - $by1)) <= $wide_width} {
+        continue
+      }
+      # Space across one axis, run along the other
+      set dx  [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+      set dy  [expr {max($by1 - $ay2, $ay1 - $by2)}]
+      set run_x [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+      set run_y [expr {min($ay2, $by2) - max($ay1, $by1)}]
+      if {($dx > 0 && $dx < $wide_space && $run_y > $wide_run) ||
+          ($dy > 0 && $dy < $wide_space && $run_x > $wide_run)} {
+        lappend wide_pairs [format "%s at (%.3f, %.3f) to (%.3f, %.3f) against %s at (%.3f, %.3f) to (%.3f, %.3f), %.3f um apart" \
+          $net_a [expr {$ax1 / $um}] [expr {$ay1 / $um}] [expr {$ax2 / $um}] [expr {$ay2 / $um}] \
+          $net_b [expr {$bx1 / $um}] [expr {$by1 / $um}] [expr {$bx2 / $um}] [expr {$by2 / $um}] \
+          [expr {max($dx, $dy) / $um}]]
+      }
+    }
+  }
+}
+utl::info FLW 980 "[llength $too_wide] TopMetal1 and TopMetal2 shapes wider than 30 um, [llength $wide_pairs] pairs of wide TopMetal2 shapes closer than 5 um over more than 50 um"
+foreach item $too_wide {
+  lappend failures "slit: $item"
+}
+foreach pair $wide_pairs {
+  lappend failures "wide spacing: $pair"
+}
+
 # Cut arrays between TopMetal1 and TopMetal2, of either net, whose cuts
 # overlap or stand closer than the cut layer's spacing. In run route08 an
 # edge strap's via array lay over a via that pdngen had put on the ring,
@@ -279,6 +344,12 @@ if {[llength $shorts] > 0} {
 }
 if {[llength $crowded] > 0} {
   utl::error FLW 978 "[llength $crowded] pairs of TopVia2 cut arrays closer than the cut spacing, first: [lindex $crowded 0]"
+}
+if {[llength $too_wide] > 0} {
+  utl::error FLW 981 "[llength $too_wide] supply shapes wider than 30 um without slits, first: [lindex $too_wide 0]"
+}
+if {[llength $wide_pairs] > 0} {
+  utl::error FLW 982 "[llength $wide_pairs] pairs of wide TopMetal2 shapes closer than 5 um, first: [lindex $wide_pairs 0]"
 }
 if {[llength $failures] > 0} {
   utl::error FLW 974 "[llength $failures] supply shapes reach no tap over TopMetal1 and TopMetal2, first: [lindex $failures 0]"

@@ -23,15 +23,22 @@ proc ::grid_value {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
+# The kit's rules bound two figures here. TopMetal1 and TopMetal2 wider than
+# 30 um need slits (Slt.c.TM1, Slt.c.TM2), so no strap is wider than that.
+# TopMetal2 lines of which one is wider than 5 um and that run side by side
+# for more than 50 um stand 5 um apart (TM2.bR), which holds for the ring
+# and the strap pairs. TopMetal1 has no such rule; its ring keeps the same
+# spacing so that the two rings lie over each other.
 set strap_pitch  151.2
 set strap_gap    3.0
 set spine_width  [::grid_value GRID_SPINE_TM1_UM 20.0]
-set free_width   [::grid_value GRID_FREE_TM1_UM 40.0]
+set free_width   [::grid_value GRID_FREE_TM1_UM 30.0]
 set upper_width  [::grid_value GRID_TM2_UM 20.0]
-set upper_gap    4.0
+set upper_gap    [::grid_value GRID_TM2_GAP_UM 5.0]
+set ring_gap     [::grid_value GRID_RING_GAP_UM 5.0]
 
 define_pdn_grid -name top -voltage_domains CORE
-add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths 6.0 -spacings 3.0 \
+add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths 6.0 -spacings $ring_gap \
   -core_offsets 2.0
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins \
   -extend_to_core_ring
