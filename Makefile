@@ -132,7 +132,7 @@ part-cts: part-place
 	  $(PART_ORFS) $(CTS_ARGS) PRE_CTS_TCL=$(CURDIR)/flow/gate_flatten.tcl do-cts)
 
 part-grt: part-cts
-	@$(call stage,hmb_part,grt,$(PART_STAMP)/cts $(GRT_FILES) flow/hmb_part/pre_global_route.tcl,\
+	@$(call stage,hmb_part,grt,$(PART_STAMP)/cts $(GRT_FILES) flow/hmb_part/pre_global_route.tcl flow/antenna_diodes.tcl,\
 	  $(PART_ORFS) $(ROUTE_ARGS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hmb_part/pre_global_route.tcl do-5_1_grt)
 
 part-route: part-grt
@@ -242,7 +242,7 @@ ECO_SPEFS  = $(wildcard build/signoff/$(1)_$(ECO_FROM)/parasitics/*.spef)
 # The partition's ECO runs repair_design too, for an SRAM's A_WEN whose slew
 # sign-off read at 0.660 ns against 0.595 ns (run route10).
 part-eco: part-final
-	@$(call stage,hmb_part,eco$(ECO_ROUND),$(PART_STAMP)/$(ECO_STAMP) flow/eco.tcl flow/clock_split.tcl $(call ECO_SPEFS,hmb_part),\
+	@$(call stage,hmb_part,eco$(ECO_ROUND),$(PART_STAMP)/$(ECO_STAMP) flow/eco.tcl flow/antenna_diodes.tcl flow/clock_split.tcl $(call ECO_SPEFS,hmb_part),\
 	  $(PART_ORFS) $(ROUTE_ARGS) $(call ECO_ARGS,hmb_part) ECO_REPAIR_DESIGN=1 \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  $(PART_ORFS) $(ROUTE_ARGS) $(call ECO_ARGS,hmb_part) do-6_final.sdc do-6_report do-gds)
@@ -253,7 +253,7 @@ part-eco: part-final
 ECO_PORT_SKEW ?= 0.40
 
 top-eco: top-final
-	@$(call stage,hmb_top,eco$(ECO_ROUND),$(TOP_STAMP)/$(ECO_STAMP) flow/eco.tcl flow/clock_split.tcl flow/port_skew.tcl flow/hmb_top/flow_modes.tcl $(call ECO_SPEFS,hmb_top),\
+	@$(call stage,hmb_top,eco$(ECO_ROUND),$(TOP_STAMP)/$(ECO_STAMP) flow/eco.tcl flow/antenna_diodes.tcl flow/clock_split.tcl flow/port_skew.tcl flow/hmb_top/flow_modes.tcl $(call ECO_SPEFS,hmb_top),\
 	  $(TOP_ORFS) $(ROUTE_ARGS) $(call ECO_ARGS,hmb_top) ECO_MODES_TCL=$(CURDIR)/flow/hmb_top/flow_modes.tcl ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  $(TOP_ORFS) $(ROUTE_ARGS) $(TOP_GDS) $(call ECO_ARGS,hmb_top) do-6_final.sdc do-6_report do-gds)
@@ -400,6 +400,11 @@ SIGNOFF_FLAT = \
   "$(MAKE) --no-print-directory interface-compare" \
   "$(MAKE) --no-print-directory insertion-delay" \
   "$(MAKE) --no-print-directory insertion-delay INSERTION_CORNER=fast"
+# The layout checks that sign-off leaves out, on the top's final GDS, which
+# holds the partitions' and the SRAMs' layouts, come last (checks.mk)
+SIGNOFF_LAYOUT = \
+  "$(MAKE) --no-print-directory antenna-strict LAYOUT_CHECK_JOBS=8" \
+  "$(MAKE) --no-print-directory drc-extra LAYOUT_CHECK_JOBS=12"
 SIGNOFF_POWER_LOG = build/signoff/power_ratios.log
 SIGNOFF_BIST_LOG  = build/signoff/bist_faults.log
 
@@ -444,6 +449,10 @@ signoff:
 	cat $(SIGNOFF_POWER_LOG); \
 	wait $$bist || { echo "FAILED: bist-faults"; status=1; }; \
 	tail -n 30 $(SIGNOFF_BIST_LOG); \
+	for step in $(SIGNOFF_LAYOUT); do \
+	  echo "== $$step"; \
+	  $$step || { echo "FAILED: $$step"; status=1; }; \
+	done; \
 	exit $$status
 
 include checks.mk

@@ -65,6 +65,44 @@ early:
 	$(SIGNOFF) signoff/hmb_top.toml --early $(TOP_EARLY_NETLIST) --out $(SIGNOFF_OUT)/top_early -j $(CHECK_CORES)
 
 # ----------------------------------------------------------------------------
+# Layout checks that sign-off leaves out
+# ----------------------------------------------------------------------------
+
+# On a level's GDS (LEVEL, default the top; the variants of PART_VARIANT and
+# TOP_VARIANT). antenna-strict counts the macros' metal and gates and a diode
+# or driver only from the metal that joins it (scripts/antenna_strict.sh);
+# drc-extra runs the kit's main deck with its recommended rules and its
+# extra rules (sg13g2_maximal.drc) in tiles (scripts/drc_extra.sh).
+# antenna-fixture shows the strict check failing on a small layout with a
+# fault that the kit's own antenna deck passes.
+LAYOUT_CHECK_LEVEL ?= hmb_top
+LAYOUT_CHECK_GDS   ?= $(if $(filter hmb_top,$(LAYOUT_CHECK_LEVEL)),$(TOP_LAYOUT),$(PART_LAYOUT))/6_final.gds
+LAYOUT_CHECK_OUT    = build/layout_checks/$(LAYOUT_CHECK_LEVEL)
+LAYOUT_CHECK_JOBS  ?= 4
+DRC_TILE_UM        ?= 500
+ANTENNA_FIXTURE     = build/layout_checks/fixture
+
+.PHONY: antenna-strict drc-extra antenna-fixture
+
+antenna-strict:
+	scripts/antenna_strict.sh $(LAYOUT_CHECK_GDS) $(LAYOUT_CHECK_LEVEL) $(LAYOUT_CHECK_OUT)/antenna $(LAYOUT_CHECK_JOBS)
+
+drc-extra:
+	scripts/drc_extra.sh $(LAYOUT_CHECK_GDS) $(LAYOUT_CHECK_LEVEL) $(LAYOUT_CHECK_OUT)/drc $(LAYOUT_CHECK_JOBS) $(DRC_TILE_UM)
+
+# The bad gate (x 0.65) and the one whose diode only Metal2 joins (x 400.65)
+# must be listed, and the gate with a diode on Metal1 (x 200.65) must not.
+antenna-fixture:
+	rm -rf $(ANTENNA_FIXTURE)
+	mkdir -p $(ANTENNA_FIXTURE)
+	$(PYTHON_EXE) scripts/antenna_fixture.py $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(ANTENNA_FIXTURE)/fixture.gds
+	! scripts/antenna_strict.sh $(ANTENNA_FIXTURE)/fixture.gds antenna_fixture $(ANTENNA_FIXTURE) 1
+	grep -q "gate in antenna_fixture at (0.650, " $(ANTENNA_FIXTURE)/summary.txt
+	grep -q "gate in antenna_fixture at (400.650, " $(ANTENNA_FIXTURE)/summary.txt
+	! grep -q "gate in antenna_fixture at (200.650, " $(ANTENNA_FIXTURE)/summary.txt
+	@echo "antenna-fixture: PASS: the strict check lists the unprotected gate and the one whose diode only Metal2 joins, and not the guarded one"
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
@@ -74,7 +112,7 @@ ci:
 	mkdir -p build/ci
 	( $(MAKE) --no-print-directory test > build/ci/test.log 2>&1; echo $$? > build/ci/test.status ) & \
 	( $(MAKE) --no-print-directory flow-ci early-netlists early > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.status ) & \
-	( $(MAKE) --no-print-directory reset-crossings > build/ci/reset_crossings.log 2>&1; echo $$? > build/ci/reset_crossings.status ) & \
+	( $(MAKE) --no-print-directory reset-crossings antenna-fixture > build/ci/reset_crossings.log 2>&1; echo $$? > build/ci/reset_crossings.status ) & \
 	wait
 	tail -n 40 build/ci/test.log
 	tail -n 40 build/ci/flow.log
