@@ -654,8 +654,9 @@ Each of the six taps per rail continues as a 30 um TopMetal2 spoke that
 ends 5 um short of the die's centre line, merging with the straps of its own
 net. The gap keeps a north spoke of one net clear of the south spoke of the
 other, which stands in the same column. The straps of the other
-net are cut 3 um clear of the spoke, and its TopMetal1 lying wholly under a
-spoke is removed. VDD is west of VSS on the north edge and east of it on the
+net are cut 3 um clear of the spoke, and its TopMetal1 that the spoke
+leaves less than 3 um clear on either side, where no via to TopMetal2 fits,
+is removed. VDD is west of VSS on the north edge and east of it on the
 south edge, so that no net is cut from edge to edge. The middle pair stands
 120 um east of the die centre, because a spoke over the channel would cut
 off the channel's own rails. The floorplan step fails if any TopMetal1 or

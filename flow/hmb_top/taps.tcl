@@ -232,10 +232,12 @@ if {$spoke_length > 0} {
     odb::dbSBox_create $wire $layer $x1 $y1 $x2 $y2 STRIPE
   }
 
-  # TopMetal1 of the other net that lies wholly under a spoke has lost every
-  # via to TopMetal2, so it goes with the vias that it covers
+  # TopMetal1 of the other net that a spoke leaves less than 3 um clear on
+  # either side, over its whole length, has lost every via to TopMetal2 (a
+  # via array keeps only pieces of 3 um or more, above), so it goes with the
+  # vias that it covers
   set lower [[ord::get_db_tech] findLayer TopMetal1]
-  set slack [expr {int(1.0 * $dbu)}]
+  set slack [expr {int(3.0 * $dbu)}]
   set removed 0
   foreach spoke $spokes {
     lassign $spoke net x1 y1 x2 y2
@@ -245,7 +247,7 @@ if {$spoke_length > 0} {
     foreach wire [[$block findNet $other] getSWires] {
       set doomed {}
       foreach shape [$wire getWires] {
-        if {![$shape isVia] && [$shape getTechLayer] eq $lower && [$shape xMin] >= $cx1 && [$shape xMax] <= $cx2 \
+        if {![$shape isVia] && [$shape getTechLayer] eq $lower && [$shape xMin] > $cx1 && [$shape xMax] < $cx2 \
             && [$shape yMin] >= $y1 && [$shape yMax] <= $y2} {
           lappend doomed [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
           odb::dbSBox_destroy $shape
