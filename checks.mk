@@ -71,18 +71,20 @@ early:
 # On a level's GDS (LEVEL, default the top; the variants of PART_VARIANT and
 # TOP_VARIANT). antenna-strict counts the macros' metal and gates and a diode
 # or driver only from the metal that joins it (scripts/antenna_strict.sh);
-# drc-extra runs the kit's main deck with its recommended rules and its
-# extra rules (sg13g2_maximal.drc) in tiles (scripts/drc_extra.sh).
-# antenna-fixture shows the strict check failing on a small layout with a
-# fault that the kit's own antenna deck passes.
+# drc-extra runs the kit's main deck with its recommended rules, its extra
+# rules (sg13g2_maximal.drc) and an own check of TM2.bR in tiles
+# (scripts/drc_extra.sh). antenna-fixture and drc-fixture show each check
+# failing on a small layout with faults, some of which the kit's own decks
+# pass.
 LAYOUT_CHECK_LEVEL ?= hmb_top
 LAYOUT_CHECK_GDS   ?= $(if $(filter hmb_top,$(LAYOUT_CHECK_LEVEL)),$(TOP_LAYOUT),$(PART_LAYOUT))/6_final.gds
 LAYOUT_CHECK_OUT    = build/layout_checks/$(LAYOUT_CHECK_LEVEL)
 LAYOUT_CHECK_JOBS  ?= 4
 DRC_TILE_UM        ?= 500
 ANTENNA_FIXTURE     = build/layout_checks/fixture
+DRC_FIXTURE         = build/layout_checks/drc_fixture
 
-.PHONY: antenna-strict drc-extra antenna-fixture
+.PHONY: antenna-strict drc-extra antenna-fixture drc-fixture
 
 antenna-strict:
 	scripts/antenna_strict.sh $(LAYOUT_CHECK_GDS) $(LAYOUT_CHECK_LEVEL) $(LAYOUT_CHECK_OUT)/antenna $(LAYOUT_CHECK_JOBS)
@@ -102,6 +104,19 @@ antenna-fixture:
 	! grep -q "gate in antenna_fixture at (200.650, " $(ANTENNA_FIXTURE)/summary.txt
 	@echo "antenna-fixture: PASS: the strict check lists the unprotected gate and the one whose diode only Metal2 joins, and not the guarded one"
 
+# Slt.c.TM1 once (the 40 um strap) and TM2.bR twice (the 4 um pair, which
+# crosses a tile line and counts in both tiles), and nothing in the last
+# tile, whose shapes break neither rule
+drc-fixture:
+	rm -rf $(DRC_FIXTURE)
+	mkdir -p $(DRC_FIXTURE)
+	$(PYTHON_EXE) scripts/drc_fixture.py $(DRC_FIXTURE)/fixture.gds
+	! scripts/drc_extra.sh $(DRC_FIXTURE)/fixture.gds drc_fixture $(DRC_FIXTURE)/out 3 400
+	grep -q "3 markers in 2 rules" $(DRC_FIXTURE)/out/summary.txt
+	grep -q "maximal Slt.c.TM1: 1 of .* at (120.00, 150.00)" $(DRC_FIXTURE)/out/summary.txt
+	grep -q "own TM2.bR: 2 of .* at (355.00, 122.00), (445.00, 122.00)" $(DRC_FIXTURE)/out/summary.txt
+	@echo "drc-fixture: PASS: drc-extra lists the 40 um TopMetal1 strap and the TopMetal2 pair 4 um apart, and not the shapes that meet both rules"
+
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
@@ -112,7 +127,7 @@ ci:
 	mkdir -p build/ci
 	( $(MAKE) --no-print-directory test > build/ci/test.log 2>&1; echo $$? > build/ci/test.status ) & \
 	( $(MAKE) --no-print-directory flow-ci early-netlists early > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.status ) & \
-	( $(MAKE) --no-print-directory reset-crossings antenna-fixture > build/ci/reset_crossings.log 2>&1; echo $$? > build/ci/reset_crossings.status ) & \
+	( $(MAKE) --no-print-directory reset-crossings antenna-fixture drc-fixture > build/ci/reset_crossings.log 2>&1; echo $$? > build/ci/reset_crossings.status ) & \
 	wait
 	tail -n 40 build/ci/test.log
 	tail -n 40 build/ci/flow.log

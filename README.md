@@ -126,6 +126,9 @@ The power ratio, the latency budget and the top's extra DRC rules stand in
 | `make analyses` | the hand-off analyses record (timing, power, IR drop maps, area) from both sign-off folders and the flat checks' outputs |
 | `make top-views` | the top's LEF and one Liberty view a corner, from its layout of `TOP_VARIANT` with sign-off's extraction of it |
 | `make handoff` | each level's GDS, sign-off's netlist and SPEF per corner, SDC, LEF and Liberty views into `build/handoff/`, with the view read-back check of both levels; after `make signoff` |
+| `make antenna-strict` | antenna ratios of a level's GDS (`LAYOUT_CHECK_LEVEL=hmb_top`, the default, or `hmb_part`) with the macros' metal and gates, counting a diode or driver only from the metal that joins it: a copy of the kit's `antenna.drc` written at run time with three substitutions (`scripts/antenna_strict.sh`); lists every gate at or over 200 and fails above 220. It stands in for what sign-off's antenna check, which reads the router's view, cannot see |
+| `make drc-extra` | the kit's main deck with its recommended rules, its extra rules (`sg13g2_maximal.drc`) and an own check of TM2.bR (`scripts/tm2_wide_space.drc`, since the kit's own statement of that rule finds no marker on two 20 um straps 4 um apart), deep on overlapping tiles of a level's GDS (`scripts/drc_extra.sh`); a marker counts in the tile whose core holds it (one across a tile line can count in both); markers inside the kit's SRAM layout are listed apart; the density rules are left out. It stands in for the top's extra and recommended rules, which sign-off does not run |
+| `make antenna-fixture`, `make drc-fixture` | each of the two checks above on a small generated layout with faults, on which it must fail and list them (in CI) |
 | `make view-check`, `make pin-map` | one level's LEF and Liberty views read back against its layout (`LEVEL=hmb_part`, the default, or `hmb_top`, whose views are also read against its RTL ports and SDC clocks); pictures of each edge's pin order |
 | `make flat-timing`, `make insertion-delay`, `make power-ratios` | both levels linked flat (`scripts/flat.mk`); inputs from the sign-off folders, or `FLAT_SOURCE=flow` or `placed`, or folders named by `FLAT_PART_DIR` and `FLAT_TOP_DIR` (`FLAT_PART_PARASITICS=none` or `FLAT_TOP_PARASITICS=none` for a netlist without SPEF) |
 
