@@ -84,13 +84,19 @@ DRC_TILE_UM        ?= 500
 ANTENNA_FIXTURE     = build/layout_checks/fixture
 DRC_FIXTURE         = build/layout_checks/drc_fixture
 
-.PHONY: antenna-strict drc-extra antenna-fixture drc-fixture
+.PHONY: antenna-strict drc-extra antenna-fixture drc-fixture grid-image
 
 antenna-strict:
 	scripts/antenna_strict.sh $(LAYOUT_CHECK_GDS) $(LAYOUT_CHECK_LEVEL) $(LAYOUT_CHECK_OUT)/antenna $(LAYOUT_CHECK_JOBS)
 
 drc-extra:
 	scripts/drc_extra.sh $(LAYOUT_CHECK_GDS) $(LAYOUT_CHECK_LEVEL) $(LAYOUT_CHECK_OUT)/drc $(LAYOUT_CHECK_JOBS) $(DRC_TILE_UM)
+
+# TopMetal1 and TopMetal2 of a level's GDS, for the run records
+grid-image:
+	mkdir -p $(FLOW_BUILD)/images
+	$(PYTHON_EXE) scripts/grid_image.py $(LAYOUT_CHECK_GDS) $(LAYOUT_CHECK_LEVEL) \
+	  $(FLOW_BUILD)/images/$(LAYOUT_CHECK_LEVEL)_grid.png
 
 # The bad gate (x 0.65) and the one whose diode only Metal2 joins (x 400.65)
 # must be listed, and the gate with a diode on Metal1 (x 200.65) must not.

@@ -33,16 +33,27 @@ if [ ! -f "$gds" ]; then
   echo "drc-extra: FAIL: no layout $gds" >&2
   exit 1
 fi
-rm -rf "$out"
-mkdir -p "$out"
+# A run on the same layout content and tile size resumes: the tiles and
+# every deck that ended (NAME.DECK.done) are kept
+digest=$( (sha1sum < "$gds"; echo "$top $tile") | sha1sum | cut -c1-40)
+if [ "$(cat "$out/layout.sha1" 2> /dev/null)" != "$digest" ]; then
+  rm -rf "$out"
+  mkdir -p "$out"
+  "$PYTHON_EXE" "$here/drc_tiles.py" "$gds" "$top" "$out" --tile "$tile" --border 60
+  echo "$digest" > "$out/layout.sha1"
+else
+  echo "drc-extra: resuming in $out, $(ls "$out" | grep -c '\.done$') deck runs kept"
+fi
 echo "drc-extra: $gds ($top), tiles of $tile um, $jobs at a time, started $(date -u +%H:%M:%S)"
 start=$(date +%s)
-"$PYTHON_EXE" "$here/drc_tiles.py" "$gds" "$top" "$out" --tile "$tile" --border 60
 
 # One deck on one tile; a deck that stops leaves no report, which the
 # summary counts as a failure
 run_tile() {
   local tile=$1 deck=$2 script
+  if [ -f "$out/$tile.$deck.done" ]; then
+    return 0
+  fi
   case $deck in
     main)    script=$decks/ihp-sg13g2.drc ;;
     maximal) script=$decks/rule_decks/sg13g2_maximal.drc ;;
@@ -50,7 +61,8 @@ run_tile() {
   esac
   klayout -b -r "$script" -rd input="$out/$tile.gds" -rd topcell="$tile" \
     -rd report="$out/$tile.$deck.lyrdb" -rd run_mode=deep -rd threads=1 \
-    > "$out/$tile.$deck.log" 2>&1 || { rm -f "$out/$tile.$deck.lyrdb"; echo "drc-extra: $deck on $tile stopped"; }
+    > "$out/$tile.$deck.log" 2>&1 && touch "$out/$tile.$deck.done" \
+    || { rm -f "$out/$tile.$deck.lyrdb"; echo "drc-extra: $deck on $tile stopped"; }
 }
 export -f run_tile
 export out decks here
