@@ -105,9 +105,9 @@ antenna-fixture:
 	mkdir -p $(ANTENNA_FIXTURE)
 	$(PYTHON_EXE) scripts/antenna_fixture.py $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(ANTENNA_FIXTURE)/fixture.gds
 	! scripts/antenna_strict.sh $(ANTENNA_FIXTURE)/fixture.gds antenna_fixture $(ANTENNA_FIXTURE) 1
-	grep -q "gate in antenna_fixture at (0.650, " $(ANTENNA_FIXTURE)/summary.txt
-	grep -q "gate in antenna_fixture at (400.650, " $(ANTENNA_FIXTURE)/summary.txt
-	! grep -q "gate in antenna_fixture at (200.650, " $(ANTENNA_FIXTURE)/summary.txt
+	grep -q "gate in cell antenna_fixture at (0.650, " $(ANTENNA_FIXTURE)/summary.txt
+	grep -q "gate in cell antenna_fixture at (400.650, " $(ANTENNA_FIXTURE)/summary.txt
+	! grep -q "gate in cell antenna_fixture at (200.650, " $(ANTENNA_FIXTURE)/summary.txt
 	@echo "antenna-fixture: PASS: the strict check lists the unprotected gate and the one whose diode only Metal2 joins, and not the guarded one"
 
 # Slt.c.TM1 once (the 40 um strap) and TM2.bR twice (the 4 um pair, which

@@ -164,9 +164,12 @@ foreach pin [get_pins -of_objects $sram_cells -filter "direction == input"] {
 }
 
 # Antenna diodes beside the gates that repair put on a macro's or an input
-# port's net (flow/antenna_diodes.tcl); gates that have one near keep it
+# port's net (flow/antenna_diodes.tcl). Legalization can leave a diode
+# placed before global routing up to about 37 um from its gate (the
+# partition in run route16), so a diode of the net within 50 um counts
+# here, and a round adds diodes only beside gates that have none.
 source $::env(FLOW_DIR)/antenna_diodes.tcl
-::hmb_add_diodes
+::hmb_add_diodes 50.0
 
 # Only new and resized cells move
 set locked {}

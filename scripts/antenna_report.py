@@ -7,7 +7,8 @@ ratio of each metal level as values (m1_ratio to tm2_ratio, 0 where a diode
 or driver is joined on that level or below). A gate's cumulative ratio at a
 level is the sum of the metal ratios up to it, as the deck computes it. A
 gate is listed once, at the first level where it reaches the limit, with its
-worst cumulative ratio. The check fails when any gate's ratio exceeds
+worst cumulative ratio, in the coordinates of the cell that the report
+names (a marker in a cell stands for each of its placements). The check fails when any gate's ratio exceeds
 ALLOW, or when the report cannot be read or holds a category or value that
 this script does not know.
 """
@@ -70,7 +71,7 @@ def main():
             continue
         cumulative = [sum(ratios[name] for name in RATIOS[: index + 1]) for index in range(len(LEVELS))]
         key = (cell, box)
-        entry = gates.setdefault(key, {"first": level, "worst": 0.0, "count": int(item.findtext("multiplicity") or 1)})
+        entry = gates.setdefault(key, {"first": level, "worst": 0.0})
         entry["first"] = min(entry["first"], level)
         entry["worst"] = max(entry["worst"], max(cumulative))
 
@@ -86,8 +87,8 @@ def main():
           f"joined below the level: {len(over)} over {args.allow:g}, {len(standing)} from {args.limit:g} to {args.allow:g}")
     for title, rows in (("over", over), ("standing", standing)):
         for worst, (cell, box), entry in rows:
-            print(f"  {title}: {worst:9.1f} from {LEVELS[entry['first']]}, gate in {cell} at "
-                  f"({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}), {entry['count']} placement(s)")
+            print(f"  {title}: {worst:9.1f} from {LEVELS[entry['first']]}, gate in cell {cell} at "
+                  f"({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) in its own coordinates")
     if over:
         print(f"antenna-strict: FAIL: {len(over)} gates over {args.allow:g}")
         return 1
