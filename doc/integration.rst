@@ -51,6 +51,13 @@ variable of the same name) set to ``func`` or ``shift`` before the file is
 read. Left unset, it times the functional periods with ``scan_en`` and
 ``test_mode`` free, as the flow uses it.
 
+The LEF abstracts carry no antenna data, so a router that reads them sees
+neither the gates behind an input pin nor the metal inside the block. The
+partition puts a diode beside each gate on an input's net, but the top puts
+none on its own input ports: the chip must put a diode beside each of the
+top's input pins that its wire reaches (the design specification, section
+7, describes the diodes inside the block).
+
 The partition's views of run route15 were written from its ECO round 3
 with sign-off's extraction of that layout, one corner a session, and the
 top of route15 was finished on them. ``make view-check``
@@ -791,18 +798,37 @@ Check                       Result    Figure
                                       34 checks
 ==========================  ========  ============================================
 
+Release 1.2's layouts break three kit rules that its sign-off runs did not
+show: TopMetal1 straps wider than 30 um without slits (Slt.c.TM1), the
+top's ring and TopMetal2 pairs closer than 5 um (TM2.bR, 180 markers), and
+the antenna limit on three partition inputs, counted on the GDS with the
+partition's gates (``cfg_obstacle[1]`` of ``u_part0`` at 724). The flow
+since run route16 keeps the grid within both rules (section 4.2) and puts
+diodes beside the gates that the macros' wires charge; on route16's top,
+``make antenna-strict`` lists no gate over 220 and four from 200.0 to 200.4,
+and ``make drc-extra`` on 41 of its 56 tiles finds no marker (the other
+15, north of y = 2,377 um, had not ended). Route16's layouts have not passed
+sign-off: the partition's ECO rounds ended with setup -0.231 ns, and the
+top's final stage on a repaired partition has not run (run route16).
+
 The following table lists the open items of the pending list, each with its
 figure.
 
 ========================  ====================================================
 Item                      Figure and cause
 ========================  ====================================================
-top extra DRC rules       not run, because they exhausted the machine's 47 GB
-                          when run flat over the top (route05). The kit's
-                          main rules pass, 590 rules with no marker
-                          (route15), and the partition's whole run includes
-                          the extra rules, 862 rules with no marker
-                          (route15).
+top extra DRC rules       not run by sign-off, because they exhausted the
+                          machine's 47 GB when run flat over the top
+                          (route05). The kit's main rules pass, 590 rules
+                          with no marker (route15), and the partition's
+                          whole run includes the extra rules, 862 rules with
+                          no marker (route15). ``make drc-extra`` stands in:
+                          the extra rules, the main rules with the
+                          recommended ones and an own TM2.bR, in 56 tiles
+                          of the top's GDS. On route16's top (on the
+                          partition's flow layout) it finds no marker on
+                          41 of the 56 tiles; the other 15, north of
+                          y = 2,377 um, had not ended.
 power ratios              quarter load 44.45% against 40% (route15), after
                           three attempts (runs power02, power04 and
                           route13). The root gate's six-cycle hold keeps

@@ -77,6 +77,12 @@ route15    hmb_part  eco3        +0.073      0           +0.028     0         0 
 route15    hmb_top   6_final     +0.107      0           -0.001     0         0      --
 route15    hmb_top   eco1        +0.174      0           +0.077     0         0      --
 route15    flat      6_final     +0.174      0           +0.077     --        --     --
+route16    hmb_part  5_2_route   --          --          --         0         0      --
+route16    hmb_top   5_2_route   --          --          --         0         0      --
+route16    hmb_part  6_final     +0.203      0           -0.016     0         0      --
+route16    hmb_part  eco1        -0.263      -0.477      -0.022     0         0      --
+route16    hmb_part  eco2        -0.022      -0.022      +0.011     0         0      --
+route16    hmb_part  eco3        -0.231      -2.183      +0.057     0         0      --
 =========  ========  ==========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
@@ -120,4 +126,8 @@ row eco1 is the third pass of its first round, after the port-skew repairs
 of the ECO step. Both whole runs ended SIGNOFF PASS. Run analyses04 gives
 the hand-off analyses of route15's layouts and changes no layout. Run clean03
 is ``make signoff`` from a clean clone of release 1.2's sources, under way,
-and adds rows when its stages end.
+and adds rows when its stages end. Run route16 rebuilds both levels with the
+top's grid within the kit's slit and wide-line rules and the partition's
+antenna diodes; its rows at 6_final and ecoN give sign-off's timing checks
+(``signoff run --only``), and the partition's three rounds did not meet
+setup. The top's final stage ran only on the partition's flow layout.

@@ -34,6 +34,8 @@ corner. The layout figures are those of run route15, which is release 1.2.
 | `scan_en` in shift mode (tester 0 to 10 ns after the reference, 50 ns period) | 0 ns | setup +30.95 ns (slow), hold +0.52 ns (fast) | route15, sign-off's shift mode at the top (partition, with its 18 ns budget: +27.11 ns / +0.11 ns) |
 | hmb_top IR drop at frame-end drain | 0.96% | 0.394% (4.73 mV, VSS) | route15, sign-off |
 | hmb_top DRC / LVS | clean | clean (the kit's main rules, 590; extra rules not run, see Status) / clean (partitions as black boxes) | route15, sign-off |
+| hmb_top kit rules that sign-off's top run leaves out: the extra rules, the recommended rules and TM2.bR (`make drc-extra`) | no marker | no marker on 41 of 56 tiles; 15 north of y = 2,377 um not ended (partial, not a pass); 192 of the kit's metal1_pin_Offgrid inside its SRAM layout listed apart | route16, the top's final layout on the partition's flow layout (not release 1.2; see Known issues) |
+| Antenna ratio on the top's GDS, macros included, a diode or driver counted only from the metal that joins it (`make antenna-strict`) | 200 (up to 220 may stand) | 200.4 at most, 0 gates over 220, 4 from 200 to 220 | route16, as above (not release 1.2; see Known issues) |
 | hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short, no open | route15, sign-off |
 | Insertion delay, top clock pin to partition flops | 5.1 ns | 5.048 ns (partition flops 4.179 to 5.048 ns, top registers 2.965 to 3.829 ns, routed, flat, slow corner) | route15, `make insertion-delay` |
 | Idle power ratio | at most 15% | 13.80% | route15, `make power-ratios` on sign-off's netlists and SPEF |
@@ -57,8 +59,20 @@ message, and coverage runs in CI with the other function checks.
 
 The block is not signed off. Sign-off's whole runs of both levels end
 **SIGNOFF PASS** on the layouts of run route15 (`runs/route15.rst`), which
-are **release 1.2** (`RELEASE.md`), but the quarter-load power ratio misses
-its limit and `make signoff` has not yet run end to end from one commit.
+are **release 1.2** (`RELEASE.md`), but those layouts break kit rules that
+sign-off's run of the top does not show (Known issues below), the
+quarter-load power ratio misses its limit and `make signoff` has not yet
+run end to end from one commit.
+
+The flow now keeps the top's grid within the kit's slit and wide-line
+rules and puts antenna diodes beside the gates that the macros' wires
+charge. Run route16 (`runs/route16.rst`) built both levels with it to
+routed layouts: on the top's final layout with the partition's flow layout,
+`make antenna-strict` passes (no gate over 220; four at 200.0 to 200.4)
+and `make drc-extra` finds no marker on 41 of its 56 tiles (the other 15, north of y = 2,377 um, had not ended). The partition's ECO rounds did not meet
+timing in three rounds (setup -0.231 ns after round 3, section 4 of the
+record), and the top's final stage on the repaired partition, its ECO
+rounds and both whole sign-off runs have not run on route16.
 
 - hmb_part (ECO round 3): whole run with `--record` SIGNOFF PASS, 28
   checks; `--release` SIGNOFF PASS, 30 checks, `record` 25 of 25. Removal
@@ -102,6 +116,20 @@ its limit and `make signoff` has not yet run end to end from one commit.
 The power ratio, the latency budget and the top's extra DRC rules stand in
 `signoff/pending` with their figures and causes.
 
+## Known issues
+
+Release 1.2's layouts (run route15) break the following kit rules, which
+sign-off's run of the top does not show. They were reported against
+release 1.2; its GDS is not on the build machine, so the project's new
+checks have not been run on it. The table gives each by the name under
+which it was reported, and its state in run route16.
+
+| Item | Release 1.2 (route15) | Cause | Run route16 |
+|---|---|---|---|
+| `Slt.c.TM1` (TopMetal1 wider than 30 um needs slits) | the top's TopMetal1 straps over the partitions, at (128.02, 85.34), (1,337.62, 85.34), (2,674.42, 57.34) um and more | straps 40 um wide | straps 30 um; the floorplan's grid check finds 0 shapes over 30 um; `make drc-extra`: no marker on 41 of 56 tiles (15 in the north not ended) |
+| `hmb_top:drc:rule/TM2.bR` (5 um beside a TopMetal2 line wider than 5 um over more than 50 um) | 180 markers, first at (1,523.94, 13.18) um | ring 3 um and TopMetal2 strap pairs 4 um apart | 5 um apart; the grid check finds 0 pairs; `make drc-extra` (own TM2.bR, since the kit's statement of the rule finds no marker): no marker on 41 of 56 tiles (15 in the north not ended) |
+| Antenna ratio on the GDS, with the macros' metal and gates, a diode or driver counted only from the metal that joins it | `u_part0/cfg_obstacle[1]` 724, `u_part2/cfg_obstacle[1]` 228, `u_part2/cfg_obstacle[7]` 220 on Metal4, against 200 | the partition's abstract hides the gates that the top's wire to an input charges | diodes beside every gate on a partition input's net and beside every SRAM pin; `make antenna-strict`: 0 gates over 220, and four from 200 to 220 that stand as listed: 200.4 at an SRAM write-data register in the partition (`g_bank[3].u_bank.write_data_q[46]`, each placement) and 200.0 at the top's `fanout12337` |
+
 ## Use
 
 | Command | What it does |
@@ -128,6 +156,7 @@ The power ratio, the latency budget and the top's extra DRC rules stand in
 | `make handoff` | each level's GDS, sign-off's netlist and SPEF per corner, SDC, LEF and Liberty views into `build/handoff/`, with the view read-back check of both levels; after `make signoff` |
 | `make antenna-strict` | antenna ratios of a level's GDS (`LAYOUT_CHECK_LEVEL=hmb_top`, the default, or `hmb_part`) with the macros' metal and gates, counting a diode or driver only from the metal that joins it: a copy of the kit's `antenna.drc` written at run time with three substitutions (`scripts/antenna_strict.sh`); lists every gate at or over 200 and fails above 220. It stands in for what sign-off's antenna check, which reads the router's view, cannot see |
 | `make drc-extra` | the kit's main deck with its recommended rules, its extra rules (`sg13g2_maximal.drc`) and an own check of TM2.bR (`scripts/tm2_wide_space.drc`, since the kit's own statement of that rule finds no marker on two 20 um straps 4 um apart), deep on overlapping tiles of a level's GDS (`scripts/drc_extra.sh`); a marker counts in the tile whose core holds it (one across a tile line can count in both); markers inside the kit's SRAM layout are listed apart; the density rules are left out. It stands in for the top's extra and recommended rules, which sign-off does not run |
+| `make grid-image` | a picture of a level's TopMetal1 and TopMetal2 from its GDS (`scripts/grid_image.py`), for the run records |
 | `make antenna-fixture`, `make drc-fixture` | each of the two checks above on a small generated layout with faults, on which it must fail and list them (in CI) |
 | `make view-check`, `make pin-map` | one level's LEF and Liberty views read back against its layout (`LEVEL=hmb_part`, the default, or `hmb_top`, whose views are also read against its RTL ports and SDC clocks); pictures of each edge's pin order |
 | `make flat-timing`, `make insertion-delay`, `make power-ratios` | both levels linked flat (`scripts/flat.mk`); inputs from the sign-off folders, or `FLAT_SOURCE=flow` or `placed`, or folders named by `FLAT_PART_DIR` and `FLAT_TOP_DIR` (`FLAT_PART_PARASITICS=none` or `FLAT_TOP_PARASITICS=none` for a netlist without SPEF) |

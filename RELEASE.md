@@ -129,6 +129,21 @@ line in `runs/route15.rst`.
   route15 ran with the ECO and check files mended during the run (above).
 - The limitations of the integration notes, section 9, apply as well.
 
+## Known Issues
+
+Release 1.2's layouts break kit rules that its sign-off runs did not show,
+reported after the release (the README's Known issues gives each with its
+state in later runs):
+
+- **`Slt.c.TM1`**: the top's TopMetal1 straps over the partitions are
+  40 um wide, above the 30 um at which the kit asks for slits.
+- **`hmb_top:drc:rule/TM2.bR`**: 180 markers; the top's ring stands 3 um
+  and its TopMetal2 strap pairs 4 um apart, against 5 um beside lines wider
+  than 5 um over more than 50 um.
+- **Antenna ratio on the GDS**, with the partition's and SRAMs' metal and
+  gates: `u_part0/cfg_obstacle[1]` 724, `u_part2/cfg_obstacle[1]` 228 and
+  `u_part2/cfg_obstacle[7]` 220 on Metal4, against 200.
+
 # Release 1.1
 
 Release 1.1 was built from commit 7d7ee75 (RTL of commit 0d23aa2): the
