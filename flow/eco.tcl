@@ -77,8 +77,17 @@ foreach inst [$block getInsts] {
 # typical one. Nets with a clock pin over ECO_CLOCK_SLEW at the slow corner
 # (0.17 ns by default, about 135 ps typical) are split by tiles of 150 um.
 set clock_slew_goal [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.17}]
+# A hardened block's clock pin (a partition at the top, an SRAM) is left
+# out: its slew comes from the block's own wiring, which this level's split
+# cannot shorten, and a split buffer would stand at the block's origin, far
+# from its pin, and add a buffer ahead of the whole block in every round
+# (run route16's top: three buffers, 1.25 ns, ahead of u_part0).
 set slow_clock_nets [dict create]
 foreach pin [all_registers -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    continue
+  }
   if {[get_property $pin slew_max] > $clock_slew_goal} {
     dict set slow_clock_nets [get_full_name [get_nets -of_objects $pin]] 1
   }
