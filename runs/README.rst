@@ -83,6 +83,14 @@ route16    hmb_part  6_final     +0.203      0           -0.016     0         0 
 route16    hmb_part  eco1        -0.263      -0.477      -0.022     0         0      --
 route16    hmb_part  eco2        -0.022      -0.022      +0.011     0         0      --
 route16    hmb_part  eco3        -0.231      -2.183      +0.057     0         0      --
+route17    hmb_part  eco1        -0.272      -0.485      -0.018     0         0      --
+route17    hmb_part  eco2        -0.009      -0.011      +0.010     0         0      --
+route17    hmb_part  eco3        +0.029      0           +0.019     0         0      --
+route17    hmb_top   6_final     +0.079      0           +0.007     0         0      --
+route17    hmb_top   eco1 split  -0.827      -2.046      -0.460     0         0      --
+route17    hmb_top   eco2 split  -0.542      -1.316      -0.204     0         0      --
+route17    hmb_top   eco3 split  -0.699      -1.687      -0.257     0         0      --
+route17    hmb_top   eco1        +0.213      0           +0.077     0         0      --
 =========  ========  ==========  ==========  ==========  =========  ========  =====  ============
 
 Area is the placed standard-cell area of the level itself, without SRAMs or
@@ -130,4 +138,10 @@ and adds rows when its stages end. Run route16 rebuilds both levels with the
 top's grid within the kit's slit and wide-line rules and the partition's
 antenna diodes; its rows at 6_final and ecoN give sign-off's timing checks
 (``signoff run --only``), and the partition's three rounds did not meet
-setup. The top's final stage ran only on the partition's flow layout.
+setup. The top's final stage ran only on the partition's flow layout. Run
+route17 is ``make signoff`` on route16's routed stages: the partition's
+rounds meet timing at eco3 and its whole run ends SIGNOFF PASS. The top's
+rows marked ``split`` are its first three rounds, in which the ECO step
+put a clock buffer ahead of ``u_part0`` in each round; with that mended
+(commit 256fec0), its round eco1 meets timing and its whole run ends
+SIGNOFF PASS.

@@ -158,10 +158,9 @@ after their wires were destroyed). Round 3's setup miss lies on the BIST
 data bit, which fans out to the ``A_BIST_DIN`` pins of all four SRAMs, and
 the clock-gate enables from the partition inputs ``drn_ring_ref`` and
 ``cfg_obstacle`` stand between setup and hold in every round. A round now
-counts a diode within 50 um (commit bb4c28e); the rounds have not been run
-again with it. Three rounds leave the partition failing, so the link
-``eco`` names round 3 and the partition's views, the top's final stage on
-them, the top's ECO rounds and both whole sign-off runs have not run.
+counts a diode within 50 um (commit bb4c28e). Run route17 takes the
+rounds again on the same routed layout, with the views, the top's final
+stage and ECO rounds, and both whole sign-off runs.
 
 5. Layout Checks
 ================
@@ -202,19 +201,18 @@ None of the partition inputs that release 1.2 broke the limit on
 
 ``make drc-extra`` on the same GDS (``TOP_VARIANT=base``, 56 tiles of
 488 by 475 um with 60 um borders) ran from 05:31 UTC, six tiles at a time
-until 06:35 and fourteen after, resumed from the deck runs that had ended.
-A tile's extra rules took 1,011 to 2,374 s, its main rules about 300 s.
-When this record was written (08:18 UTC) 41 tiles had ended, rows 0 to 4
-and ``tile_5_0``; the 15 tiles north of y = 2,377 um had not. The summary
-of the 41 (``scripts/drc_summary.py`` on their reports):
+until 06:35 and fourteen after, resumed from the deck runs that had ended;
+its last four extra-rule runs ended during run route17 (section 7 of its
+record). A tile's extra rules took 1,011 to 2,374 s, its main
+rules about 300 s. The summary of the 56 tiles (``scripts/drc_summary.py``
+on their reports):
 
 .. code-block:: text
 
-   drc-extra: ... 41 tiles, decks maximal, main, own: 0 markers in 0 rules
-   drc-extra: inside the kit's SRAM layout (a black box to sign-off), not counted: main metal1_pin_Offgrid 192
+   drc-extra: ... 56 tiles, decks maximal, main, own: 0 markers in 0 rules
+   drc-extra: inside the kit's SRAM layout (a black box to sign-off), not counted: main metal1_pin_Offgrid 256
+   drc-extra: PASS
 
-This is a partial result, not a pass: the northern partitions, their
-ring, taps and spokes are not covered. The markers that the extra rules
-give in the tiles' borders, where the clip cuts cells (NW.c, Act.c and
-others in every tile), fall outside the cores and are not counted.
-
+The markers that the extra rules give in the tiles' borders, where the
+clip cuts cells (NW.c, Act.c and others in every tile), fall outside the
+cores and are not counted.
