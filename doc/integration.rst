@@ -804,12 +804,14 @@ top's ring and TopMetal2 pairs closer than 5 um (TM2.bR, 180 markers), and
 the antenna limit on three partition inputs, counted on the GDS with the
 partition's gates (``cfg_obstacle[1]`` of ``u_part0`` at 724). The flow
 since run route16 keeps the grid within both rules (section 4.2) and puts
-diodes beside the gates that the macros' wires charge; on route16's top,
-``make antenna-strict`` lists no gate over 220 and four from 200.0 to 200.4,
-and ``make drc-extra`` on 41 of its 56 tiles finds no marker (the other
-15, north of y = 2,377 um, had not ended). Route16's layouts have not passed
-sign-off: the partition's ECO rounds ended with setup -0.231 ns, and the
-top's final stage on a repaired partition has not run (run route16).
+diodes beside the gates that the macros' wires charge. Run route17 took
+route16's routed layouts through the ECO rounds and sign-off: both whole
+runs end SIGNOFF PASS (partition ECO round 3, top ECO round 1), and on the
+top's final GDS ``make antenna-strict`` lists no gate over 220 and four
+from 200.0 to 200.4. ``make drc-extra`` passes on all 56 tiles of route16's
+top before its ECO round; on route17's final top it was under way when
+this was written, so it is not yet a pass. Route17's layouts are not a
+release.
 
 The following table lists the open items of the pending list, each with its
 figure.
@@ -825,10 +827,10 @@ top extra DRC rules       not run by sign-off, because they exhausted the
                           no marker (route15). ``make drc-extra`` stands in:
                           the extra rules, the main rules with the
                           recommended ones and an own TM2.bR, in 56 tiles
-                          of the top's GDS. On route16's top (on the
-                          partition's flow layout) it finds no marker on
-                          41 of the 56 tiles; the other 15, north of
-                          y = 2,377 um, had not ended.
+                          of the top's GDS. On route16's top before
+                          its ECO round it passes on all 56 tiles; on
+                          route17's final top it was under way (not a
+                          pass).
 power ratios              quarter load 44.45% against 40% (route15), after
                           three attempts (runs power02, power04 and
                           route13). The root gate's six-cycle hold keeps
