@@ -159,9 +159,32 @@ wrote.
 From the recipe, on the final netlists: ``make scan-shift`` PASS at both
 levels (partition 4 chains, 7,847 flops, 4 lock-up latches; top 20 chains,
 39,562 flops, 16 lock-up latches); ``make xcheck`` PASS on the partition.
-``make xcheck`` on the top PASS. Flat timing, the interface comparison,
-the insertion delay at both corners, the power ratios and the BIST fault
-test were under way when this record was written.
+``make xcheck`` on the top PASS. Then, on sign-off's netlists and SPEF:
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+``make flat-timing``        PASS: func slow setup +0.164 ns, hold +0.123 ns;
+                            func fast hold +0.077 ns; shift hold +0.261 ns
+                            (slow) and +0.077 ns (fast); no unannotated net
+``make interface-compare``  **FAIL**: the class ``scan_in`` hold reads the
+                            views 26 ps optimistic against flat timing at
+                            the slow corner (+2.952 against +2.926 ns, at
+                            ``u_part0/scan_in[2]``, in func and shift mode),
+                            against 20 ps allowed; every other class within
+                            20 ps. Not traced; the slack itself is +2.9 ns
+``make insertion-delay``    PASS: 4.994 ns to the latest partition flop
+                            against 5.1 ns (slow); partitions' clock pins
+                            2.055 to 2.124 ns
+``make power-ratios``       idle 13.85% (limit 15%) met; quarter load
+                            44.46% against 40% **missed** (as in route15)
+``make bist-faults``        PASS, 16 banks, on the netlists
+==========================  ==================================================
+
+The recipe was stopped at 16:12 UTC, as it began its own
+``make antenna-strict``, since that check had already run on the same GDS
+(section 6) and ``make drc-extra`` was running on it; ``make signoff``
+therefore ended without a verdict of its own.
 
 6. Layout Checks on the Final GDS
 =================================

@@ -75,10 +75,13 @@ route16's routed stages) took them through the ECO rounds and sign-off:
 - hmb_top, ECO round 1 on those views: whole run with `--record`
   **SIGNOFF PASS** (30 checks, `levels` among them). Setup +0.213 ns, hold
   +0.077 ns, port skew 0.497 ns against 0.5 ns, IR drop 0.432%.
-- Own checks on route17's netlists: scan shift and the four-state reset
-  check pass at both levels. Flat timing, the interface comparison, the
-  insertion delay, the power ratios and the BIST fault test were under
-  way when this was written, as was `make drc-extra` on the final GDS.
+- Own checks on route17's netlists and sign-off's SPEF: scan shift, the
+  four-state reset check, flat timing (setup +0.164 ns, hold +0.077 ns),
+  the insertion delay (4.994 ns against 5.1 ns) and the BIST fault test
+  pass. The interface comparison **fails**: the partition views read
+  `scan_in` hold 26 ps optimistic against flat timing at the slow corner
+  (20 ps allowed; slack +2.9 ns; not traced). The quarter-load power ratio
+  misses (44.46%), the idle ratio is met (13.85%).
 - On the top's final GDS (all four partitions and sixteen SRAMs inside),
   `make antenna-strict` passes: no gate over 220, four at 200.0 to 200.4.
   `make drc-extra` on it had not ended (see the table above); on route16's
