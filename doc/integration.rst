@@ -809,8 +809,7 @@ route16's routed layouts through the ECO rounds and sign-off: both whole
 runs end SIGNOFF PASS (partition ECO round 3, top ECO round 1), and on the
 top's final GDS ``make antenna-strict`` lists no gate over 220 and four
 from 200.0 to 200.4. ``make drc-extra`` passes on all 56 tiles of route16's
-top before its ECO round; on route17's final top it was under way when
-this was written, so it is not yet a pass. Route17's layouts are not a
+top before its ECO round and on route17's final top. Route17's layouts are not a
 release.
 
 The following table lists the open items of the pending list, each with its
@@ -828,9 +827,8 @@ top extra DRC rules       not run by sign-off, because they exhausted the
                           the extra rules, the main rules with the
                           recommended ones and an own TM2.bR, in 56 tiles
                           of the top's GDS. On route16's top before
-                          its ECO round it passes on all 56 tiles; on
-                          route17's final top it was under way (not a
-                          pass).
+                          its ECO round and on route17's final top it
+                          passes on all 56 tiles.
 power ratios              quarter load 44.45% against 40% (route15), after
                           three attempts (runs power02, power04 and
                           route13). The root gate's six-cycle hold keeps

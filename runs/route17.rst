@@ -208,10 +208,16 @@ The gates are those of route16's top before its ECO rounds: the partition's
 ``g_bank[3].u_bank.write_data_q[46]`` in each of the four placements and the
 top's ``fanout12337``.
 
-``make drc-extra`` on the same GDS: under way when this record was written. It ran
-from 14:35 UTC four tiles at a time and was restarted at 15:54 UTC with
-eleven, keeping the 36 deck runs (of 168) that had ended; no tile had a
-marker in its core by then. Until all 56 tiles end, this is not a pass.
+``make drc-extra`` on the same GDS: **PASS** on all 56 tiles. It ran from 14:35 UTC
+four tiles at a time and was restarted at 15:54 UTC with eleven and at
+16:19 UTC with fourteen, each time keeping the deck runs that had ended
+(36 and 59 of 168); it ended at 17:55 UTC:
+
+.. code-block:: text
+
+   drc-extra: .../hmb_top/eco1/6_final.gds (hmb_top), 56 tiles, decks maximal, main, own: 0 markers in 0 rules
+   drc-extra: inside the kit's SRAM layout (a black box to sign-off), not counted: main metal1_pin_Offgrid 256
+   drc-extra: PASS
 
 7. Route16's Top Layout
 =======================

@@ -34,7 +34,7 @@ corner. The layout figures are those of run route15, which is release 1.2.
 | `scan_en` in shift mode (tester 0 to 10 ns after the reference, 50 ns period) | 0 ns | setup +30.95 ns (slow), hold +0.52 ns (fast) | route15, sign-off's shift mode at the top (partition, with its 18 ns budget: +27.11 ns / +0.11 ns) |
 | hmb_top IR drop at frame-end drain | 0.96% | 0.394% (4.73 mV, VSS) | route15, sign-off |
 | hmb_top DRC / LVS | clean | clean (the kit's main rules, 590; extra rules not run, see Status) / clean (partitions as black boxes) | route15, sign-off |
-| hmb_top kit rules that sign-off's top run leaves out: the extra rules, the recommended rules and TM2.bR (`make drc-extra`) | no marker | route16's top before its ECO round (on the partition's flow layout): PASS, no marker on all 56 tiles; 256 of the kit's metal1_pin_Offgrid inside its SRAM layout listed apart. Route17's final top: under way (not a pass) | route16 and route17 (not release 1.2; see Known issues) |
+| hmb_top kit rules that sign-off's top run leaves out: the extra rules, the recommended rules and TM2.bR (`make drc-extra`) | no marker | route16's top before its ECO round (on the partition's flow layout): PASS, no marker on all 56 tiles; 256 of the kit's metal1_pin_Offgrid inside its SRAM layout listed apart. Route17's final top (ECO round 1): PASS, no marker on all 56 tiles | route16 and route17 (not release 1.2; see Known issues) |
 | Antenna ratio on the top's GDS, macros included, a diode or driver counted only from the metal that joins it (`make antenna-strict`) | 200 (up to 220 may stand) | 200.4 at most, 0 gates over 220, 4 from 200 to 220 | route17, the top's final layout (ECO round 1 on the partition's ECO round 3; not release 1.2, see Known issues) |
 | hmb_top routing | no overflow, no violation, no short | no overflow; router 0 violations; no short, no open | route15, sign-off |
 | Insertion delay, top clock pin to partition flops | 5.1 ns | 5.048 ns (partition flops 4.179 to 5.048 ns, top registers 2.965 to 3.829 ns, routed, flat, slow corner) | route15, `make insertion-delay` |
@@ -84,11 +84,11 @@ route16's routed stages) took them through the ECO rounds and sign-off:
   misses (44.46%), the idle ratio is met (13.85%).
 - On the top's final GDS (all four partitions and sixteen SRAMs inside),
   `make antenna-strict` passes: no gate over 220, four at 200.0 to 200.4.
-  `make drc-extra` on it had not ended (see the table above); on route16's
-  top layout before its ECO round it passed on all 56 tiles.
+  `make drc-extra` on it passes: no marker on all 56 tiles, as on
+  route16's top layout before its ECO round.
 - Route17's layouts are not release 1.2 and have no release of their
-  own: the own checks above have not all ended, and the quarter-load power
-  ratio and the latency budget stand as listed below.
+  own: the quarter-load power
+  ratio, the latency budget and the interface comparison stand as listed.
 
 Release 1.2 (run route15), whose whole runs ended SIGNOFF PASS:
 
@@ -145,8 +145,8 @@ which it was reported, and its state in runs route16 and route17.
 
 | Item | Release 1.2 (route15) | Cause | Runs route16 and route17 |
 |---|---|---|---|
-| `Slt.c.TM1` (TopMetal1 wider than 30 um needs slits) | the top's TopMetal1 straps over the partitions, at (128.02, 85.34), (1,337.62, 85.34), (2,674.42, 57.34) um and more | straps 40 um wide | straps 30 um; the floorplan's grid check finds 0 shapes over 30 um; `make drc-extra` on route16's top: no marker on all 56 tiles; on route17's final top: under way (not a pass) |
-| `hmb_top:drc:rule/TM2.bR` (5 um beside a TopMetal2 line wider than 5 um over more than 50 um) | 180 markers, first at (1,523.94, 13.18) um | ring 3 um and TopMetal2 strap pairs 4 um apart | 5 um apart; the grid check finds 0 pairs; `make drc-extra` (own TM2.bR, since the kit's statement of the rule finds no marker) on route16's top: no marker on all 56 tiles; on route17's final top: under way (not a pass) |
+| `Slt.c.TM1` (TopMetal1 wider than 30 um needs slits) | the top's TopMetal1 straps over the partitions, at (128.02, 85.34), (1,337.62, 85.34), (2,674.42, 57.34) um and more | straps 40 um wide | straps 30 um; the floorplan's grid check finds 0 shapes over 30 um; `make drc-extra` on route16's top: no marker on all 56 tiles; on route17's final top: no marker on all 56 tiles (PASS) |
+| `hmb_top:drc:rule/TM2.bR` (5 um beside a TopMetal2 line wider than 5 um over more than 50 um) | 180 markers, first at (1,523.94, 13.18) um | ring 3 um and TopMetal2 strap pairs 4 um apart | 5 um apart; the grid check finds 0 pairs; `make drc-extra` (own TM2.bR, since the kit's statement of the rule finds no marker) on route16's top: no marker on all 56 tiles; on route17's final top: no marker on all 56 tiles (PASS) |
 | Antenna ratio on the GDS, with the macros' metal and gates, a diode or driver counted only from the metal that joins it | `u_part0/cfg_obstacle[1]` 724, `u_part2/cfg_obstacle[1]` 228, `u_part2/cfg_obstacle[7]` 220 on Metal4, against 200 | the partition's abstract hides the gates that the top's wire to an input charges | diodes beside every gate on a partition input's net and beside every SRAM pin; `make antenna-strict` on route17's final top: 0 gates over 220, and four from 200 to 220 that stand as listed: 200.4 at an SRAM write-data register in the partition (`g_bank[3].u_bank.write_data_q[46]`, each placement) and 200.0 at the top's `fanout12337` |
 
 ## Use
